@@ -219,8 +219,8 @@ tiles.
 ``LOAD_ADDR`` selects a tile, a space and an address. A write to ``LOAD_DATA``
 writes the 64-bit word ``{LOAD_DATA_HI, pwdata}`` to the model. A read of
 ``LOAD_DATA`` reads the model word, returns bits 31:0 and loads bits 63:32 into
-``LOAD_DATA_HI``. After an accepted access ``LOAD_ADDR.address`` increments by
-one, wrapping within 10 bits. A refused access writes nothing and leaves
+``LOAD_DATA_HI``. After an accepted ``LOAD_DATA`` access ``LOAD_ADDR.address``
+increments by one, wrapping within 10 bits. A refused access writes nothing and leaves
 ``LOAD_ADDR`` and ``LOAD_DATA_HI`` unchanged.
 
 The spaces hold the following records. Address bits above a space's size are
