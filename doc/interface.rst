@@ -117,9 +117,16 @@ A document is admitted before its beat 0 is taken. It is admitted when
 ``CTRL.enable`` is set, the core is out of reset, the tile slot that it will
 use is free in every tile and the result path has room for it. Once beat 0 of
 a document has been taken, the beats of that document are taken at the rate
-the source offers them. The scorer may hold ``s_axis_tready`` low between
+the source offers them, with the one exception given below. The scorer may hold ``s_axis_tready`` low between
 documents for as long as admission is closed, and while it fills a short
 document with missing beats.
+
+The ``s_axis_`` inputs are registered before any logic, so ``tlast`` is seen
+one cycle after its beat is taken and ``s_axis_tready`` is decided from the
+beat count. When the next document cannot be admitted, ``s_axis_tready`` may
+be low for beat 31 after a cycle in which the source offered no beat. After a
+framing fault the first beat of the next document may be taken before that
+document is admitted, and it waits in the input queue until admission opens.
 
 Document n after reset goes to lane n mod 2 and slot (n div 2) mod 2 in every
 tile. A slot is free once the scores of its previous document have left all
@@ -132,7 +139,9 @@ A beat taken from ``s_axis_`` is loaded into the fabric input register and
 reaches the feature stores of all tiles at the same edge, five edges after the
 edge that loaded the fabric input register. The limit is six, equal at every
 tile. The stations are the root, spine and column stations in the top and the
-port register in the tile.
+port register in the tile. The fabric input register follows the port register
+and input queue of ``s_axis_``, so a beat that does not wait there reaches the
+feature stores six edges after the edge that took it.
 
 3.4 Rate
 --------
@@ -301,7 +310,9 @@ its data, so a result taken before then is whole. ``rst_n`` alone:
   and ends an access in flight with ``apb_pslverr``.
 
 A model write that is in flight when ``rst_n`` asserts ends with
-``apb_pslverr`` and may or may not have been written.
+``apb_pslverr`` and may or may not have been written. An access that the
+``clk`` side had already completed when ``rst_n`` asserted still ends normally
+on ``pclk``, up to 3 ``pclk`` cycles later.
 
 7.2 APB reset
 -------------
