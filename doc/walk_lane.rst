@@ -39,6 +39,10 @@ register.
                       accumulator; the tree state is written back
    =====  ==========  ==========================================================
 
+The round-robin pointer moves to the tree after the one issued. A tree that
+has resolved level 5 moves to its other slot and starts again when that slot
+holds a document whose leaf the tree has not yet added.
+
 A tree issued at cycle c resolves at c+5, and its next step can issue no
 earlier than c+6. With 16 trees in round-robin order the next turn comes at
 c+16, so the loop never stalls on its own result.
@@ -50,17 +54,21 @@ Each of the four node banks and the leaf bank has one arbiter. Its
 requesters are lane A, lane B and the load port. The load port has the
 highest priority. Between the lanes, the lane that lost the last conflict at
 that bank wins the next one, so neither lane can lose twice in a row at one
-bank. A grant is for one cycle, and the bank mux select is the registered
-grant.
+bank. After reset lane A wins the first conflict at every bank. A grant is
+for one cycle, and the bank mux select is the registered grant.
 
 3 Miss queue
 ============
 
 Each lane has one miss queue, a first-in first-out list of tree numbers with
 one entry for each tree at most, so ``TREES`` entries. A step that loses at S1
-or S3 does not change its tree's state. Its tree number enters the queue and
-the tree waits. At S0 a non-empty queue has priority over the round-robin
-order, and the round-robin pointer does not advance in a replay cycle. A
+or S3 does not change its tree's level or address. Its tree number enters the
+queue and the tree waits for replay. A step lost at S3 and a step lost at S1
+can enter the queue in one cycle, the S3 step first, so the queue takes two
+entries a cycle. At S0 a non-empty queue has priority over the round-robin
+order, and the round-robin pointer does not advance in a replay cycle. S0 reads the
+queue as it stood at the start of the cycle, so a step lost in a cycle
+replays no earlier than the next. A
 replayed step starts again at S0, so a level-5 step that lost the leaf bank
 reads its node again.
 
@@ -68,7 +76,8 @@ The lane keeps two accumulators, one for each slot, so that trees of the next
 document can start while the last trees of the previous one drain. When all
 ``TREES`` trees of a document have resolved level 5, its score is ready. The
 tile's score output returns the scores of both lanes in document order and
-releases the slot with each score.
+releases the slot with each score, one cycle after the document's last leaf
+is added.
 
 4 Rules that the protocol must keep
 ===================================
@@ -86,3 +95,151 @@ The model check and the testbench hold the lane to these rules:
 * no state is reached in which a lane holds a waiting step that can never
   issue (no deadlock), and a waiting step issues within a bounded number of
   cycles (no starvation).
+
+5 Model check
+=============
+
+The miss queue and bank arbitration protocol is checked by two Murphi models
+in ``formal/``, explored with rumur. The message model
+(``miss_queue_messages.m``) holds the lanes, arbiters, miss queues,
+accumulators and score order as actors that exchange requests, grants,
+losses, replays, leaf requests, completions and score releases in any
+interleaving. A reply that the receiving tree's state does not expect is an
+error. The pipeline model (``walk_pipeline.m``) steps both lanes cycle by
+cycle through S0 to S5 with the tree state table, the miss queue, the stage
+registers, the node and leaf bank outputs, the arbiters' last-loser state,
+the accumulators and the score order. It has only the stalls and bypasses of
+sections 1 to 3.
+
+5.1 Sizes
+---------
+
+Both models run at the smallest size at which requests collide, listed
+below.
+
+.. table::
+
+   ====================  ======  =====  ==================================================
+   Item                  Design  Model  Reason
+   ====================  ======  =====  ==================================================
+   Lanes                 2       2      both lanes must meet at a bank
+   Trees for each lane   16      2      two trees give S1 and S3 losses in one cycle
+   Cold levels           4       2      level 4 stands for levels 2 to 4, level 5 is kept
+   Node banks            4       2      two banks give both a conflict and a miss
+   Leaf bank             1       1
+   Slots for each lane   2       2      overlap of two documents in one lane
+   Leaf value            int16   1 bit  sums are compared modulo 2
+   ====================  ======  =====  ==================================================
+
+Node placement is free in the pipeline model. The bank of each lane's next
+node is chosen at every resolve, while the first cold node of a tree sits in
+bank ``(tree + slot) mod 2``. In the message model placement and paths are
+fixed by tree, slot and level, because the free interleaving already brings
+the lanes together on every bank. In the pipeline model lane A's documents
+are written as soon as their slot is free and lane B's at any later cycle,
+which gives every phase between the lanes. A free write time for both lanes
+did not finish within the limit.
+
+5.2 Properties
+--------------
+
+The properties below are checked in every reachable state. Murphi has no
+liveness over paths, so starvation is bounded by counters, and rumur's
+``liveness`` checks that an empty scorer can be reached from every state.
+
+.. table::
+
+   ============  =================================================================  ========
+   Class         Property                                                           Models
+   ============  =================================================================  ========
+   Ownership     read data reaches only the granted lane, with the record or leaf   both
+                 word at the granted address
+   Ownership     every step that entered S1 is in exactly one stage or queued       pipeline
+                 exactly once, and a queued tree is in its queue once
+   Data          each tree adds one leaf to each document, the score equals the     both
+                 sum of the trees' leaves, and no leaf lands in an empty slot
+   Order         each tree passes its levels in order without a skip or repeat,     both
+                 and scores leave in the order A0, B0, A1, B1
+   Deadlock      an empty scorer is reachable from every state, and no state is     both
+                 stuck
+   Starvation    a level step loses at most twice, and a ready tree waits behind    pipeline
+                 replays at most one cycle
+   Load port     a load request never meets a lane request                          message
+   ============  =================================================================  ========
+
+5.3 Results
+-----------
+
+Both models pass. The figures below come from ``make -f formal/model.mk
+model`` with 4 verifier threads.
+
+.. table::
+
+   =======================  =========  ===========  ========
+   Model                    States     Rules fired  Time (s)
+   =======================  =========  ===========  ========
+   miss_queue_messages.m    3,678,424  13,852,768   61
+   walk_pipeline.m          5,052,438  7,734,094    177
+   =======================  =========  ===========  ========
+
+Each model was seen to fail on a broken rule. Fixed priority for lane A in
+place of last-loser-wins broke the loss bound in the pipeline model after
+482,967 states. A lost step that moved its tree to the next level failed the
+level order check after 2,051 states. A loser dropped instead of queued left
+its tree waiting for a reply that never came, and the message model reported
+a deadlock after 68,881 states.
+
+5.4 Findings
+------------
+
+A step can lose more than once in a row. Last-loser-wins acts between lanes,
+not between steps, so a level-5 step that loses a node bank can replay, win
+it and then lose the leaf bank. In the message model a step also loses the
+same bank again when another step of its own lane has used the lane's turn
+there in between. The pipeline model with two trees saw at most two losses
+for one level step. With 16 trees no fixed bound was derived. The losses are
+still bounded, because the other lane can run at most two documents ahead
+under the score order, and then stops requesting. The testbench records the
+largest number of losses of one step.
+
+A lost S3 step and a lost S1 step of one lane can meet in one cycle, so the
+miss queue takes two entries a cycle (section 3).
+
+A load request meets a lane request if admission opens while a model access
+is still in flight. The tile relies on the top's rule that model accesses
+happen only while the lanes are idle, and on the 32 beats of a document
+taking longer than a write (8 cycles).
+
+5.5 Rules decided
+-----------------
+
+The protocol text left the points below open. They are rules of this
+specification and are written into sections 1 to 3.
+
+.. table::
+
+   ===  ===========================================================================
+   No.  Rule
+   ===  ===========================================================================
+   1    A lost step keeps its tree's level and address, and the tree state
+        becomes waiting.
+   2    The S3 loser enters the miss queue ahead of the S1 loser of the same cycle.
+   3    S0 reads the miss queue and the tree states as they stood at the start of
+        the cycle. Nothing written in a cycle is bypassed to S0.
+   4    The round-robin pointer moves to the tree after the one issued.
+   5    After reset lane A wins the first conflict at every bank.
+   6    A tree that has added its leaf moves to its other slot and starts when that
+        slot holds a document whose leaf it has not yet added.
+   7    A score leaves one cycle after its document's last leaf is added.
+   ===  ===========================================================================
+
+5.6 Left out
+------------
+
+The models leave out the feature store, the hot tier's timing (trees start
+the cycle after their document is present), the compare itself (paths are
+chosen freely or fixed), leaf values wider than one bit, and the load port's
+own reads and writes. The pipeline model has no load port, since it cannot
+meet a lane under the rule above. The bounds of section 5.2 hold at two trees
+a lane only. Longer miss queues, more trees between a loss and its replay,
+and throughput are left to the testbench.
