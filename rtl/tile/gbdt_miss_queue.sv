@@ -1,0 +1,92 @@
+// ==========================================================================
+// gbdt_miss_queue.sv  Replay queue of trees that lost a bank
+// ==========================================================================
+
+module gbdt_miss_queue #(
+  parameter int TREES = gbdt_pkg::TREES
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic                      push_first,
+  input  logic [$clog2(TREES)-1:0]  first_tree,
+  input  logic                      push_second,
+  input  logic [$clog2(TREES)-1:0]  second_tree,
+
+  input  logic                      pop,
+  output logic                      head_valid,
+  output logic [$clog2(TREES)-1:0]  head_tree
+);
+
+  localparam int TREE_W  = $clog2(TREES);
+  localparam int COUNT_W = $clog2(TREES + 1);
+
+  logic [TREES-1:0][TREE_W-1:0] entry;
+  logic [COUNT_W-1:0]           count;
+  logic [COUNT_W-1:0]           kept;
+  logic [COUNT_W-1:0]           second_index;
+
+  // The head sits in entry 0, and a pop shifts the queue down. The first
+  // push (the S3 loser) lands ahead of the second (the S1 loser).
+  assign head_valid = (count != '0);
+  assign head_tree = entry[0];
+
+  assign kept = count - COUNT_W'(pop);
+  assign second_index = kept + COUNT_W'(push_first);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end
+    else begin
+      count <= kept + COUNT_W'(push_first) + COUNT_W'(push_second);
+    end
+  end
+
+  for (genvar index = 0; index < TREES; index++) begin : g_entry
+    logic [TREE_W-1:0] shifted;
+
+    if (index < TREES - 1) begin : g_shift
+      assign shifted = pop ? entry[index + 1] : entry[index];
+    end
+    else begin : g_last
+      assign shifted = entry[index];
+    end
+
+    always_ff @(posedge clk) begin
+      if (push_first && kept == COUNT_W'(index)) begin
+        entry[index] <= first_tree;
+      end
+      else if (push_second && second_index == COUNT_W'(index)) begin
+        entry[index] <= second_tree;
+      end
+      else begin
+        entry[index] <= shifted;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // Pop only a queued tree, never overflow
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    32'(count) - 32'(pop) + 32'(push_first) + 32'(push_second) <= TREES);
+
+  // A tree is queued at most once
+  assert property (@(posedge clk) disable iff (!rst_n)
+    push_first && push_second |-> first_tree != second_tree);
+
+  for (genvar index = 0; index < TREES; index++) begin : g_once
+    assert property (@(posedge clk) disable iff (!rst_n)
+      push_first && COUNT_W'(index) < count |-> entry[index] != first_tree);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      push_second && COUNT_W'(index) < count |-> entry[index] != second_tree);
+  end
+`endif
+
+endmodule
