@@ -116,17 +116,10 @@ Either way the document is scored, its result has bit 48 set and the
 A document is admitted before its beat 0 is taken. It is admitted when
 ``CTRL.enable`` is set, the core is out of reset, the tile slot that it will
 use is free in every tile and the result path has room for it. Once beat 0 of
-a document has been taken, the beats of that document are taken at the rate
-the source offers them, with the one exception given below. The scorer may hold ``s_axis_tready`` low between
-documents for as long as admission is closed, and while it fills a short
-document with missing beats.
-
-The ``s_axis_`` inputs are registered before any logic, so ``tlast`` is seen
-one cycle after its beat is taken and ``s_axis_tready`` is decided from the
-beat count. When the next document cannot be admitted, ``s_axis_tready`` may
-be low for beat 31 after a cycle in which the source offered no beat. After a
-framing fault the first beat of the next document may be taken before that
-document is admitted, and it waits in the input queue until admission opens.
+a document has been taken, every beat of that document up to and including
+the one with ``tlast`` is taken in the cycle in which it is offered. The
+scorer may hold ``s_axis_tready`` low between documents for as long as
+admission is closed, and while it fills a short document with missing beats.
 
 Document n after reset goes to lane n mod 2 and slot (n div 2) mod 2 in every
 tile. A slot is free once the scores of its previous document have left all
@@ -321,8 +314,8 @@ on ``pclk``, up to 3 ``pclk`` cycles later.
 synchronizer in ``pclk``, and reaches the ``clk`` side of the APB logic
 through a synchronizer in ``clk``. ``presetn`` alone:
 
-* returns ``apb_pready`` and ``apb_pslverr`` to 0 and abandons an access in
-  flight,
+* returns ``apb_pready`` and ``apb_pslverr`` to 0 from the second ``pclk``
+  edge after ``presetn`` falls, and abandons an access in flight,
 * clears ``CTRL``, ``LOAD_ADDR`` and ``LOAD_DATA_HI``, so admission closes,
 * lets every admitted document finish and leave on ``m_axis_``.
 

@@ -1,0 +1,63 @@
+# ==========================================================================
+# gbdt_scorer.toml  Sign-off configuration of the scorer top
+# ==========================================================================
+
+include = "signoff/gbdt_scorer.limits.toml"
+design  = "designs/gbdt_scorer.json"
+patience = 4
+
+[files]
+synth = "build/gbdt_scorer/synth.v"
+def   = "build/gbdt_scorer/final.def"
+gds   = "build/gbdt_scorer/final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/gbdt_scorer.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gbdt_scorer.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Hardened tile and memories
+# --------------------------------------------------------------------------
+[[macro]]
+name = "gbdt_tile"
+lef  = "build/gbdt_tile/views/gbdt_tile.lef"
+gds  = "build/gbdt_tile/final.gds"
+lib  = { slow = "build/gbdt_tile/views/gbdt_tile_ss.lib", typical = "build/gbdt_tile/views/gbdt_tile_tt.lib", fast = "build/gbdt_tile/views/gbdt_tile_ff.lib" }
+report = "build/signoff/gbdt_tile/report.json"
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "both resets are asynchronous pins, released through synchronizers"
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
