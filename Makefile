@@ -1,0 +1,99 @@
+# ==========================================================================
+# Makefile  Scorer build, layout stages, views and checks
+# ==========================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# --------------------------------------------------------------------------
+# Tile sources and settings
+# --------------------------------------------------------------------------
+TILE_DIR       := build/gbdt_tile
+TILE_FLOW      := flow/gbdt_tile
+TILE_RTL       := rtl/common/gbdt_pkg.sv \
+                  $(filter-out rtl/common/gbdt_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                  $(wildcard rtl/tile/*.sv)
+TILE_FUNC_SDC  := constraints/gbdt_tile.func.sdc
+TILE_SHIFT_SDC := constraints/gbdt_tile.shift.sdc
+TILE_VIEWS     := $(TILE_DIR)/views
+TILE_CORNERS   := ss tt ff
+TILE_SETTINGS  := $(TILE_FLOW)/setup.tcl flow/lib.tcl
+
+# --------------------------------------------------------------------------
+# Tile synthesis
+# --------------------------------------------------------------------------
+.PHONY: synth-tile
+synth-tile: $(TILE_DIR)/synth.v
+
+$(TILE_DIR)/synth.v: $(TILE_RTL) $(TILE_FUNC_SDC) tools/synth.tcl tools/tools.mk
+	$(call synthesize,gbdt_tile,$(TILE_DIR),$(TILE_FUNC_SDC),$(TILE_RTL))
+
+# --------------------------------------------------------------------------
+# Tile layout through placement
+# --------------------------------------------------------------------------
+# Each stage saves a database and a DEF, and make restarts from the first
+# stage whose inputs changed.
+.PHONY: floorplan-tile global-place-tile place-tile
+floorplan-tile:    $(TILE_DIR)/floorplan.odb
+global-place-tile: $(TILE_DIR)/global_place.odb
+place-tile:        $(TILE_DIR)/place.odb
+
+$(TILE_DIR)/floorplan.odb: $(TILE_DIR)/synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_SETTINGS) $(TILE_FUNC_SDC)
+	$(call layout,$(TILE_FLOW)/floorplan.tcl,$(TILE_DIR),floorplan,$(TILE_DIR)/synth.v,$(TILE_FUNC_SDC))
+
+$(TILE_DIR)/global_place.odb: $(TILE_DIR)/floorplan.odb $(TILE_FLOW)/global_place.tcl $(TILE_SETTINGS)
+	$(call layout,$(TILE_FLOW)/global_place.tcl,$(TILE_DIR),global_place,$(TILE_DIR)/synth.v,$(TILE_FUNC_SDC))
+
+$(TILE_DIR)/place.odb: $(TILE_DIR)/global_place.odb $(TILE_FLOW)/place.tcl $(TILE_SETTINGS)
+	$(call layout,$(TILE_FLOW)/place.tcl,$(TILE_DIR),place,$(TILE_DIR)/synth.v,$(TILE_FUNC_SDC))
+	grep -h "worst slack\|tns" $(TILE_DIR)/reports/place_summary.rpt
+
+# --------------------------------------------------------------------------
+# Tile views for the top
+# --------------------------------------------------------------------------
+# One session for each corner, from an SDC without driving cells, because
+# the timing model would count the clock port's driver into every arc.
+.PHONY: views-tile
+views-tile: $(TILE_VIEWS)/gbdt_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/gbdt_tile_$(corner).lib)
+
+$(TILE_VIEWS)/gbdt_tile.views.sdc: $(TILE_FUNC_SDC)
+	mkdir -p $(TILE_VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+$(TILE_VIEWS)/gbdt_tile_%.lib: $(TILE_DIR)/place.odb $(TILE_VIEWS)/gbdt_tile.views.sdc $(TILE_FLOW)/views.tcl $(TILE_SETTINGS)
+	$(call layout_view,$(TILE_FLOW)/views.tcl,$(TILE_DIR),$*,$(TILE_VIEWS)/gbdt_tile.views.sdc)
+
+$(TILE_VIEWS)/gbdt_tile.lef: $(TILE_VIEWS)/gbdt_tile_ss.lib
+
+# --------------------------------------------------------------------------
+# Tile floorplan and scan targets
+# --------------------------------------------------------------------------
+.PHONY: check-floorplan-tile
+check-floorplan-tile: $(TILE_DIR)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(TILE_DIR)/place.def --settings $(TILE_FLOW)/setup.tcl \
+	  --lef-dir $(PLATFORM_DIR)/lef --placed
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+# The tile through global placement, held to its constraints in both modes,
+# its supplies and its floorplan; then its netlist against the RTL.
+.PHONY: ci ci-flow ci-equivalence
+ci: ci-flow ci-equivalence
+
+ci-flow: $(TILE_DIR)/global_place.odb
+	$(call layout_check,$(TILE_DIR),global_place,$(TILE_FUNC_SDC),$(TILE_FLOW)/setup.tcl)
+	$(call layout_check,$(TILE_DIR),global_place,$(TILE_SHIFT_SDC),$(TILE_FLOW)/setup.tcl)
+	$(PYTHON) scripts/check_floorplan.py --def $(TILE_DIR)/global_place.def --settings $(TILE_FLOW)/setup.tcl \
+	  --lef-dir $(PLATFORM_DIR)/lef
+
+ci-equivalence: $(TILE_DIR)/global_place.odb
+	$(call equivalence,gbdt_tile,$(TILE_DIR)/equivalence,$(TILE_DIR)/global_place.v,$(TILE_DIR)/stages,$(TILE_RTL))
+
+# --------------------------------------------------------------------------
+# Other levels
+# --------------------------------------------------------------------------
+-include flow/gbdt_scorer/scorer.mk
+-include formal/model.mk

@@ -1,0 +1,88 @@
+# ==========================================================================
+# setup.tcl  Scoring tile libraries and layout settings
+# ==========================================================================
+
+source [file join [file dirname [info script]] .. lib.tcl]
+
+set_thread_count $::env(NUM_CORES)
+
+set platform $::env(PLATFORM_DIR)
+set design   gbdt_tile
+
+# --------------------------------------------------------------------------
+# Cells and macros
+# --------------------------------------------------------------------------
+set flavours {L R}
+set macros   {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+
+# --------------------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------------------
+# Setup at SS (0.63 V, 100 C), hold at FF as well. A step that writes the
+# timing view of one corner loads that corner alone. The macros have a
+# typical view only, which serves every corner under the SDC's derate.
+set corners {ss ff}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [string toupper $corner]
+    foreach flavour $flavours {
+        foreach {group release suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 {}} {
+            read_liberty -corner $corner \
+                $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_$release.lib$suffix
+        }
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# Same cells barred as in synthesis. The HB delay cells stay barred here,
+# since placement would take them as buffers on late paths; hold repair
+# frees them. The kit's FF view of the RVT XOR2 and XNOR2 lacks arcs of
+# their SS view, so they are barred.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*
+              XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+# 112 x 106 um holds the macros (2,575 um2) and the scan netlist at 53%.
+set die_width       112.0
+set die_height      106.0
+set core_margin     1.08
+set site            asap7sc7p5t
+set target_util     0.53
+set util_tolerance  0.03
+
+# Rows are cut this far around every macro.
+set macro_halo      2.0
+
+# Macro pins are on M4, so a macro's origin goes on the M4 track pitch.
+set macro_grid_y    0.048
+
+# Width of the pin channel shared by a mirrored pair of node banks.
+set pair_channel    14.04
+
+# --------------------------------------------------------------------------
+# Routing and pins
+# --------------------------------------------------------------------------
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+set pin_layer_hor   M4
+set pin_layer_ver   M5
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+set place_density   0.65
