@@ -98,13 +98,13 @@ completed as follows, and the result then carries the framing error flag:
 
 .. table::
 
-   ======================  ===================================================
-   Case                    Handling
-   ======================  ===================================================
-   ``tlast`` on beat n<31  beats n+1 to 31 are filled with 0xFF (all missing)
-   no ``tlast`` on beat 31 beats 32 onwards are accepted and discarded up to
-                           and including the beat with ``tlast``
-   ======================  ===================================================
+   ========================  ===================================================
+   Case                      Handling
+   ========================  ===================================================
+   ``tlast`` on beat n < 31  beats n+1 to 31 are filled with 0xFF (all missing)
+   no ``tlast`` on beat 31   beats 32 onwards are accepted and discarded up to
+                             and including the beat with ``tlast``
+   ========================  ===================================================
 
 Either way the document is scored, its result has bit 48 set and the
 ``FRAME_ERRORS`` counter counts it. The next document starts on the beat after
@@ -185,19 +185,19 @@ The registers are listed below. All reset values hold after either reset.
 
 .. table::
 
-   ======  ==============  ====  ===========  ==================================================
-   Offset  Name            Type  Reset        Fields
-   ======  ==============  ====  ===========  ==================================================
-   0x000   ``ID``          RO    0x47424454   Identification, read in ``pclk`` only
-   0x004   ``CTRL``        RW    0            bit 0 ``enable``: admission open
-   0x008   ``STATUS``      RO    1            bit 0 ``drained`` (section 5.3)
-   0x00C   ``FRAME_ERRORS`` RO   0            Documents with a framing error, wraps at 2^32
-   0x010   ``DOC_COUNT``   RO    0            Results sent on ``m_axis_``, wraps at 2^32
-   0x014   ``TREES``       RO    ``TREES``    Trees in each tile
-   0x020   ``LOAD_ADDR``   RW    0            bits 9:0 ``address``, 13:12 ``space``, 18:16 ``tile``
-   0x024   ``LOAD_DATA_HI`` RW   0            Bits 63:32 of model data
-   0x028   ``LOAD_DATA``   RW    \-           Model access window (section 5.4)
-   ======  ==============  ====  ===========  ==================================================
+   ======  ================  ====  ==========  ======================================================
+   Offset  Name              Type  Reset       Fields
+   ======  ================  ====  ==========  ======================================================
+   0x000   ``ID``            RO    0x47424454  Identification, read in ``pclk`` only
+   0x004   ``CTRL``          RW    0           bit 0 ``enable``: admission open
+   0x008   ``STATUS``        RO    1           bit 0 ``drained`` (section 5.3)
+   0x00C   ``FRAME_ERRORS``  RO    0           Documents with a framing error, wraps at 2^32
+   0x010   ``DOC_COUNT``     RO    0           Results sent on ``m_axis_``, wraps at 2^32
+   0x014   ``TREES``         RO    ``TREES``   Trees in each tile
+   0x020   ``LOAD_ADDR``     RW    0           bits 9:0 ``address``, 13:12 ``space``, 18:16 ``tile``
+   0x024   ``LOAD_DATA_HI``  RW    0           Bits 63:32 of model data
+   0x028   ``LOAD_DATA``     RW    \-          Model access window (section 5.4)
+   ======  ================  ====  ==========  ======================================================
 
 ``CTRL`` and every register below it live in the ``clk`` domain, so a reset of
 either domain clears them. ``FRAME_ERRORS`` and ``DOC_COUNT`` are cleared by
