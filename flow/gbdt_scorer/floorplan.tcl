@@ -1,0 +1,312 @@
+# ==========================================================================
+# floorplan.tcl  Scorer top floorplan, tiles, pins and power grid
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# The layout is built with scan_en free, so that its buffer tree is sized
+# and the shift paths get hold repair; the sign-off modes fix it by case.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc snap {value grid} {
+    expr {round($value / $grid) * $grid}
+}
+
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+# --------------------------------------------------------------------------
+# Tile grid
+# --------------------------------------------------------------------------
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "gbdt_tile"} {
+        lappend tiles [$inst getName]
+    }
+}
+set tiles [lsort -dictionary $tiles]
+if {$tiles ne {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}} {
+    error "floorplan: expected tiles u_tile_0 to u_tile_7, found $tiles"
+}
+set tile_master [[$block findInst u_tile_0] getMaster]
+set tile_width  [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+
+# Column c holds u_tile_c in the upper row (R0, pins down) and u_tile_c+4 in
+# the lower row (MX, pins up), so both tiles of a column share one column
+# station on the spine.
+set column_pitch [snap [expr {$tile_width + $tile_channel}] $tile_grid_x]
+set first_column [snap [expr {$edge_margin + $west_width}] $tile_grid_x]
+set lower_bottom [snap $edge_margin $row_height]
+set lower_top    [expr {$lower_bottom + $tile_height}]
+set upper_bottom [snap [expr {$lower_top + $spine_height}] $row_height]
+set upper_top    [expr {$upper_bottom + $tile_height}]
+
+# The core ends on whole sites and rows past the last tile, and the die on
+# the tile grid past the edge margin.
+set core_left   [snap $edge_margin $tile_grid_x]
+set core_bottom $lower_bottom
+set core_right  [expr {$core_left + [snap_up [expr {$first_column + 3 * $column_pitch + $tile_width - $core_left}] $site_width]}]
+set core_top    [expr {$core_bottom + [snap_up [expr {$upper_top - $core_bottom}] $row_height]}]
+set die_width   [snap_up [expr {$core_right + $edge_margin}] $tile_grid_x]
+set die_height  [snap_up [expr {$core_top + $edge_margin}] $row_height]
+
+# --------------------------------------------------------------------------
+# Die and rows
+# --------------------------------------------------------------------------
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# Cells live only in the west column and on the spine. Rows beside the tile
+# rows are cut back to the west column, and those under or over the tiles
+# are removed, so the channels and edges stay free for routing.
+set west_right   [expr {$first_column - $tile_halo}]
+set spine_bottom [expr {$lower_top + $tile_halo}]
+set spine_top    [expr {$upper_bottom - $tile_halo}]
+
+foreach row [$block getRows] {
+    set box    [$row getBBox]
+    set bottom [microns [$box yMin]]
+    set top    [microns [$box yMax]]
+    if {$bottom >= $spine_bottom && $top <= $spine_top} continue
+
+    set name   [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    set sites  [expr {int(floor(($west_right - [microns [lindex $origin 0]]) / $site_width))}]
+    set row_site [$row getSite]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites [$row_site getWidth]
+}
+
+# --------------------------------------------------------------------------
+# Tiles
+# --------------------------------------------------------------------------
+for {set column 0} {$column < 4} {incr column} {
+    set left [expr {$first_column + $column * $column_pitch}]
+    place_macro -macro_name u_tile_$column \
+        -location [list $left $upper_bottom] -orientation R0
+    place_macro -macro_name u_tile_[expr {$column + 4}] \
+        -location [list $left $lower_bottom] -orientation MX
+}
+foreach name $tiles {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# --------------------------------------------------------------------------
+# Taps
+# --------------------------------------------------------------------------
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2 and straps on M5 and M6 feed the cells. M7 runs over
+# the whole die and lands on the tiles' M6 supply pins. M8 and M9 carry
+# power only, and the bumps land on M9.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0  -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 4.0  -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 4.0  -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# V6 and V8 arrays at the default pitch break the cut spacing rules, so both
+# get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The tiles take only vias from the M7 straps onto their M6 pins.
+define_pdn_grid -name tile -macro -cells gbdt_tile -voltage_domains CORE \
+    -halo [list $tile_halo $tile_halo $tile_halo $tile_halo]
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+# The fabric stream meets the west edge at the spine, inputs above the clock
+# and outputs below. APB, scan_en and the top's own chains leave by the
+# south edge under the west column. The chains of column c (tiles c and c+4)
+# leave by the south edge at the channel west of that column, the side of
+# the tiles' scan pins, and reach the spine up the channel.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set spine_middle [expr {($lower_top + $upper_bottom) / 2}]
+proc edge_span {middle low high} {
+    format %.2f-%.2f [expr {$middle + $low}] [expr {$middle + $high}]
+}
+set_io_pin_constraint -region left:[edge_span $spine_middle -0.5 0.5] -pin_names [get_ports {clk rst_n}]
+set_io_pin_constraint -region left:[edge_span $spine_middle 1 14]     -pin_names [get_ports s_axis_*]
+set_io_pin_constraint -region left:[edge_span $spine_middle -14 -1]   -pin_names [get_ports m_axis_*]
+
+set_io_pin_constraint -region bottom:[edge_span $core_left 2 26] -pin_names [get_ports {pclk presetn apb_*}]
+set_io_pin_constraint -region bottom:[edge_span $core_left 30 42] \
+    -pin_names [get_ports {scan_en scan_in[8] scan_in[9] scan_out[8] scan_out[9]}]
+for {set column 0} {$column < 4} {incr column} {
+    set lower [expr {$column + 4}]
+    set channel_middle [expr {$first_column + $column * $column_pitch - $tile_channel / 2}]
+    set_io_pin_constraint -region bottom:[edge_span $channel_middle -2 2] \
+        -pin_names [get_ports "scan_in\[$column\] scan_out\[$column\] scan_in\[$lower\] scan_out\[$lower\]"]
+}
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 2 -min_distance_in_tracks
+
+# --------------------------------------------------------------------------
+# Scan flops
+# --------------------------------------------------------------------------
+# Flops take their scan twins before the regions are filled, because a
+# swapped master leaves its group.
+set swapped [swap_scan_flops scan_en TIELOx1_ASAP7_75t_R L]
+puts "floorplan: $swapped flops swapped to their scan twins"
+
+# The scan twins and the tie cell take their supplies like every other cell.
+global_connect
+
+# --------------------------------------------------------------------------
+# Stations
+# --------------------------------------------------------------------------
+# The stations are found by the data flow, from the tiles back to the root
+# and from the tiles out to the return stations, and each stage is held to
+# its own part of the spine by a region.
+source [file join [file dirname [info script]] stations.tcl]
+
+# A region takes its registers and the logic in front of their D pins, as
+# far as other registers and ports, unless another region has claimed it.
+# Buffers and inverters stay free to follow their loads.
+proc confine {name box registers} {
+    if {[llength $registers] == 0} { error "floorplan: no registers for region $name" }
+    set region [odb::dbRegion_create $::block $name]
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $::dbu)} }]
+    set group [odb::dbGroup_create $region $name]
+
+    set insts [lmap cell $registers { $::block findInst [get_full_name $cell] }]
+    foreach cell [get_fanin -to [get_pins -of_objects $registers -filter "name == D"] -only_cells] {
+        set cell_name [get_full_name $cell]
+        if {$cell_name eq "" || [is_register $cell]} continue
+        set inst [$::block findInst $cell_name]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]]} continue
+        lappend insts $inst
+    }
+
+    set count 0
+    foreach inst [lsort -unique $insts] {
+        if {[$inst getGroup] ne "NULL"} continue
+        $group addInst $inst
+        incr count
+    }
+    puts [format "floorplan: region %-9s %5d cells in %.1f %.1f %.1f %.1f" $name $count {*}$box]
+}
+
+# Signal pins of the tile, as offsets along its spine edge.
+set pin_offsets {}
+foreach term [$tile_master getMTerms] {
+    if {[$term getSigType] ne "SIGNAL"} continue
+    foreach pin [$term getMPins] {
+        foreach shape [$pin getGeometry] {
+            lappend pin_offsets [microns [$shape xMin]] [microns [$shape xMax]]
+        }
+    }
+}
+set pin_first [tcl::mathfunc::min {*}$pin_offsets]
+set pin_last  [tcl::mathfunc::max {*}$pin_offsets]
+
+# Spine station s feeds columns 2s and 2s+1 from the spine across the
+# channel between them. Column and return stations of column c lie under
+# the pins of its tiles, clear of the spine stations.
+set spine_boxes {}
+for {set spine 0} {$spine < 2} {incr spine} {
+    set middle [expr {$first_column + (2 * $spine + 1) * $column_pitch - $tile_channel / 2}]
+    lappend spine_boxes [list [expr {$middle - $spine_station_width / 2}] $spine_bottom \
+                              [expr {$middle + $spine_station_width / 2}] $spine_top]
+}
+
+set stages [station_stages]
+for {set column 0} {$column < 4} {incr column} {
+    set spine [expr {$column / 2}]
+    set left  [expr {$first_column + $column * $column_pitch + $pin_first - 2}]
+    set right [expr {$first_column + $column * $column_pitch + $pin_last + 2}]
+    if {$column % 2 == 0} {
+        set right [expr {min($right, [lindex $spine_boxes $spine 0])}]
+    } else {
+        set left [expr {max($left, [lindex $spine_boxes $spine 2])}]
+    }
+    confine column_$column [list $left $spine_bottom $right $spine_top] \
+        [concat [dict get $stages column_$column] [dict get $stages return_$column]]
+}
+for {set spine 0} {$spine < 2} {incr spine} {
+    confine spine_$spine [lindex $spine_boxes $spine] [dict get $stages spine_$spine]
+}
+
+# The root station stands where the west column meets the spine.
+confine root [list [expr {$west_right - 20}] [expr {$spine_bottom - 8}] $west_right [expr {$spine_top + 8}]] \
+    [dict get $stages root]
+
+# Score collection and reduction stay together in the west column, north of
+# the spine, so that the pop of all eight FIFOs and the adder tree are short.
+# The APB slave takes the south end of the column, at its pins.
+proc unit_registers {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![regexp $pattern [$inst getName]]} continue
+        set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+        if {[is_register $cell]} { lappend found $cell }
+    }
+    return $found
+}
+
+confine collect [list $core_left [expr {$spine_top + 10}] $west_right [expr {$spine_top + 60}]] \
+    [unit_registers {^u_score_collect\.|^u_reduction\.}]
+confine apb [list $core_left $core_bottom $west_right [expr {$core_bottom + 30}]] \
+    [unit_registers {^u_apb_slave\.}]
+
+# --------------------------------------------------------------------------
+# Report and save
+# --------------------------------------------------------------------------
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set cell_area [std_cell_area]
+puts [format "floorplan: die %.3f x %.3f um, columns at %.3f pitch %.3f, rows %.3f and %.3f" \
+    $die_width $die_height $first_column $column_pitch $lower_bottom $upper_bottom]
+puts [format "floorplan: row area %.1f um2, cells %.1f um2, utilization %.1f%%" \
+    $row_area $cell_area [expr {100.0 * $cell_area / $row_area}]]
+foreach name $tiles {
+    set inst [$block findInst $name]
+    set box  [$inst getBBox]
+    puts [format "floorplan: %s %s at %.3f %.3f" $name [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+save_stage floorplan

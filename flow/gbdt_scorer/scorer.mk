@@ -1,0 +1,81 @@
+# ==========================================================================
+# scorer.mk  Scorer top build and layout stages
+# ==========================================================================
+# Included by the root Makefile after tools.mk.
+
+# --------------------------------------------------------------------------
+# Top sources and settings
+# --------------------------------------------------------------------------
+SCORER_DIR       := build/gbdt_scorer
+SCORER_FLOW      := flow/gbdt_scorer
+SCORER_RTL       := rtl/common/gbdt_pkg.sv \
+                    $(filter-out rtl/common/gbdt_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                    $(wildcard rtl/top/*.sv)
+SCORER_FUNC_SDC  := constraints/gbdt_scorer.func.sdc
+SCORER_SHIFT_SDC := constraints/gbdt_scorer.shift.sdc
+SCORER_SETTINGS  := $(SCORER_FLOW)/setup.tcl $(SCORER_FLOW)/stations.tcl flow/lib.tcl
+
+# The tile is a hardened block, read by its abstract and its SS and FF
+# timing views. The tile flow writes them after placement.
+TILE_VIEWS       ?= build/gbdt_tile/views
+SCORER_TILE_LEF  ?= $(TILE_VIEWS)/gbdt_tile.lef
+SCORER_TILE_SS   ?= $(TILE_VIEWS)/gbdt_tile_ss.lib
+SCORER_TILE_FF   ?= $(TILE_VIEWS)/gbdt_tile_ff.lib
+
+# --------------------------------------------------------------------------
+# Top synthesis
+# --------------------------------------------------------------------------
+# The tile's SS view stands in for the SRAMs, and the asynchronous-reset
+# flop is freed for the reset synchronizers.
+.PHONY: synth-top
+synth-top: $(SCORER_DIR)/synth.v
+
+$(SCORER_DIR)/synth.v: MACRO_LIBS := $(SCORER_TILE_SS)
+$(SCORER_DIR)/synth.v: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
+$(SCORER_DIR)/synth.v: $(SCORER_RTL) $(SCORER_FUNC_SDC) $(SCORER_TILE_SS) tools/synth.tcl tools/tools.mk
+	$(call synthesize,gbdt_scorer,$(SCORER_DIR),$(SCORER_FUNC_SDC),$(SCORER_RTL))
+
+# --------------------------------------------------------------------------
+# Top layout through placement
+# --------------------------------------------------------------------------
+# Each stage saves a database and a DEF, and make restarts from the first
+# stage whose inputs changed. The placed DEF is what the early sign-off run
+# reads.
+.PHONY: floorplan-top global-place-top place-top
+floorplan-top:    $(SCORER_DIR)/floorplan.odb
+global-place-top: $(SCORER_DIR)/global_place.odb
+place-top:        $(SCORER_DIR)/place.odb
+
+SCORER_STAGES := $(SCORER_DIR)/floorplan.odb $(SCORER_DIR)/global_place.odb $(SCORER_DIR)/place.odb
+$(SCORER_STAGES): export TILE_LEF    := $(abspath $(SCORER_TILE_LEF))
+$(SCORER_STAGES): export TILE_LIB_SS := $(abspath $(SCORER_TILE_SS))
+$(SCORER_STAGES): export TILE_LIB_FF := $(abspath $(SCORER_TILE_FF))
+
+$(SCORER_DIR)/floorplan.odb: $(SCORER_DIR)/synth.v $(SCORER_FLOW)/floorplan.tcl $(SCORER_SETTINGS) $(SCORER_FUNC_SDC) \
+                             $(SCORER_TILE_LEF) $(SCORER_TILE_FF)
+	$(call layout,$(SCORER_FLOW)/floorplan.tcl,$(SCORER_DIR),floorplan,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
+
+$(SCORER_DIR)/global_place.odb: $(SCORER_DIR)/floorplan.odb $(SCORER_FLOW)/global_place.tcl $(SCORER_SETTINGS)
+	$(call layout,$(SCORER_FLOW)/global_place.tcl,$(SCORER_DIR),global_place,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
+
+$(SCORER_DIR)/place.odb: $(SCORER_DIR)/global_place.odb $(SCORER_FLOW)/place.tcl $(SCORER_SETTINGS)
+	$(call layout,$(SCORER_FLOW)/place.tcl,$(SCORER_DIR),place,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
+	grep -h "worst slack\|tns" $(SCORER_DIR)/reports/place_summary.rpt
+
+# --------------------------------------------------------------------------
+# Checks of the placed top
+# --------------------------------------------------------------------------
+# Both modes' constraints and the supplies, as for the tile.
+.PHONY: check-place-top check-stations-top
+check-place-top: export TILE_LEF    := $(abspath $(SCORER_TILE_LEF))
+check-place-top: export TILE_LIB_SS := $(abspath $(SCORER_TILE_SS))
+check-place-top: export TILE_LIB_FF := $(abspath $(SCORER_TILE_FF))
+check-place-top: $(SCORER_DIR)/place.odb
+	$(call layout_check,$(SCORER_DIR),place,$(SCORER_FUNC_SDC),$(SCORER_FLOW)/setup.tcl)
+	$(call layout_check,$(SCORER_DIR),place,$(SCORER_SHIFT_SDC),$(SCORER_FLOW)/setup.tcl)
+
+# Every hop of the broadcast and return paths must meet the period at the
+# placed stage; a hop with no timed path counts as a miss.
+check-stations-top: $(SCORER_DIR)/place.odb
+	awk 'NR > 1 && ($$NF == "none" || $$NF < 0) { missed = 1; print "missed: " $$0 } \
+	     END { if (NR < 2) missed = 1; exit missed }' $(SCORER_DIR)/reports/place_stations.rpt
