@@ -61,3 +61,61 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# --------------------------------------------------------------------------
+# Ports that the specification leaves without a budget in a mode
+# --------------------------------------------------------------------------
+# Clock and reset pins are driven like the fabric ports they sit beside.
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "pclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.0]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 10
+
+[[timing.port]]
+name     = "presetn"
+input_ns = [0.0, 0.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 10
+
+# Scan pins in functional mode and the functional pins in shift keep the
+# budgets of their own interface.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10

@@ -44,3 +44,44 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# --------------------------------------------------------------------------
+# Tile port budgets
+# --------------------------------------------------------------------------
+# One set for all eight placements, derived in the specification's section
+# on tile port budgets: 40% of the period outside, until the first flat run.
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.377]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 15
+
+[[timing.port]]
+name      = "feat_*"
+input_ns  = [0.0, 0.377]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 15
+
+[[timing.port]]
+name      = "load_*"
+input_ns  = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 15
+
+[[timing.port]]
+name      = "score_*"
+output_ns = [0.0, 0.377]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 15
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 15
