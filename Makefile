@@ -81,7 +81,20 @@ check-floorplan-tile: $(TILE_DIR)/place.odb
 # The tile through global placement, held to its constraints in both modes,
 # its supplies and its floorplan; then its netlist against the RTL.
 .PHONY: ci ci-flow ci-equivalence
-ci: ci-flow ci-equivalence
+ci: ci-function ci-flow ci-equivalence ci-early
+
+# Sign-off checks on the sources, the tile where it stands in the top's bench
+SIGNOFF ?= signoff
+
+.PHONY: ci-function ci-early
+ci-function:
+	$(SIGNOFF) run signoff/gbdt_tile.toml --only lock,design,bench --out build/signoff/ci_function_tile
+	$(SIGNOFF) run signoff/gbdt_scorer.toml --only lock,design,bench --out build/signoff/ci_function_scorer
+
+# Constraints and taps of each level, on the placed tile and the top's netlist
+ci-early: $(TILE_DIR)/global_place.odb $(SCORER_DIR)/synth.v
+	$(SIGNOFF) run signoff/gbdt_tile.toml --early $(TILE_DIR)/global_place.def --out build/signoff/ci_early_tile
+	$(SIGNOFF) run signoff/gbdt_scorer.toml --early $(SCORER_DIR)/synth.v --out build/signoff/ci_early_scorer
 
 ci-flow: $(TILE_DIR)/global_place.odb
 	$(call layout_check,$(TILE_DIR),global_place,$(TILE_FUNC_SDC),$(TILE_FLOW)/setup.tcl)

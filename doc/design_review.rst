@@ -1,0 +1,65 @@
+.. ==========================================================================
+.. design_review.rst  Faults found in the plan and their fixes
+.. ==========================================================================
+
+=========================================
+Rotala-GBDT scorer: design review record
+=========================================
+
+1 Scope
+=======
+
+The plan was read against the requirements by readers who had no part in it,
+each working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Every fault below was shown with a
+failing case, and the plan was changed before the RTL. Rows P1 to P4 come from
+a second reading of the plan, and rows M1 to M3 from the model check of the
+replay protocol (*Rotala-GBDT tile: walk lane and miss queue*, section 5).
+
+The testbench runs named in the last column are those of the top-level
+testbench (``+test=NAME``). A run marked as planned does not exist yet.
+
+2 Findings
+==========
+
+The findings, their fixes and the checks that cover them are listed below.
+
+.. table::
+
+   ====  ========  ==========================================================  ============================================================  ============================================
+   Row   Severity  Failing case                                                Fix                                                           Covered by
+   ====  ========  ==========================================================  ============================================================  ============================================
+   R1    critical  Leaf reads issued as walk steps fill all 80 lane cycles     Level-5 record reads the leaf bank in the feature stage,      ``workload`` (cycles per document), ``worst``,
+                   (64 node and 16 leaf steps), so any conflict pushes the     taking no issue slot; a leaf conflict replays the step        pipeline model check
+                   interval past 40 cycles
+   R2    major     Clearing ``enable`` with documents walking lets a model     ``drained`` status; model accesses only with ``enable``       ``load``
+                   write land mid-walk, and scores mix two models              clear and ``drained`` set, else ``apb_pslverr``
+   R3    critical  A core reset or one early ``tlast`` shifts every later      Documents end at ``tlast``, short ones padded and long ones   ``framing``, ``core_reset``
+                   document, and a registered ready takes a beat in reset      truncated, both flagged; ready falls with ``rst_n``
+   R4    major     Registers behind a clock gate closed by reset-cleared       The gate wrapper opens while its domain is in reset; valid    four-state reset simulation (planned),
+                   logic miss their synchronous reset                          bits and control state sit in ungated flops                   random-start runs of the sign-off command
+   R5    minor     A beat could wait in the fabric input register under        Admission is decided before beat 0 is taken                   ``backpressure``, broadcast latency script
+                   ``m_axis_`` back pressure, against the fixed latency                                                                      (planned)
+   R6    major     A 105 x 100 um tile at 53% cannot hold 5,300 scan flops     Tile 112 x 106 um, die about 532 x 242 um                     placed utilization, first synthesis count
+   R7    major     A 1.0% tile and 1.5% top split of IR drop fails at the      0.5% tile and 2.0% top; bumps at most 40 um apart             sign-off ``ir`` at each level (planned)
+                   top at about 2 W/mm2 with 50 um bumps
+   R8    minor     Balancing the top's tree at the tile clock pins clocks      The top's tree meets the tiles' internal arrival; a return    first flat run (planned)
+                   every tile register late and breaks hold at FF              station per column
+   P1    major     ``rst_n`` alone clears the hot tier while the node banks    Hot tier and split-feature cache have no reset and their      ``core_reset``
+                   keep their contents; scoring resumes with a broken model    gates stay closed in reset; ``rst_n`` also clears ``enable``
+   P2    major     The balanced tree's insertion delay (about 300 ps)          Fabric port registers on an early tap near the ``clk`` pin,   top clock tree and flat timing at both
+                   leaves no time for the fabric outputs' 302 ps               with the transfer to the balanced core checked at both        corners (planned)
+                                                                               corners
+   P3    major     A stale ``drained`` seen in ``pclk`` lets a model write     ``drained`` is computed in ``clk`` and each model access is   ``load`` (race with beat 0)
+                   through after beat 0 of a new document was taken            accepted or refused there with its live value
+   P4    major     The asynchronous reset reaches synchronous-reset flops at   One plain register resamples the synchronizer output and      ``core_reset``, ``both_resets``
+                   different times, so a false result can leave                drives every core reset; only ``s_axis_tready`` uses the
+                                                                               asynchronous clear
+   M1    minor     One step can lose more than once in a row (node bank,       Accepted: losses are bounded by the score order, which lets   ``worst``, pipeline model check
+                   then leaf bank, then node bank again)                       the other lane run at most two documents ahead
+   M2    minor     A lost S3 step and a lost S1 step of one lane meet in one   The miss queue takes two entries a cycle, S3 first            pipeline model check
+                   cycle
+   M3    minor     A load request meets a lane request if admission opens      APB accesses are sequential, so ``enable`` is set only after  message model check
+                   while a model access is still in flight                     the model access ends, and 32 beats outlast a tile write
+   ====  ========  ==========================================================  ============================================================  ============================================
