@@ -19,35 +19,45 @@ module gbdt_feature_cache #(
 
   localparam int NODES = 3 * TREES;
 
-  // One gated byte for each lane, slot and hot node. The bytes have no
-  // reset, and their gates stay closed while the tile is in reset.
-  logic [1:0][1:0][NODES-1:0][7:0] cache_byte;
+  logic fill_any;
+
+  assign fill_any = |fill_enable;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [1:0][NODES-1:0][7:0] cache_byte;
+
+    // One gate for each lane and slot, open only in cycles that fill a byte
+    // of it. The bytes have no reset, and the fill enables stay low while
+    // the tile is in reset, so the gates stay closed then.
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-      for (genvar node = 0; node < NODES; node++) begin : g_node
-        logic       byte_clk;
-        logic [7:0] stored;
+      logic                  bank_write;
+      logic                  bank_clk;
+      logic [NODES-1:0][7:0] stored;
 
-        gbdt_clock_gate u_gate (
-          .clk        (clk),
-          .enable     (fill_enable[node] & (fill_lane == 1'(lane)) & (fill_slot == 1'(slot))),
-          .force_open (1'b0),
-          .scan_en    (scan_en),
-          .gated_clk  (byte_clk)
-        );
+      assign bank_write = fill_any & (fill_lane == 1'(lane)) & (fill_slot == 1'(slot));
 
-        always_ff @(posedge byte_clk) begin
-          stored <= fill_byte[node];
+      gbdt_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (bank_write),
+        .force_open (1'b0),
+        .scan_en    (scan_en),
+        .gated_clk  (bank_clk)
+      );
+
+      always_ff @(posedge bank_clk) begin
+        for (int node = 0; node < NODES; node++) begin
+          if (fill_enable[node]) begin
+            stored[node] <= fill_byte[node];
+          end
         end
-
-        assign cache_byte[lane][slot][node] = stored;
       end
+
+      assign cache_byte[slot] = stored;
     end
 
     // Each tree reads the slot of its own next document
     for (genvar node = 0; node < NODES; node++) begin : g_select
-      assign split_value[lane][node] = cache_byte[lane][tree_slot[lane][node / 3]][node];
+      assign split_value[lane][node] = cache_byte[tree_slot[lane][node / 3]][node];
     end
   end
 

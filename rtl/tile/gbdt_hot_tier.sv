@@ -24,16 +24,37 @@ module gbdt_hot_tier #(
   localparam int FLAG_BIT      = gbdt_pkg::REC_FLAG_BIT;
   localparam int POINTER_LSB   = gbdt_pkg::REC_POINTER_LSB;
 
-  logic [3:0] write_tree;
-  logic [1:0] write_node;
+  // --------------------------------------------------------------------------
+  // Record write decode
+  // --------------------------------------------------------------------------
 
-  assign write_tree = address[5:2];
-  assign write_node = address[1:0];
+  // The gates stay closed in reset, because the model has no reset and
+  // must survive a core reset
+  logic                  hot_write;
+  logic [TREES-1:0][2:0] record_write;
+
+  assign hot_write = rst_n & write_enable;
+
+  for (genvar tree = 0; tree < TREES; tree++) begin : g_decode
+    for (genvar node = 0; node < 3; node++) begin : g_node
+      assign record_write[tree][node] = (address == 6'(4 * tree + node));
+    end
+  end
 
   // Lane A's records at their load addresses, for read-back
   logic [63:0][26:0] lane_a_record;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic hot_clk;
+
+    gbdt_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (hot_write),
+      .force_open (1'b0),
+      .scan_en    (scan_en),
+      .gated_clk  (hot_clk)
+    );
+
     for (genvar tree = 0; tree < TREES; tree++) begin : g_tree
       logic [2:0][7:0] threshold;
       logic [2:0]      missing_right;
@@ -43,23 +64,15 @@ module gbdt_hot_tier #(
       // Model registers
       // ----------------------------------------------------------------------
 
-      // One gate a record, opened only by a load write to it. The root keeps
-      // no pointer. Only lane A keeps the feature index, because the cache
-      // fill selects the bytes once for both lanes.
+      // The root keeps no pointer. Only lane A keeps the feature index,
+      // because the cache fill selects the bytes once for both lanes.
       for (genvar node = 0; node < 3; node++) begin : g_node
-        logic record_clk;
         logic [8:0] stored_split;
 
-        gbdt_clock_gate u_gate (
-          .clk        (clk),
-          .enable     (rst_n & write_enable & (write_tree == 4'(tree)) & (write_node == 2'(node))),
-          .force_open (1'b0),
-          .scan_en    (scan_en),
-          .gated_clk  (record_clk)
-        );
-
-        always_ff @(posedge record_clk) begin
-          stored_split <= {write_data[FLAG_BIT], write_data[THRESHOLD_LSB +: 8]};
+        always_ff @(posedge hot_clk) begin
+          if (record_write[tree][node]) begin
+            stored_split <= {write_data[FLAG_BIT], write_data[THRESHOLD_LSB +: 8]};
+          end
         end
 
         assign threshold[node] = stored_split[7:0];
@@ -68,8 +81,10 @@ module gbdt_hot_tier #(
         if (node != 0) begin : g_child
           logic [9:0] stored_pointer;
 
-          always_ff @(posedge record_clk) begin
-            stored_pointer <= write_data[POINTER_LSB +: 10];
+          always_ff @(posedge hot_clk) begin
+            if (record_write[tree][node]) begin
+              stored_pointer <= write_data[POINTER_LSB +: 10];
+            end
           end
 
           assign pointer[node] = stored_pointer;
@@ -78,8 +93,10 @@ module gbdt_hot_tier #(
         if (lane == 0) begin : g_feature
           logic [7:0] stored_feature;
 
-          always_ff @(posedge record_clk) begin
-            stored_feature <= write_data[FEATURE_LSB +: 8];
+          always_ff @(posedge hot_clk) begin
+            if (record_write[tree][node]) begin
+              stored_feature <= write_data[FEATURE_LSB +: 8];
+            end
           end
 
           assign split_feature[3 * tree + node] = stored_feature;

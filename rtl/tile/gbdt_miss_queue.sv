@@ -81,12 +81,20 @@ module gbdt_miss_queue #(
   assert property (@(posedge clk) disable iff (!rst_n)
     push_first && push_second |-> first_tree != second_tree);
 
-  for (genvar index = 0; index < TREES; index++) begin : g_once
-    assert property (@(posedge clk) disable iff (!rst_n)
-      push_first && COUNT_W'(index) < count |-> entry[index] != first_tree);
-    assert property (@(posedge clk) disable iff (!rst_n)
-      push_second && COUNT_W'(index) < count |-> entry[index] != second_tree);
+  // One assertion over all entries, which simulates far faster than one
+  // assertion an entry
+  logic [TREES-1:0] first_queued;
+  logic [TREES-1:0] second_queued;
+
+  for (genvar index = 0; index < TREES; index++) begin : g_queued
+    assign first_queued[index] = (COUNT_W'(index) < count) & (entry[index] == first_tree);
+    assign second_queued[index] = (COUNT_W'(index) < count) & (entry[index] == second_tree);
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    push_first |-> !(|first_queued));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    push_second |-> !(|second_queued));
 `endif
 
 endmodule
