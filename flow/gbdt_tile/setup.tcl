@@ -57,9 +57,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
-# 112 x 106 um holds the macros (2,575 um2) and the scan netlist at 53%.
-set die_width       112.0
-set die_height      106.0
+# 115 x 109 um holds the macros (2,575 um2) and the placed scan netlist of
+# the first synthesis (about 3,800 um2) at 53%.
+set die_width       115.0
+set die_height      109.0
 set core_margin     1.08
 set site            asap7sc7p5t
 set target_util     0.53

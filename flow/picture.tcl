@@ -1,0 +1,28 @@
+# ==========================================================================
+# picture.tcl  Layout picture of a placed or routed level
+# ==========================================================================
+
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+}
+foreach lef [split [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}]] {
+    if {$lef ne ""} {
+        read_lef $lef
+    }
+}
+
+read_def $::env(PICTURE_DEF)
+
+# The power grid hides the cells at this size. save_image needs the viewer
+# running, so the drawing runs inside it.
+gui::show {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+} false
