@@ -80,6 +80,7 @@
   "spec": "doc/specification.rst",
   "model": "model/gbdt_model.py",
   "macros": [
+    "gbdt_tile",
     "fakeram7_256x32",
     "fakeram_256x64",
     "fakeregfile_64x64"

@@ -132,9 +132,9 @@ A beat taken from ``s_axis_`` is loaded into the fabric input register and
 reaches the feature stores of all tiles at the same edge, five edges after the
 edge that loaded the fabric input register. The limit is six, equal at every
 tile. The stations are the root, spine and column stations in the top and the
-port register in the tile. The fabric input register follows the port register
-and input queue of ``s_axis_``, so a beat that does not wait there reaches the
-feature stores six edges after the edge that took it.
+port register in the tile. The fabric input register is loaded at the edge
+after the one that took the beat from ``s_axis_``, so the feature stores are
+written six edges after a beat is taken.
 
 3.4 Rate
 --------

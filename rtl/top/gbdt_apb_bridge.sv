@@ -15,7 +15,6 @@ module gbdt_apb_bridge #(
   output logic        acknowledge,
   output logic [31:0] response_rdata,
   output logic        response_error,
-  output logic        enable,
   output logic        enable_next,
   input  logic        input_idle,
   input  logic        reduction_busy,
@@ -76,6 +75,7 @@ module gbdt_apb_bridge #(
   // --------------------------------------------------------------------------
 
   state_t      state_q;
+  logic        enable;
   logic        drained_q;
   logic [9:0]  load_address_q;
   logic [1:0]  load_space_q;

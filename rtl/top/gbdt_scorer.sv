@@ -40,7 +40,6 @@ module gbdt_scorer #(
   logic             apb_clk_rst_n;
   logic             apb_pclk_rst_n;
 
-  logic             enable;
   logic             enable_next;
   logic             input_idle;
   logic             frame_error;
@@ -129,7 +128,6 @@ module gbdt_scorer #(
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tlast   (s_axis_tlast),
-    .enable         (enable),
     .enable_next    (enable_next),
     .score_pop      (score_pop),
     .feat_valid     (feat_valid),
@@ -435,7 +433,6 @@ module gbdt_scorer #(
     .acknowledge      (acknowledge),
     .response_rdata   (response_rdata),
     .response_error   (response_error),
-    .enable           (enable),
     .enable_next      (enable_next),
     .input_idle       (input_idle),
     .reduction_busy   (reduction_busy),

@@ -11,7 +11,6 @@ module gbdt_stream_input (
   input  logic [63:0] s_axis_tdata,
   input  logic [15:0] s_axis_tuser,
   input  logic        s_axis_tlast,
-  input  logic        enable,
   input  logic        enable_next,
   input  logic        score_pop,
   output logic        feat_valid,
@@ -25,53 +24,31 @@ module gbdt_stream_input (
   output logic        idle
 );
 
-  typedef struct packed {
-    logic [63:0] data;
-    logic [15:0] tag;
-    logic        last;
-    logic        enabled;
-  } beat_t;
-
-  localparam int QUEUE_DEPTH = 3;
-
   // --------------------------------------------------------------------------
   // Port register
   // --------------------------------------------------------------------------
 
   // tready falls with rst_n through the synchronizer's clear, the only
   // asynchronous path to an output.
-  logic  ready_q;
-  logic  port_valid;
-  logic  port_ready;
-  beat_t port_beat;
-  logic  port_taken;
+  logic        ready_q;
+  logic        port_valid;
+  logic        port_ready;
+  logic [63:0] port_data;
+  logic [15:0] port_tag;
+  logic        port_last;
+  logic        port_taken;
 
   assign s_axis_tready = ready_q & reset_released;
 
   always_ff @(posedge clk) begin
-    port_valid        <= s_axis_tvalid;
-    port_ready        <= s_axis_tready;
-    port_beat.data    <= s_axis_tdata;
-    port_beat.tag     <= s_axis_tuser;
-    port_beat.last    <= s_axis_tlast;
-    port_beat.enabled <= enable;
+    port_valid <= s_axis_tvalid;
+    port_ready <= s_axis_tready;
+    port_data  <= s_axis_tdata;
+    port_tag   <= s_axis_tuser;
+    port_last  <= s_axis_tlast;
   end
 
   assign port_taken = port_valid & port_ready;
-
-  // --------------------------------------------------------------------------
-  // Skid queue
-  // --------------------------------------------------------------------------
-
-  logic [1:0] queue_count;
-  beat_t      queue [QUEUE_DEPTH];
-  logic       queue_busy;
-  logic       head_valid;
-  beat_t      head;
-
-  assign queue_busy = queue_count != 2'd0;
-  assign head_valid = queue_busy | port_taken;
-  assign head       = queue_busy ? queue[0] : port_beat;
 
   // --------------------------------------------------------------------------
   // Framing
@@ -87,8 +64,6 @@ module gbdt_stream_input (
   logic [3:0]  slot_busy_q;
   logic [15:0] tag_q;
 
-  logic        admit_ok;
-  logic        consume;
   logic        emit;
   logic        admit;
   logic        push_result;
@@ -97,12 +72,9 @@ module gbdt_stream_input (
   logic        pad_d;
   logic        discard_d;
 
-  // A parked first beat waits here until its slot is free. A beat taken
-  // while enable was clear can only follow a framing fault.
-  assign admit_ok = !slot_busy_q[doc_index_q] & (head.enabled | enable);
-
+  // Every beat that reaches here was admitted at the port, and no beat
+  // arrives while a short document is padded.
   always_comb begin
-    consume     = 1'b0;
     emit        = 1'b0;
     admit       = 1'b0;
     push_result = 1'b0;
@@ -118,29 +90,26 @@ module gbdt_stream_input (
         open_d      = 1'b0;
         pad_d       = 1'b0;
       end
-    end else if (head_valid & open_q & discard_q) begin
-      consume = 1'b1;
-      if (head.last) begin
+    end else if (port_taken & open_q & discard_q) begin
+      if (port_last) begin
         open_d    = 1'b0;
         discard_d = 1'b0;
       end
-    end else if (head_valid & open_q) begin
-      consume = 1'b1;
-      emit    = 1'b1;
+    end else if (port_taken & open_q) begin
+      emit = 1'b1;
       if (beat_q == 5'd31) begin
         push_result = 1'b1;
-        push_error  = !head.last;
-        open_d      = !head.last;
-        discard_d   = !head.last;
+        push_error  = !port_last;
+        open_d      = !port_last;
+        discard_d   = !port_last;
       end else begin
-        pad_d = head.last;
+        pad_d = port_last;
       end
-    end else if (head_valid & admit_ok) begin
-      consume = 1'b1;
-      emit    = 1'b1;
-      admit   = 1'b1;
-      open_d  = 1'b1;
-      pad_d   = head.last;
+    end else if (port_taken) begin
+      emit   = 1'b1;
+      admit  = 1'b1;
+      open_d = 1'b1;
+      pad_d  = port_last;
     end
   end
 
@@ -168,88 +137,47 @@ module gbdt_stream_input (
   always_ff @(posedge clk) begin
     if (admit) begin
       open_index_q <= doc_index_q;
-      tag_q        <= head.tag;
+      tag_q        <= port_tag;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Queue update
+  // Ready and admission
   // --------------------------------------------------------------------------
 
-  logic       push_queue;
-  logic       pop_queue;
-  logic [1:0] write_index;
+  // ready_q is decided a cycle ahead, so a beat taken with tlast closes it
+  // unless the next document can be admitted at once. tvalid and tlast pass
+  // one AND and one mux before these registers, to fit the 330 ps left of
+  // the cycle at the fabric inputs. They are read inside the always_ff, as
+  // in the port register, because a bench that drives them on the clock
+  // edge raced through an always_comb in simulation.
+  logic       in_doc_q;
+  logic       fill_q;
+  logic [4:0] count_q;
+  logic       at_end;
+  logic       fill_done;
+  logic       window;
 
-  assign push_queue  = port_taken & !(consume & !queue_busy);
-  assign pop_queue   = consume & queue_busy;
-  assign write_index = queue_count - {1'b0, pop_queue};
+  // The slot of the next document is read before the last one is counted,
+  // which is safe because the two never share a slot.
+  assign at_end    = count_q == 5'd31;
+  assign fill_done = pad_q & (beat_q == 5'd31);
+  assign window    = enable_next & !slot_busy_q[doc_index_q] & !fill_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= 2'd0;
+      ready_q  <= 1'b0;
+      in_doc_q <= 1'b0;
+      fill_q   <= 1'b0;
+      count_q  <= 5'd0;
+    end else if (s_axis_tvalid & ready_q & reset_released) begin
+      ready_q  <= !s_axis_tlast | (at_end & window);
+      in_doc_q <= !s_axis_tlast;
+      fill_q   <= s_axis_tlast & !at_end;
+      count_q  <= s_axis_tlast ? 5'd0 : count_q + {4'd0, !at_end};
     end else begin
-      queue_count <= write_index + {1'b0, push_queue};
-    end
-  end
-
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
-    beat_t shifted;
-
-    if (i == QUEUE_DEPTH - 1) begin : g_tail
-      assign shifted = queue[i];
-    end else begin : g_body
-      assign shifted = pop_queue ? queue[i+1] : queue[i];
-    end
-
-    always_ff @(posedge clk) begin
-      if (push_queue & (write_index == i)) begin
-        queue[i] <= port_beat;
-      end else begin
-        queue[i] <= shifted;
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Ready and admission window
-  // --------------------------------------------------------------------------
-
-  // stream_index is the position that the next beat entering the port
-  // register takes in its document, assuming no early tlast (32 means past
-  // the end). ready may rise for a possible first beat only while its
-  // document can be admitted, so that a well-formed stream is never taken
-  // ahead of admission. The queue holds every beat still in flight when
-  // ready falls.
-  logic [5:0] stream_index_q;
-  logic [5:0] stream_index_d;
-  logic       need_admission;
-  logic       admit_window;
-  logic [2:0] queue_demand;
-  logic       ready_d;
-
-  always_comb begin
-    stream_index_d = stream_index_q;
-    if (port_taken) begin
-      if (port_beat.last) begin
-        stream_index_d = 6'd0;
-      end else if (stream_index_q != 6'd32) begin
-        stream_index_d = stream_index_q + 6'd1;
-      end
-    end
-  end
-
-  assign need_admission = (stream_index_d == 6'd0) | ((stream_index_d == 6'd31) & ready_q);
-  assign admit_window   = enable_next & !slot_busy_q[doc_index_q];
-  assign queue_demand   = {1'b0, queue_count} + {2'd0, port_taken} + {2'd0, ready_q};
-  assign ready_d        = (queue_demand <= 3'd2) & (!need_admission | admit_window);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q        <= 1'b0;
-      stream_index_q <= 6'd0;
-    end else begin
-      ready_q        <= ready_d;
-      stream_index_q <= stream_index_d;
+      ready_q  <= in_doc_q | window;
+      fill_q   <= fill_q & !fill_done;
     end
   end
 
@@ -271,7 +199,7 @@ module gbdt_stream_input (
     feat_lane <= admit ? doc_index_q[0] : open_index_q[0];
     feat_slot <= admit ? doc_index_q[1] : open_index_q[1];
     feat_beat <= beat_q;
-    feat_data <= pad_q ? {64{1'b1}} : head.data;
+    feat_data <= pad_q ? {64{1'b1}} : port_data;
   end
 
   // --------------------------------------------------------------------------
@@ -297,19 +225,8 @@ module gbdt_stream_input (
   // Idle for the drained status
   // --------------------------------------------------------------------------
 
-  // A beat taken while enable was set counts as a document in reception
-  // until it is admitted.
-  logic pending_enabled;
-
-  always_comb begin
-    pending_enabled = port_taken & port_beat.enabled;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if ((i < queue_count) && queue[i].enabled) begin
-        pending_enabled = 1'b1;
-      end
-    end
-  end
-
-  assign idle = !open_q & !pending_enabled & (slot_busy_q == 4'd0);
+  // A document counts from the cycle after its beat 0 is taken, first in
+  // in_doc_q or fill_q and then in its slot.
+  assign idle = !in_doc_q & !fill_q & (slot_busy_q == 4'd0);
 
 endmodule
