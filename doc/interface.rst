@@ -199,9 +199,9 @@ The registers are listed below. All reset values hold after either reset.
    0x028   ``LOAD_DATA``     RW    \-          Model access window (section 5.4)
    ======  ================  ====  ==========  ======================================================
 
-``CTRL`` and every register below it live in the ``clk`` domain, so a reset of
-either domain clears them. ``FRAME_ERRORS`` and ``DOC_COUNT`` are cleared by
-``rst_n`` only.
+Every register except ``ID`` lives in the ``clk`` domain. ``CTRL``,
+``LOAD_ADDR`` and ``LOAD_DATA_HI`` are cleared by either reset, and
+``FRAME_ERRORS`` and ``DOC_COUNT`` by ``rst_n`` only.
 
 5.3 Drained status and model access rule
 ----------------------------------------

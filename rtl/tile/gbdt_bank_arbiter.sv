@@ -70,9 +70,9 @@ module gbdt_bank_arbiter #(
 `ifndef SYNTHESIS
   // One grant a cycle, and a requesting lane is granted unless it meets a
   // winner
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(grant_a && grant_b));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (request_a || request_b) && !request_load |-> grant_a || grant_b);
 `endif
 

@@ -72,13 +72,13 @@ module gbdt_miss_queue #(
 
 `ifndef SYNTHESIS
   // Pop only a queued tree, never overflow
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     32'(count) - 32'(pop) + 32'(push_first) + 32'(push_second) <= TREES);
 
   // A tree is queued at most once
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push_first && push_second |-> first_tree != second_tree);
 
   // One assertion over all entries, which simulates far faster than one
@@ -91,9 +91,9 @@ module gbdt_miss_queue #(
     assign second_queued[index] = (COUNT_W'(index) < count) & (entry[index] == second_tree);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push_first |-> !(|first_queued));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push_second |-> !(|second_queued));
 `endif
 

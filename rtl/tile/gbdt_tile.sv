@@ -400,7 +400,7 @@ module gbdt_tile #(
 
 `ifndef SYNTHESIS
   // The top loads the model only while both lanes are idle
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (load_node_request | load_leaf_request | hot_write) |-> &lane_idle);
 `endif
 

@@ -484,23 +484,23 @@ module gbdt_walk_lane #(
   end
 
   // Documents arrive only in free slots and leave only when complete
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     document_written |-> !document_present[document_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     release_valid |-> score_ready[release_slot]);
 
   // Every tree in flight holds exactly one pipeline stage
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $countones(flight) == 32'(s1_valid) + 32'(s2_valid) + 32'(s3_valid) + 32'(s4_valid) + 32'(s5_valid));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s5_valid |-> tree_state[s5_tree] == TREE_FLIGHT);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_head_valid |-> tree_state[queue_head] == TREE_WAIT);
 
   // Bank data reaches only a granted step
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s2_valid == |node_granted);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (s4_valid && s4_level == LEVEL_LEAF) == leaf_granted);
 `endif
 
