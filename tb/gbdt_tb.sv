@@ -1,0 +1,1490 @@
+// ==========================================================================
+// gbdt_tb.sv  Self-checking testbench of the scorer
+// ==========================================================================
+
+module gbdt_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ------------------------------------------------------------------------
+  // Register map and case files
+  // ------------------------------------------------------------------------
+
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CTRL         = 12'h004;
+  localparam logic [11:0] REG_STATUS       = 12'h008;
+  localparam logic [11:0] REG_FRAME_ERRORS = 12'h00C;
+  localparam logic [11:0] REG_DOC_COUNT    = 12'h010;
+  localparam logic [11:0] REG_TREES        = 12'h014;
+  localparam logic [11:0] REG_LOAD_ADDR    = 12'h020;
+  localparam logic [11:0] REG_LOAD_DATA_HI = 12'h024;
+  localparam logic [11:0] REG_LOAD_DATA    = 12'h028;
+
+  localparam logic [31:0] ID_VALUE         = 32'h4742_4454;
+  localparam logic [31:0] LOAD_ADDR_MASK   = 32'h0007_33FF;
+
+  localparam int SPACE_NODE = 0;
+  localparam int SPACE_LEAF = 1;
+  localparam int SPACE_HOT  = 2;
+
+  localparam int TILES      = 8;
+  localparam int POOL_MAX   = 64;
+  localparam int FRAMES_MAX = 64;
+  localparam int DELTA_MAX  = 32;
+
+  // Expected APB outcome
+  localparam int OKAY   = 0;
+  localparam int REFUSE = 1;
+  localparam int EITHER = 2;
+
+  localparam string CASES = "tests/cases/";
+
+  // ------------------------------------------------------------------------
+  // Device under test
+  // ------------------------------------------------------------------------
+
+  logic        clk;
+  logic        rst_n;
+  logic        s_axis_tvalid;
+  wire         s_axis_tready;
+  logic [63:0] s_axis_tdata;
+  logic [15:0] s_axis_tuser;
+  logic        s_axis_tlast;
+  wire         m_axis_tvalid;
+  logic        m_axis_tready;
+  wire  [63:0] m_axis_tdata;
+  wire         m_axis_tlast;
+  logic        pclk;
+  logic        presetn;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  logic        scan_en;
+  logic [9:0]  scan_in;
+  wire  [9:0]  scan_out;
+
+  gbdt_scorer dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ------------------------------------------------------------------------
+  // Run state
+  // ------------------------------------------------------------------------
+
+  string       test_name;
+  real         period_ns;
+  real         pclk_ns;
+  real         pclk_fast_ns;
+  real         pclk_run_ns;
+  real         clk_high_ns;
+  real         clk_low_ns;
+  real         pclk_high_ns;
+  real         pclk_low_ns;
+  logic [31:0] rng_state;
+  // Set before any process runs, since a random start fills the rest
+  int          errors = 0;
+  bit          checking = 1'b0;
+  bit          verbose;
+
+  // Case data
+  logic [31:0] params        [0:15];
+  logic [63:0] doc_beats     [0:POOL_MAX*32-1];
+  logic [31:0] full_score    [0:POOL_MAX-1];
+  logic [31:0] light_score   [0:POOL_MAX-1];
+  logic [31:0] delta_score   [0:POOL_MAX-1];
+  logic [31:0] model_score   [0:POOL_MAX-1];
+  logic [47:0] frame_case    [0:FRAMES_MAX-1];
+  logic [95:0] delta_write   [0:DELTA_MAX-1];
+  // Bit 32 or 64 marks a word that the case file holds
+  logic [32:0] node_image    [0:8191];
+  logic [64:0] leaf_image    [0:2047];
+  logic [32:0] hot_image     [0:511];
+  int          pool_docs;
+  int          short_case;
+  int          frame_count;
+  int          delta_count;
+  int          drain_docs;
+
+  // Scoreboard
+  logic [63:0] expect_word   [$];
+  int          expect_doc    [$];
+  int          results_seen;
+  int          bench_doc_count;
+  int          bench_frame_errors;
+
+  // Stream source
+  logic [15:0] next_tag;
+  bit          stream_abort;
+  int          src_docs_started;
+  int          src_lasts_taken;
+  int          admissions;
+  int          s_handshakes;
+  bit          src_beat0_taken;
+  realtime     admit_time    [$];
+
+  // Admission knowledge
+  bit          ctrl_enable;
+  bit          ctrl_uncertain;
+  int          admit_grace;
+  bit          in_doc;
+  int          monitor_beat;
+  bit          core_fresh;
+
+  // APB master
+  localparam int APB_IDLE   = 0;
+  localparam int APB_SETUP  = 1;
+  localparam int APB_ACCESS = 2;
+  int          apb_state;
+  int          apb_edges;
+  int          apb_start_edge;
+  int          apb_issued;
+  int          apb_finished;
+  bit          apb_request_write   [$];
+  logic [11:0] apb_request_address [$];
+  logic [31:0] apb_request_data    [$];
+  bit          apb_result_done     [int];
+  bit          apb_result_error    [int];
+  logic [31:0] apb_result_data     [int];
+  realtime     apb_result_time     [int];
+  logic [31:0] apb_rdata;
+  bit          apb_error;
+  bit          apb_done;
+  realtime     apb_done_time;
+
+  // Results path
+  bit          mready_random;
+  bit          mready_level;
+  int          mready_percent;
+  int          core_edges;
+  bit          result_held;
+  logic [63:0] result_held_word;
+  int          presetn_edges;
+
+  // ------------------------------------------------------------------------
+  // Helpers
+  // ------------------------------------------------------------------------
+
+  function automatic logic [31:0] rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int rand_below(input int limit);
+    return int'(rand32() % limit);
+  endfunction
+
+  function automatic logic [31:0] load_addr(input int tile, input int space, input int address);
+    return (32'(tile) << 16) | (32'(space) << 12) | 32'(address & 10'h3FF);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors >= 20) finish_run();
+  endtask
+
+  // Both return just after the edge, so that a request that follows never
+  // meets an edge in the same time step
+  task automatic clk_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #0.01;
+  endtask
+
+  task automatic pclk_cycles(input int count);
+    repeat (count) @(posedge pclk);
+    #0.01;
+  endtask
+
+  function automatic bit admit_open();
+    return ctrl_enable || ctrl_uncertain || admit_grace > 0;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------------
+
+  task automatic set_pclk(input real period);
+    pclk_high_ns = $floor(period * 500.0) / 1000.0;
+    pclk_low_ns  = period - pclk_high_ns;
+    pclk_ns      = period;
+  endtask
+
+  task automatic start_clocks();
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns  = period_ns - clk_high_ns;
+    fork
+      forever begin
+        #(clk_low_ns) clk = 1'b1;
+        #(clk_high_ns) clk = 1'b0;
+      end
+      begin
+        // Odd offset keeps the two clocks' edges apart at the start
+        #0.3117;
+        forever begin
+          #(pclk_low_ns) pclk = 1'b1;
+          #(pclk_high_ns) pclk = 1'b0;
+        end
+      end
+    join_none
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Stream source
+  // ------------------------------------------------------------------------
+
+  // Beats above 31 carry filler. gap_percent gives idle cycles between beats.
+  task automatic send_doc(input int doc, input int beats, input logic [31:0] score,
+                          input int gap_percent);
+    logic [15:0] tag;
+    logic [31:0] filler;
+    int          target;
+    tag = next_tag;
+    next_tag = next_tag + 16'd1;
+    src_docs_started++;
+    src_beat0_taken = 1'b0;
+    for (int beat = 0; beat < beats; beat++) begin
+      while (gap_percent > 0 && rand_below(100) < gap_percent) begin
+        s_axis_tvalid <= 1'b0;
+        @(posedge clk);
+      end
+      if (stream_abort) break;
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata  <= (beat < 32) ? doc_beats[doc * 32 + beat] : {rand32(), rand32()};
+      filler = rand32();
+      s_axis_tuser  <= (beat == 0) ? tag : filler[15:0];
+      s_axis_tlast  <= (beat == beats - 1);
+      target = s_handshakes + 1;
+      while (s_handshakes != target && !stream_abort) @(s_handshakes or stream_abort);
+      if (s_handshakes != target) break;
+      if (beat == 0) begin
+        expect_word.push_back({15'd0, beats != 32, tag, score});
+        expect_doc.push_back(doc);
+        admit_time.push_back($realtime);
+        src_beat0_taken = 1'b1;
+      end
+      if (beat == beats - 1) src_lasts_taken++;
+    end
+    s_axis_tvalid <= 1'b0;
+    s_axis_tlast  <= 1'b0;
+  endtask
+
+  task automatic send_pool(input int first, input int count, input int gap_percent);
+    for (int number = first; number < first + count; number++) begin
+      if (stream_abort) break;
+      send_doc(number % pool_docs, 32, model_score[number % pool_docs], gap_percent);
+    end
+  endtask
+
+  task automatic wait_results(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while ((expect_word.size() != 0 || in_doc) && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expect_word.size() != 0)
+      fail($sformatf("%0d results missing after %0d cycles (next document %0d)",
+                     expect_word.size(), limit_cycles, expect_doc[0]));
+    clk_cycles(4);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Stream input monitor
+  // ------------------------------------------------------------------------
+
+  always @(negedge rst_n) begin
+    if (checking) begin
+      #0.001;
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready did not fall with rst_n");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (admit_grace > 0) admit_grace--;
+    if (!checking) begin
+      in_doc = 1'b0;
+    end else if (!rst_n) begin
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready high during core reset");
+      in_doc = 1'b0;
+    end else begin
+      if (in_doc && s_axis_tvalid && s_axis_tready !== 1'b1)
+        fail($sformatf("beat %0d of admitted document %0d was stalled", monitor_beat,
+                       admissions));
+      if (!in_doc && !admit_open() && s_axis_tvalid && s_axis_tready !== 1'b0)
+        fail("beat 0 taken while admission is closed");
+      if (core_fresh && !ctrl_uncertain && s_axis_tready !== 1'b0)
+        fail("s_axis_tready high after rst_n before enable was set");
+      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+        if (!in_doc) begin
+          admissions++;
+          monitor_beat = 0;
+        end
+        if (verbose)
+          $display("%0.3f ns: beat %0d of document %0d, tuser %h, tlast %b", $realtime,
+                   monitor_beat, admissions, s_axis_tuser, s_axis_tlast);
+        monitor_beat++;
+        in_doc = !s_axis_tlast;
+        s_handshakes++;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Result monitor
+  // ------------------------------------------------------------------------
+
+  always @(negedge rst_n) core_edges = 0;
+
+  // m_axis_tready has this one driver; tests set mready_random and mready_level
+  always @(posedge clk) begin
+    if (mready_random) m_axis_tready <= (rand_below(100) < mready_percent);
+    else m_axis_tready <= mready_level;
+  end
+
+  always @(posedge clk) begin
+    logic [63:0] expected;
+    if (core_edges < 1000) core_edges++;
+    if (checking) begin
+      if (!rst_n && core_edges >= 3) begin
+        // m_axis_tvalid falls at the second edge after rst_n
+        if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high in core reset");
+        result_held = 1'b0;
+      end else begin
+        if (result_held && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== result_held_word))
+          fail($sformatf("result changed while stalled: %h became %b/%h",
+                         result_held_word, m_axis_tvalid, m_axis_tdata));
+        result_held = 1'b0;
+        if (m_axis_tvalid === 1'b1) begin
+          if (m_axis_tlast !== 1'b1) fail("m_axis_tlast low on a result");
+          if (m_axis_tready) begin
+            if (expect_word.size() == 0) begin
+              fail($sformatf("result %h with no document outstanding", m_axis_tdata));
+            end else begin
+              expected = expect_word.pop_front();
+              if (m_axis_tdata !== expected)
+                fail($sformatf("document %0d: result %h, expected %h",
+                               expect_doc[0], m_axis_tdata, expected));
+              void'(expect_doc.pop_front());
+            end
+            results_seen++;
+            bench_doc_count++;
+          end else begin
+            result_held = 1'b1;
+            result_held_word = m_axis_tdata;
+          end
+        end else if (m_axis_tvalid !== 1'b0) begin
+          fail("m_axis_tvalid unknown");
+        end
+      end
+      if (!rst_n && core_edges == 2) begin
+        // Everything in flight is dropped
+        expect_word.delete();
+        expect_doc.delete();
+        bench_doc_count = 0;
+        bench_frame_errors = 0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // APB master and monitor
+  // ------------------------------------------------------------------------
+
+  always @(negedge presetn) presetn_edges = 0;
+
+  // A value sampled at an edge was loaded at the one before, so the outputs
+  // loaded at the second edge of the reset are seen here at the third.
+  always @(posedge pclk) begin
+    if (presetn_edges < 1000) presetn_edges++;
+    if (checking && !presetn && presetn_edges >= 3 &&
+        (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      fail($sformatf("apb_pready %b apb_pslverr %b at pclk edge %0d of APB reset",
+                     apb_pready, apb_pslverr, presetn_edges));
+  end
+
+  // Requests queue up and go out back to back. The master samples pready
+  // at the edge, so reads never race the slave's own updates.
+  always @(posedge pclk) begin
+    apb_edges++;
+    if (!presetn && apb_request_write.size() != 0) begin
+      // Abandoned by presetn, as is all that waits behind it
+      while (apb_request_write.size() != 0) apb_finish(1'b0);
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_state = APB_IDLE;
+    end else if (apb_state == APB_SETUP) begin
+      apb_penable <= 1'b1;
+      apb_state = APB_ACCESS;
+    end else if (apb_state == APB_ACCESS) begin
+      if (apb_pready === 1'b1) begin
+        apb_finish(1'b1);
+        if (apb_request_write.size() != 0) begin
+          apb_setup();
+        end else begin
+          apb_psel    <= 1'b0;
+          apb_penable <= 1'b0;
+          apb_state = APB_IDLE;
+        end
+      end else if (apb_edges - apb_start_edge > 40) begin
+        fail($sformatf("APB access to %h got no pready", apb_request_address[0]));
+        apb_finish(1'b0);
+        apb_psel    <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_state = APB_IDLE;
+      end
+    end else if (apb_request_write.size() != 0 && presetn) begin
+      apb_setup();
+    end
+  end
+
+  task automatic apb_setup();
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= apb_request_write[0];
+    apb_paddr   <= apb_request_address[0];
+    apb_pwdata  <= apb_request_data[0];
+    apb_start_edge = apb_edges;
+    apb_state = APB_SETUP;
+  endtask
+
+  task automatic apb_finish(input bit done);
+    logic [11:0] address;
+    int          cycles;
+    address = apb_request_address[0];
+    cycles = apb_edges - apb_start_edge + 1;
+    apb_result_done[apb_finished] = done;
+    apb_result_error[apb_finished] = done ? apb_pslverr : 1'b0;
+    apb_result_data[apb_finished] = done ? apb_prdata : 32'd0;
+    apb_result_time[apb_finished] = $realtime;
+    if (done) begin
+      if (cycles > 16) fail($sformatf("APB access to %h took %0d pclk cycles", address, cycles));
+      if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("apb_pslverr unknown");
+      if (!apb_request_write[0] && !apb_pslverr && $isunknown(apb_prdata))
+        fail("apb_prdata unknown");
+      if (!apb_request_write[0] && apb_pslverr === 1'b1 && apb_prdata !== 32'd0)
+        fail($sformatf("refused read of %h returned %h", address, apb_prdata));
+    end
+    void'(apb_request_write.pop_front());
+    void'(apb_request_address.pop_front());
+    void'(apb_request_data.pop_front());
+    apb_finished++;
+  endtask
+
+  // Queue an access and return its ticket
+  task automatic apb_post(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output int ticket);
+    ticket = apb_issued;
+    apb_issued++;
+    apb_request_write.push_back(write);
+    apb_request_address.push_back(address);
+    apb_request_data.push_back(data);
+  endtask
+
+  task automatic apb_collect(input int ticket);
+    while (apb_finished <= ticket) @(apb_finished);
+    apb_done = apb_result_done[ticket];
+    apb_error = apb_result_error[ticket];
+    apb_rdata = apb_result_data[ticket];
+    apb_done_time = apb_result_time[ticket];
+  endtask
+
+  // Result in apb_done, apb_error and apb_rdata; apb_done is 0 when presetn
+  // abandoned the access.
+  task automatic apb_access(input bit write, input logic [11:0] address,
+                            input logic [31:0] data);
+    int ticket;
+    apb_post(write, address, data, ticket);
+    apb_collect(ticket);
+  endtask
+
+  task automatic check_outcome(input logic [11:0] address, input int expect_error);
+    if (apb_done && expect_error != EITHER && apb_error != (expect_error == REFUSE))
+      fail($sformatf("APB access to %h: pslverr %b, expected %b", address, apb_error,
+                     expect_error == REFUSE));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                           input int expect_error = OKAY);
+    apb_access(1'b1, address, data);
+    check_outcome(address, expect_error);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
+                          input int expect_error = OKAY);
+    apb_access(1'b0, address, 32'd0);
+    check_outcome(address, expect_error);
+    data = apb_rdata;
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(address, data, OKAY);
+    if (apb_done && !apb_error && (data & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data,
+                     expected, mask));
+  endtask
+
+  task automatic set_enable(input bit value);
+    note($sformatf("enable %0d", value));
+    ctrl_uncertain = 1'b1;
+    reg_write(REG_CTRL, {31'd0, value}, OKAY);
+    if (apb_done && !apb_error) ctrl_enable = value;
+    if (apb_done && !apb_error && value) core_fresh = 1'b0;
+    ctrl_uncertain = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Model load and read-back
+  // ------------------------------------------------------------------------
+
+  task automatic read_images(input string node_name, input string leaf_name);
+    for (int index = 0; index < 8192; index++) node_image[index] = 33'd0;
+    for (int index = 0; index < 2048; index++) leaf_image[index] = 65'd0;
+    for (int index = 0; index < 512; index++) hot_image[index] = 33'd0;
+    $readmemh({CASES, node_name, "_node.hex"}, node_image);
+    $readmemh({CASES, leaf_name, "_leaf.hex"}, leaf_image);
+    $readmemh({CASES, node_name, "_hot.hex"}, hot_image);
+  endtask
+
+  function automatic logic [64:0] image_word(input int tile, input int space, input int address);
+    if (space == SPACE_NODE) return {node_image[tile * 1024 + address][32], 32'd0,
+                                     node_image[tile * 1024 + address][31:0]};
+    if (space == SPACE_LEAF) return leaf_image[tile * 256 + address];
+    return {hot_image[tile * 64 + address][32], 32'd0, hot_image[tile * 64 + address][31:0]};
+  endfunction
+
+  // Words that the case file leaves out are skipped with a LOAD_ADDR write
+  task automatic load_space(input int tile, input int space, input int words);
+    logic [64:0] word;
+    logic [31:0] high;
+    int          next;
+    next = -1;
+    for (int address = 0; address < words; address++) begin
+      word = image_word(tile, space, address);
+      if (!word[64]) continue;
+      if (address != next) reg_write(REG_LOAD_ADDR, load_addr(tile, space, address));
+      if (space == SPACE_LEAF && (next < 0 || word[63:32] != high)) begin
+        high = word[63:32];
+        reg_write(REG_LOAD_DATA_HI, high);
+      end
+      reg_write(REG_LOAD_DATA, word[31:0]);
+      next = address + 1;
+    end
+    if (next >= 0) reg_check(REG_LOAD_ADDR, load_addr(tile, space, next), LOAD_ADDR_MASK);
+  endtask
+
+  task automatic load_model();
+    realtime start;
+    start = $realtime;
+    for (int tile = 0; tile < TILES; tile++) begin
+      load_space(tile, SPACE_NODE, 1024);
+      load_space(tile, SPACE_LEAF, 256);
+      load_space(tile, SPACE_HOT, 64);
+    end
+    $display("model loaded in %0.1f us", ($realtime - start) / 1000.0);
+  endtask
+
+  // Reads one word back; high half through LOAD_DATA_HI
+  task automatic check_word(input int tile, input int space, input int address,
+                            input logic [63:0] expected);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(REG_LOAD_ADDR, load_addr(tile, space, address));
+    reg_read(REG_LOAD_DATA, low);
+    reg_read(REG_LOAD_DATA_HI, high);
+    if ({high, low} !== expected)
+      fail($sformatf("tile %0d space %0d word %0d reads %h, expected %h", tile, space,
+                     address, {high, low}, expected));
+  endtask
+
+  task automatic check_model_sample();
+    logic [64:0] word;
+    int          address;
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int space = SPACE_NODE; space <= SPACE_HOT; space++) begin
+        for (int pick = 0; pick < 3; pick++) begin
+          for (int tries = 0; tries < 64; tries++) begin
+            address = rand_below(space == SPACE_NODE ? 1024 : space == SPACE_LEAF ? 256 : 64);
+            word = image_word(tile, space, address);
+            if (word[64]) break;
+          end
+          if (word[64]) check_word(tile, space, address, word[63:0]);
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------------
+
+  task automatic note(input string message);
+    if (verbose) $display("%0.3f ns: %s", $realtime, message);
+  endtask
+
+  task automatic core_reset_begin();
+    note("rst_n asserted");
+    rst_n = 1'b0;
+    stream_abort = 1'b1;
+    ctrl_enable = 1'b0;
+    core_fresh = 1'b1;
+  endtask
+
+  task automatic core_reset_end();
+    note("rst_n released");
+    rst_n = 1'b1;
+    stream_abort = 1'b0;
+  endtask
+
+  task automatic apb_reset_begin();
+    note("presetn asserted");
+    presetn = 1'b0;
+    ctrl_enable = 1'b0;
+    // The clk side sees presetn through its synchronizer
+    admit_grace = 8;
+  endtask
+
+  // Registers after either reset, counters given by the caller
+  task automatic check_reset_values(input logic [31:0] frame_errors,
+                                    input logic [31:0] doc_count);
+    reg_check(REG_ID, ID_VALUE);
+    reg_check(REG_CTRL, 32'd0, 32'd1);
+    reg_check(REG_STATUS, 32'd1, 32'd1);
+    reg_check(REG_FRAME_ERRORS, frame_errors);
+    reg_check(REG_DOC_COUNT, doc_count);
+    reg_check(REG_TREES, params[0]);
+    reg_check(REG_LOAD_ADDR, 32'd0, LOAD_ADDR_MASK);
+    reg_check(REG_LOAD_DATA_HI, 32'd0);
+  endtask
+
+  task automatic check_counters();
+    reg_check(REG_FRAME_ERRORS, bench_frame_errors);
+    reg_check(REG_DOC_COUNT, bench_doc_count);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: sustained workload
+  // ------------------------------------------------------------------------
+
+  // cycles_per_doc is the mean interval between document admissions (beat 0
+  // taken) over the documents after the first 32, with the input never idle.
+  task automatic run_rate(input int count, input bit figure);
+    real cycles;
+    int  first;
+    first = admit_time.size();
+    set_enable(1'b1);
+    send_pool(0, count, 0);
+    wait_results(200 * count);
+    cycles = (admit_time[first + count - 1] - admit_time[first + 32]) /
+             (count - 33) / period_ns;
+    if (figure) begin
+      $display("FIGURE workload_start_ns %0.1f", admit_time[first + 32]);
+      $display("FIGURE workload_end_ns %0.1f", admit_time[first + count - 1]);
+      $display("FIGURE cycles_per_doc %0.2f", cycles);
+      if (cycles > 40.0) fail($sformatf("cycles_per_doc %0.2f is over 40", cycles));
+    end else begin
+      $display("cycles per document %0.2f", cycles);
+    end
+    check_counters();
+  endtask
+
+  task automatic test_workload();
+    read_images("full", "full");
+    model_score = full_score;
+    load_model();
+    set_pclk(pclk_run_ns);
+    run_rate(192, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: worst placement
+  // ------------------------------------------------------------------------
+
+  task automatic test_worst();
+    read_images("worst", "full");
+    model_score = full_score;
+    load_model();
+    set_pclk(pclk_run_ns);
+    check_model_sample();
+    run_rate(96, 1'b0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: result backpressure
+  // ------------------------------------------------------------------------
+
+  task automatic stall_results(input int cycles);
+    int earlier;
+    mready_random = 1'b0;
+    mready_level = 1'b0;
+    clk_cycles(cycles - 400);
+    earlier = admissions;
+    clk_cycles(400);
+    // Admission must have closed long before the end of a long stall
+    if (admissions != earlier)
+      fail($sformatf("%0d documents admitted late in a %0d-cycle result stall",
+                     admissions - earlier, cycles));
+  endtask
+
+  task automatic test_backpressure();
+    read_images("light", "light");
+    model_score = light_score;
+    load_model();
+    set_pclk(pclk_run_ns);
+    set_enable(1'b1);
+    fork
+      send_pool(0, 140, 5);
+      begin
+        mready_level = 1'b1;
+        clk_cycles(300);
+        stall_results(3000);
+        mready_percent = 30;
+        mready_random = 1'b1;
+        clk_cycles(1500);
+        stall_results(2000);
+        mready_level = 1'b1;
+        clk_cycles(200);
+        mready_percent = 80;
+        mready_random = 1'b1;
+        clk_cycles(1500);
+        stall_results(2500);
+        mready_random = 1'b0;
+        mready_level = 1'b1;
+      end
+    join
+    mready_random = 1'b0;
+    mready_level = 1'b1;
+    wait_results(20000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: framing
+  // ------------------------------------------------------------------------
+
+  task automatic test_framing();
+    int beats;
+    int doc;
+    read_images("light", "light");
+    model_score = light_score;
+    load_model();
+    set_pclk(pclk_run_ns);
+    set_enable(1'b1);
+    for (int number = 0; number < frame_count; number++) begin
+      beats = int'(frame_case[number][47:40]);
+      doc = int'(frame_case[number][39:32]);
+      send_doc(doc, beats, frame_case[number][31:0], (number % 3 == 1) ? 20 : 0);
+      if (beats != 32) bench_frame_errors++;
+    end
+    send_pool(40, 8, 0);
+    wait_results(20000);
+    check_counters();
+    // Source bubbles inside documents, results stalled at random
+    mready_percent = 60;
+    mready_random = 1'b1;
+    send_pool(0, 24, 30);
+    mready_random = 1'b0;
+    mready_level = 1'b1;
+    wait_results(20000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: registers, model access window and the drained rule
+  // ------------------------------------------------------------------------
+
+  task automatic check_register_rules();
+    logic [31:0] data;
+    // Read-only registers and holes
+    reg_write(REG_ID, 32'h1234_5678, REFUSE);
+    reg_write(REG_STATUS, 32'd0, REFUSE);
+    reg_write(REG_FRAME_ERRORS, 32'd5, REFUSE);
+    reg_write(REG_DOC_COUNT, 32'd5, REFUSE);
+    reg_write(REG_TREES, 32'd3, REFUSE);
+    reg_check(REG_ID, ID_VALUE);
+    reg_check(REG_TREES, params[0]);
+    reg_check(REG_DOC_COUNT, 32'd0);
+    for (int index = 0; index < 7; index++) begin
+      logic [11:0] hole;
+      hole = (index == 0) ? 12'h018 : (index == 1) ? 12'h01C : (index == 2) ? 12'h02C :
+             (index == 3) ? 12'h030 : (index == 4) ? 12'h100 : (index == 5) ? 12'h800 : 12'hFFC;
+      reg_read(hole, data, REFUSE);
+      reg_write(hole, 32'hFFFF_FFFF, REFUSE);
+    end
+
+    // Address bits 1:0 are ignored
+    reg_write(REG_LOAD_ADDR | 12'h3, load_addr(5, SPACE_HOT, 7));
+    reg_check(REG_LOAD_ADDR | 12'h1, load_addr(5, SPACE_HOT, 7), LOAD_ADDR_MASK);
+    reg_write(REG_LOAD_DATA_HI | 12'h2, 32'hCAFE_0001);
+    reg_check(REG_LOAD_DATA_HI, 32'hCAFE_0001);
+    reg_write(REG_LOAD_ADDR, 32'd0);
+    reg_write(REG_LOAD_DATA_HI, 32'd0);
+    reg_check(REG_CTRL | 12'h2, 32'd0, 32'd1);
+  endtask
+
+  task automatic check_window_rules();
+    logic [31:0] word;
+    logic [31:0] data;
+    int          tile;
+
+    // Auto-increment wraps within ten bits, tile and space unchanged
+    tile = 6;
+    word = node_image[tile * 1024 + 1][31:0];
+    reg_write(REG_LOAD_ADDR, load_addr(tile, SPACE_NODE, 1023));
+    reg_write(REG_LOAD_DATA, 32'h0000_0000);
+    reg_check(REG_LOAD_ADDR, load_addr(tile, SPACE_NODE, 0), LOAD_ADDR_MASK);
+    reg_read(REG_LOAD_DATA, data);
+    reg_check(REG_LOAD_ADDR, load_addr(tile, SPACE_NODE, 1), LOAD_ADDR_MASK);
+    check_word(tile, SPACE_NODE, 1023, 64'd0);
+
+    // Unused record bits are dropped on write and read as zero
+    reg_write(REG_LOAD_ADDR, load_addr(tile, SPACE_NODE, 1));
+    reg_write(REG_LOAD_DATA_HI, 32'hDEAD_BEEF);
+    reg_write(REG_LOAD_DATA, word | 32'hF800_0000);
+    check_word(tile, SPACE_NODE, 1, {32'd0, word});
+
+    // Leaf words: address bits 9:8 are above the space
+    tile = 2;
+    reg_write(REG_LOAD_ADDR, load_addr(tile, SPACE_LEAF, 10'h300 | 15));
+    reg_write(REG_LOAD_DATA_HI, leaf_image[tile * 256 + 15][63:32]);
+    reg_write(REG_LOAD_DATA, leaf_image[tile * 256 + 15][31:0]);
+    reg_check(REG_LOAD_ADDR, load_addr(tile, SPACE_LEAF, 10'h300 | 16), LOAD_ADDR_MASK);
+    check_word(tile, SPACE_LEAF, 10'h200 | 15, leaf_image[tile * 256 + 15][63:0]);
+
+    // Hot tier: root pointer not stored, node 3 not stored, bits 9:6 ignored
+    tile = 4;
+    word = hot_image[tile * 64 + 4 * 3][31:0];
+    reg_write(REG_LOAD_ADDR, load_addr(tile, SPACE_HOT, 4 * 3));
+    reg_write(REG_LOAD_DATA, word | (32'h2A5 << 17));
+    check_word(tile, SPACE_HOT, 4 * 3, {32'd0, word & 32'h0001_FFFF});
+    reg_write(REG_LOAD_ADDR, load_addr(tile, SPACE_HOT, 4 * 5 + 3));
+    reg_write(REG_LOAD_DATA, 32'h07FF_FFFF);
+    check_word(tile, SPACE_HOT, 4 * 5 + 3, 64'd0);
+    check_word(tile, SPACE_HOT, 10'h3C0 | (4 * 7 + 1), {32'd0, hot_image[tile * 64 + 4 * 7 + 1][31:0]});
+
+    // Reserved space refuses and leaves the window alone
+    reg_write(REG_LOAD_ADDR, load_addr(1, 3, 17));
+    reg_write(REG_LOAD_DATA_HI, 32'h0BAD_0BAD);
+    reg_write(REG_LOAD_DATA, 32'h1111_1111, REFUSE);
+    reg_read(REG_LOAD_DATA, data, REFUSE);
+    reg_check(REG_LOAD_ADDR, load_addr(1, 3, 17), LOAD_ADDR_MASK);
+    reg_check(REG_LOAD_DATA_HI, 32'h0BAD_0BAD);
+    reg_write(REG_LOAD_DATA_HI, 32'd0);
+
+    // Model access while enabled is refused
+    set_enable(1'b1);
+    reg_check(REG_STATUS, 32'd0, 32'd1);
+    reg_write(REG_LOAD_ADDR, load_addr(3, SPACE_LEAF, 2));
+    reg_write(REG_LOAD_DATA_HI, 32'h5555_AAAA);
+    reg_write(REG_LOAD_DATA, 32'h1234_5678, REFUSE);
+    reg_read(REG_LOAD_DATA, data, REFUSE);
+    reg_check(REG_LOAD_ADDR, load_addr(3, SPACE_LEAF, 2), LOAD_ADDR_MASK);
+    reg_check(REG_LOAD_DATA_HI, 32'h5555_AAAA);
+    set_enable(1'b0);
+    reg_check(REG_STATUS, 32'd1, 32'd1);
+    check_word(3, SPACE_LEAF, 2, leaf_image[3 * 256 + 2][63:0]);
+  endtask
+
+  task automatic apply_delta(input int index);
+    logic [95:0] entry;
+    int          tile;
+    int          space;
+    int          address;
+    entry = delta_write[index];
+    tile = int'(entry[95:88]);
+    space = int'(entry[87:80]);
+    address = int'(entry[79:64]);
+    if (space == SPACE_NODE) node_image[tile * 1024 + address] = {1'b1, entry[31:0]};
+    else if (space == SPACE_LEAF) leaf_image[tile * 256 + address] = {1'b1, entry[63:0]};
+    else hot_image[tile * 64 + address] = {1'b1, entry[31:0]};
+  endtask
+
+  // Enable cleared right after the last beat of four documents, then the
+  // model is written at once and retried until accepted.
+  task automatic drain_and_write();
+    logic [95:0] entry;
+    int          refused;
+    int          lasts;
+    int          ticket;
+    entry = delta_write[0];
+    reg_write(REG_LOAD_ADDR, load_addr(int'(entry[95:88]), int'(entry[87:80]), int'(entry[79:64])));
+    reg_write(REG_LOAD_DATA_HI, entry[63:32]);
+    set_enable(1'b1);
+    lasts = src_lasts_taken;
+    refused = 0;
+    fork
+      send_pool(0, drain_docs, 0);
+      begin
+        while (src_lasts_taken != lasts + drain_docs) @(src_lasts_taken);
+        ctrl_uncertain = 1'b1;
+        apb_post(1'b1, REG_CTRL, 32'd0, ticket);
+        forever begin
+          reg_write(REG_LOAD_DATA, entry[31:0], EITHER);
+          if (ctrl_uncertain) begin
+            ctrl_enable = 1'b0;
+            ctrl_uncertain = 1'b0;
+            if (!apb_result_done[ticket] || apb_result_error[ticket]) fail("CTRL write refused");
+          end
+          if (!apb_error) break;
+          refused++;
+          if (refused == 1) begin
+            reg_check(REG_LOAD_ADDR,
+                      load_addr(int'(entry[95:88]), int'(entry[87:80]), int'(entry[79:64])),
+                      LOAD_ADDR_MASK);
+            reg_check(REG_LOAD_DATA_HI, entry[63:32]);
+          end
+          if (refused > 4000) begin
+            fail("model write never accepted after enable was cleared");
+            break;
+          end
+        end
+      end
+    join
+    $display("model write refused %0d times while %0d documents drained", refused, drain_docs);
+    if (refused == 0) fail("model write accepted with documents in flight");
+    reg_check(REG_STATUS, 32'd1, 32'd1);
+    apply_delta(0);
+    wait_results(5000);
+
+    // Rest of the change, then read it all back
+    for (int index = 1; index < delta_count; index++) begin
+      entry = delta_write[index];
+      reg_write(REG_LOAD_ADDR, load_addr(int'(entry[95:88]), int'(entry[87:80]), int'(entry[79:64])));
+      reg_write(REG_LOAD_DATA_HI, entry[63:32]);
+      reg_write(REG_LOAD_DATA, entry[31:0]);
+      apply_delta(index);
+    end
+    for (int index = 0; index < delta_count; index++) begin
+      entry = delta_write[index];
+      check_word(int'(entry[95:88]), int'(entry[87:80]), int'(entry[79:64]),
+                 (int'(entry[87:80]) == SPACE_LEAF) ? entry[63:0] : {32'd0, entry[31:0]});
+    end
+    model_score = delta_score;
+    set_enable(1'b1);
+    send_pool(0, 12, 0);
+    wait_results(5000);
+  endtask
+
+  // Enable cleared with beat 0 offered close by, then a model write at once.
+  task automatic stale_drained_race();
+    int      tile;
+    int      address;
+    bit      taken;
+    int      ctrl_ticket;
+    int      data_ticket;
+    tile = TILES - 1;
+    // Not part of the light model
+    address = 1023;
+    for (int step = 0; step < 28; step++) begin
+      reg_write(REG_LOAD_ADDR, load_addr(tile, SPACE_NODE, address));
+      reg_write(REG_LOAD_DATA_HI, 32'd0);
+      set_enable(1'b1);
+      src_beat0_taken = 1'b0;
+      fork
+        begin
+          #(0.53 * step);
+          send_doc(step % pool_docs, 32, model_score[step % pool_docs], 0);
+        end
+        begin
+          ctrl_uncertain = 1'b1;
+          apb_post(1'b1, REG_CTRL, 32'd0, ctrl_ticket);
+          apb_post(1'b1, REG_LOAD_DATA, 32'd0, data_ticket);
+          apb_collect(ctrl_ticket);
+          check_outcome(REG_CTRL, OKAY);
+          ctrl_enable = 1'b0;
+          ctrl_uncertain = 1'b0;
+          taken = src_beat0_taken;
+          apb_collect(data_ticket);
+          if (taken && !apb_error)
+            fail($sformatf("step %0d: model write accepted with a document admitted", step));
+          if (!taken && apb_error)
+            fail($sformatf("step %0d: model write refused with the scorer idle", step));
+          if (!taken) begin
+            clk_cycles(20);
+            if (src_beat0_taken) fail("beat 0 taken with enable clear");
+            set_enable(1'b1);
+          end
+        end
+      join
+      wait_results(5000);
+      set_enable(1'b0);
+    end
+  endtask
+
+  task automatic test_load();
+    check_register_rules();
+    read_images("light", "light");
+    model_score = light_score;
+    load_model();
+    set_pclk(pclk_run_ns);
+    check_model_sample();
+    check_window_rules();
+    set_enable(1'b1);
+    send_pool(8, 8, 0);
+    wait_results(5000);
+    set_enable(1'b0);
+    drain_and_write();
+    stale_drained_race();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: core reset alone
+  // ------------------------------------------------------------------------
+
+  // Access in the first cycle after rst_n rises: beat 0 offered and a CTRL
+  // write, which may be refused with no effect.
+  task automatic first_access_after_core_reset(input int doc);
+    logic [31:0] data;
+    fork
+      send_doc(doc, 32, model_score[doc], 0);
+      begin
+        ctrl_uncertain = 1'b1;
+        reg_write(REG_CTRL, 32'd1, EITHER);
+        if (apb_error) begin
+          ctrl_uncertain = 1'b0;
+          reg_check(REG_CTRL, 32'd0, 32'd1);
+          set_enable(1'b1);
+        end else begin
+          ctrl_enable = 1'b1;
+          core_fresh = 1'b0;
+          ctrl_uncertain = 1'b0;
+        end
+      end
+    join
+  endtask
+
+  task automatic test_core_reset();
+    int          target;
+    int          first_handshake;
+    logic [31:0] data;
+    read_images("light", "light");
+    model_score = light_score;
+    load_model();
+    set_pclk(pclk_run_ns);
+    mready_percent = 75;
+    mready_random = 1'b1;
+
+    // rst_n after each beat position of a document, mid-traffic
+    for (int position = 0; position < 32; position++) begin
+      set_enable(1'b1);
+      if (position % 4 == 0) begin
+        reg_write(REG_LOAD_ADDR, load_addr(3, SPACE_LEAF, 77));
+        reg_write(REG_LOAD_DATA_HI, 32'h7777_0000 + position);
+      end
+      target = src_docs_started + 2;
+      fork
+        begin
+          // A short document first, so that FRAME_ERRORS has something to clear
+          if (position % 4 == 0)
+            send_doc(int'(frame_case[short_case][39:32]), int'(frame_case[short_case][47:40]),
+                     frame_case[short_case][31:0], 0);
+          else
+            send_pool(position, 1, 0);
+          send_pool(position + 1, 3, 0);
+        end
+        begin
+          while (src_docs_started != target) @(src_docs_started);
+          first_handshake = s_handshakes;
+          while (s_handshakes != first_handshake + position + 1) @(s_handshakes);
+          #(0.05 + 0.11 * (position % 8));
+          core_reset_begin();
+          #40.0;
+          core_reset_end();
+        end
+      join
+      first_access_after_core_reset((position + 7) % pool_docs);
+      send_pool(position + 8, 2, 0);
+      wait_results(5000);
+      if (position % 4 == 0) begin
+        set_enable(1'b0);
+        check_reset_values(32'd0, bench_doc_count);
+      end
+    end
+
+    // rst_n with results waiting on m_axis
+    mready_random = 1'b0;
+    mready_level = 1'b0;
+    set_enable(1'b1);
+    fork
+      send_pool(5, 6, 0);
+      begin
+        clk_cycles(700);
+        if (m_axis_tvalid !== 1'b1) fail("no result waiting before the reset");
+        core_reset_begin();
+        #40.0;
+        core_reset_end();
+      end
+    join
+    mready_level = 1'b1;
+    clk_cycles(100);
+    pclk_cycles(5);
+    check_reset_values(32'd0, 32'd0);
+
+    // Accesses while rst_n is held; ID alone is answered
+    set_enable(1'b1);
+    fork
+      send_pool(3, 6, 0);
+      begin
+        clk_cycles(100);
+        core_reset_begin();
+        pclk_cycles(4);
+        reg_check(REG_ID, ID_VALUE);
+        reg_read(REG_CTRL, data, REFUSE);
+        reg_write(REG_CTRL, 32'd1, REFUSE);
+        reg_read(REG_STATUS, data, REFUSE);
+        reg_write(REG_LOAD_ADDR, 32'd5, REFUSE);
+        reg_read(REG_LOAD_DATA, data, REFUSE);
+        reg_write(REG_LOAD_DATA, 32'd5, REFUSE);
+        core_reset_end();
+      end
+    join
+    pclk_cycles(5);
+    check_reset_values(32'd0, 32'd0);
+
+    // Scoring resumes with the same model
+    mready_random = 1'b0;
+    mready_level = 1'b1;
+    set_enable(1'b1);
+    send_pool(0, 16, 0);
+    wait_results(5000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: APB reset alone
+  // ------------------------------------------------------------------------
+
+  task automatic test_apb_reset();
+    int          kind;
+    logic [31:0] data;
+    read_images("light", "light");
+    model_score = light_score;
+    load_model();
+    set_pclk(pclk_run_ns);
+    mready_level = 1'b1;
+
+    // presetn mid-traffic: admitted documents finish, admission closes
+    for (int round = 0; round < 8; round++) begin
+      reg_write(REG_LOAD_ADDR, load_addr(round, SPACE_HOT, 9));
+      reg_write(REG_LOAD_DATA_HI, 32'hABCD_0000 + round);
+      set_enable(1'b1);
+      if (round == 3) mready_random = 1'b1;
+      mready_percent = 40;
+      fork
+        send_pool(round * 5, 40, 0);
+        begin
+          clk_cycles(60 + 37 * round);
+          apb_reset_begin();
+          #40.0;
+          presetn = 1'b1;
+          // First access right after release completes normally
+          reg_check(REG_CTRL, 32'd0, 32'd1);
+          clk_cycles(200);
+          if (in_doc) fail("document left unfinished after presetn");
+          stream_abort = 1'b1;
+        end
+      join
+      stream_abort = 1'b0;
+      mready_random = 1'b0;
+      mready_level = 1'b1;
+      wait_results(5000);
+      reg_check(REG_LOAD_ADDR, 32'd0, LOAD_ADDR_MASK);
+      reg_check(REG_LOAD_DATA_HI, 32'd0);
+      check_counters();
+    end
+
+    // presetn swept across each cycle of a transfer
+    for (int step = 0; step < 96; step++) begin
+      kind = step % 3;
+      ctrl_uncertain = 1'b1;
+      fork
+        begin
+          if (kind == 0) reg_write(REG_CTRL, 32'd1, EITHER);
+          else if (kind == 1) reg_write(REG_LOAD_ADDR, 32'h0005_1234, EITHER);
+          else reg_read(REG_DOC_COUNT, data, EITHER);
+          if (apb_done && apb_error) fail("access refused with rst_n high");
+        end
+        begin
+          #(0.2 + 0.97 * step);
+          apb_reset_begin();
+          #40.0;
+          presetn = 1'b1;
+        end
+      join
+      ctrl_uncertain = 1'b0;
+      // First access after release
+      reg_check(REG_TREES, params[0]);
+      reg_check(REG_CTRL, 32'd0, 32'd1);
+      reg_check(REG_LOAD_ADDR, 32'd0, LOAD_ADDR_MASK);
+    end
+    check_counters();
+    set_enable(1'b1);
+    send_pool(0, 8, 0);
+    wait_results(5000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: both resets, and rst_n across APB transfers
+  // ------------------------------------------------------------------------
+
+  task automatic test_both_resets();
+    int          kind;
+    realtime     fall;
+    logic [31:0] data;
+    read_images("light", "light");
+    model_score = light_score;
+    load_model();
+    set_pclk(pclk_run_ns);
+    mready_percent = 70;
+    mready_random = 1'b1;
+
+    // Both together at the minimum length, mid-traffic and mid-transfer
+    for (int round = 0; round < 8; round++) begin
+      set_enable(1'b1);
+      reg_write(REG_LOAD_ADDR, load_addr(round, SPACE_NODE, 100 + round));
+      fork
+        send_pool(round * 3, 12, 0);
+        begin
+          clk_cycles(50 + 29 * round);
+          reg_write(REG_LOAD_DATA_HI, 32'h1357_0000 + round, EITHER);
+        end
+        begin
+          clk_cycles(52 + 29 * round);
+          #(0.17 * round);
+          core_reset_begin();
+          if (round % 3 == 1) #5.0;
+          apb_reset_begin();
+          #40.0;
+          presetn = 1'b1;
+          if (round % 3 == 2) #7.0;
+          core_reset_end();
+        end
+      join
+      first_access_after_core_reset((round + 11) % pool_docs);
+      wait_results(5000);
+      set_enable(1'b0);
+      check_reset_values(32'd0, bench_doc_count);
+    end
+
+    // rst_n swept across each cycle of a clk-pclk transfer
+    for (int step = 0; step < 96; step++) begin
+      kind = step % 3;
+      if (kind == 1) reg_write(REG_LOAD_ADDR, load_addr(TILES - 1, SPACE_NODE, 1023));
+      fork
+        begin
+          if (kind == 0) reg_write(REG_CTRL, 32'd1, EITHER);
+          else if (kind == 1) reg_write(REG_LOAD_DATA, 32'h0000_0000, EITHER);
+          else reg_read(REG_DOC_COUNT, data, EITHER);
+        end
+        begin
+          ctrl_uncertain = 1'b1;
+          #(0.2 + 0.97 * step);
+          fall = $realtime;
+          core_reset_begin();
+          #40.0;
+          core_reset_end();
+        end
+      join
+      if (apb_done && apb_done_time > fall + 4.0 * pclk_ns && !apb_error)
+        fail($sformatf("step %0d: access ended %0.1f ns into rst_n without pslverr",
+                       step, apb_done_time - fall));
+      pclk_cycles(5);
+      ctrl_uncertain = 1'b0;
+      // A request left over from before the reset must not act after it
+      reg_check(REG_CTRL, 32'd0, 32'd1);
+      reg_check(REG_LOAD_ADDR, 32'd0, LOAD_ADDR_MASK);
+      if (step % 16 == 15) begin
+        set_enable(1'b1);
+        send_pool(step, 3, 0);
+        wait_results(5000);
+        set_enable(1'b0);
+      end
+    end
+    mready_random = 1'b0;
+    mready_level = 1'b1;
+    set_enable(1'b1);
+    send_pool(20, 8, 0);
+    wait_results(5000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Run
+  // ------------------------------------------------------------------------
+
+  initial begin
+    real watchdog_us;
+
+    clk = 1'b0;
+    pclk = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = 64'd0;
+    s_axis_tuser = 16'd0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b1;
+    mready_level = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'd0;
+    apb_pwdata = 32'd0;
+    scan_en = 1'b0;
+    scan_in = 10'd0;
+    errors = 0;
+    checking = 1'b0;
+    results_seen = 0;
+    bench_doc_count = 0;
+    bench_frame_errors = 0;
+    stream_abort = 1'b0;
+    src_docs_started = 0;
+    src_lasts_taken = 0;
+    src_beat0_taken = 1'b0;
+    admissions = 0;
+    s_handshakes = 0;
+    ctrl_enable = 1'b0;
+    ctrl_uncertain = 1'b0;
+    admit_grace = 0;
+    in_doc = 1'b0;
+    monitor_beat = 0;
+    core_fresh = 1'b1;
+    mready_random = 1'b0;
+    mready_percent = 100;
+    core_edges = 1000;
+    presetn_edges = 1000;
+    result_held = 1'b0;
+    apb_done = 1'b0;
+    apb_error = 1'b0;
+    apb_rdata = 32'd0;
+    apb_done_time = 0.0;
+    apb_state = APB_IDLE;
+    apb_edges = 0;
+    apb_start_edge = 0;
+    apb_issued = 0;
+    apb_finished = 0;
+
+    // Options
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng_state = 32'h2545_F491;
+    void'($value$plusargs("seed=%d", rng_state));
+    if (rng_state == 32'd0) rng_state = 32'h2545_F491;
+    next_tag = rng_state[15:0];
+    // Nominal pclk in the reset runs; elsewhere a faster one shortens loads
+    pclk_fast_ns = 2.137;
+    if (test_name == "core_reset" || test_name == "apb_reset" || test_name == "both_resets")
+      pclk_run_ns = 10.0;
+    else
+      pclk_run_ns = pclk_fast_ns;
+    void'($value$plusargs("pclk_ns=%f", pclk_run_ns));
+    if (test_name == "apb_reset") set_pclk(pclk_run_ns);
+    else set_pclk(pclk_fast_ns);
+    watchdog_us = 2000.0;
+    $display("test %s, clk %0.3f ns, pclk %0.3f ns", test_name, period_ns, pclk_run_ns);
+
+    // Cases
+    $readmemh({CASES, "params.hex"}, params);
+    $readmemh({CASES, "docs.hex"}, doc_beats);
+    $readmemh({CASES, "full_score.hex"}, full_score);
+    $readmemh({CASES, "light_score.hex"}, light_score);
+    $readmemh({CASES, "delta_score.hex"}, delta_score);
+    $readmemh({CASES, "frame.hex"}, frame_case);
+    $readmemh({CASES, "delta.hex"}, delta_write);
+    pool_docs = int'(params[1]);
+    frame_count = int'(params[2]);
+    delta_count = int'(params[3]);
+    drain_docs = int'(params[4]);
+    short_case = 0;
+    for (int index = frame_count - 1; index >= 0; index--)
+      if (frame_case[index][47:40] > 1 && frame_case[index][47:40] < 32) short_case = index;
+    if ($isunknown(params[4]) || pool_docs < 16 || pool_docs > POOL_MAX) begin
+      $display("BENCH FAIL: case files in %s missing or unreadable", CASES);
+      $fatal(1, "BENCH FAIL");
+    end
+
+    start_clocks();
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name,
+                       watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    // Power-on reset of both domains; nothing is judged before it acts
+    #100.0;
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    pclk_cycles(6);
+    clk_cycles(4);
+    checking = 1'b1;
+    check_reset_values(32'd0, 32'd0);
+
+    case (test_name)
+      "workload":    test_workload();
+      "worst":       test_worst();
+      "backpressure": test_backpressure();
+      "framing":     test_framing();
+      "load":        test_load();
+      "core_reset":  test_core_reset();
+      "apb_reset":   test_apb_reset();
+      "both_resets": test_both_resets();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    clk_cycles(50);
+    if (expect_word.size() != 0) fail($sformatf("%0d results never came", expect_word.size()));
+    $display("%0d documents admitted, %0d results checked, %0.1f us simulated",
+             admissions, results_seen, $realtime / 1000.0);
+    finish_run();
+  end
+
+endmodule
