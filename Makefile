@@ -109,4 +109,6 @@ ci-equivalence: $(TILE_DIR)/global_place.odb
 # Other levels
 # --------------------------------------------------------------------------
 -include flow/gbdt_scorer/scorer.mk
+-include flow/gbdt_tile/backend.mk
+-include scripts/checks.mk
 -include formal/model.mk

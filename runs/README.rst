@@ -1,0 +1,67 @@
+.. ==========================================================================
+.. README.rst  Table of layout and sign-off runs
+.. ==========================================================================
+
+=================================
+Rotala-GBDT scorer: run record
+=================================
+
+1 Runs
+======
+
+Each run is named by level and number (T for the tile, S for the scorer top,
+B for the testbench under the sign-off command). Slack is at SS for setup and
+at FF for hold, in ps, with clocks still ideal before the clock tree. Area is
+the placed cell and macro area. A dash means the stage did not produce the
+figure. For T1 only the utilization of the core was kept.
+
+.. table::
+
+   ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
+   Run   Change                     Stage reached          WNS     TNS    Hold    Overflow  DRC    Area (um2)
+   ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
+   T1    first synthesis, 288       placement              +5.95   0      +3.09   \-        \-     52.4%
+         clock gates, 112 x 106
+   T2    six clock gates            placement              +28.35  0      \-      \-        \-     6,360
+   T3    tile 115 x 109 um          placement              +44.45  0      -1.89   \-        \-     6,351
+   S1    top on T1 views, spine     placement, trial       +67.5   0      -5.35   84        \-     \-
+         24 um                      global route
+   S2    top on T3 views, ready     placement              +68.27  0      -5.60   \-        \-     102,569
+         decided from the port
+   ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
+
+The top's area includes its eight tiles. The testbench runs under the
+sign-off command are listed below, with the simulation time of all eight
+runs together.
+
+.. table::
+
+   ====  ==========================================  ==========  ========  ==================
+   Run   Change                                      Runs pass   Time (s)  Cycles a document
+   ====  ==========================================  ==========  ========  ==================
+   B1    first run of the bench on the RTL           4 of 8      179       36.99
+   B2    six clock gates, ready from the port,       8 of 8      29        36.99
+         bench samples APB reset outputs a pclk
+         edge later
+   ====  ==========================================  ==========  ========  ==================
+
+Hold is not repaired before the clock tree, so the negative hold figures of
+T3 and S1 are expected at this stage. No run has reached detailed routing, so
+no DRC count exists yet.
+
+2 Records
+=========
+
+The runs that decided something have a record of their own.
+
+.. table::
+
+   ======  =========================================================
+   Run     Record
+   ======  =========================================================
+   T1      ``t1_first_synthesis.rst``: cell count and ``TREES``
+   T2      ``t2_clock_gates.rst``: gate count, bench speed, cells
+   T3      ``t3_tile_size.rst``: tile outline from the cell area
+   S1      ``s1_spine.rst``: spine height from global route overflow
+   B1      ``b1_first_bench.rst``: first bench run and its faults
+   ======  =========================================================

@@ -1,0 +1,95 @@
+<!-- ======================================================================
+     README.md  Rotala-GBDT scorer, status and use
+     ====================================================================== -->
+
+# Rotala-GBDT scorer
+
+Rotala-GBDT is a quantized-leaf tree-ensemble scorer for a ranking
+accelerator, in ASAP7 at 1.06 GHz. It scores a stream of documents (256
+features of 8 bits and a 16-bit tag, 32 beats of a 64-bit AXI4-Stream) against
+up to 128 trees of depth 6 and returns one int32 score for each document, in
+arrival order, on a second AXI4-Stream. One scoring tile (`gbdt_tile`, 16
+trees, two walk lanes, seven SRAM macros) is hardened once and placed eight
+times under the top (`gbdt_scorer`), which broadcasts the features, sums the
+eight partial scores and loads the model over APB on its own clock.
+
+![Placed scoring tile, run T3](doc/figures/gbdt_tile_placed.png)
+
+*The scoring tile after placement (run T3): node banks along the north edge,
+leaf bank between the pairs, feature stores on the west and east edges, all
+signal pins on the south edge facing the spine.*
+
+**The design is not signed off.** It is placed at both levels and its
+testbench passes; clock trees, routing, GDS and the full sign-off run are still
+to come. `signoff/pending` lists every open item.
+
+## Targets
+
+The targets come from the specification (*Rotala-GBDT scorer:
+specification*). Each measured figure names the run that made it; runs are
+recorded in `runs/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 943 ps at SS, 0.63 V, 100 C | tile +44.45 ps, top +68.27 ps worst setup slack, placed, ideal clocks | T3, S2 |
+| Sustained rate | 40 cycles a document or fewer | 36.99 cycles a document (workload run) | B2 |
+| Worst bank placement | scores correctly | 44.17 cycles a document, all scores correct | B2 |
+| Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at every tile, by construction; script not written yet | \- |
+| Tile size | about 23,000 cells, 12 to 16 trees | 21,675 cells after synthesis at 16 trees | T3 |
+| Top size | about 13,000 cells | 9,683 cells after synthesis | S2 |
+| Tile utilization | 53% | 53% placed, 115 x 109 um | T3 |
+| Top outline | about 2.2:1, channels at most 12 um | 544.3 x 252.5 um (2.16:1), channels 8.1 um | S2 |
+| SLVT share | at most 25% of cells at each level | 0% (LVT and RVT only) | T3, S2 |
+| Setup and hold, both modes, flat | met at SS and FF, all eight tiles | not run yet | \- |
+| Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | not run yet | \- |
+
+## Status
+
+Closed: the specification and interface, the design review, the model check
+of the miss queue protocol, the full RTL of both levels, the self-checking
+testbench (eight runs, all passing), constraints for both modes at both
+levels, and the layout of both levels through placement.
+
+Open: scan chain stitching, clock trees, routing, GDS, the full sign-off run
+at each level, flat timing across both levels, the tile port budget revision,
+and the project's own scripts for broadcast latency, scan shift, the
+four-state reset check, clock skew and the top outline.
+
+## Use
+
+The test command, which CI runs from a clean checkout:
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks at both levels,
+synthesis and placement of the tile with its stage checks in both modes, the
+floorplan and scan check, equivalence of the placed tile netlist with the RTL,
+and early sign-off at both levels.
+
+Other targets:
+
+| Target | Result |
+|---|---|
+| `make place-tile views-tile` | tile through placement, and its LEF and timing views |
+| `make place-top` | top through placement on the tile views |
+| `make check-floorplan-tile` | placed tile held to its floorplan and scan targets |
+| `make model` | the two Murphi models of the miss queue protocol (outside CI) |
+
+Required tools: the `signoff` command (sign-off), Verilator 5, Python 3.11,
+OpenROAD for pictures, rumur for `make model`, and the synthesis, layout,
+simulation and equivalence tools listed with their versions in
+`tools/README.rst`. Build products go to `build/`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, walk lane, design review, integration notes |
+| `rtl/` | SystemVerilog, one module a file: `common/`, `tile/`, `top/` |
+| `macros/` | simulation models of the SRAM macros and the clock-gate cell |
+| `tb/`, `tests/cases/`, `model/` | testbench, generated cases, reference model and model compiler |
+| `formal/` | Murphi models of the miss queue and bank arbitration |
+| `constraints/`, `flow/` | constraints by mode, layout scripts by level |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
+| `runs/` | run table and records |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
