@@ -81,7 +81,7 @@ check-floorplan-tile: $(TILE_DIR)/place.odb
 # The tile through global placement, held to its constraints in both modes,
 # its supplies and its floorplan; then its netlist against the RTL.
 .PHONY: ci ci-flow ci-equivalence
-ci: ci-function ci-flow ci-equivalence ci-early
+ci: ci-function ci-flow ci-equivalence ci-early ci-checks
 
 # Sign-off checks on the sources, the tile where it stands in the top's bench
 SIGNOFF ?= signoff
@@ -90,6 +90,11 @@ SIGNOFF ?= signoff
 ci-function:
 	$(SIGNOFF) run signoff/gbdt_tile.toml --only lock,design,bench --out build/signoff/ci_function_tile
 	$(SIGNOFF) run signoff/gbdt_scorer.toml --only lock,design,bench --out build/signoff/ci_function_scorer
+
+# Broadcast latency on both netlists, and the four-state reset simulation
+.PHONY: ci-checks
+ci-checks: $(TILE_DIR)/synth.v $(SCORER_DIR)/synth.v
+	$(MAKE) check-broadcast check-reset
 
 # Constraints and taps of each level, on the placed tile and the top's netlist
 ci-early: $(TILE_DIR)/global_place.odb $(SCORER_DIR)/synth.v

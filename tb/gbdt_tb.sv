@@ -284,9 +284,13 @@ module gbdt_tb;
     src_docs_started++;
     src_beat0_taken = 1'b0;
     for (int beat = 0; beat < beats; beat++) begin
+      // Drive a quarter period after the edge that woke the source, so no
+      // model of the scorer can see the new beat at that same edge.
+      #(period_ns / 4.0);
       while (gap_percent > 0 && rand_below(100) < gap_percent) begin
         s_axis_tvalid <= 1'b0;
         @(posedge clk);
+        #(period_ns / 4.0);
       end
       if (stream_abort) break;
       s_axis_tvalid <= 1'b1;
@@ -305,6 +309,7 @@ module gbdt_tb;
       end
       if (beat == beats - 1) src_lasts_taken++;
     end
+    #(period_ns / 4.0);
     s_axis_tvalid <= 1'b0;
     s_axis_tlast  <= 1'b0;
   endtask
