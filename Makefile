@@ -89,7 +89,7 @@ SIGNOFF ?= signoff
 .PHONY: ci-function ci-early
 ci-function:
 	$(SIGNOFF) run signoff/gbdt_tile.toml --only lock,design,bench --out build/signoff/ci_function_tile
-	$(SIGNOFF) run signoff/gbdt_scorer.toml --only lock,design,bench --out build/signoff/ci_function_scorer
+	$(SIGNOFF) run signoff/gbdt_scorer.toml --only lock,design,bench,mutants --out build/signoff/ci_function_scorer
 
 # Broadcast latency on both netlists, and the four-state reset simulation
 .PHONY: ci-checks
