@@ -43,6 +43,10 @@ runs together.
    B2    six clock gates, ready from the port,       8 of 8      29        36.99
          bench samples APB reset outputs a pclk
          edge later
+   B3    stream source drives a quarter period       8 of 8      29        36.99
+         after the edge; mutants 24 of 30 caught
+   B4    APB address sweep, probe documents;         8 of 8      24        36.99
+         mutants 25 of 30 caught
    ====  ==========================================  ==========  ========  ==================
 
 Hold is not repaired before the clock tree, so the negative hold figures of
@@ -64,4 +68,5 @@ The runs that decided something have a record of their own.
    T3      ``t3_tile_size.rst``: tile outline from the cell area
    S1      ``s1_spine.rst``: spine height from global route overflow
    B1      ``b1_first_bench.rst``: first bench run and its faults
+   B3, B4  ``b3_mutants.rst``: mutant runs and their survivors
    ======  =========================================================

@@ -32,6 +32,7 @@ module gbdt_tb;
   localparam int POOL_MAX   = 64;
   localparam int FRAMES_MAX = 64;
   localparam int DELTA_MAX  = 32;
+  localparam int PROBE_MAX  = 256;
 
   // Expected APB outcome
   localparam int OKAY   = 0;
@@ -117,11 +118,13 @@ module gbdt_tb;
 
   // Case data
   logic [31:0] params        [0:15];
-  logic [63:0] doc_beats     [0:POOL_MAX*32-1];
+  // Probe documents follow the pool, from document POOL_MAX on
+  logic [63:0] doc_beats     [0:(POOL_MAX+PROBE_MAX)*32-1];
   logic [31:0] full_score    [0:POOL_MAX-1];
   logic [31:0] light_score   [0:POOL_MAX-1];
   logic [31:0] delta_score   [0:POOL_MAX-1];
   logic [31:0] model_score   [0:POOL_MAX-1];
+  logic [31:0] probe_score   [0:PROBE_MAX-1];
   logic [47:0] frame_case    [0:FRAMES_MAX-1];
   logic [95:0] delta_write   [0:DELTA_MAX-1];
   // Bit 32 or 64 marks a word that the case file holds
@@ -133,6 +136,7 @@ module gbdt_tb;
   int          frame_count;
   int          delta_count;
   int          drain_docs;
+  int          probe_docs;
 
   // Scoreboard
   logic [63:0] expect_word   [$];
@@ -834,6 +838,20 @@ module gbdt_tb;
     mready_level = 1'b1;
     wait_results(20000);
     check_counters();
+    send_probes();
+    check_counters();
+  endtask
+
+  // Probe documents on the light model. The first ones have every feature
+  // at zero, so both lanes of every tile walk the same bank in step. The
+  // rest are chosen so that each hot-tier decision, in each lane and slot,
+  // and each forced feature bit changes a score. They must start in lane A
+  // slot 0, because a probe's place decides the lane and slot it uses.
+  task automatic send_probes();
+    while (admissions % 4 != 0) send_pool(admissions, 1, 0);
+    for (int number = 0; number < probe_docs; number++)
+      send_doc(POOL_MAX + number, 32, probe_score[number], 0);
+    wait_results(20000);
   endtask
 
   // ------------------------------------------------------------------------
@@ -851,13 +869,19 @@ module gbdt_tb;
     reg_check(REG_ID, ID_VALUE);
     reg_check(REG_TREES, params[0]);
     reg_check(REG_DOC_COUNT, 32'd0);
-    for (int index = 0; index < 7; index++) begin
+
+    // Every unmapped word address refuses, reads zero and changes nothing
+    for (int word = 0; word < 1024; word++) begin
       logic [11:0] hole;
-      hole = (index == 0) ? 12'h018 : (index == 1) ? 12'h01C : (index == 2) ? 12'h02C :
-             (index == 3) ? 12'h030 : (index == 4) ? 12'h100 : (index == 5) ? 12'h800 : 12'hFFC;
+      hole = 12'(word << 2);
+      if (hole inside {REG_ID, REG_CTRL, REG_STATUS, REG_FRAME_ERRORS, REG_DOC_COUNT, REG_TREES,
+                       REG_LOAD_ADDR, REG_LOAD_DATA_HI, REG_LOAD_DATA}) continue;
       reg_read(hole, data, REFUSE);
       reg_write(hole, 32'hFFFF_FFFF, REFUSE);
     end
+    reg_check(REG_CTRL, 32'd0, 32'd1);
+    reg_check(REG_LOAD_ADDR, 32'd0, LOAD_ADDR_MASK);
+    reg_check(REG_LOAD_DATA_HI, 32'd0);
 
     // Address bits 1:0 are ignored
     reg_write(REG_LOAD_ADDR | 12'h3, load_addr(5, SPACE_HOT, 7));
@@ -1442,14 +1466,18 @@ module gbdt_tb;
     $readmemh({CASES, "delta_score.hex"}, delta_score);
     $readmemh({CASES, "frame.hex"}, frame_case);
     $readmemh({CASES, "delta.hex"}, delta_write);
+    $readmemh({CASES, "probe.hex"}, doc_beats, POOL_MAX * 32);
+    $readmemh({CASES, "probe_score.hex"}, probe_score);
     pool_docs = int'(params[1]);
     frame_count = int'(params[2]);
     delta_count = int'(params[3]);
     drain_docs = int'(params[4]);
+    probe_docs = int'(params[5]);
     short_case = 0;
     for (int index = frame_count - 1; index >= 0; index--)
       if (frame_case[index][47:40] > 1 && frame_case[index][47:40] < 32) short_case = index;
-    if ($isunknown(params[4]) || pool_docs < 16 || pool_docs > POOL_MAX) begin
+    if ($isunknown(params[6]) || pool_docs < 16 || pool_docs > POOL_MAX ||
+        probe_docs > PROBE_MAX) begin
       $display("BENCH FAIL: case files in %s missing or unreadable", CASES);
       $fatal(1, "BENCH FAIL");
     end
