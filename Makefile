@@ -76,6 +76,14 @@ check-floorplan-tile: $(TILE_DIR)/place.odb
 	  --lef-dir $(PLATFORM_DIR)/lef --placed
 
 # --------------------------------------------------------------------------
+# Other levels and checks
+# --------------------------------------------------------------------------
+-include flow/gbdt_scorer/scorer.mk
+-include flow/gbdt_tile/backend.mk
+-include scripts/checks.mk
+-include formal/model.mk
+
+# --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 # The tile through global placement, held to its constraints in both modes,
@@ -110,10 +118,3 @@ ci-flow: $(TILE_DIR)/global_place.odb
 ci-equivalence: $(TILE_DIR)/global_place.odb
 	$(call equivalence,gbdt_tile,$(TILE_DIR)/equivalence,$(TILE_DIR)/global_place.v,$(TILE_DIR)/stages,$(TILE_RTL))
 
-# --------------------------------------------------------------------------
-# Other levels
-# --------------------------------------------------------------------------
--include flow/gbdt_scorer/scorer.mk
--include flow/gbdt_tile/backend.mk
--include scripts/checks.mk
--include formal/model.mk

@@ -43,7 +43,7 @@ runs together.
    B2    six clock gates, ready from the port,       8 of 8      29        36.99
          bench samples APB reset outputs a pclk
          edge later
-   B3    stream source drives a quarter period       8 of 8      29        36.99
+   B3    stream source drives a quarter period       8 of 8      26        36.99
          after the edge; mutants 24 of 30 caught
    B4    APB address sweep, probe documents;         8 of 8      24        36.99
          mutants 25 of 30 caught
