@@ -105,7 +105,7 @@ ci-checks: $(TILE_DIR)/synth.v $(SCORER_DIR)/synth.v
 	$(MAKE) check-broadcast check-reset
 
 # Constraints and taps of each level, on the placed tile and the top's netlist
-ci-early: $(TILE_DIR)/global_place.odb $(SCORER_DIR)/synth.v
+ci-early: $(TILE_DIR)/global_place.odb $(SCORER_DIR)/synth.v views-tile
 	$(SIGNOFF) run signoff/gbdt_tile.toml --early $(TILE_DIR)/global_place.def --out build/signoff/ci_early_tile
 	$(SIGNOFF) run signoff/gbdt_scorer.toml --early $(SCORER_DIR)/synth.v --out build/signoff/ci_early_scorer
 
