@@ -34,12 +34,14 @@ recorded in `runs/`.
 | Core clock | 943 ps at SS, 0.63 V, 100 C | tile +44.45 ps, top +68.27 ps worst setup slack, placed, ideal clocks | T3, S2 |
 | Sustained rate | 40 cycles a document or fewer | 36.99 cycles a document (workload run) | B2 |
 | Worst bank placement | scores correctly | 44.17 cycles a document, all scores correct | B2 |
-| Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at every tile, by construction; script not written yet | \- |
+| Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at all eight tiles (netlist trace) | T3, S2 |
 | Tile size | about 23,000 cells, 12 to 16 trees | 21,675 cells after synthesis at 16 trees | T3 |
 | Top size | about 13,000 cells | 9,683 cells after synthesis | S2 |
 | Tile utilization | 53% | 53% placed, 115 x 109 um | T3 |
-| Top outline | about 2.2:1, channels at most 12 um | 544.3 x 252.5 um (2.16:1), channels 8.1 um | S2 |
+| Top outline | about 2.2:1, channels at most 12 um, lower row MX | 544.3 x 252.5 um (2.16:1), channels 8.1 um, lower row MX | S2 |
 | SLVT share | at most 25% of cells at each level | 0% (LVT and RVT only) | T3, S2 |
+| Reset, four states | no control output unknown after reset | none unknown for 600 clk cycles after both resets | RTL |
+| Mutants | 85% of 30 and 70% of 20 caught | 83% (25 of 30) and 90% (18 of 20) | B4 |
 | Setup and hold, both modes, flat | met at SS and FF, all eight tiles | not run yet | \- |
 | Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | not run yet | \- |
 
@@ -50,10 +52,10 @@ of the miss queue protocol, the full RTL of both levels, the self-checking
 testbench (eight runs, all passing), constraints for both modes at both
 levels, and the layout of both levels through placement.
 
-Open: scan chain stitching, clock trees, routing, GDS, the full sign-off run
-at each level, flat timing across both levels, the tile port budget revision,
-and the project's own scripts for broadcast latency, scan shift, the
-four-state reset check, clock skew and the top outline.
+Open: the mutant bar (one mutant short), scan chain stitching, clock trees,
+routing, GDS, the full sign-off run at each level, flat timing across both
+levels, the tile port budget revision, and the project's own scripts for
+scan shift and clock skew.
 
 ## Use
 
@@ -74,6 +76,7 @@ Other targets:
 | `make place-top` | top through placement on the tile views |
 | `make check-floorplan-tile` | placed tile held to its floorplan and scan targets |
 | `make model` | the two Murphi models of the miss queue protocol (outside CI) |
+| `make -k checks` | broadcast latency, top outline, SLVT share and the four-state reset simulation |
 
 Required tools: the `signoff` command (sign-off), Verilator 5, Python 3.11,
 OpenROAD for pictures, rumur for `make model`, and the synthesis, layout,
