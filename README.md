@@ -63,10 +63,12 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels,
-synthesis and placement of the tile with its stage checks in both modes, the
-floorplan and scan check, equivalence of the placed tile netlist with the RTL,
-and early sign-off at both levels.
+It runs the sign-off command's lock, design and bench checks at both levels
+and its mutant check at the top, synthesis and placement of the tile with
+its stage checks in both modes, the floorplan and scan check, equivalence of
+the placed tile netlist with the RTL, early sign-off at both levels, the
+broadcast latency trace and the four-state reset simulation. It takes about
+20 minutes on 15 cores.
 
 Other targets:
 
