@@ -108,3 +108,21 @@ define equivalence
 	cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	grep -h "Verdict" $(2)/run.log
 endef
+
+# --------------------------------------------------------------------------
+# GDS merge
+# --------------------------------------------------------------------------
+# KLayout reads the DEF with the platform's layer map and replaces each
+# cell by its GDS. Cells that match the last argument may stay empty. The
+# technology file names its LEFs relative to the DEF's real folder, or the
+# vias are lost with a warning only.
+# $(call stream_gds,top,folder,lefs,gds files,empty cells)
+define stream_gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --reference-dir "$$(realpath $(2))" --lef-files $(3)
+	GDS_ALLOW_EMPTY='$(5)' klayout -zz -rd design_name=$(1) -rd in_def="$$(realpath $(2))/final.def" \
+	  -rd in_files='$(4)' -rd seal_file= -rd layer_map= -rd tech_file=$(2)/klayout.lyt \
+	  -rd out_file=$(2)/final.gds -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(2)/logs/gds.log 2>&1 || { tail -20 $(2)/logs/gds.log; exit 1; }
+	grep -h "WARNING\|ERROR" $(2)/logs/gds.log || true
+endef
