@@ -4,8 +4,12 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage place $::env(SDC_FILE)
-estimate_parasitics -placement
+# The views come from the routed tile, with its built tree and extracted
+# wires, so the top sees the tile's real clock latency.
+set ::clock_tree_built 1
+load_stage final $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set corner [lindex $corners 0]
 set views  $::env(VIEWS_DIR)

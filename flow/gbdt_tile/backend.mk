@@ -1,0 +1,56 @@
+# ==========================================================================
+# backend.mk  Scoring tile scan, clock tree, routing and GDS
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Stages after placement
+# --------------------------------------------------------------------------
+# Each stage restarts from the database of the one before.
+.PHONY: scan-tile cts-tile route-tile finish-tile gds-tile signoff-tile
+scan-tile:   $(TILE_DIR)/scan.odb
+cts-tile:    $(TILE_DIR)/cts.odb
+route-tile:  $(TILE_DIR)/route.odb
+finish-tile: $(TILE_DIR)/final.odb
+gds-tile:    $(TILE_DIR)/final.gds
+
+$(TILE_DIR)/scan.odb: $(TILE_DIR)/place.odb $(TILE_FLOW)/scan.tcl $(TILE_SETTINGS)
+	$(call layout,$(TILE_FLOW)/scan.tcl,$(TILE_DIR),scan,$(TILE_DIR)/synth.v,$(TILE_FUNC_SDC))
+
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/scan.odb $(TILE_FLOW)/clock.tcl $(TILE_SETTINGS) $(TILE_FUNC_SDC)
+	$(call layout,$(TILE_FLOW)/clock.tcl,$(TILE_DIR),cts,$(TILE_DIR)/synth.v,$(TILE_FUNC_SDC))
+	cat $(TILE_DIR)/reports/cts_summary.rpt
+
+$(TILE_DIR)/route.odb: $(TILE_DIR)/cts.odb $(TILE_FLOW)/route.tcl $(TILE_SETTINGS)
+	$(call layout,$(TILE_FLOW)/route.tcl,$(TILE_DIR),route,$(TILE_DIR)/synth.v,$(TILE_FUNC_SDC))
+	cat $(TILE_DIR)/reports/route_summary.rpt
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/route.odb $(TILE_FLOW)/finish.tcl $(TILE_SETTINGS)
+	$(call layout,$(TILE_FLOW)/finish.tcl,$(TILE_DIR),finish,$(TILE_DIR)/synth.v,$(TILE_FUNC_SDC))
+	cat $(TILE_DIR)/reports/final_summary.rpt
+
+$(TILE_DIR)/final.def $(TILE_DIR)/final.v: $(TILE_DIR)/final.odb
+
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+# The SRAM views ship without a layout, so their cells stay empty.
+TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+TILE_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def
+	$(call stream_gds,gbdt_tile,$(TILE_DIR),$(TILE_LEFS),$(TILE_GDS),fake.*)
+
+# --------------------------------------------------------------------------
+# Views from the routed tile
+# --------------------------------------------------------------------------
+$(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/gbdt_tile_$(corner).lib): $(TILE_DIR)/final.odb
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+signoff-tile: $(TILE_DIR)/final.def $(TILE_DIR)/final.gds
+	$(SIGNOFF) run signoff/gbdt_tile.toml --out build/signoff/tile_full

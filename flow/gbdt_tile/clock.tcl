@@ -1,0 +1,134 @@
+# ==========================================================================
+# clock.tcl  Scoring tile clock tree and timing repair
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage scan $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops. Their clock pins leave the clock net here and go
+# onto the leaf net of the nearest ungated flop once the tree stands.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+set ungated_flops {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_pins $iterm
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend ungated_flops $inst
+    }
+}
+foreach iterm $sram_pins { $iterm disconnect }
+puts "clock: [llength $sram_pins] SRAM clock pins held off the tree, [llength $ungated_flops] ungated flops"
+
+# --------------------------------------------------------------------------
+# Tree
+# --------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the tree is routed, in place of the
+# platform's default, which is about three times as resistive. The slew aim
+# of 75 ps at SS keeps the clock pins under 60 ps at TT.
+set_wire_rc -clock -layer M5
+set_max_transition -clock_path 75 [get_clocks clk]
+
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -sink_clustering_enable \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 30 \
+    -balance_levels \
+    -repair_clock_nets
+
+# --------------------------------------------------------------------------
+# SRAMs on the register tree
+# --------------------------------------------------------------------------
+# Each SRAM clock pin gets a buffer of its own beside it, driven from the
+# net that feeds the leaf buffer of the nearest ungated flop, so the SRAM is
+# clocked with that flop and no leaf net carries a long wire. A register
+# file's two clock pins lie far apart on its edge, so they are not shared.
+proc distance {x y inst} {
+    set box [$inst getBBox]
+    expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set index 0
+foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set best 1e12
+    foreach flop $ungated_flops {
+        set gap [distance $x $y $flop]
+        if {$gap < $best} {
+            set best $gap
+            set nearest $flop
+        }
+    }
+    set leaf_driver [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
+    set branch [[$leaf_driver findITerm A] getNet]
+
+    set name   "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+    set net    [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s on %s beside %s, nearest flop %.1f um" $name [$branch getName] \
+        [$leaf_driver getName] [expr {$best / 1000.0}]]
+    incr index
+}
+global_connect
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Constraints after the tree
+# --------------------------------------------------------------------------
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+# Hold is repaired with 15 ps in hand at FF, and may use the HB delay cells.
+repair_design
+repair_timing -setup -setup_margin 10
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin 15
+global_connect
+
+detailed_placement
+check_placement -verbose
+
+save_stage cts
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+report_checks -scenes ss -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $reports/cts_setup_ss.rpt
+report_checks -scenes ff -path_delay min -group_path_count 20 > $reports/cts_hold_ff.rpt
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_skew -hold >> $reports/cts_skew.rpt
+
+report_worst_slack -max > $reports/cts_summary.rpt
+report_tns >> $reports/cts_summary.rpt
+report_worst_slack -min >> $reports/cts_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/cts_summary.rpt
+report_design_area >> $reports/cts_summary.rpt
