@@ -79,9 +79,10 @@ output_ns = [0.0, 0.377]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 15
 
+# Scan pins are driven like the top's own scan pins.
 [[timing.port]]
 name       = "scan_*"
 input_pct  = [0, 40]
 output_pct = [0, 40]
-driver     = "BUFx4_ASAP7_75t_R"
+driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 15
