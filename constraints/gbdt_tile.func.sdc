@@ -38,6 +38,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $port_inputs
 set_load 15 $port_outputs
 
+# Scan pins are driven like the top's own scan pins.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in}]
+
 # --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------

@@ -41,7 +41,7 @@ TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TILE_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
              $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb
 	$(call stream_gds,gbdt_tile,$(TILE_DIR),$(TILE_LEFS),$(TILE_GDS),fake.*)
 
 # --------------------------------------------------------------------------
@@ -52,5 +52,5 @@ $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/gbdt_tile_$(corner).lib): $(TILE_
 # --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
-signoff-tile: $(TILE_DIR)/final.def $(TILE_DIR)/final.gds
+signoff-tile: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
 	$(SIGNOFF) run signoff/gbdt_tile.toml --out build/signoff/tile_full
