@@ -24,6 +24,13 @@ figure. For T1 only the utilization of the core was kept.
          clock gates, 112 x 106
    T2    six clock gates            placement              +28.35  0      \-      \-        \-     6,360
    T3    tile 115 x 109 um          placement              +44.45  0      -1.89   \-        \-     6,351
+   T4    scan, clock tree,          sign-off, FAIL         +89.3   0      +12.2   0         0      \-
+         routing, GDS               (IR 0.88%)
+   T5    strap pitch halved         sign-off, FAIL         +53.2   0      +7.4    0         0      3,884
+                                    (stale GDS)
+   T6    scan drivers, GDS          sign-off, OPEN         +77.4   0      +12.6   0         0      3,908
+         rebuilt with the
+         database
    S1    top on T1 views, spine     placement, trial       +67.5   0      -5.35   84        \-     \-
          24 um                      global route
    S2    top on T3 views, ready     placement              +68.27  0      -5.60   \-        \-     102,569
@@ -50,8 +57,9 @@ runs together.
    ====  ==========================================  ==========  ========  ==================
 
 Hold is not repaired before the clock tree, so the negative hold figures of
-T3 and S1 are expected at this stage. No run has reached detailed routing, so
-no DRC count exists yet.
+T3 and S1 are expected at this stage. From T4 on the tile's figures are the
+sign-off command's, with extracted parasitics, and its area is the cell area
+without the macros.
 
 2 Records
 =========
@@ -66,6 +74,7 @@ The runs that decided something have a record of their own.
    T1      ``t1_first_synthesis.rst``: cell count and ``TREES``
    T2      ``t2_clock_gates.rst``: gate count, bench speed, cells
    T3      ``t3_tile_size.rst``: tile outline from the cell area
+   T4-T6   ``t4_tile_signoff.rst``: routed tile under sign-off
    S1      ``s1_spine.rst``: spine height from global route overflow
    B1      ``b1_first_bench.rst``: first bench run and its faults
    B3, B4  ``b3_mutants.rst``: mutant runs and their survivors

@@ -1,0 +1,55 @@
+.. ==========================================================================
+.. t4_tile_signoff.rst  Tile to GDS and its first whole sign-off runs
+.. ==========================================================================
+
+==============================================
+Runs T4 to T6: the routed tile under sign-off
+==============================================
+
+Run T4 took the placed tile through scan stitching (one chain of 4,991
+flops), the clock tree, routing and GDS, and ran the sign-off command on it
+in full. The SRAM clock pins were taken off the tree while it was built and
+then each was given its own buffer from the nearest register branch, because
+hung on a leaf net they reached 254 ps of slew. About 2,000 hold buffers
+went in, most on the scan hops. The router left no DRC. Two real failures
+remained besides the mutant figure.
+
+.. code-block:: text
+
+   ir   drop/VDD  0.87186 % (at most 0.5), 6.1 mV at u_store_a.u_macro (5.26, 33.36)
+   sdc  driver/shift  scan_in: driven by BUFx2_ASAP7_75t_R, and the specification has BUFx4_ASAP7_75t_R
+
+The drop peaked at the register files, fed only by M5 straps at 2.7 um over
+the macros and by the core grid at 5.4 um. Run T5 halved both pitches, which
+brought the drop to 0.44%. The tile's scan pins are now driven like the
+top's (BUFx2) in both modes and in the port budgets.
+
+Run T5 also showed the GDS one build behind the database, since the GDS
+depended on the DEF, which make did not see change. The GDS now depends on
+the database itself. Run T6 rebuilt everything from synthesis and gave
+SIGNOFF OPEN, with only the mutant figure open.
+
+.. table::
+
+   =============================  ==========  ==========  ==========
+   Figure                         T4          T5          T6
+   =============================  ==========  ==========  ==========
+   Setup slack at SS (ps)         +89.3       +53.2       +77.4
+   Hold slack at FF (ps)          +12.2       +7.4        +12.6
+   Shift setup at SS (ns)         5.67        5.67        5.67
+   Clock skew (ps)                17.7        20.3        36.5
+   Clock latency at SS (ps)       222         223         221
+   Clock-pin slew at TT (ps)      35.7        35.3        36.1
+   Static IR drop                 0.88%       0.44%       0.44%
+   Utilization                    54.4%       54.2%       54.4%
+   Placed cells                   25,669      25,656      25,762
+   Router DRC                     0           0           0
+   Verdict                        FAIL        FAIL        OPEN
+   =============================  ==========  ==========  ==========
+
+The power figure is 50.9 mW, 47.6 mW of it in the macros at the sign-off
+command's own SRAM estimate, against the plan's 30 mW for a tile. The IR
+figure rests on that power. Every figure that touches an SRAM rests on a
+typical-only view and is an estimate. The tile's mutant draw caught 22 of
+30 (73%), and the walk lane and miss queue survivors are the same kind as
+the top's (run B4).

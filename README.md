@@ -13,15 +13,16 @@ trees, two walk lanes, seven SRAM macros) is hardened once and placed eight
 times under the top (`gbdt_scorer`), which broadcasts the features, sums the
 eight partial scores and loads the model over APB on its own clock.
 
-![Placed scoring tile, run T3](doc/figures/gbdt_tile_placed.png)
+![Routed scoring tile, run T6](doc/figures/gbdt_tile_routed.png)
 
-*The scoring tile after placement (run T3): node banks along the north edge,
-leaf bank between the pairs, feature stores on the west and east edges, all
-signal pins on the south edge facing the spine.*
+*The routed scoring tile (run T6): node banks along the north edge, leaf bank
+between the pairs, feature stores on the west and east edges, all signal pins
+on the south edge facing the spine.*
 
-**The design is not signed off.** It is placed at both levels and its
-testbench passes; clock trees, routing, GDS and the full sign-off run are still
-to come. `signoff/pending` lists every open item.
+**The design is not signed off.** The tile is routed to GDS and its whole
+sign-off run is OPEN on one item, the mutant figure. The top is placed, and
+its clock tree, routing and sign-off run are still to come.
+`signoff/pending` lists every open item.
 
 ## Targets
 
@@ -31,31 +32,34 @@ recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C | tile +44.45 ps, top +68.27 ps worst setup slack, placed, ideal clocks | T3, S2 |
+| Core clock, tile | 943 ps at SS, 0.63 V, 100 C; hold at FF | +77.4 ps setup at SS, +12.6 ps hold at FF, routed and extracted, both modes | T6 |
+| Core clock, top | as above | +68.27 ps setup at SS, placed, ideal clocks | S2 |
 | Sustained rate | 40 cycles a document or fewer | 36.99 cycles a document (workload run) | B2 |
 | Worst bank placement | scores correctly | 44.17 cycles a document, all scores correct | B2 |
 | Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at all eight tiles (netlist trace) | T3, S2 |
 | Tile size | about 23,000 cells, 12 to 16 trees | 21,675 cells after synthesis at 16 trees | T3 |
 | Top size | about 13,000 cells | 9,683 cells after synthesis | S2 |
-| Tile utilization | 53% | 53% placed, 115 x 109 um | T3 |
+| Tile utilization | 53% | 53% placed, 54.4% routed, 115 x 109 um | T3, T6 |
 | Top outline | about 2.2:1, channels at most 12 um, lower row MX | 544.3 x 252.5 um (2.16:1), channels 8.1 um, lower row MX | S2 |
 | SLVT share | at most 25% of cells at each level | 0% (LVT and RVT only) | T3, S2 |
 | Reset, four states | no control output unknown after reset | none unknown for 600 clk cycles after both resets | RTL |
 | Mutants | 85% of 30 and 70% of 20 caught | 83% (25 of 30) and 90% (18 of 20) | B4 |
 | Setup and hold, both modes, flat | met at SS and FF, all eight tiles | not run yet | \- |
-| Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | not run yet | \- |
+| Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.44% (estimate on typical SRAM views); top not run yet | T6 |
+| Tile sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open | T6 |
 
 ## Status
 
 Closed: the specification and interface, the design review, the model check
 of the miss queue protocol, the full RTL of both levels, the self-checking
 testbench (eight runs, all passing), constraints for both modes at both
-levels, and the layout of both levels through placement.
+levels, the layout of the top through placement, and the tile through
+routing, GDS and a whole sign-off run.
 
-Open: the mutant bar (one mutant short), scan chain stitching, clock trees,
-routing, GDS, the full sign-off run at each level, flat timing across both
-levels, the tile port budget revision, and the project's own scripts for
-scan shift and clock skew.
+Open: the mutant bars (the top's draw one mutant short, the tile's four), the
+top's scan chains, clock tree, routing, GDS and sign-off run, flat timing
+across both levels, the tile port budget revision, RTL freeze, and the
+project's own scripts for scan shift and clock skew.
 
 ## Use
 
