@@ -18,7 +18,9 @@ a second reading of the plan, and rows M1 to M3 from the model check of the
 replay protocol (*Rotala-GBDT tile: walk lane and miss queue*, section 5).
 
 The testbench runs named in the last column are those of the top-level
-testbench (``+test=NAME``). A run marked as planned does not exist yet.
+testbench (``+test=NAME``). The reset simulation and the broadcast latency
+trace are the project's own checks (``make checks``). A check marked as
+planned does not exist yet.
 
 2 Findings
 ==========
@@ -37,12 +39,12 @@ The findings, their fixes and the checks that cover them are listed below.
                    write land mid-walk, and scores mix two models              clear and ``drained`` set, else ``apb_pslverr``
    R3    critical  A core reset or one early ``tlast`` shifts every later      Documents end at ``tlast``, short ones padded and long ones   ``framing``, ``core_reset``
                    document, and a registered ready takes a beat in reset      truncated, both flagged; ready falls with ``rst_n``
-   R4    major     Registers behind a clock gate closed by reset-cleared       The gate wrapper opens while its domain is in reset; valid    four-state reset simulation (planned),
+   R4    major     Registers behind a clock gate closed by reset-cleared       The gate wrapper opens while its domain is in reset; valid    four-state reset simulation,
                    logic miss their synchronous reset                          bits and control state sit in ungated flops                   random-start runs of the sign-off command
    R5    minor     A beat could wait in the fabric input register under        Admission is decided before beat 0 is taken                   ``backpressure``, broadcast latency script
-                   ``m_axis_`` back pressure, against the fixed latency                                                                      (planned)
+                   ``m_axis_`` back pressure, against the fixed latency                                                                      on the netlists
    R6    major     A 105 x 100 um tile at 53% cannot hold 5,300 scan flops     Tile 112 x 106 um, die about 532 x 242 um                     placed utilization, first synthesis count
-   R7    major     A 1.0% tile and 1.5% top split of IR drop fails at the      0.5% tile and 2.0% top; bumps at most 40 um apart             sign-off ``ir`` at each level (planned)
+   R7    major     A 1.0% tile and 1.5% top split of IR drop fails at the      0.5% tile and 2.0% top; bumps at most 40 um apart             sign-off ``ir``: tile 0.44%, top planned
                    top at about 2 W/mm2 with 50 um bumps
    R8    minor     Balancing the top's tree at the tile clock pins clocks      The top's tree meets the tiles' internal arrival; a return    first flat run (planned)
                    every tile register late and breaks hold at FF              station per column
