@@ -54,6 +54,8 @@ runs together.
          after the edge; mutants 24 of 30 caught
    B4    APB address sweep, probe documents;         8 of 8      24        36.99
          mutants 25 of 30 caught
+   B5    hot-tier byte lane phases in the framing    8 of 8      28        36.99
+         run; mutants 26 of 30 caught
    ====  ==========================================  ==========  ========  ==================
 
 Hold is not repaired before the clock tree, so the negative hold figures of
@@ -77,5 +79,5 @@ The runs that decided something have a record of their own.
    T4-T6   ``t4_tile_signoff.rst``: routed tile under sign-off
    S1      ``s1_spine.rst``: spine height from global route overflow
    B1      ``b1_first_bench.rst``: first bench run and its faults
-   B3, B4  ``b3_mutants.rst``: mutant runs and their survivors
+   B3-B5   ``b3_mutants.rst``: mutant runs and their survivors
    ======  =========================================================

@@ -69,3 +69,24 @@ and no port stimulus was found that does it. The cache data bit acts on a
 hot node whose feature lies in another byte lane in all three models, and a
 model with the hot nodes' features moved across the byte lanes would reach
 it. The two synchronizer stages change only release timing.
+
+Run B5 showed that the cache data bit survivor acts on a hot record whose
+feature lies in byte lane 5, so a fault in lane 4 never reached it. The
+framing run now rewrites the hot tier of all tiles in seven more phases,
+each moving every hot record's feature by one more byte lane within its
+beat, and sends 200 probe documents a phase chosen by the case generator.
+Over the eight phases every hot record reads every byte lane. The survivor
+is caught in phase 7, and the main draw meets its bar.
+
+.. table::
+
+   ==========  ==========  ==========
+   Draw        B4          B5
+   ==========  ==========  ==========
+   all         25 of 30    26 of 30
+   control     18 of 20    18 of 20
+   ==========  ==========  ==========
+
+The bench's eight runs take 27.5 s of simulation together. The survivors
+left are the walk lane's lost flag, the miss queue entries 11 and 15, and the
+two synchronizer first stages, for the reasons given under run B4.

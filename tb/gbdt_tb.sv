@@ -33,6 +33,8 @@ module gbdt_tb;
   localparam int FRAMES_MAX = 64;
   localparam int DELTA_MAX  = 32;
   localparam int PROBE_MAX  = 256;
+  localparam int STEPS_MAX  = 8;
+  localparam int FILL_MAX   = 2048;
 
   // Expected APB outcome
   localparam int OKAY   = 0;
@@ -118,13 +120,17 @@ module gbdt_tb;
 
   // Case data
   logic [31:0] params        [0:15];
-  // Probe documents follow the pool, from document POOL_MAX on
-  logic [63:0] doc_beats     [0:(POOL_MAX+PROBE_MAX)*32-1];
+  // Probe documents follow the pool, from document POOL_MAX on, and fill
+  // documents follow them, from document POOL_MAX+PROBE_MAX on
+  logic [63:0] doc_beats     [0:(POOL_MAX+PROBE_MAX+FILL_MAX)*32-1];
   logic [31:0] full_score    [0:POOL_MAX-1];
   logic [31:0] light_score   [0:POOL_MAX-1];
   logic [31:0] delta_score   [0:POOL_MAX-1];
   logic [31:0] model_score   [0:POOL_MAX-1];
   logic [31:0] probe_score   [0:PROBE_MAX-1];
+  logic [31:0] fill_score    [0:FILL_MAX-1];
+  logic [31:0] fill_count    [0:STEPS_MAX-1];
+  logic [32:0] fill_hot      [0:STEPS_MAX*512-1];
   logic [47:0] frame_case    [0:FRAMES_MAX-1];
   logic [95:0] delta_write   [0:DELTA_MAX-1];
   // Bit 32 or 64 marks a word that the case file holds
@@ -137,6 +143,7 @@ module gbdt_tb;
   int          delta_count;
   int          drain_docs;
   int          probe_docs;
+  int          fill_steps;
 
   // Scoreboard
   logic [63:0] expect_word   [$];
@@ -840,6 +847,8 @@ module gbdt_tb;
     check_counters();
     send_probes();
     check_counters();
+    send_fill_phases();
+    check_counters();
   endtask
 
   // Probe documents on the light model. The first ones have every feature
@@ -852,6 +861,29 @@ module gbdt_tb;
     for (int number = 0; number < probe_docs; number++)
       send_doc(POOL_MAX + number, 32, probe_score[number], 0);
     wait_results(20000);
+  endtask
+
+  // Cache fill phases on the light model. Each phase after the first moves
+  // the feature of every hot record to another byte lane of its beat, so
+  // that over the phases each record fills its cached byte from every lane.
+  // Like the probes, the documents must start in lane A slot 0.
+  task automatic send_fill_phases();
+    int first;
+    if (admissions % 4 != 0) fail("fill documents would start outside lane A slot 0");
+    first = 0;
+    for (int step = 0; step < fill_steps; step++) begin
+      if (step != 0) begin
+        set_enable(1'b0);
+        reg_check(REG_STATUS, 32'd1, 32'd1);
+        for (int index = 0; index < 512; index++) hot_image[index] = fill_hot[step * 512 + index];
+        for (int tile = 0; tile < TILES; tile++) load_space(tile, SPACE_HOT, 64);
+        set_enable(1'b1);
+      end
+      for (int number = first; number < first + int'(fill_count[step]); number++)
+        send_doc(POOL_MAX + PROBE_MAX + number, 32, fill_score[number], 0);
+      wait_results(20000);
+      first += int'(fill_count[step]);
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1468,16 +1500,22 @@ module gbdt_tb;
     $readmemh({CASES, "delta.hex"}, delta_write);
     $readmemh({CASES, "probe.hex"}, doc_beats, POOL_MAX * 32);
     $readmemh({CASES, "probe_score.hex"}, probe_score);
+    $readmemh({CASES, "fill.hex"}, doc_beats, (POOL_MAX + PROBE_MAX) * 32);
+    $readmemh({CASES, "fill_score.hex"}, fill_score);
+    $readmemh({CASES, "fill_count.hex"}, fill_count);
+    for (int index = 0; index < STEPS_MAX * 512; index++) fill_hot[index] = 33'd0;
+    $readmemh({CASES, "fill_hot.hex"}, fill_hot);
     pool_docs = int'(params[1]);
     frame_count = int'(params[2]);
     delta_count = int'(params[3]);
     drain_docs = int'(params[4]);
     probe_docs = int'(params[5]);
+    fill_steps = int'(params[7]);
     short_case = 0;
     for (int index = frame_count - 1; index >= 0; index--)
       if (frame_case[index][47:40] > 1 && frame_case[index][47:40] < 32) short_case = index;
-    if ($isunknown(params[6]) || pool_docs < 16 || pool_docs > POOL_MAX ||
-        probe_docs > PROBE_MAX) begin
+    if ($isunknown(params[7]) || pool_docs < 16 || pool_docs > POOL_MAX ||
+        probe_docs > PROBE_MAX || fill_steps > STEPS_MAX) begin
       $display("BENCH FAIL: case files in %s missing or unreadable", CASES);
       $fatal(1, "BENCH FAIL");
     end

@@ -43,7 +43,7 @@ recorded in `runs/`.
 | Top outline | about 2.2:1, channels at most 12 um, lower row MX | 544.3 x 252.5 um (2.16:1), channels 8.1 um, lower row MX | S2 |
 | SLVT share | at most 25% of cells at each level | 0% (LVT and RVT only) | T3, S2 |
 | Reset, four states | no control output unknown after reset | none unknown for 600 clk cycles after both resets | RTL |
-| Mutants | 85% of 30 and 70% of 20 caught | 83% (25 of 30) and 90% (18 of 20) | B4 |
+| Mutants | 85% of 30 and 70% of 20 caught | top draw 87% (26 of 30) and 90% (18 of 20); tile draw 73% (22 of 30) | B5, T6 |
 | Setup and hold, both modes, flat | met at SS and FF, all eight tiles | not run yet | \- |
 | Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.44% (estimate on typical SRAM views); top not run yet | T6 |
 | Tile sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open | T6 |
@@ -56,7 +56,7 @@ testbench (eight runs, all passing), constraints for both modes at both
 levels, the layout of the top through placement, and the tile through
 routing, GDS and a whole sign-off run.
 
-Open: the mutant bars (the top's draw one mutant short, the tile's four), the
+Open: the tile's own mutant draw (four short of its bar), the
 top's scan chains, clock tree, routing, GDS and sign-off run, flat timing
 across both levels, the tile port budget revision, RTL freeze, and the
 project's own scripts for scan shift and clock skew.
