@@ -56,7 +56,14 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=worst",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=load",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets"
     ]
   },
   "spec": "doc/specification.rst",
