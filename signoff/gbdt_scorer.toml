@@ -53,6 +53,47 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "both resets are asynchronous pins, released through synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.acknowledge", "u_apb_slave.request"]
+modes  = ["func"]
+reason = "request and acknowledge of the APB handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_ctrl.core_rst_n"]
+modes  = ["func"]
+reason = "the core reset state reaches the APB slave only through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
+to     = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+modes  = ["func"]
+reason = "response held by the clk side while acknowledge is up, sampled once the acknowledge synchronizer shows it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.request_addr", "u_apb_slave.request_wdata", "u_apb_slave.request_write"]
+modes  = ["func"]
+reason = "request fields held by the pclk side until the acknowledge is seen, read once the request synchronizer shows the request"
+
+# --------------------------------------------------------------------------
+# Outputs and inputs that the interface fixes
+# --------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]",
+          "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]",
+          "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]",
+          "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]", "m_axis_tlast"]
+reason = "the result word's bits 63:49 are zero and every result is one beat"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so bits 1:0 are ignored"
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------

@@ -79,3 +79,59 @@ check-place-top: $(SCORER_DIR)/place.odb
 check-stations-top: $(SCORER_DIR)/place.odb
 	awk 'NR > 1 && ($$NF == "none" || $$NF < 0) { missed = 1; print "missed: " $$0 } \
 	     END { if (NR < 2) missed = 1; exit missed }' $(SCORER_DIR)/reports/place_stations.rpt
+
+# --------------------------------------------------------------------------
+# Top scan, clock tree, routing and GDS
+# --------------------------------------------------------------------------
+# Each stage restarts from the database of the one before.
+.PHONY: scan-top cts-top route-top finish-top gds-top signoff-top
+scan-top:   $(SCORER_DIR)/scan.odb
+cts-top:    $(SCORER_DIR)/cts.odb
+route-top:  $(SCORER_DIR)/route.odb
+finish-top: $(SCORER_DIR)/final.odb
+gds-top:    $(SCORER_DIR)/final.gds
+
+SCORER_BACKEND := $(SCORER_DIR)/scan.odb $(SCORER_DIR)/cts.odb $(SCORER_DIR)/route.odb $(SCORER_DIR)/final.odb
+$(SCORER_BACKEND): export TILE_LEF    := $(abspath $(SCORER_TILE_LEF))
+$(SCORER_BACKEND): export TILE_LIB_SS := $(abspath $(SCORER_TILE_SS))
+$(SCORER_BACKEND): export TILE_LIB_FF := $(abspath $(SCORER_TILE_FF))
+
+$(SCORER_DIR)/scan.odb: $(SCORER_DIR)/place.odb $(SCORER_FLOW)/scan.tcl $(SCORER_SETTINGS)
+	$(call layout,$(SCORER_FLOW)/scan.tcl,$(SCORER_DIR),scan,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
+	grep -h "^scan:" $(SCORER_DIR)/logs/scan.log | grep -v "^scan: buffer"
+
+$(SCORER_DIR)/cts.odb: $(SCORER_DIR)/scan.odb $(SCORER_FLOW)/clock.tcl $(SCORER_SETTINGS) $(SCORER_FUNC_SDC)
+	$(call layout,$(SCORER_FLOW)/clock.tcl,$(SCORER_DIR),cts,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
+	cat $(SCORER_DIR)/reports/cts_summary.rpt $(SCORER_DIR)/reports/cts_arrival.rpt $(SCORER_DIR)/reports/cts_ports.rpt
+
+$(SCORER_DIR)/route.odb: $(SCORER_DIR)/cts.odb $(SCORER_FLOW)/route.tcl $(SCORER_SETTINGS)
+	$(call layout,$(SCORER_FLOW)/route.tcl,$(SCORER_DIR),route,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
+	cat $(SCORER_DIR)/reports/route_summary.rpt
+
+$(SCORER_DIR)/final.odb: $(SCORER_DIR)/route.odb $(SCORER_FLOW)/finish.tcl $(SCORER_SETTINGS)
+	$(call layout,$(SCORER_FLOW)/finish.tcl,$(SCORER_DIR),finish,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
+	cat $(SCORER_DIR)/reports/final_summary.rpt
+
+$(SCORER_DIR)/final.def $(SCORER_DIR)/final.v: $(SCORER_DIR)/final.odb
+
+# --------------------------------------------------------------------------
+# Top GDS
+# --------------------------------------------------------------------------
+# The eight tiles take the tile's own GDS, whose SRAMs stay empty. The tile
+# GDS is not a prerequisite, so that this target never rebuilds the tile.
+SCORER_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(abspath $(SCORER_TILE_LEF))
+SCORER_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+               $(abspath build/gbdt_tile/final.gds)
+
+$(SCORER_DIR)/final.gds: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.odb
+	$(call stream_gds,gbdt_scorer,$(SCORER_DIR),$(SCORER_LEFS),$(SCORER_GDS),fake.*)
+
+# --------------------------------------------------------------------------
+# Top sign-off
+# --------------------------------------------------------------------------
+signoff-top: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds
+	$(SIGNOFF) run signoff/gbdt_scorer.toml --out build/signoff/top_full

@@ -1,0 +1,145 @@
+# ==========================================================================
+# route.tcl  Scorer top global and detailed routing and fill
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Port budgets count from the built tree from here on.
+set ::clock_tree_built 1
+load_stage cts $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set reports $::env(REPORTS_DIR)
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# --------------------------------------------------------------------------
+# Repair on global routes
+# --------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/groute_summary.rpt
+report_worst_slack -min >> $reports/groute_summary.rpt
+
+# No repair_design here: on global routes it buffers some 5,000 nets that
+# run into or over the tiles against coupling that no limit asks for, and
+# that cost 190 ps of setup. The fabric inputs keep the hold they got after
+# the tree, and the routed repair below judges them on extracted wires.
+global_route -start_incremental
+repair_timing -hold -hold_margin 0
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max >> $reports/groute_summary.rpt
+report_tns >> $reports/groute_summary.rpt
+report_worst_slack -min >> $reports/groute_summary.rpt
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+# Signals stop at M7, since M8 and M9 carry the supply alone. The technology
+# LEF holds no antenna rules for ASAP7, so check_antennas has nothing to find.
+set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -verbose 1}
+detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+check_antennas
+
+# --------------------------------------------------------------------------
+# Repair on extracted wires
+# --------------------------------------------------------------------------
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_timing -setup_margin 0 -hold_margin 5 -skip_design \
+    -extract_args $extract_args -route_args $route_args \
+    -repair_args {-skip_pin_swap}
+
+# Hold repair leaves some fabric inputs with 15 to 20 ps of hold in hand
+# and next to no setup, because its delay cells come in coarse steps. On
+# such paths the largest delay cell ahead of the flop is stepped down one
+# size or taken out, which setup repair never does, until setup has 10 ps
+# or hold would keep less than about 5. The changed nets are routed again.
+set fabric_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}]
+set block [ord::get_db_block]
+for {set round 0} {$round < 4} {incr round} {
+    extract_parasitics -for_timing {*}$extract_args
+    set stepped 0
+    foreach path [find_timing_paths -scenes ss -path_delay max -from $fabric_inputs \
+                      -slack_max 10 -group_path_count 1000 -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        set hold [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+        if {$hold < 14} continue
+
+        set largest ""
+        set largest_size 0
+        set net [[$block findITerm [get_full_name $endpoint]] getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match port_buffer_* [$inst getName]]} break
+            set size 0
+            set flavour ""
+            regexp {^HB([1-4])xp67_ASAP7_75t_(L|R)$} $master -> size flavour
+            if {$size == 0 && [string match BUF* $master]} { set size 1 }
+            if {$size == 0} break
+            if {$size > $largest_size} {
+                set largest $inst
+                set largest_size $size
+                set largest_flavour $flavour
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+        if {$largest eq ""} continue
+
+        # A buffer or the smallest delay cell goes altogether where hold
+        # keeps enough, and its loads move to its input net.
+        if {$largest_size > 1} {
+            $largest swapMaster [[ord::get_db] findMaster HB[expr {$largest_size - 1}]xp67_ASAP7_75t_$largest_flavour]
+        } elseif {$hold >= 20 && [llength [[[$largest findITerm Y] getNet] getITerms]] == 2} {
+            set input  [[$largest findITerm A] getNet]
+            set output [[$largest findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $largest} { $iterm disconnect; $iterm connect $input }
+            }
+            odb::dbInst_destroy $largest
+            odb::dbNet_destroy $output
+        } else {
+            continue
+        }
+        incr stepped
+    }
+    puts "route: round $round stepped down $stepped delay cells on fabric inputs"
+    if {$stepped == 0} break
+}
+
+detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+# Plain fillers only, since decap cells placed after routing can break the
+# spacing to wires already on M1.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+save_stage route
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+extract_parasitics -for_timing {*}$extract_args
+report_worst_slack -max > $reports/route_summary.rpt
+report_tns >> $reports/route_summary.rpt
+report_worst_slack -min >> $reports/route_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/route_summary.rpt
+report_design_area >> $reports/route_summary.rpt
