@@ -50,9 +50,9 @@ The findings, their fixes and the checks that cover them are listed below.
                    every tile register late and breaks hold at FF              station per column
    P1    major     ``rst_n`` alone clears the hot tier while the node banks    Hot tier and split-feature cache have no reset and their      ``core_reset``
                    keep their contents; scoring resumes with a broken model    gates stay closed in reset; ``rst_n`` also clears ``enable``
-   P2    major     The balanced tree's insertion delay (about 300 ps)          Fabric port registers on an early tap near the ``clk`` pin,   top clock tree and flat timing at both
-                   leaves no time for the fabric outputs' 302 ps               with the transfer to the balanced core checked at both        corners (planned)
-                                                                               corners
+   P2    major     The balanced tree's insertion delay (about 300 ps)          None needed: the budgets count from the mean clock arrival    routed top under sign-off (run S3),
+                   leaves no time for the fabric outputs' 302 ps               at the port registers, so the insertion is common to both     flat timing (planned)
+                                                                               sides; an early tap would cut the inputs instead
    P3    major     A stale ``drained`` seen in ``pclk`` lets a model write     ``drained`` is computed in ``clk`` and each model access is   ``load`` (race with beat 0)
                    through after beat 0 of a new document was taken            accepted or refused there with its live value
    P4    major     The asynchronous reset reaches synchronous-reset flops at   One plain register resamples the synchronizer output and      ``core_reset``, ``both_resets``

@@ -35,6 +35,8 @@ figure. For T1 only the utilization of the core was kept.
          24 um                      global route
    S2    top on T3 views, ready     placement              +68.27  0      -5.60   \-        \-     102,569
          decided from the port
+   S3    scan, clock tree,          sign-off, FAIL         +5.3    0      +2.8    0         0      \-
+         routing, GDS               (gatesim, levels)
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -78,6 +80,7 @@ The runs that decided something have a record of their own.
    T3      ``t3_tile_size.rst``: tile outline from the cell area
    T4-T6   ``t4_tile_signoff.rst``: routed tile under sign-off
    S1      ``s1_spine.rst``: spine height from global route overflow
+   S3      ``s3_top_signoff.rst``: routed top under sign-off
    B1      ``b1_first_bench.rst``: first bench run and its faults
    B3-B5   ``b3_mutants.rst``: mutant runs and their survivors
    ======  =========================================================

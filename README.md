@@ -19,10 +19,12 @@ eight partial scores and loads the model over APB on its own clock.
 between the pairs, feature stores on the west and east edges, all signal pins
 on the south edge facing the spine.*
 
-**The design is not signed off.** The tile is routed to GDS and its whole
-sign-off run is OPEN on one item, the mutant figure. The top is placed, and
-its clock tree, routing and sign-off run are still to come.
-`signoff/pending` lists every open item.
+**The design is not signed off.** Both levels are routed to GDS. The tile's
+whole sign-off run was OPEN on the mutant figure alone, which the bench has
+since met; the top's run passes DRC, LVS and timing but fails gate-level
+simulation and lacks the tile run that its power, IR and levels checks read.
+Flat timing across the levels is not run. `signoff/pending` lists every open
+item.
 
 ## Targets
 
@@ -33,7 +35,7 @@ recorded in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C; hold at FF | +77.4 ps setup at SS, +12.6 ps hold at FF, routed and extracted, both modes | T6 |
-| Core clock, top | as above | +68.27 ps setup at SS, placed, ideal clocks | S2 |
+| Core clock, top | as above | +5.3 ps setup at SS, +2.8 ps hold at FF, routed and extracted | S3 |
 | Sustained rate | 40 cycles a document or fewer | 36.99 cycles a document (workload run) | B2 |
 | Worst bank placement | scores correctly | 44.17 cycles a document, all scores correct | B2 |
 | Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at all eight tiles (netlist trace) | T3, S2 |
@@ -43,23 +45,24 @@ recorded in `runs/`.
 | Top outline | about 2.2:1, channels at most 12 um, lower row MX | 544.3 x 252.5 um (2.16:1), channels 8.1 um, lower row MX | S2 |
 | SLVT share | at most 25% of cells at each level | 0% (LVT and RVT only) | T3, S2 |
 | Reset, four states | no control output unknown after reset | none unknown for 600 clk cycles after both resets | RTL |
-| Mutants | 85% of 30 and 70% of 20 caught | top draw 87% (26 of 30) and 90% (18 of 20); tile draw 73% (22 of 30) | B5, T6 |
+| Mutants | 85% of 30 and 70% of 20 caught | top draw 87% (26 of 30) and 90% (18 of 20); tile draw 87% (26 of 30) and 100% | B5 |
 | Setup and hold, both modes, flat | met at SS and FF, all eight tiles | not run yet | \- |
-| Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.44% (estimate on typical SRAM views); top not run yet | T6 |
-| Tile sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open | T6 |
+| Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.44% (estimate on typical SRAM views); top not judged yet | T6, S3 |
+| Tile sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open (since met, 26 of 30) | T6 |
+| Top sign-off | SIGNOFF PASS | FAIL: DRC, LVS, slack, clocks pass; gatesim, power, IR, levels open | S3 |
 
 ## Status
 
 Closed: the specification and interface, the design review, the model check
 of the miss queue protocol, the full RTL of both levels, the self-checking
-testbench (eight runs, all passing), constraints for both modes at both
-levels, the layout of the top through placement, and the tile through
-routing, GDS and a whole sign-off run.
+testbench (eight runs, all passing, mutant bars met at both levels),
+constraints for both modes at both levels, and both levels through routing,
+GDS and a whole sign-off run.
 
-Open: the tile's own mutant draw (four short of its bar), the
-top's scan chains, clock tree, routing, GDS and sign-off run, flat timing
-across both levels, the tile port budget revision, RTL freeze, and the
-project's own scripts for scan shift and clock skew.
+Open: the top's gate-level runs and the tile run that its power, IR and
+levels checks read, flat timing across both levels, the tile port budget
+revision, RTL freeze, and the project's own scripts for scan shift and clock
+skew.
 
 ## Use
 
