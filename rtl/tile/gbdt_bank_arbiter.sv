@@ -68,11 +68,20 @@ module gbdt_bank_arbiter #(
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+
+  // Checked once a reset has been seen, because the reset stations ahead of
+  // a tile start from any state in gate-level runs.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // One grant a cycle, and a requesting lane is granted unless it meets a
   // winner
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(grant_a && grant_b));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (request_a || request_b) && !request_load |-> grant_a || grant_b);
 `endif
 

@@ -71,14 +71,23 @@ module gbdt_miss_queue #(
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+
+  // Checked once a reset has been seen, because the reset stations ahead of
+  // a tile start from any state in gate-level runs.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // Pop only a queued tree, never overflow
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     32'(count) - 32'(pop) + 32'(push_first) + 32'(push_second) <= TREES);
 
   // A tree is queued at most once
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     push_first && push_second |-> first_tree != second_tree);
 
   // One assertion over all entries, which simulates far faster than one
@@ -91,9 +100,9 @@ module gbdt_miss_queue #(
     assign second_queued[index] = (COUNT_W'(index) < count) & (entry[index] == second_tree);
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     push_first |-> !(|first_queued));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     push_second |-> !(|second_queued));
 `endif
 

@@ -399,8 +399,17 @@ module gbdt_tile #(
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+
+  // Checked once a reset has been seen, because the reset stations ahead of
+  // a tile start from any state in gate-level runs.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // The top loads the model only while both lanes are idle
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     (load_node_request | load_leaf_request | hot_write) |-> &lane_idle);
 `endif
 

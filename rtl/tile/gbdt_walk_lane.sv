@@ -477,6 +477,15 @@ module gbdt_walk_lane #(
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+
+  // Checked once a reset has been seen, because the reset stations ahead of
+  // a tile start from any state in gate-level runs.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   logic [TREES-1:0] flight;
 
   for (genvar tree = 0; tree < TREES; tree++) begin : g_flight
@@ -484,23 +493,23 @@ module gbdt_walk_lane #(
   end
 
   // Documents arrive only in free slots and leave only when complete
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     document_written |-> !document_present[document_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     release_valid |-> score_ready[release_slot]);
 
   // Every tree in flight holds exactly one pipeline stage
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $countones(flight) == 32'(s1_valid) + 32'(s2_valid) + 32'(s3_valid) + 32'(s4_valid) + 32'(s5_valid));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     s5_valid |-> tree_state[s5_tree] == TREE_FLIGHT);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     queue_head_valid |-> tree_state[queue_head] == TREE_WAIT);
 
   // Bank data reaches only a granted step
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     s2_valid == |node_granted);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (s4_valid && s4_level == LEVEL_LEAF) == leaf_granted);
 `endif
 
