@@ -31,6 +31,9 @@ figure. For T1 only the utilization of the core was kept.
    T6    scan drivers, GDS          sign-off, OPEN         +77.4   0      +12.6   0         0      3,908
          rebuilt with the
          database
+   T7    all bench runs at the      sign-off, PASS         +77.4   0      +12.6   0         0      3,908
+         tile, assertions wait
+         for reset
    S1    top on T1 views, spine     placement, trial       +67.5   0      -5.35   84        \-     \-
          24 um                      global route
    S2    top on T3 views, ready     placement              +68.27  0      -5.60   \-        \-     102,569
@@ -78,7 +81,7 @@ The runs that decided something have a record of their own.
    T1      ``t1_first_synthesis.rst``: cell count and ``TREES``
    T2      ``t2_clock_gates.rst``: gate count, bench speed, cells
    T3      ``t3_tile_size.rst``: tile outline from the cell area
-   T4-T6   ``t4_tile_signoff.rst``: routed tile under sign-off
+   T4-T7   ``t4_tile_signoff.rst``: routed tile under sign-off
    S1      ``s1_spine.rst``: spine height from global route overflow
    S3      ``s3_top_signoff.rst``: routed top under sign-off
    B1      ``b1_first_bench.rst``: first bench run and its faults

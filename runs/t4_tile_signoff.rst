@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==============================================
-Runs T4 to T6: the routed tile under sign-off
+Runs T4 to T7: the routed tile under sign-off
 ==============================================
 
 Run T4 took the placed tile through scan stitching (one chain of 4,991
@@ -53,3 +53,47 @@ figure rests on that power. Every figure that touches an SRAM rests on a
 typical-only view and is an estimate. The tile's mutant draw caught 22 of
 30 (73%), and the walk lane and miss queue survivors are the same kind as
 the top's (run B4).
+
+Run T7 repeated the whole run on the same layout after two changes outside
+it: the bench now runs all eight of its runs where the tile stands, which
+meets the tile's own mutant bar (26 of 30 and 20 of 20), and the tile's
+assertions wait until the tile has seen a reset. The figures equal those of
+run T6, and the record check holds them within 2% of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 31 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    6 of 6 items passed, 34 s
+   PASS  grid         7 of 7 items passed, 46 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  crossings    2 of 2 items passed, 69 s
+   PASS  equiv        6 of 6 items passed, 79 s
+   PASS  bench        11 of 11 items passed, 93 s
+   PASS  macros       15 of 15 items passed, 118 s
+   PASS  coverage     3 of 3 items passed, 119 s
+   PASS  rtl          6 of 6 items passed, 119 s
+   PASS  parasitics   3 of 3 items passed, 123 s
+   PASS  electrical   13 of 13 items passed, 124 s
+   PASS  slack        36 of 36 items passed, 126 s
+   PASS  corners      11 of 11 items passed, 126 s
+   PASS  lvs          7 of 7 items passed, 167 s
+   PASS  routing      6 of 6 items passed, 186 s
+   PASS  exceptions   3 of 3 items passed, 275 s
+   PASS  constrained  19 of 19 items passed, 275 s
+   PASS  clocks       10 of 10 items passed, 275 s
+   PASS  sdc          20 of 20 items passed, 276 s
+   PASS  drc          3 of 3 items passed, 545 s
+   PASS  gatesim      16 of 16 items passed, 682 s
+   PASS  mutants      2 of 2 items passed, 717 s
+   PASS  power        3 of 3 items passed, 723 s
+   PASS  ir           2 of 2 items passed, 779 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gbdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -19,12 +19,11 @@ eight partial scores and loads the model over APB on its own clock.
 between the pairs, feature stores on the west and east edges, all signal pins
 on the south edge facing the spine.*
 
-**The design is not signed off.** Both levels are routed to GDS. The tile's
-whole sign-off run was OPEN on the mutant figure alone, which the bench has
-since met; the top's run passes DRC, LVS and timing but fails gate-level
-simulation and lacks the tile run that its power, IR and levels checks read.
-Flat timing across the levels is not run. `signoff/pending` lists every open
-item.
+**The design is not signed off.** The scoring tile is signed off: its whole
+sign-off run gives SIGNOFF PASS (run T7). The top is routed to GDS and its
+whole run passes DRC, LVS and timing, but its power, IR drop and level checks
+are not yet judged against the signed-off tile, and flat timing across the
+two levels is not run. `signoff/pending` lists every open item.
 
 ## Targets
 
@@ -48,21 +47,21 @@ recorded in `runs/`.
 | Mutants | 85% of 30 and 70% of 20 caught | top draw 87% (26 of 30) and 90% (18 of 20); tile draw 87% (26 of 30) and 100% | B5 |
 | Setup and hold, both modes, flat | met at SS and FF, all eight tiles | not run yet | \- |
 | Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.44% (estimate on typical SRAM views); top not judged yet | T6, S3 |
-| Tile sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open (since met, 26 of 30) | T6 |
-| Top sign-off | SIGNOFF PASS | FAIL: DRC, LVS, slack, clocks pass; gatesim, power, IR, levels open | S3 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | T7 |
+| Top sign-off | SIGNOFF PASS | not yet: DRC, LVS, slack, clocks pass (S3), gate-level runs pass since; power, IR and levels open | S3 |
 
 ## Status
 
 Closed: the specification and interface, the design review, the model check
 of the miss queue protocol, the full RTL of both levels, the self-checking
 testbench (eight runs, all passing, mutant bars met at both levels),
-constraints for both modes at both levels, and both levels through routing,
-GDS and a whole sign-off run.
+constraints for both modes at both levels, both levels through routing, GDS
+and a whole sign-off run, and the tile's sign-off.
 
-Open: the top's gate-level runs and the tile run that its power, IR and
-levels checks read, flat timing across both levels, the tile port budget
-revision, RTL freeze, and the project's own scripts for scan shift and clock
-skew.
+Open: the top's power, IR and level checks against the signed-off tile and
+a whole top run after them, flat timing across both levels, the tile port
+budget revision, RTL freeze, and the project's own scripts for scan shift and
+clock skew.
 
 ## Use
 
