@@ -40,6 +40,8 @@ figure. For T1 only the utilization of the core was kept.
          decided from the port
    S3    scan, clock tree,          sign-off, FAIL         +5.3    0      +2.8    0         0      \-
          routing, GDS               (gatesim, levels)
+   S4    power at 10 ns pclk,       power, IR, levels      \-      \-     \-      \-        \-     \-
+         tile signed off            (IR 2.14%)
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -83,7 +85,7 @@ The runs that decided something have a record of their own.
    T3      ``t3_tile_size.rst``: tile outline from the cell area
    T4-T7   ``t4_tile_signoff.rst``: routed tile under sign-off
    S1      ``s1_spine.rst``: spine height from global route overflow
-   S3      ``s3_top_signoff.rst``: routed top under sign-off
+   S3, S4  ``s3_top_signoff.rst``: routed top under sign-off
    B1      ``b1_first_bench.rst``: first bench run and its faults
    B3-B5   ``b3_mutants.rst``: mutant runs and their survivors
    ======  =========================================================

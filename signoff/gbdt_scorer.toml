@@ -160,3 +160,13 @@ input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+# The workload run loads its model on a fast pclk, so power is taken from a
+# run at the signed-off 10 ns, over the sustained stream alone.
+[power]
+workload = "test=workload +pclk_ns=10.0"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

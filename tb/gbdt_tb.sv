@@ -1485,7 +1485,8 @@ module gbdt_tb;
     else
       pclk_run_ns = pclk_fast_ns;
     void'($value$plusargs("pclk_ns=%f", pclk_run_ns));
-    if (test_name == "apb_reset") set_pclk(pclk_run_ns);
+    // A run given its own pclk keeps it throughout, as the power run does
+    if (test_name == "apb_reset" || $test$plusargs("pclk_ns=")) set_pclk(pclk_run_ns);
     else set_pclk(pclk_fast_ns);
     watchdog_us = 2000.0;
     $display("test %s, clk %0.3f ns, pclk %0.3f ns", test_name, period_ns, pclk_run_ns);

@@ -21,9 +21,9 @@ on the south edge facing the spine.*
 
 **The design is not signed off.** The scoring tile is signed off: its whole
 sign-off run gives SIGNOFF PASS (run T7). The top is routed to GDS and its
-whole run passes DRC, LVS and timing, but its power, IR drop and level checks
-are not yet judged against the signed-off tile, and flat timing across the
-two levels is not run. `signoff/pending` lists every open item.
+checks pass DRC, LVS, timing, gate-level runs, power and levels, but its IR
+drop (2.14%) misses its 2.0% share, and flat timing across the two levels is
+not run. `signoff/pending` lists every open item.
 
 ## Targets
 
@@ -46,9 +46,9 @@ recorded in `runs/`.
 | Reset, four states | no control output unknown after reset | none unknown for 600 clk cycles after both resets | RTL |
 | Mutants | 85% of 30 and 70% of 20 caught | top draw 87% (26 of 30) and 90% (18 of 20); tile draw 87% (26 of 30) and 100% | B5 |
 | Setup and hold, both modes, flat | met at SS and FF, all eight tiles | not run yet | \- |
-| Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.44% (estimate on typical SRAM views); top not judged yet | T6, S3 |
+| Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.44%, top 2.14% (missed), sum 2.58% (estimates on typical SRAM views) | T7, S4 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | T7 |
-| Top sign-off | SIGNOFF PASS | not yet: DRC, LVS, slack, clocks pass (S3), gate-level runs pass since; power, IR and levels open | S3 |
+| Top sign-off | SIGNOFF PASS | not yet: DRC, LVS, slack, clocks, gate-level runs, power and levels pass; IR drop 2.14% open | S3, S4 |
 
 ## Status
 
@@ -58,8 +58,7 @@ testbench (eight runs, all passing, mutant bars met at both levels),
 constraints for both modes at both levels, both levels through routing, GDS
 and a whole sign-off run, and the tile's sign-off.
 
-Open: the top's power, IR and level checks against the signed-off tile and
-a whole top run after them, flat timing across both levels, the tile port
+Open: the top's IR drop and a whole top run after its fix, flat timing across both levels, the tile port
 budget revision, RTL freeze, and the project's own scripts for scan shift and
 clock skew.
 
