@@ -2,7 +2,7 @@
 # gbdt_scorer.toml  Sign-off configuration of the scorer top
 # ==========================================================================
 
-include = "signoff/gbdt_scorer.limits.toml"
+include = ["signoff/gbdt_scorer.limits.toml", "signoff/gbdt_scorer.bumps.toml"]
 design  = "designs/gbdt_scorer.json"
 patience = 4
 

@@ -132,9 +132,21 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0  -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 4.0  -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 4.0  -extend_to_boundary
+
+# M7 straps of each rail every 5.4 um, spread evenly, so that no point of a
+# tile's M6 pins is more than 2.7 um from a strap of its rail.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 -extend_to_boundary
+
+# M8 and M9 are as dense as their 2 um width limit and the wide-metal
+# spacing allow. Both have the sheet resistance of M7, and the IR check
+# takes each tile's current at the middle of the tile.
+set upper_width   2.0
+set upper_spacing 1.2
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing \
+    -pitch [expr {2 * ($upper_width + $upper_spacing)}] -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_spacing \
+    -pitch [expr {2 * ($upper_width + $upper_spacing)}] -offset 2.0 -extend_to_boundary
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

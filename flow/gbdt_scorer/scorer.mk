@@ -133,5 +133,11 @@ $(SCORER_DIR)/final.gds: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.odb
 # --------------------------------------------------------------------------
 # Top sign-off
 # --------------------------------------------------------------------------
-signoff-top: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds
+# The bump feed points are generated from the bump map and the layout's M9
+# stripes, and committed, because sign-off reads them before any layout.
+.PHONY: bump-map
+bump-map: $(SCORER_DIR)/final.def
+	$(PYTHON) scripts/bump_map.py --def $(SCORER_DIR)/final.def --out signoff/gbdt_scorer.bumps.toml
+
+signoff-top: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds bump-map
 	$(SIGNOFF) run signoff/gbdt_scorer.toml --out build/signoff/top_full
