@@ -14,9 +14,11 @@ module gbdt_stream_output (
   output logic        result_taken
 );
 
-  // m_axis_tready only selects the load of the port register and the skid
-  // entry, so a word is never shown again after it was taken. The credit
-  // count upstream keeps a third result from arriving while both are full.
+  // m_axis_tready only selects the load of the port register, so a word is
+  // never shown again after it was taken. The credit count upstream keeps a
+  // third result from arriving while both are full. The skid entry takes
+  // every result, because it is read only while skid_valid is set, and this
+  // keeps m_axis_tready off its 49 enables.
   logic        out_valid;
   logic [48:0] out_data;
   logic        skid_valid;
@@ -41,7 +43,7 @@ module gbdt_stream_output (
     if (advance) begin
       out_data <= skid_valid ? skid_data : result_data;
     end
-    if (result_valid & (!advance | skid_valid)) begin
+    if (result_valid) begin
       skid_data <= result_data;
     end
   end
