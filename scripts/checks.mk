@@ -10,10 +10,10 @@ CHECKS_OUT        ?= build/checks
 CHECKS_LIB_DIR    ?= $(LIB_DIR)
 PYTHON            ?= python3
 
-.PHONY: checks check-broadcast check-outline-top check-slvt check-reset
+.PHONY: checks check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum
 
 # Run with make -k to see every figure when one check fails
-checks: check-broadcast check-outline-top check-slvt check-reset
+checks: check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum
 
 # --------------------------------------------------------------------------
 # Broadcast latency on the synthesized netlists
@@ -38,3 +38,23 @@ check-slvt:
 check-reset:
 	$(PYTHON) tools/reset_xcheck.py --design designs/gbdt_scorer.json --bench tb/reset_xcheck_tb.sv \
 	  --out $(CHECKS_OUT)/reset_xcheck
+
+# --------------------------------------------------------------------------
+# Scan shift simulation of the routed netlists
+# --------------------------------------------------------------------------
+check-scan:
+	$(PYTHON) tools/scan_shift.py --netlist $(CHECKS_TILE_DIR)/final.v --chain $(CHECKS_TILE_DIR)/scan_chain.txt \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --threads 4 --out $(CHECKS_OUT)/scan_shift/tile
+	$(PYTHON) tools/scan_shift.py --netlist $(CHECKS_SCORER_DIR)/final.v \
+	  --chain 8=$(CHECKS_SCORER_DIR)/scan_chain_8.txt --chain 9=$(CHECKS_SCORER_DIR)/scan_chain_9.txt \
+	  --tile-netlist $(CHECKS_TILE_DIR)/final.v --tile-chain $(CHECKS_TILE_DIR)/scan_chain.txt \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --threads 4 --out $(CHECKS_OUT)/scan_shift/top
+
+# --------------------------------------------------------------------------
+# IR drop of both levels, from their whole sign-off runs
+# --------------------------------------------------------------------------
+CHECKS_TILE_REPORT   ?= build/signoff/gbdt_tile/report.json
+CHECKS_SCORER_REPORT ?= build/signoff/top_full/report.json
+
+check-ir-sum:
+	$(PYTHON) scripts/ir_sum.py --report $(CHECKS_TILE_REPORT) --report $(CHECKS_SCORER_REPORT)
