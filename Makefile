@@ -80,6 +80,7 @@ check-floorplan-tile: $(TILE_DIR)/place.odb
 # --------------------------------------------------------------------------
 -include flow/gbdt_scorer/scorer.mk
 -include flow/gbdt_tile/backend.mk
+-include flow/flat.mk
 -include scripts/checks.mk
 -include formal/model.mk
 

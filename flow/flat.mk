@@ -1,0 +1,100 @@
+# ==========================================================================
+# flat.mk  Parasitics, flat timing and clock checks of both levels
+# ==========================================================================
+# Included by the root Makefile after tools.mk.
+
+# --------------------------------------------------------------------------
+# Inputs and settings
+# --------------------------------------------------------------------------
+FLAT_TILE_DIR   ?= build/gbdt_tile
+FLAT_SCORER_DIR ?= build/gbdt_scorer
+FLAT_OUT        ?= build/flat
+
+FLAT_MODES      := func shift
+FLAT_CORNERS    := ss ff
+FLAT_SESSIONS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_REPORTS    := $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session)/reports/clock.rpt)
+
+# Each session loads one corner and takes four threads, two at a time.
+FLAT_THREADS    ?= 4
+FLAT_JOBS       ?= 2
+
+# Limits in ps
+FLAT_MIN_SLACK_PS   ?= 0
+FLAT_TILE_SKEW_PS   ?= 50
+FLAT_TILE_OFFSET_PS ?= 60
+FLAT_INSERTION_PS   ?= 700
+
+# --------------------------------------------------------------------------
+# Parasitics of each level
+# --------------------------------------------------------------------------
+# The finals are named by their full path, which no rule of the levels
+# matches, so these targets never rebuild a level.
+.PHONY: spef-flat
+spef-flat: $(FLAT_TILE_DIR)/final.spef $(FLAT_SCORER_DIR)/final.spef
+
+$(FLAT_TILE_DIR)/final.spef $(FLAT_SCORER_DIR)/final.spef: NUM_CORES := $(FLAT_THREADS)
+
+$(FLAT_TILE_DIR)/final.spef: $(abspath $(FLAT_TILE_DIR)/final.odb) flow/extract.tcl
+	$(call layout,flow/extract.tcl,$(FLAT_TILE_DIR),extract,,)
+
+$(FLAT_SCORER_DIR)/final.spef: $(abspath $(FLAT_SCORER_DIR)/final.odb) flow/extract.tcl
+	$(call layout,flow/extract.tcl,$(FLAT_SCORER_DIR),extract,,)
+
+# --------------------------------------------------------------------------
+# Flat sessions
+# --------------------------------------------------------------------------
+# One session for each mode and corner, each with one corner loaded.
+$(FLAT_REPORTS): NUM_CORES := $(FLAT_THREADS)
+$(FLAT_REPORTS): export TILE_NETLIST := $(abspath $(FLAT_TILE_DIR)/final.v)
+$(FLAT_REPORTS): export TOP_SPEF     := $(abspath $(FLAT_SCORER_DIR)/final.spef)
+$(FLAT_REPORTS): export TILE_SPEF    := $(abspath $(FLAT_TILE_DIR)/final.spef)
+
+# $(call flat_session,mode,corner)
+define flat_session
+$(FLAT_OUT)/$(1)_$(2)/reports/clock.rpt: export CORNERS := $(2)
+$(FLAT_OUT)/$(1)_$(2)/reports/clock.rpt: $(FLAT_TILE_DIR)/final.spef $(FLAT_SCORER_DIR)/final.spef \
+    $(abspath $(FLAT_TILE_DIR)/final.v $(FLAT_SCORER_DIR)/final.v) constraints/gbdt_scorer.$(1).sdc flow/flat_timing.tcl
+	$$(call layout,flow/flat_timing.tcl,$(FLAT_OUT)/$(1)_$(2),flat,$(FLAT_SCORER_DIR)/final.v,constraints/gbdt_scorer.$(1).sdc)
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+# The sessions run in a make of their own, which holds them to FLAT_JOBS
+# at a time whatever -j the caller gave.
+.PHONY: flat-timing check-clock
+flat-timing:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(FLAT_JOBS) $(FLAT_REPORTS)
+	$(PYTHON) scripts/flat_timing.py timing --out $(FLAT_OUT) --min-slack $(FLAT_MIN_SLACK_PS) \
+	  --parasitics gbdt_scorer $(FLAT_SCORER_DIR)/final.v $(FLAT_SCORER_DIR)/final.spef \
+	  --parasitics gbdt_tile $(FLAT_TILE_DIR)/final.v $(FLAT_TILE_DIR)/final.spef \
+	  $(foreach session,$(FLAT_SESSIONS),--session $(FLAT_OUT)/$(session))
+
+check-clock:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(FLAT_JOBS) $(FLAT_OUT)/func_ss/reports/clock.rpt $(FLAT_OUT)/func_ff/reports/clock.rpt
+	$(PYTHON) scripts/flat_timing.py clock --out $(FLAT_OUT)/clock.txt \
+	  --tile-skew $(FLAT_TILE_SKEW_PS) --tile-offset $(FLAT_TILE_OFFSET_PS) --insertion ss:$(FLAT_INSERTION_PS) \
+	  --session $(FLAT_OUT)/func_ss --session $(FLAT_OUT)/func_ff
+
+# --------------------------------------------------------------------------
+# Tile port budgets
+# --------------------------------------------------------------------------
+# The tile alone at SS in func, against the flat slack of each port, gives
+# the outside delay that each port sees in its worst placement.
+FLAT_BUDGET_MARGIN_PS ?= 40
+FLAT_BUDGET_BEFORE_PS ?= 377
+
+$(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: NUM_CORES := $(FLAT_THREADS)
+$(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: export CORNERS   := ss
+$(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: export TILE_SPEF := $(abspath $(FLAT_TILE_DIR)/final.spef)
+$(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: $(FLAT_TILE_DIR)/final.spef $(abspath $(FLAT_TILE_DIR)/final.v) \
+    constraints/gbdt_tile.func.sdc flow/port_slack.tcl
+	$(call layout,flow/port_slack.tcl,$(FLAT_OUT)/tile_func_ss,port_slack,$(FLAT_TILE_DIR)/final.v,constraints/gbdt_tile.func.sdc)
+
+.PHONY: budget-revision
+budget-revision: flat-timing $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt
+	$(PYTHON) scripts/budget_revision.py --tile $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt \
+	  --flat $(FLAT_OUT)/ports.txt --budget-before $(FLAT_BUDGET_BEFORE_PS) --margin $(FLAT_BUDGET_MARGIN_PS) \
+	  --out $(FLAT_OUT)/budget.txt
