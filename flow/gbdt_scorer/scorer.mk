@@ -30,8 +30,8 @@ SCORER_TILE_FF   ?= $(TILE_VIEWS)/gbdt_tile_ff.lib
 .PHONY: synth-top
 synth-top: $(SCORER_DIR)/synth.v
 
-$(SCORER_DIR)/synth.v: MACRO_LIBS := $(SCORER_TILE_SS)
-$(SCORER_DIR)/synth.v: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
+$(SCORER_DIR)/synth.v: private MACRO_LIBS := $(SCORER_TILE_SS)
+$(SCORER_DIR)/synth.v: private SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 $(SCORER_DIR)/synth.v: $(SCORER_RTL) $(SCORER_FUNC_SDC) $(SCORER_TILE_SS) tools/synth.tcl tools/tools.mk
 	$(call synthesize,gbdt_scorer,$(SCORER_DIR),$(SCORER_FUNC_SDC),$(SCORER_RTL))
 
