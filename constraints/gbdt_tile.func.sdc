@@ -45,25 +45,39 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in}
 # Port budgets
 # --------------------------------------------------------------------------
 # Every tile port faces the spine in both rows, so one set of budgets holds
-# for all eight placements. The column station sits in the spine at the
-# middle of its column and reaches the far end of a tile's pin edge through
-# about 56 um along the edge and up to 14 um across the spine, taken as
-# 100 um of wire at most.
+# for all eight placements. The budgets were revised once, from the first
+# flat run across both levels (run F1), and are not revised again. The
+# outside delay that a port sees is its old budget of 377 ps plus its slack
+# with the tile alone less its flat slack. Each interface takes the worst
+# outside delay of its ports in any placement, plus 40 ps for the change of
+# the tiles' clock offset between top layouts, rounded up to 10 ps.
 #
-#   station clock to output, SDFHx1 RVT at SS      100 ps
-#   BUFx4 and 100 um of M4/M5                        70 ps
-#   station to tile register skew                    30 ps
-#   total outside                                   200 ps
+#   interface        worst outside    budget
+#   feature inputs       494 ps       540 ps
+#   load inputs          456 ps       500 ps
+#   reset                475 ps       520 ps
+#   scan inputs          546 ps       590 ps
+#   load outputs         472 ps       520 ps
+#   score outputs        187 ps       230 ps
+#   scan output          461 ps       510 ps
 #
-# Inputs and outputs get 40% of the period (377 ps) outside, almost twice
-# that estimate, until the first flat run revises them. The tile keeps
-# 538 ps less setup, so each port needs only a register near its pin. The
-# minimum delays are 0, so the tile holds hold on its own against any
+# The minimum delays stay 0, so the tile holds hold on its own against any
 # station.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay  {*}$outside -max 377 $port_inputs
+set feature_inputs [get_ports feat_*]
+set load_inputs    [get_ports {load_valid load_write load_space* load_addr* load_wdata*}]
+set load_outputs   [get_ports {load_rvalid load_rdata*}]
+set score_outputs  [get_ports score_*]
+
+set_input_delay  {*}$outside -max 540 $feature_inputs
+set_input_delay  {*}$outside -max 500 $load_inputs
+set_input_delay  {*}$outside -max 520 [get_ports rst_n]
+set_input_delay  {*}$outside -max 590 [get_ports {scan_en scan_in}]
 set_input_delay  {*}$outside -min 0   $port_inputs
-set_output_delay {*}$outside -max 377 $port_outputs
+
+set_output_delay {*}$outside -max 520 $load_outputs
+set_output_delay {*}$outside -max 230 $score_outputs
+set_output_delay {*}$outside -max 510 [get_ports scan_out]
 set_output_delay {*}$outside -min 0   $port_outputs
