@@ -26,11 +26,11 @@ check-broadcast:
 # Placed top and threshold mix
 # --------------------------------------------------------------------------
 check-outline-top:
-	$(PYTHON) scripts/top_outline.py --def $(CHECKS_SCORER_DIR)/place.def \
+	$(PYTHON) scripts/top_outline.py --def $(CHECKS_SCORER_DIR)/final.def \
 	  --tile-lef $(CHECKS_TILE_DIR)/views/gbdt_tile.lef
 
 check-slvt:
-	$(PYTHON) scripts/slvt_share.py --def $(CHECKS_TILE_DIR)/place.def --def $(CHECKS_SCORER_DIR)/place.def
+	$(PYTHON) scripts/slvt_share.py --def $(CHECKS_TILE_DIR)/final.def --def $(CHECKS_SCORER_DIR)/final.def
 
 # --------------------------------------------------------------------------
 # Four-state reset simulation of the RTL
