@@ -44,14 +44,14 @@ The findings, their fixes and the checks that cover them are listed below.
    R5    minor     A beat could wait in the fabric input register under        Admission is decided before beat 0 is taken                   ``backpressure``, broadcast latency script
                    ``m_axis_`` back pressure, against the fixed latency                                                                      on the netlists
    R6    major     A 105 x 100 um tile at 53% cannot hold 5,300 scan flops     Tile 112 x 106 um, die about 532 x 242 um                     placed utilization, first synthesis count
-   R7    major     A 1.0% tile and 1.5% top split of IR drop fails at the      0.5% tile and 2.0% top; bumps at most 40 um apart             sign-off ``ir``: tile 0.44%, top planned
+   R7    major     A 1.0% tile and 1.5% top split of IR drop fails at the      0.5% tile and 2.0% top; bumps at most 40 um apart             sign-off ``ir``: tile 0.44% (T8), top 1.30% (S5)
                    top at about 2 W/mm2 with 50 um bumps
-   R8    minor     Balancing the top's tree at the tile clock pins clocks      The top's tree meets the tiles' internal arrival; a return    first flat run (planned)
+   R8    minor     Balancing the top's tree at the tile clock pins clocks      The top's tree meets the tiles' internal arrival; a return    flat clock check (F1, F2)
                    every tile register late and breaks hold at FF              station per column
    P1    major     ``rst_n`` alone clears the hot tier while the node banks    Hot tier and split-feature cache have no reset and their      ``core_reset``
                    keep their contents; scoring resumes with a broken model    gates stay closed in reset; ``rst_n`` also clears ``enable``
    P2    major     The balanced tree's insertion delay (about 300 ps)          None needed: the budgets count from the mean clock arrival    routed top under sign-off (run S3),
-                   leaves no time for the fabric outputs' 302 ps               at the port registers, so the insertion is common to both     flat timing (planned)
+                   leaves no time for the fabric outputs' 302 ps               at the port registers, so the insertion is common to both     flat timing (F1, F2)
                                                                                sides; an early tap would cut the inputs instead
    P3    major     A stale ``drained`` seen in ``pclk`` lets a model write     ``drained`` is computed in ``clk`` and each model access is   ``load`` (race with beat 0)
                    through after beat 0 of a new document was taken            accepted or refused there with its live value

@@ -127,9 +127,9 @@ admission once the result path is full.
 5 Power
 =======
 
-The block has one supply, ``VDD``, with ground ``VSS``. The planned power is
-about 250 mW, about 2 W/mm2, with 3 mW for each active SRAM (estimate). The
-layers are used as below.
+The block has one supply, ``VDD``, with ground ``VSS``. Its power on the
+sustained workload is 415 mW at TT, about 3 W/mm2 (run S5), with 3 mW for
+each active SRAM, so the figure is an estimate. The layers are used as below.
 
 .. table::
 
@@ -159,15 +159,15 @@ Scan is full and the block has ten chains, all shifted at 100 MHz with
    =========  ===================================  ==================================
    Chain      Through                              Length
    =========  ===================================  ==================================
-   0 to 7     ``u_tile_0`` to ``u_tile_7``         about 5,300 flops each (planned)
-   8          the top's ``clk`` registers          from the netlist
-   9          the top's ``pclk`` registers         from the netlist
+   0 to 7     ``u_tile_0`` to ``u_tile_7``         4,991 flops each
+   8          the top's ``clk`` registers          3,627 flops
+   9          the top's ``pclk`` registers         126 flops
    =========  ===================================  ==================================
 
-A tile chain takes about 53 us to load at 100 MHz. The reset synchronizer
-flops are the only flops outside the chains. SRAM write and chip enables are
-held off while ``scan_en`` is 1, so the model survives a scan shift. In
-functional operation ``scan_en`` must be held at 0.
+A tile chain takes about 50 us to load at 100 MHz. The synchronizer flops of
+the resets and of the APB handshake are the only flops outside the chains.
+SRAM write and chip enables are held off while ``scan_en`` is 1, so the model
+survives a scan shift. In functional operation ``scan_en`` must be held at 0.
 
 7 Model load
 ============

@@ -10,7 +10,8 @@ Rotala-GBDT scorer: run record
 ======
 
 Each run is named by level and number (T for the tile, S for the scorer top,
-B for the testbench under the sign-off command). Slack is at SS for setup and
+I for an IR check of the top alone, F for a flat run across both levels, B
+for the testbench under the sign-off command). Slack is at SS for setup and
 at FF for hold, in ps, with clocks still ideal before the clock tree. Area is
 the placed cell and macro area. A dash means the stage did not produce the
 figure. For T1 only the utilization of the core was kept.
@@ -42,6 +43,18 @@ figure. For T1 only the utilization of the core was kept.
          routing, GDS               (gatesim, levels)
    S4    power at 10 ns pclk,       power, IR, levels      \-      \-     \-      \-        \-     \-
          tile signed off            (IR 2.14%)
+   I1    bump feeds on the old      IR, FAIL (2.45% VDD,   \-      \-     \-      \-        \-     \-
+         grid                       3.58% VSS)
+   I2    M7 every 5.4 um, M8 and    IR, PASS (1.30% VDD,   +22.2   0      +9.9    0         0      \-
+         M9 2 um every 6.4 um,      1.23% VSS)
+         skid entry fix
+   F1    first flat run, T7 tile    flat timing, PASS      +22.7   0      +9.4    \-        \-     \-
+         and I2 top
+   T8    port budgets revised       sign-off, PASS         +51.8   0      +11.8   0         0      3,921
+         from F1
+   F2    flat run after the         flat timing, PASS      +17.1   0      +7.1    \-        \-     \-
+         revision, T8 and S5
+   S5    top on T8 views            sign-off, PASS         +16.6   0      +7.8    0         0      2,349
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -68,7 +81,8 @@ runs together.
 Hold is not repaired before the clock tree, so the negative hold figures of
 T3 and S1 are expected at this stage. From T4 on the tile's figures are the
 sign-off command's, with extracted parasitics, and its area is the cell area
-without the macros.
+without the macros. From S5 on the top's area is its own cell area without
+the tiles. I2's slack is the router's own figure after extraction.
 
 2 Records
 =========
@@ -83,9 +97,11 @@ The runs that decided something have a record of their own.
    T1      ``t1_first_synthesis.rst``: cell count and ``TREES``
    T2      ``t2_clock_gates.rst``: gate count, bench speed, cells
    T3      ``t3_tile_size.rst``: tile outline from the cell area
-   T4-T7   ``t4_tile_signoff.rst``: routed tile under sign-off
+   T4-T8   ``t4_tile_signoff.rst``: routed tile under sign-off
    S1      ``s1_spine.rst``: spine height from global route overflow
    S3, S4  ``s3_top_signoff.rst``: routed top under sign-off
+   I1-S5   ``s5_top_signoff.rst``: bump-fed grid, top signed off
+   F1, F2  ``f1_flat_timing.rst``: flat timing, tile port budget revision
    B1      ``b1_first_bench.rst``: first bench run and its faults
    B3-B5   ``b3_mutants.rst``: mutant runs and their survivors
    ======  =========================================================

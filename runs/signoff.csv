@@ -1,4 +1,20 @@
 name,figure,value
+gbdt_scorer,bench_cycles_per_doc,36.99
+gbdt_scorer,bench_workload_end_ns,104376
+gbdt_scorer,bench_workload_start_ns,98830.6
+gbdt_scorer,cell_area_um2,2349.19
+gbdt_scorer,core_area_um2,129344
+gbdt_scorer,die_area_um2,137414
+gbdt_scorer,excepted_endpoints,652
+gbdt_scorer,exceptions,14
+gbdt_scorer,hold_slack_ns,0.007816
+gbdt_scorer,max_delays_ns,0.943
+gbdt_scorer,period_ns,0.943
+gbdt_scorer,power_mw,415.263
+gbdt_scorer,setup_slack_ns,0.016604
+gbdt_scorer,synth_cells,9486
+gbdt_scorer,timed_endpoints,17664
+gbdt_scorer,wire_length_um,356596
 gbdt_tile,bench_cycles_per_doc,36.99
 gbdt_tile,bench_workload_end_ns,104376
 gbdt_tile,bench_workload_start_ns,98830.6

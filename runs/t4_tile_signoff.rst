@@ -97,3 +97,30 @@ run T6, and the record check holds them within 2% of ``runs/signoff.csv``.
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS gbdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Run T8: the revised port budgets
+================================
+
+Run T8 is the tile synthesized and laid out again under the port budgets
+revised from the first flat run (run F1, record ``f1_flat_timing.rst``). The
+inputs now take 500 to 590 ps outside and the outputs 230 to 520 ps. The
+whole run gives SIGNOFF PASS, 27 checks passed, and its figures replace T7's
+in ``signoff.csv``.
+
+.. table::
+
+   ============================  ========  ========
+   Figure                        T7        T8
+   ============================  ========  ========
+   Setup at SS, func (ps)        +77.4     +51.8
+   Hold at FF, func (ps)         +12.6     +11.8
+   Cells after synthesis         21,665    21,669
+   Cell area (um2)               3,908     3,921
+   IR drop, VDD                  0.44%     0.44%
+   Power at TT, workload (mW)    50.9      50.8
+   ============================  ========  ========
+
+The setup margin inside the tile fell by 26 ps, as the later input budgets
+take from the port paths what the flat run showed they need. Mutants left
+alive at the tile are the constant bit of a feature byte select and the
+feature store's read enable under ``scan_en``, both in the sign-off report.
