@@ -122,13 +122,14 @@ handoff: $(TILE_DIR)/final.gds $(TILE_VIEWS)/gbdt_tile.lef $(foreach corner,$(TI
 .PHONY: ci ci-flow ci-equivalence
 ci: ci-function ci-flow ci-equivalence ci-early ci-checks
 
-# Sign-off checks on the sources, the tile where it stands in the top's bench
+# Sign-off checks on the sources, the tile where it stands in the top's bench,
+# with coverage at both levels from RTL freeze on
 SIGNOFF ?= signoff
 
 .PHONY: ci-function ci-early
 ci-function:
-	$(SIGNOFF) run signoff/gbdt_tile.toml --only lock,design,bench --out build/signoff/ci_function_tile
-	$(SIGNOFF) run signoff/gbdt_scorer.toml --only lock,design,bench,mutants --out build/signoff/ci_function_scorer
+	$(SIGNOFF) run signoff/gbdt_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_function_tile
+	$(SIGNOFF) run signoff/gbdt_scorer.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_scorer
 
 # Broadcast latency on both netlists, and the four-state reset simulation
 .PHONY: ci-checks

@@ -13,17 +13,18 @@ trees, two walk lanes, seven SRAM macros) is hardened once and placed eight
 times under the top (`gbdt_scorer`), which broadcasts the features, sums the
 eight partial scores and loads the model over APB on its own clock.
 
-![Routed scoring tile, run T6](doc/figures/gbdt_tile_routed.png)
+![Routed top, run S5](doc/figures/gbdt_scorer_routed.png)
 
-*The routed scoring tile (run T6): node banks along the north edge, leaf bank
-between the pairs, feature stores on the west and east edges, all signal pins
-on the south edge facing the spine.*
+*The routed top (run S5): eight tiles in two rows, the lower row flipped about
+the spine that holds the broadcast, reduction and result logic, the fabric
+port on the west edge, APB and scan on the south edge. The power grid is
+hidden.*
 
-**The design is not signed off.** The scoring tile is signed off: its whole
-sign-off run gives SIGNOFF PASS (run T7). The top is routed to GDS and its
-checks pass DRC, LVS, timing, gate-level runs, power and levels, but its IR
-drop (2.14%) misses its 2.0% share, and flat timing across the two levels is
-not run. `signoff/pending` lists every open item.
+**Sign-off status.** Both levels give SIGNOFF PASS in whole sign-off runs on
+one build (tile run T8, top run S5), and the project's own checks pass on it
+(flat timing run F2). `signoff/pending` is empty. The design counts as signed
+off once one `make signoff` from a clean checkout repeats this, and that run
+has not been made yet. The RTL is frozen (see Status).
 
 ## Targets
 
@@ -33,34 +34,46 @@ recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 943 ps at SS, 0.63 V, 100 C; hold at FF | +77.4 ps setup at SS, +12.6 ps hold at FF, routed and extracted, both modes | T6 |
-| Core clock, top | as above | +5.3 ps setup at SS, +2.8 ps hold at FF, routed and extracted | S3 |
-| Sustained rate | 40 cycles a document or fewer | 36.99 cycles a document (workload run) | B2 |
+| Core clock, tile | 943 ps at SS, 0.63 V, 100 C; hold at FF | +51.8 ps setup at SS, +11.8 ps hold at FF, routed and extracted, both modes | T8 |
+| Core clock, top | as above | +16.6 ps setup at SS, +7.8 ps hold at FF, routed and extracted, both modes | S5 |
+| Flat timing, both levels | setup and hold met in both modes, all eight tiles | func: +17.1 ps setup at SS, +7.1 ps hold at FF; shift: +97.9 ps and +7.1 ps; every tile port +166 ps setup and +34 ps hold or better | F2 |
+| Tile port budgets | revised once from the flat slacks | revised from run F1, slacks before and after in `runs/budget_revision_ports.txt` | F1, F2 |
+| Sustained rate | 40 cycles a document or fewer | 36.99 cycles a document (workload run) | S5 |
 | Worst bank placement | scores correctly | 44.17 cycles a document, all scores correct | B2 |
-| Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at all eight tiles (netlist trace) | T3, S2 |
-| Tile size | about 23,000 cells, 12 to 16 trees | 21,675 cells after synthesis at 16 trees | T3 |
-| Top size | about 13,000 cells | 9,683 cells after synthesis | S2 |
-| Tile utilization | 53% | 53% placed, 54.4% routed, 115 x 109 um | T3, T6 |
-| Top outline | about 2.2:1, channels at most 12 um, lower row MX | 544.3 x 252.5 um (2.16:1), channels 8.1 um, lower row MX | S2 |
-| SLVT share | at most 25% of cells at each level | 0% (LVT and RVT only) | T3, S2 |
+| Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at all eight tiles (netlist trace) | S5 |
+| Tile size | about 23,000 cells, 12 to 16 trees | 21,669 cells after synthesis at 16 trees | T8 |
+| Top size | about 13,000 cells | 9,486 cells after synthesis | S5 |
+| Tile utilization | 53% | 53.0% placed, 115 x 109 um | T8 |
+| Top outline | about 2.2:1, channels at most 12 um, lower row MX | 544.3 x 252.5 um (2.16:1), channels 8.1 um, lower row MX | S5 |
+| SLVT share | at most 25% of cells at each level | 0% (LVT and RVT only) | T8, S5 |
+| Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.44%, top 1.30% from the bumps, sum 1.74% (estimates on typical SRAM views) | T8, S5 |
+| Clock skew and insertion | skew in a tile 50 ps, tile offset 60 ps, insertion 700 ps | 22.9 ps, 24.3 ps, 542 ps at SS | F2 |
+| Scan | full scan, every chain shifts | 11 chains shift at their traced lengths (tile 4,991, top 3,627 and 126) | T8, S5 |
 | Reset, four states | no control output unknown after reset | none unknown for 600 clk cycles after both resets | RTL |
-| Mutants | 85% of 30 and 70% of 20 caught | top draw 87% (26 of 30) and 90% (18 of 20); tile draw 87% (26 of 30) and 100% | B5 |
-| Setup and hold, both modes, flat | met at SS and FF, all eight tiles | not run yet | \- |
-| Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.44%, top 2.14% (missed), sum 2.58% (estimates on typical SRAM views) | T7, S4 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | T7 |
-| Top sign-off | SIGNOFF PASS | not yet: DRC, LVS, slack, clocks, gate-level runs, power and levels pass; IR drop 2.14% open | S3, S4 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches, no exclusions | S5 |
+| Mutants | 85% of 30 and 70% of 20 caught | top draw 87% (26 of 30) and 90% (18 of 20); tile draw 87% and 100% | S5, T8 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T8 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S5 |
+
+Power on the sustained workload is 415 mW at TT (tile 50.8 mW), an estimate
+with 3 mW for each active SRAM.
 
 ## Status
 
 Closed: the specification and interface, the design review, the model check
 of the miss queue protocol, the full RTL of both levels, the self-checking
-testbench (eight runs, all passing, mutant bars met at both levels),
-constraints for both modes at both levels, both levels through routing, GDS
-and a whole sign-off run, and the tile's sign-off.
+testbench (eight runs, all passing), constraints for both modes at both
+levels, both levels to GDS, flat timing across both levels and the single
+revision of the tile port budgets, and sign-off of both levels.
 
-Open: the top's IR drop and a whole top run after its fix, flat timing across both levels, the tile port
-budget revision, RTL freeze, and the project's own scripts for scan shift and
-clock skew.
+RTL freeze: the RTL is frozen as of commit b7111f4, whose change the routed
+top's setup report asked for (specification, section 9.4). From here on an
+RTL change needs a reason from a report, a review or a failing test, and CI
+measures coverage.
+
+Not yet done: one `make signoff` from a clean checkout in a single run. The
+figures above come from whole sign-off runs and checks on one build, made
+stage by stage with the committed scripts.
 
 ## Use
 
@@ -68,12 +81,12 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels
-and its mutant check at the top, synthesis and placement of the tile with
+It runs the sign-off command's lock, design, bench and coverage checks at both
+levels and its mutant check at the top, synthesis and placement of the tile with
 its stage checks in both modes, the floorplan and scan check, equivalence of
 the placed tile netlist with the RTL, early sign-off at both levels, the
 broadcast latency trace and the four-state reset simulation. It takes about
-20 minutes on 15 cores.
+20 to 25 minutes on 15 cores.
 
 Other targets:
 
@@ -83,7 +96,10 @@ Other targets:
 | `make place-top` | top through placement on the tile views |
 | `make check-floorplan-tile` | placed tile held to its floorplan and scan targets |
 | `make model` | the two Murphi models of the miss queue protocol (outside CI) |
-| `make -k checks` | broadcast latency, top outline, SLVT share and the four-state reset simulation |
+| `make signoff` | both levels to GDS, whole sign-off of each, then the project's checks |
+| `make handoff` | tile abstract, timing views and constraints, top netlist and GDS, SPEF of both, flat timing reports, in `build/handoff/` |
+| `make flat-timing check-clock` | flat timing of both levels and the clock skew and insertion check |
+| `make -k checks` | broadcast latency, top outline, SLVT share, reset and scan simulations, IR sum |
 
 Required tools: the `signoff` command (sign-off), Verilator 5, Python 3.11,
 OpenROAD for pictures, rumur for `make model`, and the synthesis, layout,
