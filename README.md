@@ -58,6 +58,11 @@ recorded in `runs/`.
 Power on the sustained workload is 415 mW at TT (tile 50.8 mW), an estimate
 with 3 mW for each active SRAM.
 
+Runs T8, S5 and F2, and the project's checks on their build, were made from
+commit 1ea7e5a (the RTL of b7111f4). Run F1 was made from commit e0210b6 on
+the layouts before the budget revision, and runs B2 and earlier are listed
+with their changes in `runs/README.rst`.
+
 ## Status
 
 Closed: the specification and interface, the design review, the model check
