@@ -10,8 +10,9 @@ Rotala-GBDT scorer: run record
 ======
 
 Each run is named by level and number (T for the tile, S for the scorer top,
-I for an IR check of the top alone, F for a flat run across both levels, B
-for the testbench under the sign-off command). Slack is at SS for setup and
+I for an IR check of the top alone, F for a flat run across both levels, C
+for the project's own checks, B for the testbench under the sign-off
+command). Slack is at SS for setup and
 at FF for hold, in ps, with clocks still ideal before the clock tree. Area is
 the placed cell and macro area. A dash means the stage did not produce the
 figure. For T1 only the utilization of the core was kept.
@@ -102,6 +103,7 @@ The runs that decided something have a record of their own.
    S3, S4  ``s3_top_signoff.rst``: routed top under sign-off
    I1-S5   ``s5_top_signoff.rst``: bump-fed grid, top signed off
    F1, F2  ``f1_flat_timing.rst``: flat timing, tile port budget revision
+   C1      ``c1_project_checks.rst``: own checks and their failing cases
    B1      ``b1_first_bench.rst``: first bench run and its faults
    B3-B5   ``b3_mutants.rst``: mutant runs and their survivors
    ======  =========================================================
