@@ -139,5 +139,6 @@ $(SCORER_DIR)/final.gds: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.odb
 bump-map: $(SCORER_DIR)/final.def
 	$(PYTHON) scripts/bump_map.py --def $(SCORER_DIR)/final.def --out signoff/gbdt_scorer.bumps.toml
 
-signoff-top: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds bump-map
+# Sign-off times the tiles at TT too, whose view no layout step needs.
+signoff-top: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds bump-map views-tile
 	$(SIGNOFF) run signoff/gbdt_scorer.toml --out build/signoff/top_full
