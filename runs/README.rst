@@ -11,7 +11,7 @@ Rotala-GBDT scorer: run record
 
 Each run is named by level and number (T for the tile, S for the scorer top,
 I for an IR check of the top alone, F for a flat run across both levels, C
-for the project's own checks, B for the testbench under the sign-off
+for the project's own checks, R for make signoff from a clean clone, B for the testbench under the sign-off
 command). Slack is at SS for setup and
 at FF for hold, in ps, with clocks still ideal before the clock tree. Area is
 the placed cell and macro area. A dash means the stage did not produce the
@@ -56,6 +56,11 @@ figure. For T1 only the utilization of the core was kept.
    F2    flat run after the         flat timing, PASS      +17.1   0      +7.1    \-        \-     \-
          revision, T8 and S5
    S5    top on T8 views            sign-off, PASS         +16.6   0      +7.8    0         0      2,349
+   R1    make signoff, clean clone  sign-off, tile PASS,   +51.8   0      +11.8   0         0      \-
+                                    top FAIL (no TT view)
+   R2    top sign-off builds every  sign-off, PASS at      +16.6   0      +7.8    0         0      2,349
+         tile view                  both levels, checks
+                                    pass
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -104,6 +109,7 @@ The runs that decided something have a record of their own.
    I1-S5   ``s5_top_signoff.rst``: bump-fed grid, top signed off
    F1, F2  ``f1_flat_timing.rst``: flat timing, tile port budget revision
    C1      ``c1_project_checks.rst``: own checks and their failing cases
+   R1, R2  ``r1_clean_signoff.rst``: make signoff from a clean clone
    B1      ``b1_first_bench.rst``: first bench run and its faults
    B3-B5   ``b3_mutants.rst``: mutant runs and their survivors
    ======  =========================================================

@@ -20,11 +20,10 @@ the spine that holds the broadcast, reduction and result logic, the fabric
 port on the west edge, APB and scan on the south edge. The power grid is
 hidden.*
 
-**Sign-off status.** Both levels give SIGNOFF PASS in whole sign-off runs on
-one build (tile run T8, top run S5), and the project's own checks pass on it
-(flat timing run F2). `signoff/pending` is empty. The design counts as signed
-off once one `make signoff` from a clean checkout repeats this, and that run
-has not been made yet. The RTL is frozen (see Status).
+**Signed off.** `make signoff` from a clean clone of commit 03e2e5c rebuilt
+both levels to GDS, gave SIGNOFF PASS for the tile (27 checks) and the top
+(29 checks), and passed every project check (run R2). `signoff/pending` is
+empty. The RTL is frozen (see Status).
 
 ## Targets
 
@@ -52,14 +51,16 @@ recorded in `runs/`.
 | Reset, four states | no control output unknown after reset | none unknown for 600 clk cycles after both resets | RTL |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches, no exclusions | S5 |
 | Mutants | 85% of 30 and 70% of 20 caught | top draw 87% (26 of 30) and 90% (18 of 20); tile draw 87% and 100% | S5, T8 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T8 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S5 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T8, R2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S5, R2 |
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, project checks pass | both levels PASS, every check passes, 37 minutes | R2 |
 
 Power on the sustained workload is 415 mW at TT (tile 50.8 mW), an estimate
 with 3 mW for each active SRAM.
 
 Runs T8, S5 and F2, and the project's checks on their build, were made from
-commit 1ea7e5a (the RTL of b7111f4). Run F1 was made from commit e0210b6 on
+commit 1ea7e5a (the RTL of b7111f4). Run R2 rebuilt the same layouts byte for
+byte from a clean clone of commit 03e2e5c. Run F1 was made from commit e0210b6 on
 the layouts before the budget revision, and runs B2 and earlier are listed
 with their changes in `runs/README.rst`.
 
@@ -76,10 +77,6 @@ top's setup report asked for (specification, section 9.4). From here on an
 RTL change needs a reason from a report, a review or a failing test, and CI
 measures coverage.
 
-Not yet done: one `make signoff` from a clean checkout in a single run. The
-figures above come from whole sign-off runs and checks on one build, made
-stage by stage with the committed scripts.
-
 ## Use
 
 The test command, which CI runs from a clean checkout:
@@ -91,7 +88,7 @@ levels and its mutant check at the top, synthesis and placement of the tile with
 its stage checks in both modes, the floorplan and scan check, equivalence of
 the placed tile netlist with the RTL, early sign-off at both levels, the
 broadcast latency trace and the four-state reset simulation. It takes about
-20 to 25 minutes on 15 cores.
+about 16 minutes on 15 cores (clean clone).
 
 Other targets:
 
