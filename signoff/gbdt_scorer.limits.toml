@@ -74,3 +74,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_doc"
 max = 40
+
+# Outline at RTL freeze: eight 115 x 109 um tiles in two rows, 2.16:1
+[[goal]]
+figure = "die_area_um2"
+max = 138000

@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 115 x 109 um, cells and macros at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 12600
