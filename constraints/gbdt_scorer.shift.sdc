@@ -12,9 +12,6 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Every scan flop takes SI in shift mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # --------------------------------------------------------------------------
 # On-chip variation
 # --------------------------------------------------------------------------
@@ -39,7 +36,8 @@ if {[llength $sram_cells] > 0} {
 # Scan chains
 # --------------------------------------------------------------------------
 # Chains 0 to 8 shift on clk and chain 9 on pclk. The tester takes 40% of the
-# shift period on either side.
+# shift period on either side. The scan enable is left free and takes the
+# same budget, into every tile and every SE pin of the top.
 set clk_scan_inputs   [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set clk_scan_outputs  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set pclk_scan_inputs  [get_ports {scan_in[9]}]
@@ -61,6 +59,15 @@ set_input_delay  {*}$apb_clock -max 4000 $pclk_scan_inputs
 set_input_delay  {*}$apb_clock -min 0    $pclk_scan_inputs
 set_output_delay {*}$apb_clock -max 4000 $pclk_scan_outputs
 set_output_delay {*}$apb_clock -min 0    $pclk_scan_outputs
+
+# The tester drives scan_en within 40% of both shift clocks, so it is timed
+# against pclk into chain 9 as well. Against the clock that does not shift a
+# flop, it is no crossing: those paths are cut, in place of the crossing
+# bound below.
+set_input_delay  {*}$apb_clock -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_clock -min 0    -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # --------------------------------------------------------------------------
 # Functional ports

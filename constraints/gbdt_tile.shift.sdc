@@ -10,9 +10,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# Shift only; capture cycles are timed in functional mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # --------------------------------------------------------------------------
 # On-chip variation
 # --------------------------------------------------------------------------
@@ -43,7 +40,9 @@ set_load 15 $scan_outputs
 # --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
-# Every port gets 40% of the shift period outside.
+# Every port gets 40% of the shift period outside. The scan enable is left
+# free, so that its tree is timed into every SE pin and clock gate from the
+# same budget. Capture cycles are timed in functional mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

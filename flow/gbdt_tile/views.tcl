@@ -9,6 +9,10 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage final $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The views carry the scan arcs as well, so the enable is left free here and
+# the top chooses the mode by its own case analysis.
+unset_case_analysis [get_ports scan_en]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set corner [lindex $corners 0]
