@@ -84,14 +84,16 @@ check-stations-top: $(SCORER_DIR)/place.odb
 # Top scan, clock tree, routing and GDS
 # --------------------------------------------------------------------------
 # Each stage restarts from the database of the one before.
-.PHONY: scan-top cts-top route-top finish-top gds-top signoff-top
+.PHONY: scan-top cts-top route-top eco-top finish-top gds-top signoff-top
 scan-top:   $(SCORER_DIR)/scan.odb
 cts-top:    $(SCORER_DIR)/cts.odb
 route-top:  $(SCORER_DIR)/route.odb
+eco-top:    $(SCORER_DIR)/eco.odb
 finish-top: $(SCORER_DIR)/final.odb
 gds-top:    $(SCORER_DIR)/final.gds
 
-SCORER_BACKEND := $(SCORER_DIR)/scan.odb $(SCORER_DIR)/cts.odb $(SCORER_DIR)/route.odb $(SCORER_DIR)/final.odb
+SCORER_BACKEND := $(SCORER_DIR)/scan.odb $(SCORER_DIR)/cts.odb $(SCORER_DIR)/route.odb $(SCORER_DIR)/eco.odb \
+                  $(SCORER_DIR)/final.odb
 $(SCORER_BACKEND): export TILE_LEF    := $(abspath $(SCORER_TILE_LEF))
 $(SCORER_BACKEND): export TILE_LIB_SS := $(abspath $(SCORER_TILE_SS))
 $(SCORER_BACKEND): export TILE_LIB_FF := $(abspath $(SCORER_TILE_FF))
@@ -108,7 +110,16 @@ $(SCORER_DIR)/route.odb: $(SCORER_DIR)/cts.odb $(SCORER_FLOW)/route.tcl $(SCORER
 	$(call layout,$(SCORER_FLOW)/route.tcl,$(SCORER_DIR),route,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
 	cat $(SCORER_DIR)/reports/route_summary.rpt
 
-$(SCORER_DIR)/final.odb: $(SCORER_DIR)/route.odb $(SCORER_FLOW)/finish.tcl $(SCORER_SETTINGS)
+# The ECO stage times both modes at both corners on extracted wires and
+# repairs what is left. With nothing to repair it keeps the routed database.
+$(SCORER_DIR)/eco.odb: export SHIFT_SDC_FILE := $(abspath $(SCORER_SHIFT_SDC))
+$(SCORER_DIR)/eco.odb: $(SCORER_DIR)/route.odb $(SCORER_FLOW)/eco.tcl flow/eco.tcl $(SCORER_SETTINGS) \
+                       $(SCORER_FUNC_SDC) $(SCORER_SHIFT_SDC)
+	$(call layout,$(SCORER_FLOW)/eco.tcl,$(SCORER_DIR),eco,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
+	grep -h "^eco:" $(SCORER_DIR)/logs/eco.log
+	cat $(SCORER_DIR)/reports/eco_after.rpt
+
+$(SCORER_DIR)/final.odb: $(SCORER_DIR)/eco.odb $(SCORER_FLOW)/finish.tcl $(SCORER_SETTINGS)
 	$(call layout,$(SCORER_FLOW)/finish.tcl,$(SCORER_DIR),finish,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
 	cat $(SCORER_DIR)/reports/final_summary.rpt
 

@@ -6,10 +6,11 @@
 # Stages after placement
 # --------------------------------------------------------------------------
 # Each stage restarts from the database of the one before.
-.PHONY: scan-tile cts-tile route-tile finish-tile gds-tile signoff-tile
+.PHONY: scan-tile cts-tile route-tile eco-tile finish-tile gds-tile signoff-tile
 scan-tile:   $(TILE_DIR)/scan.odb
 cts-tile:    $(TILE_DIR)/cts.odb
 route-tile:  $(TILE_DIR)/route.odb
+eco-tile:    $(TILE_DIR)/eco.odb
 finish-tile: $(TILE_DIR)/final.odb
 gds-tile:    $(TILE_DIR)/final.gds
 
@@ -24,7 +25,15 @@ $(TILE_DIR)/route.odb: $(TILE_DIR)/cts.odb $(TILE_FLOW)/route.tcl $(TILE_SETTING
 	$(call layout,$(TILE_FLOW)/route.tcl,$(TILE_DIR),route,$(TILE_DIR)/synth.v,$(TILE_FUNC_SDC))
 	cat $(TILE_DIR)/reports/route_summary.rpt
 
-$(TILE_DIR)/final.odb: $(TILE_DIR)/route.odb $(TILE_FLOW)/finish.tcl $(TILE_SETTINGS)
+# The ECO stage times both modes at both corners on extracted wires and
+# repairs what is left. With nothing to repair it keeps the routed database.
+$(TILE_DIR)/eco.odb: export SHIFT_SDC_FILE := $(abspath $(TILE_SHIFT_SDC))
+$(TILE_DIR)/eco.odb: $(TILE_DIR)/route.odb $(TILE_FLOW)/eco.tcl flow/eco.tcl $(TILE_SETTINGS) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
+	$(call layout,$(TILE_FLOW)/eco.tcl,$(TILE_DIR),eco,$(TILE_DIR)/synth.v,$(TILE_FUNC_SDC))
+	grep -h "^eco:" $(TILE_DIR)/logs/eco.log
+	cat $(TILE_DIR)/reports/eco_after.rpt
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/eco.odb $(TILE_FLOW)/finish.tcl $(TILE_SETTINGS)
 	$(call layout,$(TILE_FLOW)/finish.tcl,$(TILE_DIR),finish,$(TILE_DIR)/synth.v,$(TILE_FUNC_SDC))
 	cat $(TILE_DIR)/reports/final_summary.rpt
 

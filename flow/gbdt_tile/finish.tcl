@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage route $::env(SDC_FILE)
+load_stage eco $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------
