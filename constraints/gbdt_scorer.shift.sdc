@@ -35,9 +35,10 @@ if {[llength $sram_cells] > 0} {
 # --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------
-# Chains 0 to 8 shift on clk and chain 9 on pclk. The tester takes 40% of the
-# shift period on either side. The scan enable is left free and takes the
-# same budget, into every tile and every SE pin of the top.
+# Chains 0 to 8 shift on clk and chain 9 on pclk. The tester drives both
+# clocks in phase and takes 40% of the shift period on either side. The scan
+# enable is left free and timed against clk, into every tile and into every
+# SE pin of the top, those of chain 9 included.
 set clk_scan_inputs   [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set clk_scan_outputs  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set pclk_scan_inputs  [get_ports {scan_in[9]}]
@@ -59,15 +60,6 @@ set_input_delay  {*}$apb_clock -max 4000 $pclk_scan_inputs
 set_input_delay  {*}$apb_clock -min 0    $pclk_scan_inputs
 set_output_delay {*}$apb_clock -max 4000 $pclk_scan_outputs
 set_output_delay {*}$apb_clock -min 0    $pclk_scan_outputs
-
-# The tester drives scan_en within 40% of both shift clocks, so it is timed
-# against pclk into chain 9 as well. Against the clock that does not shift a
-# flop, it is no crossing: those paths are cut, in place of the crossing
-# bound below.
-set_input_delay  {*}$apb_clock -max 4000 -add_delay [get_ports scan_en]
-set_input_delay  {*}$apb_clock -min 0    -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # --------------------------------------------------------------------------
 # Functional ports
@@ -104,7 +96,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # The synchronizers between clk and pclk still sample in shift mode. Their
 # crossings keep the functional bound of one clk period and no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# The bound starts at the registers, so that scan_en into chain 9 is timed
+# as a shift path against pclk.
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock clk]  -to [get_clocks pclk]
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk]  -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]

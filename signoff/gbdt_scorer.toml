@@ -50,33 +50,42 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "both resets are asynchronous pins, released through synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_bridge.acknowledge", "u_apb_slave.request"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "request and acknowledge of the APB handshake, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_reset_ctrl.core_rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "the core reset state reaches the APB slave only through its two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
 to     = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "response held by the clk side while acknowledge is up, sampled once the acknowledge synchronizer shows it"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_slave.request_addr", "u_apb_slave.request_wdata", "u_apb_slave.request_write"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "request fields held by the pclk side until the acknowledge is seen, read once the request synchronizer shows the request"
+
+# The scan enable reaches both domains in shift. It changes only between
+# shift and capture, and is timed against clk into the pclk registers, since
+# the tester drives both clocks in phase.
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["shift"]
+reason = "scan enable, changed only between shift and capture and timed against clk into both domains (specification, section 5.3)"
 
 # --------------------------------------------------------------------------
 # Outputs and inputs that the interface fixes
