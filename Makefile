@@ -122,10 +122,13 @@ handoff: $(TILE_DIR)/final.gds $(TILE_VIEWS)/gbdt_tile.lef $(foreach corner,$(TI
 .PHONY: ci ci-flow ci-equivalence
 ci: ci-function ci-flow ci-equivalence ci-early ci-checks
 
-# Sign-off checks on the sources, the tile where it stands in the top's bench,
-# with coverage at both levels from RTL freeze on
 SIGNOFF ?= signoff
 
+# Extra options of the whole-level runs, such as --release or --record
+SIGNOFF_FLAGS ?=
+
+# Sign-off checks on the sources, the tile where it stands in the top's bench,
+# with coverage at both levels from RTL freeze on
 .PHONY: ci-function ci-early
 ci-function:
 	$(SIGNOFF) run signoff/gbdt_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_function_tile

@@ -152,4 +152,4 @@ bump-map: $(SCORER_DIR)/final.def
 
 # Sign-off times the tiles at TT too, whose view no layout step needs.
 signoff-top: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds bump-map views-tile
-	$(SIGNOFF) run signoff/gbdt_scorer.toml --out build/signoff/top_full
+	$(SIGNOFF) run signoff/gbdt_scorer.toml $(SIGNOFF_FLAGS) --out build/signoff/top_full

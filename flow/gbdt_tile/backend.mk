@@ -62,4 +62,4 @@ $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/gbdt_tile_$(corner).lib): $(TILE_
 # Sign-off
 # --------------------------------------------------------------------------
 signoff-tile: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
-	$(SIGNOFF) run signoff/gbdt_tile.toml --out build/signoff/gbdt_tile
+	$(SIGNOFF) run signoff/gbdt_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/gbdt_tile
