@@ -81,6 +81,7 @@ check-floorplan-tile: $(TILE_DIR)/place.odb
 -include flow/gbdt_scorer/scorer.mk
 -include flow/gbdt_tile/backend.mk
 -include flow/flat.mk
+include flow/handoff.mk
 -include scripts/checks.mk
 -include formal/model.mk
 
@@ -97,22 +98,17 @@ signoff:
 	$(MAKE) -k checks check-floorplan-tile flat-timing check-clock || status=1; \
 	exit $$status
 
-HANDOFF_DIR := build/handoff
-
-handoff: $(TILE_DIR)/final.gds $(TILE_VIEWS)/gbdt_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/gbdt_tile_$(corner).lib) \
-         $(SCORER_DIR)/final.gds flat-timing check-clock
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/gbdt_tile $(HANDOFF_DIR)/gbdt_scorer $(HANDOFF_DIR)/flat
-	cp $(TILE_VIEWS)/gbdt_tile.lef $(TILE_VIEWS)/gbdt_tile_*.lib $(TILE_DIR)/final.gds $(TILE_DIR)/final.v \
-	   $(TILE_DIR)/final.spef $(TILE_DIR)/scan_chain.txt $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_DIR)/gbdt_tile/
-	cp $(SCORER_DIR)/final.gds $(SCORER_DIR)/final.v $(SCORER_DIR)/final.def $(SCORER_DIR)/final.spef \
-	   $(SCORER_DIR)/scan_chain_*.txt $(SCORER_FUNC_SDC) $(SCORER_SHIFT_SDC) $(HANDOFF_DIR)/gbdt_scorer/
-	cp $(FLAT_OUT)/summary.txt $(FLAT_OUT)/ports.txt $(FLAT_OUT)/clock.txt $(HANDOFF_DIR)/flat/
-	for session in $(FLAT_SESSIONS); do \
-	  cp $(FLAT_OUT)/$$session/reports/paths_setup.rpt $(HANDOFF_DIR)/flat/$${session}_setup.rpt; \
-	  cp $(FLAT_OUT)/$$session/reports/paths_hold.rpt $(HANDOFF_DIR)/flat/$${session}_hold.rpt; \
-	done
-	ls -R $(HANDOFF_DIR)
+# The levels are built first, in a make of their own, because the hand-off
+# rules name their databases by full path. The delivered files are written
+# even when a check fails, and the target then fails.
+handoff:
+	$(MAKE) $(TILE_DIR)/final.gds $(SCORER_DIR)/final.gds views-tile
+	$(MAKE) spef-flat
+	status=0; \
+	$(MAKE) -k flat-timing check-clock || status=1; \
+	$(MAKE) -k handoff-checks || status=1; \
+	$(MAKE) handoff-files || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,213 @@
+# ==========================================================================
+# handoff.mk  Delivered constraints, scorer views and their checks
+# ==========================================================================
+# Included by the root Makefile after the level makefiles. The levels are
+# named by full path, which no rule matches, so these rules never rebuild
+# a level: make handoff builds the levels first in a make of its own.
+
+# --------------------------------------------------------------------------
+# Inputs and settings
+# --------------------------------------------------------------------------
+HANDOFF_DIR     := build/handoff
+HANDOFF_WORK    := build/handoff_work
+HANDOFF_LEVELS  := gbdt_tile gbdt_scorer
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_THREADS ?= 4
+
+SCORER_VIEWS    := $(SCORER_DIR)/views
+
+# Limits in ps: the delivered constraints against the committed ones, and
+# a timing view against its routed netlist (1% of the core clock period).
+HANDOFF_SDC_TOLERANCE_PS  ?= 0.5
+HANDOFF_VIEW_TOLERANCE_PS ?= 9.43
+
+HANDOFF_SESSIONS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+                      $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+HANDOFF_SCORER_SESSIONS := $(filter gbdt_scorer.%,$(HANDOFF_SESSIONS))
+
+# --------------------------------------------------------------------------
+# Scorer abstract and timing views
+# --------------------------------------------------------------------------
+# One session for each corner, from an SDC without driving cells, as for
+# the tile. The views read the delivered SPEF, so that they time like it.
+.PHONY: views-top
+views-top: $(SCORER_VIEWS)/gbdt_scorer.lef $(foreach corner,$(HANDOFF_CORNERS),$(SCORER_VIEWS)/gbdt_scorer_$(corner).lib)
+
+$(SCORER_VIEWS)/gbdt_scorer.views.sdc: $(SCORER_FUNC_SDC)
+	mkdir -p $(SCORER_VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+# $(call scorer_view,corner)
+define scorer_view
+$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: NUM_CORES := $(HANDOFF_THREADS)
+$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: export TILE_LEF  := $(abspath $(TILE_VIEWS)/gbdt_tile.lef)
+$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: export TILE_LIB  := $(abspath $(TILE_VIEWS)/gbdt_tile_$(1).lib)
+$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: export SPEF_FILE := $(abspath $(SCORER_DIR)/final.spef)
+$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: $(abspath $(SCORER_DIR)/final.odb) $(SCORER_DIR)/final.spef \
+    $(SCORER_VIEWS)/gbdt_scorer.views.sdc $(SCORER_FLOW)/views.tcl flow/lib.tcl \
+    $(abspath $(TILE_VIEWS)/gbdt_tile.lef $(TILE_VIEWS)/gbdt_tile_$(1).lib)
+	$$(call layout_view,$(SCORER_FLOW)/views.tcl,$(SCORER_DIR),$(1),$(SCORER_VIEWS)/gbdt_scorer.views.sdc)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call scorer_view,$(corner))))
+
+$(SCORER_VIEWS)/gbdt_scorer.lef: $(SCORER_VIEWS)/gbdt_scorer_ss.lib
+
+# --------------------------------------------------------------------------
+# Delivered constraints
+# --------------------------------------------------------------------------
+# Each level, mode and corner gets a set in plain SDC, written from the
+# routed database with the committed constraints, whose reference pins are
+# then named outright.
+HANDOFF_SDC := $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/sdc/$(session).sdc)
+HANDOFF_TITLE_gbdt_tile   := Scoring tile
+HANDOFF_TITLE_gbdt_scorer := Scorer top
+HANDOFF_TITLE_func        := functional mode
+HANDOFF_TITLE_shift       := scan shift mode
+HANDOFF_TITLE_ss          := SS corner
+HANDOFF_TITLE_tt          := TT corner
+HANDOFF_TITLE_ff          := FF corner
+
+# The tiles under the top are read by their timing views, as in sign-off.
+handoff_block_libs = $(if $(filter gbdt_scorer,$(1)),$(abspath $(TILE_VIEWS)/gbdt_tile_$(2).lib))
+
+# $(call handoff_constraints,level,mode,corner)
+define handoff_constraints
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: NUM_CORES := $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export CORNERS    := $(3)
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export ODB_FILE   := $(abspath build/$(1)/final.odb)
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export SPEF_FILE  := $(abspath build/$(1)/final.spef)
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export BLOCK_LIBS := $(call handoff_block_libs,$(1),$(3))
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export OUT_FILE   := $(abspath $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc)
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export TITLE      := $(HANDOFF_TITLE_$(1)), $(HANDOFF_TITLE_$(2)), $(HANDOFF_TITLE_$(3))
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: $(abspath build/$(1)/final.odb) build/$(1)/final.spef \
+    constraints/$(1).$(2).sdc flow/handoff/constraints.tcl $(call handoff_block_libs,$(1),$(3))
+	$$(call layout,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/sdc,$(1).$(2).$(3),,constraints/$(1).$(2).sdc)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
+
+# --------------------------------------------------------------------------
+# Timing sessions
+# --------------------------------------------------------------------------
+# Each session times one level, mode and corner on the delivered netlist
+# and SPEF, under the committed constraints or the delivered ones.
+# $(call handoff_session,level,mode,corner,form,sdc)
+define handoff_session
+$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: NUM_CORES := $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: export CORNERS    := $(3)
+$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: export DESIGN     := $(1)
+$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: export SPEF_FILE  := $(abspath build/$(1)/final.spef)
+$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: export BLOCK_LIBS := $(call handoff_block_libs,$(1),$(3))
+$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: $(abspath build/$(1)/final.v) build/$(1)/final.spef \
+    $(5) flow/handoff/timing.tcl $(call handoff_block_libs,$(1),$(3))
+	$$(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4),timing,build/$(1)/final.v,$(5))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_session,$(level),$(mode),$(corner),committed,constraints/$(level).$(mode).sdc)) \
+  $(eval $(call handoff_session,$(level),$(mode),$(corner),delivered,$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc)))))
+
+# --------------------------------------------------------------------------
+# Scorer view against its netlist
+# --------------------------------------------------------------------------
+# The view is timed in a harness that has the scorer's ports. Both it and
+# the routed netlist take the delivered budgets with each reference arrival
+# as a number.
+HANDOFF_HARNESS := $(HANDOFF_WORK)/harness/gbdt_scorer_harness.v
+
+$(HANDOFF_HARNESS): $(abspath $(SCORER_DIR)/final.v) scripts/handoff_harness.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/handoff_harness.py netlist --netlist $< --top gbdt_scorer --out $@
+
+# $(call handoff_view,mode,corner)
+define handoff_view
+$(HANDOFF_WORK)/harness/gbdt_scorer.$(1).$(2).%.sdc: $(HANDOFF_WORK)/sdc/gbdt_scorer.$(1).$(2).sdc \
+    $(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).delivered/reports/slack.rpt scripts/handoff_harness.py
+	mkdir -p $$(dir $$@)
+	$(PYTHON) scripts/handoff_harness.py constraints --form $$* --top gbdt_scorer --sdc $$< \
+	  --report $(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).delivered/reports/slack.rpt --out $$@
+
+$(eval $(call handoff_session,gbdt_scorer,$(1),$(2),numeric,$(HANDOFF_WORK)/harness/gbdt_scorer.$(1).$(2).netlist.sdc))
+
+$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: NUM_CORES := $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: export CORNERS    := $(2)
+$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: export DESIGN     := gbdt_scorer_harness
+$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: export SPEF_FILE  :=
+$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: export BLOCK_LIBS := $(abspath $(SCORER_VIEWS)/gbdt_scorer_$(2).lib)
+$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: $(HANDOFF_HARNESS) $(SCORER_VIEWS)/gbdt_scorer_$(2).lib \
+    $(HANDOFF_WORK)/harness/gbdt_scorer.$(1).$(2).view.sdc flow/handoff/timing.tcl
+	$$(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view,timing,$(HANDOFF_HARNESS),$(HANDOFF_WORK)/harness/gbdt_scorer.$(1).$(2).view.sdc)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
+
+# --------------------------------------------------------------------------
+# Abstracts read with the kit's technology LEF
+# --------------------------------------------------------------------------
+# $(call handoff_lef,level,abstract)
+define handoff_lef
+$(HANDOFF_WORK)/lef/$(1).rpt: export DESIGN      := $(1)
+$(HANDOFF_WORK)/lef/$(1).rpt: export LEF_FILE    := $(abspath $(2))
+$(HANDOFF_WORK)/lef/$(1).rpt: export REPORT_FILE := $(abspath $(HANDOFF_WORK)/lef/$(1).rpt)
+$(HANDOFF_WORK)/lef/$(1).rpt: $(2) flow/handoff/read_lef.tcl
+	$$(call layout,flow/handoff/read_lef.tcl,$(HANDOFF_WORK)/lef,read_$(1),,)
+endef
+$(eval $(call handoff_lef,gbdt_tile,$(abspath $(TILE_VIEWS)/gbdt_tile.lef)))
+$(eval $(call handoff_lef,gbdt_scorer,$(SCORER_VIEWS)/gbdt_scorer.lef))
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+# Run with make -k to see every check when one fails.
+.PHONY: handoff-checks check-handoff-constraints check-handoff-views check-handoff-lef
+handoff-checks: check-handoff-constraints check-handoff-views check-handoff-lef
+
+check-handoff-constraints: $(foreach session,$(HANDOFF_SESSIONS),\
+    $(HANDOFF_WORK)/timing/$(session).committed/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).delivered/reports/slack.rpt)
+	$(PYTHON) scripts/handoff_compare.py constraints --tolerance $(HANDOFF_SDC_TOLERANCE_PS) --out $(HANDOFF_WORK)/constraints.txt \
+	  $(foreach session,$(HANDOFF_SESSIONS),--pair $(session) \
+	    $(HANDOFF_WORK)/timing/$(session).committed/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).delivered/reports/slack.rpt)
+
+check-handoff-views: $(foreach session,$(HANDOFF_SCORER_SESSIONS),\
+    $(HANDOFF_WORK)/timing/$(session).numeric/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).view/reports/slack.rpt)
+	$(PYTHON) scripts/handoff_compare.py views --tolerance $(HANDOFF_VIEW_TOLERANCE_PS) --out $(HANDOFF_WORK)/views.txt \
+	  $(foreach session,$(HANDOFF_SCORER_SESSIONS),--pair $(session:gbdt_scorer.%=%) \
+	    $(HANDOFF_WORK)/timing/$(session).numeric/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).view/reports/slack.rpt)
+
+# The top's supply pins must hold every bump feed point of its rail.
+check-handoff-lef: $(HANDOFF_WORK)/lef/gbdt_tile.rpt $(HANDOFF_WORK)/lef/gbdt_scorer.rpt
+	status=0; \
+	$(PYTHON) scripts/handoff_compare.py lef --report $(HANDOFF_WORK)/lef/gbdt_tile.rpt --def $(TILE_DIR)/final.def \
+	  --supply-layers M6 --obstruction-layers M1,M2,M3,M4,M5,M6 --out $(HANDOFF_WORK)/lef_gbdt_tile.txt || status=1; \
+	$(PYTHON) scripts/handoff_compare.py lef --report $(HANDOFF_WORK)/lef/gbdt_scorer.rpt --def $(SCORER_DIR)/final.def \
+	  --supply-layers M9 --obstruction-layers M1,M2,M3,M4,M5,M6,M7,M8,M9 --bumps signoff/gbdt_scorer.bumps.toml \
+	  --out $(HANDOFF_WORK)/lef_gbdt_scorer.txt || status=1; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Delivered files
+# --------------------------------------------------------------------------
+# Rebuilt whole each time, with a checksum of every file.
+.PHONY: handoff-files
+handoff-files: views-top $(HANDOFF_SDC)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/gbdt_tile $(HANDOFF_DIR)/gbdt_scorer $(HANDOFF_DIR)/flat $(HANDOFF_DIR)/checks
+	for level in $(HANDOFF_LEVELS); do \
+	  for file in final.gds final.v final.spef; do \
+	    cp build/$$level/$$file $(HANDOFF_DIR)/$$level/$$level.$${file#final.}; \
+	  done; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
+	  cp $(HANDOFF_WORK)/sdc/$$level.*.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	cp $(TILE_DIR)/scan_chain.txt $(HANDOFF_DIR)/gbdt_tile/gbdt_tile.scan_chain.txt
+	cp $(SCORER_DIR)/final.def $(HANDOFF_DIR)/gbdt_scorer/gbdt_scorer.def
+	for chain in 8 9; do \
+	  cp $(SCORER_DIR)/scan_chain_$$chain.txt $(HANDOFF_DIR)/gbdt_scorer/gbdt_scorer.scan_chain_$$chain.txt; \
+	done
+	cp $(FLAT_OUT)/summary.txt $(FLAT_OUT)/ports.txt $(FLAT_OUT)/clock.txt $(HANDOFF_DIR)/flat/
+	for session in $(FLAT_SESSIONS); do \
+	  cp $(FLAT_OUT)/$$session/reports/paths_setup.rpt $(HANDOFF_DIR)/flat/$${session}_setup.rpt; \
+	  cp $(FLAT_OUT)/$$session/reports/paths_hold.rpt $(HANDOFF_DIR)/flat/$${session}_hold.rpt; \
+	done
+	cp $(HANDOFF_WORK)/constraints.txt $(HANDOFF_WORK)/views.txt $(HANDOFF_WORK)/lef_*.txt $(HANDOFF_DIR)/checks/
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF_DIR) && find . -type f | sort
