@@ -38,15 +38,27 @@ $(SCORER_VIEWS)/gbdt_scorer.views.sdc: $(SCORER_FUNC_SDC)
 	mkdir -p $(SCORER_VIEWS)
 	grep -v "^set_driving_cell" $< > $@
 
+# A view carries no derate in its delay arcs, and the chip can give the
+# scorer only one. The scorer's views are therefore written from copies of
+# the tile's views that hold the tile's own derate above the global one, as
+# the scorer's SDC sets them (early, late).
+HANDOFF_TILE_DERATE   := 0.90 1.10
+HANDOFF_GLOBAL_DERATE := 0.95 1.05
+
+$(HANDOFF_WORK)/views/gbdt_tile_%.lib: $(abspath $(TILE_VIEWS))/gbdt_tile_%.lib scripts/handoff_derate.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/handoff_derate.py --lib $< --out $@ \
+	  --block-derate $(HANDOFF_TILE_DERATE) --global-derate $(HANDOFF_GLOBAL_DERATE)
+
 # $(call scorer_view,corner)
 define scorer_view
 $(SCORER_VIEWS)/gbdt_scorer_$(1).lib: NUM_CORES := $(HANDOFF_THREADS)
 $(SCORER_VIEWS)/gbdt_scorer_$(1).lib: export TILE_LEF  := $(abspath $(TILE_VIEWS)/gbdt_tile.lef)
-$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: export TILE_LIB  := $(abspath $(TILE_VIEWS)/gbdt_tile_$(1).lib)
+$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: export TILE_LIB  := $(abspath $(HANDOFF_WORK)/views/gbdt_tile_$(1).lib)
 $(SCORER_VIEWS)/gbdt_scorer_$(1).lib: export SPEF_FILE := $(abspath $(SCORER_DIR)/final.spef)
 $(SCORER_VIEWS)/gbdt_scorer_$(1).lib: $(abspath $(SCORER_DIR)/final.odb) $(SCORER_DIR)/final.spef \
     $(SCORER_VIEWS)/gbdt_scorer.views.sdc $(SCORER_FLOW)/views.tcl flow/lib.tcl \
-    $(abspath $(TILE_VIEWS)/gbdt_tile.lef $(TILE_VIEWS)/gbdt_tile_$(1).lib)
+    $(abspath $(TILE_VIEWS)/gbdt_tile.lef) $(HANDOFF_WORK)/views/gbdt_tile_$(1).lib
 	$$(call layout_view,$(SCORER_FLOW)/views.tcl,$(SCORER_DIR),$(1),$(SCORER_VIEWS)/gbdt_scorer.views.sdc)
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call scorer_view,$(corner))))

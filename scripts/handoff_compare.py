@@ -292,11 +292,12 @@ def check_lef(args):
                     problems.append(f"bump point {net} {layer} ({x}, {y}) is on no {net} pin")
 
     signal_pins = sum(1 for _, use in lef["pins"].values() if use == "SIGNAL")
+    supplies = [name for name, (_, use) in lef["pins"].items() if use in ("POWER", "GROUND")]
+    supply_shapes = {layer for name in supplies for layer, _ in lef["shapes"].get(name, [])}
     lines = [f"# lef: {args.report} against {args.def_file}",
              f"outline        {lef_width:.3f} x {lef_height:.3f} um",
              f"signal pins    {signal_pins}",
-             f"supply pins    {' '.join(sorted(name for name, (_, use) in lef['pins'].items() if use != 'SIGNAL'))}"
-             f" on {args.supply_layers}",
+             f"supply pins    {' '.join(sorted(supplies))} on {','.join(sorted(supply_shapes))}",
              f"obstructions   {' '.join(sorted(lef['obstructions']))}",
              f"bump points    {sites}"]
     lines += [f"problem        {problem}" for problem in problems[:20]]
