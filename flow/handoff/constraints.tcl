@@ -1,5 +1,5 @@
 # ==========================================================================
-# constraints.tcl  Delivered constraints of one level and mode
+# constraints.tcl  Delivered constraints of one level, mode and corner
 # ==========================================================================
 
 set_thread_count $::env(NUM_CORES)
