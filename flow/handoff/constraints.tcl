@@ -23,8 +23,12 @@ foreach flavour {L R} {
             $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_$release.lib$suffix
     }
 }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+
+# The tiles' views under the top hold their SRAMs.
+if {$::env(BLOCK_LIBS) eq ""} {
+    foreach macro {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
 }
 foreach view $::env(BLOCK_LIBS) {
     read_liberty -corner $corner $view

@@ -14,7 +14,7 @@ file mkdir $reports
 # --------------------------------------------------------------------------
 # The SRAMs have a typical view only, which serves every corner. A block
 # read by its own view (the tile under the top, or the top under its
-# harness) brings the view of this corner.
+# harness) brings the view of this corner, and the SRAMs inside it.
 set tag [string toupper $corner]
 define_corners $corner
 foreach flavour {L R} {
@@ -23,8 +23,10 @@ foreach flavour {L R} {
             $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_$release.lib$suffix
     }
 }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+if {$::env(BLOCK_LIBS) eq ""} {
+    foreach macro {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
 }
 foreach view $::env(BLOCK_LIBS) {
     read_liberty -corner $corner $view
