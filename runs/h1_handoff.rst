@@ -9,16 +9,23 @@ Run H1: hand-off constraint sets and the scorer's views
 1 Run
 =====
 
-Run H1 is ``make handoff NUM_CORES=4`` in a fresh clone at commit 2e31c51,
+Run H1 is ``make handoff NUM_CORES=4`` in a fresh clone at commit 063b9bf,
 with an empty ``build/``. It rebuilt both levels from the RTL to GDS, ran
 the flat timing and clock checks, wrote the delivered constraint sets and
 the scorer's views, checked them, and wrote ``build/handoff/`` (320 MB), in
-3 minutes 24 seconds on four cores. The top's final DEF was byte for byte
+4 minutes 22 seconds on four cores. The top's final DEF was byte for byte
 that of run R2, and the tile's gave the same SPEF and TT view. Every figure
 below equals the one from the signed-off build of run R2 (the layouts of
-runs T8 and S5), which was checked the same way in place. At the top, the
-tiles are read by their timing views with the SDC's 10% derate, as in
-sign-off.
+runs T8 and S5), which was checked the same way in place with ``make -k
+handoff-checks``. At the top, the tiles are read by their timing views with
+the SDC's 10% derate, as in sign-off. The run was made as follows.
+
+.. code-block:: sh
+
+   git clone REPOSITORY clone && cd clone
+   taskset -c 5-8 make NUM_CORES=4 handoff
+   cat build/handoff/checks/constraints.txt build/handoff/checks/views.txt \
+       build/handoff/checks/lef_gbdt_tile.txt build/handoff/checks/lef_gbdt_scorer.txt
 
 2 Constraint sets that stand alone
 ==================================
