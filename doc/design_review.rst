@@ -16,6 +16,8 @@ plans, and the design's own hazards. Every fault below was shown with a
 failing case, and the plan was changed before the RTL. Rows P1 to P4 come from
 a second reading of the plan, and rows M1 to M3 from the model check of the
 replay protocol (*Rotala-GBDT tile: walk lane and miss queue*, section 5).
+Rows H0 onwards come from a reading of the signed-off build as a hand-off,
+and were fixed after the plan's RTL freeze.
 
 The testbench runs named in the last column are those of the top-level
 testbench (``+test=NAME``). The reset simulation and the broadcast latency
@@ -64,4 +66,11 @@ The findings, their fixes and the checks that cover them are listed below.
                    cycle
    M3    minor     A load request meets a lane request if admission opens      APB accesses are sequential, so ``enable`` is set only after  message model check
                    while a model access is still in flight                     the model access ends, and 32 beats outlast a tile write
+   H0    minor     The outline is not held after RTL freeze, so a later run    Outline goals on ``die_area_um2`` in the limits of both       sign-off ``goals`` (T9, S6)
+                   could grow the die and still sign off                       levels: tile 12,600 um2, top 138,000 um2
+   H1    major     ``scan_en`` is held by case analysis in both modes, so a    In ``shift`` ``scan_en`` is free and timed against ``clk``    sign-off ``slack`` in ``shift`` (T9, S6),
+                   scan enable tree that settles after one shift period, or    at 40% of the shift period at both levels; the tile's views   flat timing in ``shift`` (F3)
+                   misses hold at a tile's SE pins, signs off clean            carry its arcs; the top's crossing bounds start at registers
+   H2    minor     No ECO stage: a miss found on the routed database can be    ``eco.tcl`` at each level times both modes at SS and FF on    runs E1, E2 (nothing to repair),
+                   mended only by routing again                                extracted wires and repairs what is left, fill included       E3 (900 ps clock, 13 misses repaired)
    ====  ========  ==========================================================  ============================================================  ============================================

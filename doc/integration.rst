@@ -13,43 +13,74 @@ Rotala-GBDT scorer: integration notes
 quantized tree ensemble of up to 128 trees. It takes 32-beat documents on
 the ``s_axis_`` stream from the fabric router, returns one int32 score for
 each document on ``m_axis_`` in arrival order, and has its model loaded over
-APB. It contains eight placed copies of the tile ``gbdt_tile`` and 56 SRAM
-macros of the ASAP7 kit. The die is about 532 x 242 um.
+APB. It contains eight placed copies of the tile ``gbdt_tile``, each with
+seven SRAM macros of the ASAP7 kit, 56 in all. The die is 544.32 x 252.45 um
+and each tile 115.0 x 109.0 um.
 
 The ports, registers and resets are specified in *Rotala-GBDT scorer:
 interface*, and the floorplan, clocking and budgets in *Rotala-GBDT scorer:
 specification*. These notes gather what the chip integrator must provide and
-connect.
+connect, and what the delivered views rest on.
 
-2 Hand-off views
+2 Hand-off files
 ================
 
-The hand-off views are built by ``make handoff`` into ``build/handoff/``,
-from the routed databases of both levels. They are listed below.
+``make handoff`` builds the files below into ``build/handoff/`` from the
+routed databases of both levels, with a SHA-256 sum of each in
+``SHA256SUMS``. Every file is generated, and none is committed.
 
 .. table::
 
-   ================  ============================================  ===============================================
-   View              File                                          Content
-   ================  ============================================  ===============================================
-   Layout            ``gbdt_scorer.gds``                           merged GDS of the top, the tiles and the SRAMs
-   Abstract          ``gbdt_scorer.lef``                           outline, pins, supply pins and obstructions
-   Timing models     ``gbdt_scorer_ss.lib``                        SS, 0.63 V, 100 C
-                     ``gbdt_scorer_ff.lib``                        FF, 0.77 V, 0 C
-   Netlist           ``gbdt_scorer.v``                             top netlist with the tile netlist
-   Parasitics        ``gbdt_scorer.spef``                          extracted from the routed top
-   Constraints       ``gbdt_scorer.sdc``                           modes ``func`` and ``shift``
-   Tile abstract     ``gbdt_tile.lef``, ``gbdt_tile_ss.lib``,      the tile's abstract and timing models
-                     ``gbdt_tile_ff.lib``
-   Tile constraints  ``gbdt_tile.sdc``                             the single tile constraint set
-   Flat timing       ``timing/``                                   flat timing reports across both levels
-   ================  ============================================  ===============================================
+   =========================================  ==============================================================
+   File                                       Content
+   =========================================  ==============================================================
+   ``gbdt_scorer/gbdt_scorer.gds``            layout of the top with the tiles' layouts merged in, SRAM
+                                              cells empty
+   ``gbdt_scorer/gbdt_scorer.lef``            abstract: outline, signal pins, ``VDD`` and ``VSS`` on M9,
+                                              obstructions
+   ``gbdt_scorer/gbdt_scorer_ss.lib``         timing view at SS, 0.63 V, 100 C
+   ``gbdt_scorer/gbdt_scorer_tt.lib``         timing view at TT, 0.70 V, 25 C
+   ``gbdt_scorer/gbdt_scorer_ff.lib``         timing view at FF, 0.77 V, 0 C
+   ``gbdt_scorer/gbdt_scorer.v``              routed netlist of the top, tiles as instances of ``gbdt_tile``
+   ``gbdt_scorer/gbdt_scorer.def``            routed layout of the top
+   ``gbdt_scorer/gbdt_scorer.spef``           parasitics extracted from the routed top alone
+   ``gbdt_scorer/gbdt_scorer.MODE.CORNER``    constraints in plain SDC, one file for each of ``func`` and
+   ``.sdc``                                   ``shift`` at ``ss``, ``tt`` and ``ff``
+   ``gbdt_scorer/gbdt_scorer.scan_chain_8``   flops of chain 8 in shift order, with the inversion parity
+   ``.txt``                                   at each SI pin
+   ``gbdt_scorer/gbdt_scorer.scan_chain_9``   flops of chain 9, likewise
+   ``.txt``
+   ``gbdt_tile/gbdt_tile.gds``                layout of the tile, SRAM cells empty
+   ``gbdt_tile/gbdt_tile.lef``                abstract of the tile
+   ``gbdt_tile/gbdt_tile_ss.lib``,            timing views of the tile at SS, TT and FF
+   ``_tt.lib``, ``_ff.lib``
+   ``gbdt_tile/gbdt_tile.v``                  routed netlist of the tile
+   ``gbdt_tile/gbdt_tile.spef``               parasitics extracted from the routed tile alone
+   ``gbdt_tile/gbdt_tile.MODE.CORNER.sdc``    the tile's constraints in plain SDC, one set for all eight
+                                              placements, for each mode and corner
+   ``gbdt_tile/gbdt_tile.scan_chain.txt``     flops of a tile chain in shift order
+   ``flat/summary.txt``                       flat timing of both levels by mode, corner and tile
+   ``flat/ports.txt``                         flat slack at every port of every tile
+   ``flat/clock.txt``                         clock arrival, skew and offset of each tile in the flat run
+   ``flat/MODE_CORNER_setup.rpt``,            worst setup and hold paths of each flat session
+   ``_hold.rpt``
+   ``checks/constraints.txt``                 delivered constraints against the committed ones
+   ``checks/views.txt``                       each timing view of the top against its routed netlist
+   ``checks/lef_gbdt_scorer.txt``,            each abstract read with the kit's technology LEF
+   ``lef_gbdt_tile.txt``
+   =========================================  ==============================================================
 
 Every stream and APB port is registered inside the block, so the timing
-models carry only register arcs to ``clk`` or ``pclk`` and the asynchronous
-clear of ``s_axis_tready`` from ``rst_n``. The SRAM macros have typical views
-only, and every timing figure that rests on them is an estimate, taken with a
-10% derate.
+views carry register arcs to ``clk`` or ``pclk``, the scan arcs, and the
+asynchronous clear of ``s_axis_tready`` from ``rst_n``. The views hold no
+derate in their delay arcs apart from the tiles' further 5% for their
+typical-only SRAM views. The chip must apply its own on-chip variation to the
+scorer, as to any cell.
+
+Each delivered SDC names its reference registers by ``-reference_pin`` and
+needs no other file. The reference register differs by corner, so each
+corner has its own set. Read back on the delivered netlist and SPEF, each
+set gives the same worst slacks as the project's own constraints (run H2).
 
 3 Clocks and resets
 ===================
@@ -63,36 +94,37 @@ The integrator must provide the clocks below.
    ==========  =================  ====================================================
    ``clk``     1.06 GHz (943 ps)  core clock, west edge
    ``pclk``    100 MHz            APB clock, asynchronous to ``clk``, south edge
-   both        100 MHz            in scan shift, with ``scan_en`` at 1
+   both        100 MHz            in scan shift, driven in phase by the tester
    ==========  =================  ====================================================
 
 The block's constraints carry 28 ps of setup and 8 ps of hold uncertainty on
 every clock, which must cover the jitter of the clocks delivered to the pins.
 
 Both resets are active low and may be asserted and released without regard
-to the clocks, because each is synchronized inside the block. They are listed below.
+to the clocks, because each is synchronized inside the block. Each must be
+held low for at least 40 ns with both clocks running. Their effects, release
+latencies and the first access after each are given in *Rotala-GBDT scorer:
+interface*, section 7, and summarized below.
 
 .. table::
 
-   ===========  ========  ================================================
-   Reset        Domain    Effect
-   ===========  ========  ================================================
-   ``rst_n``    ``clk``   core reset, drops documents in flight, keeps the
-                          model
-   ``presetn``  ``pclk``  APB reset, closes admission, lets admitted
-                          documents finish
-   ===========  ========  ================================================
+   ===========  ========  ============  ==================================================
+   Reset        Domain    Min. length   Effect
+   ===========  ========  ============  ==================================================
+   ``rst_n``    ``clk``   40 ns         core reset, drops documents in flight, keeps the
+                                        model
+   ``presetn``  ``pclk``  40 ns         APB reset, closes admission, lets admitted
+                                        documents finish
+   ===========  ========  ============  ==================================================
 
-The minimum reset length, the behaviour of each reset alone and the first
-access after a reset are given in *Rotala-GBDT scorer: interface*, section 7.
-In short, each reset must be held low for at least 40 ns with both clocks
-running. Both resets must be held high during scan shift and capture.
+Both resets must be held high during scan shift and capture.
 
 4 Ports, budgets and pins
 =========================
 
 The block's port budgets are listed below. The outside share is what the
-chip may use before a port's input register or after its output register.
+chip may use before a port's input register or after its output register,
+counted from the mean clock arrival at the block's port registers.
 
 .. table::
 
@@ -105,19 +137,56 @@ chip may use before a port's input register or after its output register.
    ``scan_*``              4 ns, in shift only    BUFx2                10 fF
    ======================  =====================  ===================  ===============
 
-The pins are on the two edges below. Their layers and positions are in the
-abstract.
+The scorer's signal pins are on its west and south edges, as listed below
+(positions along the edge from the die's lower left corner). The table is
+printed by ``scripts/pin_map.py`` from the routed top, and the abstract gives
+each pin's shape.
 
 .. table::
 
-   ===========  ============================================================
-   Edge         Pins
-   ===========  ============================================================
-   West         ``clk``, ``rst_n`` at the spine's height, ``s_axis_*`` and
-                ``m_axis_*`` around them, facing the fabric router
-   South        ``pclk``, ``presetn``, ``apb_*`` and ``scan_*``, under the
-                block's west column
-   ===========  ============================================================
+   ======================================  ======  =====  ======  ================
+   Pins                                    Edge    Layer  Count   Position (um)
+   ======================================  ======  =====  ======  ================
+   ``m_axis_tdata``                        west    M4     64      112.28 to 125.15
+   ``m_axis_tvalid``, ``_tready``,         west    M4     3       120.16 to 120.44
+   ``_tlast``
+   ``rst_n``                               west    M4     1       125.72
+   ``clk``                                 west    M4     1       126.68
+   ``s_axis_tdata``                        west    M4     64      127.26 to 133.50
+   ``s_axis_tlast``, ``_tready``           west    M4     2       131.39 to 131.58
+   ``s_axis_tuser``                        west    M4     16      133.60 to 135.04
+   ``s_axis_tvalid``                       west    M4     1       135.13
+   ``apb_paddr``                           south   M5     12      7.26 to 31.16
+   ``presetn``, ``pclk``                   south   M5     2       23.48 to 23.58
+   ``apb_pwrite``, ``apb_pwdata``          south   M5     33      23.68 to 26.75
+   ``apb_pslverr``, ``_psel``,             south   M5     3       26.84 to 27.04
+   ``_pready``
+   ``apb_prdata``, ``apb_penable``         south   M5     33      27.13 to 30.20
+   ``scan_in``, ``scan_out``               south   M5     20      35.20 to 422.17
+   ``scan_en``                             south   M5     1       47.10
+   ======================================  ======  =====  ======  ================
+
+The tile's pins are all on its south edge on M5, as listed below for a tile
+in its own orientation. The lower row of tiles is flipped about the spine
+(MX), so that every tile faces the spine with its south edge.
+
+.. table::
+
+   ======================================  ======  ================
+   Pins                                    Count   Position (um)
+   ======================================  ======  ================
+   ``scan_in``, ``scan_out``, ``scan_en``  3       4.19 to 8.99
+   ``feat_data``                           64      35.68 to 47.77
+   ``feat_beat``, ``_valid``, ``_slot``,   8       47.96 to 49.31
+   ``_lane``
+   ``rst_n``, ``clk``                      2       56.99 to 57.37
+   ``score_data``, ``score_valid``         33      58.52 to 64.67
+   ``load_rvalid``, ``_valid``,            13      67.55 to 69.85
+   ``_write``, ``_addr``
+   ``load_rdata``                          64      70.04 to 82.14
+   ``load_space``                          2       82.33 to 82.52
+   ``load_wdata``                          64      82.72 to 94.81
+   ======================================  ======  ================
 
 The block takes one document every 40 cycles or fewer with a continuous
 stream and ``m_axis_tready`` high. It may hold ``s_axis_tready`` low between
@@ -128,8 +197,8 @@ admission once the result path is full.
 =======
 
 The block has one supply, ``VDD``, with ground ``VSS``. Its power on the
-sustained workload is 415 mW at TT, about 3 W/mm2 (run S5), with 3 mW for
-each active SRAM, so the figure is an estimate. The layers are used as below.
+sustained workload is 415 mW at TT, about 3 W/mm2 (run S6). The layers are
+used as below.
 
 .. table::
 
@@ -141,18 +210,33 @@ each active SRAM, so the figure is an estimate. The layers are used as below.
    M9           power only, vertical, the block's supply pins
    ===========  ==========================================================
 
-The supply pins are the M9 stripes under the bump positions of *Rotala-GBDT
-scorer: specification*, section 7.2, with the bumps of each rail at most 40 um
-apart. The chip's bump map must place the block's bumps there. The block's
-static IR drop is held to 2.5% of the supply on each rail, counted from the
-bumps inward and shared as 2.0% in the top and 0.5% in the tiles. Nothing of
-the chip may be routed over the block.
+The supply pins are the M9 stripes, 2 um wide, of each rail every 20 um. The
+chip's bumps must land on them at the positions of *Rotala-GBDT scorer:
+specification*, section 7.2: 84 ``VDD`` bumps at (16 + 40 i, 21 + 40 j) and
+78 ``VSS`` bumps at (26 + 40 i, 41 + 40 j), in um from the die's lower left
+corner, as 10 um pads. Nothing of the chip may be routed over the block.
+
+Static IR drop is held to 2.5% of the supply on each rail, counted from the
+bumps inward. It is shared as 2.0% in the top, measured from the bumps to the
+tiles' M6 supply pins, and 0.5% in the tile, measured from those pins to the
+cells. The measured drops are listed below.
+
+.. table::
+
+   ============  ========  =========  ========
+   Level         ``VDD``   ``VSS``    Run
+   ============  ========  =========  ========
+   Top           1.30%     1.23%      S6
+   Tile          0.44%     0.41%      T9
+   Sum, worst    1.74%                S6, T9
+   ============  ========  =========  ========
 
 6 Scan
 ======
 
-Scan is full and the block has ten chains, all shifted at 100 MHz with
-``scan_en`` at 1. They are listed below.
+Scan is full and the block has ten chains, listed below. The synchronizer
+flops of the resets and of the APB handshake are the only flops outside the
+chains.
 
 .. table::
 
@@ -164,10 +248,17 @@ Scan is full and the block has ten chains, all shifted at 100 MHz with
    9          the top's ``pclk`` registers         126 flops
    =========  ===================================  ==================================
 
-A tile chain takes about 50 us to load at 100 MHz. The synchronizer flops of
-the resets and of the APB handshake are the only flops outside the chains.
-SRAM write and chip enables are held off while ``scan_en`` is 1, so the model
-survives a scan shift. In functional operation ``scan_en`` must be held at 0.
+The scan flop has an inverting output, so the chain files give the inversion
+parity at each flop. A tile chain takes about 50 us to load at 100 MHz.
+
+The tester shifts with ``scan_en`` at 1, lowers ``scan_en`` within 4,000 ps
+after the last shift edge, gives one or more capture edges one shift period
+later or more, at the functional period or slower, and raises ``scan_en``
+again within 4,000 ps after the last capture edge. The sequence and the
+timing of ``scan_en`` are given in *Rotala-GBDT scorer: specification*,
+section 5.3. SRAM write and chip enables are held off while ``scan_en`` is 1,
+so the model survives a scan shift. In functional operation ``scan_en`` must
+be held at 0.
 
 7 Model load
 ============
@@ -197,10 +288,27 @@ takes about 1,600 accesses (1,024 node records, 256 leaf words of two writes
 and 64 hot places), so a full load of eight tiles takes at most about 2 ms at
 100 MHz, and the read-back as long again.
 
-8 Sign-off status
+8 Estimates
+===========
+
+The figures below rest on models or samples rather than on a full check, and
+are estimates.
+
+- The SRAM macros have typical timing and power views only. Timing through
+  them carries a 10% derate at SS and FF, and the power and IR drop take
+  typical SRAM power at every corner.
+- Each level is extracted alone. No coupling between the top's wires and the
+  tiles' wires is in any SPEF or timing figure, flat timing included.
+- In the top's IR check, each tile's current is placed on the tile's middle
+  line by the sign-off command's model of a hardened block.
+- At the top, the DRC deck runs on the windows that the sign-off command
+  samples (286 of 1,430), not on the whole die. The tile's DRC covers the
+  whole tile.
+- The scan shift simulation of the chains has no delays.
+
+9 Sign-off status
 =================
 
-The design is not yet signed off. The README holds the current status and the
-table of targets against measured results, and ``signoff/pending`` lists each
-open item with its figure. Until sign-off, the hand-off views are built from
-the best routed database.
+The README holds the sign-off status, the release and the table of targets
+against measured results, and ``signoff/pending`` lists each open item with
+its figure.
