@@ -9,13 +9,14 @@ Rotala-GBDT scorer: run record
 1 Runs
 ======
 
-Each run is named by level and number (T for the tile, S for the scorer top,
-I for an IR check of the top alone, F for a flat run across both levels, C
-for the project's own checks, R for make signoff from a clean clone, B for the testbench under the sign-off
-command). Slack is at SS for setup and
-at FF for hold, in ps, with clocks still ideal before the clock tree. Area is
-the placed cell and macro area. A dash means the stage did not produce the
-figure. For T1 only the utilization of the core was kept.
+Each run is named by level and number (T for the tile, S for the scorer top, I
+for an IR check of the top alone, F for a flat run across both levels, C for
+the project's own checks, R for make signoff from a clean clone, B for the
+testbench under the sign-off command, E for the routed ECO stage, H for make
+handoff). Slack is at SS for setup and at FF for hold, in ps, with clocks
+still ideal before the clock tree. Area is the placed cell and macro area. A
+dash means the stage did not produce the figure. For T1 only the utilization
+of the core was kept.
 
 .. table::
 
@@ -61,6 +62,28 @@ figure. For T1 only the utilization of the core was kept.
    R2    top sign-off builds every  sign-off, PASS at      +16.6   0      +7.8    0         0      2,349
          tile view                  both levels, checks
                                     pass
+   H1    make handoff from a clean  hand-off checks, PASS  \-      \-     \-      \-        \-     \-
+         clone, R2's layouts
+   E1    ECO stage on T8's routed   ECO, nothing to        +29.5   0      +12.1   0         \-     \-
+         tile, both modes           repair
+   E2    ECO stage on S5's routed   ECO, nothing to        +15.2   0      +7.2    0         \-     \-
+         top, both modes            repair
+   E3    tile ECO at a 900 ps       ECO, 13 setup misses   +5.7    0      +11.3   0         0      \-
+         clock, scratch copy        repaired
+   S6a   ``scan_en`` free in        timing, FAIL           +16.6   0      +7.8    \-        \-     \-
+         shift, false paths         (constrained)
+         across clocks
+   S6b   ``scan_en`` against clk    timing, FAIL           +16.6   0      +7.8    \-        \-     \-
+         alone                      (crossings)
+   T9    ``scan_en`` timed in       sign-off, FAIL         +51.8   0      +11.8   0         0      3,921
+         shift, views with its      (record)
+         arcs
+   F3    flat run with ``scan_en``  flat timing, PASS      +17.1   0      +7.1    \-        \-     \-
+         timed in shift
+   S6    top on T9's views,         sign-off, FAIL         +16.6   0      +7.8    0         0      2,349
+         crossings in both modes    (record, levels)
+   H2    make handoff on the T9     hand-off checks, PASS  \-      \-     \-      \-        \-     \-
+         and S6 build
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -110,6 +133,9 @@ The runs that decided something have a record of their own.
    F1, F2  ``f1_flat_timing.rst``: flat timing, tile port budget revision
    C1      ``c1_project_checks.rst``: own checks and their failing cases
    R1, R2  ``r1_clean_signoff.rst``: make signoff from a clean clone
+   E1-E3   ``e1_eco_stage.rst``: the routed ECO stage at both levels
+   S6-F3   ``s6_scan_enable.rst``: ``scan_en`` timed in shift
+   H1, H2  ``h1_handoff.rst``: delivered constraints and the scorer's views
    B1      ``b1_first_bench.rst``: first bench run and its faults
    B3-B5   ``b3_mutants.rst``: mutant runs and their survivors
    ======  =========================================================

@@ -265,10 +265,9 @@ delivered.
 6 Open and unchecked
 ====================
 
-- The scorer's views and the delivered sets were made from the committed
-  constraints of this commit, in which the shift sets still hold
-  ``scan_en`` at 1. The scan inputs in shift mode are therefore timed
-  through ``scan_in`` alone here.
+- In run H1 the shift sets still held ``scan_en`` at 1, so the scan inputs
+  in shift were timed through ``scan_in`` alone. Run H2 (section 7) was made
+  with ``scan_en`` free in shift.
 - The abstract blocks M9 over the whole die, under the supply pins, as the
   tile's does. A chip flow that does not let pins override obstructions of
   their own layer would see the straps as blocked.
@@ -276,3 +275,17 @@ delivered.
   arcs, since the views carry none there apart from the tiles' further part.
 - The views were compared at the ports only. No path inside the scorer is
   in a view, so none was compared.
+
+7 Run H2
+========
+
+Run H2 is ``make -k NUM_CORES=4 handoff`` in place on the build of runs T9
+and S6, after ``scan_en`` was left free in the shift sets and the tile's
+views were written with its arcs (``s6_scan_enable.rst``). The layouts are
+those of H1. Every delivered set again gave the committed set's slacks with
+a gap of 0.000 ps in all 12 sessions, the tile's shift setup now being
+5,635.149 ps at SS. Every port group of the scorer's views passed at every
+corner in both modes, with ``scan_en`` in the scan inputs group. The largest
+gap was again 6.0 ps, on the scan inputs' setup at TT (281.0 ps against the
+netlist's 287.1). Both abstracts read with the kit's technology LEF, and the
+2,970 bump points each lie on a pin of their rail.
