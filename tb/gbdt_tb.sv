@@ -107,6 +107,7 @@ module gbdt_tb;
   real         period_ns;
   real         pclk_ns;
   real         pclk_fast_ns;
+  real         pclk_load_ns;
   real         pclk_run_ns;
   real         clk_high_ns;
   real         clk_low_ns;
@@ -186,6 +187,7 @@ module gbdt_tb;
   bit          apb_result_error    [int];
   logic [31:0] apb_result_data     [int];
   realtime     apb_result_time     [int];
+  realtime     apb_setup_end       [int];
   logic [31:0] apb_rdata;
   bit          apb_error;
   bit          apb_done;
@@ -199,6 +201,8 @@ module gbdt_tb;
   bit          result_held;
   logic [63:0] result_held_word;
   int          presetn_edges;
+  int          release_edges;
+  realtime     core_release_time;
 
   // ------------------------------------------------------------------------
   // Helpers
@@ -392,6 +396,16 @@ module gbdt_tb;
 
   always @(negedge rst_n) core_edges = 0;
 
+  // Third clk edge after rst_n rises, where the core leaves reset
+  always @(posedge rst_n) release_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && release_edges < 3) begin
+      release_edges++;
+      if (release_edges == 3) core_release_time = $realtime;
+    end
+  end
+
   // m_axis_tready has this one driver; tests set mready_random and mready_level
   always @(posedge clk) begin
     if (mready_random) m_axis_tready <= (rand_below(100) < mready_percent);
@@ -471,6 +485,7 @@ module gbdt_tb;
       apb_state = APB_IDLE;
     end else if (apb_state == APB_SETUP) begin
       apb_penable <= 1'b1;
+      apb_setup_end[apb_finished] = $realtime;
       apb_state = APB_ACCESS;
     end else if (apb_state == APB_ACCESS) begin
       if (apb_pready === 1'b1) begin
@@ -611,22 +626,37 @@ module gbdt_tb;
     return {hot_image[tile * 64 + address][32], 32'd0, hot_image[tile * 64 + address][31:0]};
   endfunction
 
-  // Words that the case file leaves out are skipped with a LOAD_ADDR write
+  // Words that the case file leaves out are skipped with a LOAD_ADDR write.
+  // The writes are queued together, so that they go out back to back, and
+  // each outcome is checked as it comes back.
   task automatic load_space(input int tile, input int space, input int words);
     logic [64:0] word;
     logic [31:0] high;
+    logic [11:0] posted [$];
+    int          first;
+    int          ticket;
     int          next;
     next = -1;
+    first = apb_issued;
     for (int address = 0; address < words; address++) begin
       word = image_word(tile, space, address);
       if (!word[64]) continue;
-      if (address != next) reg_write(REG_LOAD_ADDR, load_addr(tile, space, address));
+      if (address != next) begin
+        apb_post(1'b1, REG_LOAD_ADDR, load_addr(tile, space, address), ticket);
+        posted.push_back(REG_LOAD_ADDR);
+      end
       if (space == SPACE_LEAF && (next < 0 || word[63:32] != high)) begin
         high = word[63:32];
-        reg_write(REG_LOAD_DATA_HI, high);
+        apb_post(1'b1, REG_LOAD_DATA_HI, high, ticket);
+        posted.push_back(REG_LOAD_DATA_HI);
       end
-      reg_write(REG_LOAD_DATA, word[31:0]);
+      apb_post(1'b1, REG_LOAD_DATA, word[31:0], ticket);
+      posted.push_back(REG_LOAD_DATA);
       next = address + 1;
+    end
+    foreach (posted[index]) begin
+      apb_collect(first + index);
+      check_outcome(posted[index], OKAY);
     end
     if (next >= 0) reg_check(REG_LOAD_ADDR, load_addr(tile, space, next), LOAD_ADDR_MASK);
   endtask
@@ -634,6 +664,7 @@ module gbdt_tb;
   task automatic load_model();
     realtime start;
     start = $realtime;
+    set_pclk(pclk_load_ns);
     for (int tile = 0; tile < TILES; tile++) begin
       load_space(tile, SPACE_NODE, 1024);
       load_space(tile, SPACE_LEAF, 256);
@@ -876,7 +907,9 @@ module gbdt_tb;
         set_enable(1'b0);
         reg_check(REG_STATUS, 32'd1, 32'd1);
         for (int index = 0; index < 512; index++) hot_image[index] = fill_hot[step * 512 + index];
+        set_pclk(pclk_load_ns);
         for (int tile = 0; tile < TILES; tile++) load_space(tile, SPACE_HOT, 64);
+        set_pclk(pclk_run_ns);
         set_enable(1'b1);
       end
       for (int number = first; number < first + int'(fill_count[step]); number++)
@@ -892,6 +925,11 @@ module gbdt_tb;
 
   task automatic check_register_rules();
     logic [31:0] data;
+    logic [11:0] hole;
+    logic [11:0] holes [$];
+    int          first;
+    int          ticket;
+    real         period;
     // Read-only registers and holes
     reg_write(REG_ID, 32'h1234_5678, REFUSE);
     reg_write(REG_STATUS, 32'd0, REFUSE);
@@ -902,15 +940,26 @@ module gbdt_tb;
     reg_check(REG_TREES, params[0]);
     reg_check(REG_DOC_COUNT, 32'd0);
 
-    // Every unmapped word address refuses, reads zero and changes nothing
+    // Every unmapped word address refuses, reads zero and changes nothing.
+    // The accesses are queued together and go out back to back; each is
+    // answered on the pclk side, so the fast load clock serves.
+    period = pclk_ns;
+    set_pclk(pclk_load_ns);
+    first = apb_issued;
     for (int word = 0; word < 1024; word++) begin
-      logic [11:0] hole;
       hole = 12'(word << 2);
       if (hole inside {REG_ID, REG_CTRL, REG_STATUS, REG_FRAME_ERRORS, REG_DOC_COUNT, REG_TREES,
                        REG_LOAD_ADDR, REG_LOAD_DATA_HI, REG_LOAD_DATA}) continue;
-      reg_read(hole, data, REFUSE);
-      reg_write(hole, 32'hFFFF_FFFF, REFUSE);
+      apb_post(1'b0, hole, 32'd0, ticket);
+      holes.push_back(hole);
+      apb_post(1'b1, hole, 32'hFFFF_FFFF, ticket);
+      holes.push_back(hole);
     end
+    foreach (holes[index]) begin
+      apb_collect(first + index);
+      check_outcome(holes[index], REFUSE);
+    end
+    set_pclk(period);
     reg_check(REG_CTRL, 32'd0, 32'd1);
     reg_check(REG_LOAD_ADDR, 32'd0, LOAD_ADDR_MASK);
     reg_check(REG_LOAD_DATA_HI, 32'd0);
@@ -1114,6 +1163,58 @@ module gbdt_tb;
     end
   endtask
 
+  // Trees 0 and 15 of every tile move to node addresses 512 and up, with
+  // their level-1 pointers and cold pointers raised to match, so that the
+  // pointers' top bit is set. Their old node words take the records of
+  // tree 8 or 7, which would change the score of any walk that still
+  // reached them. Scores stay as they were.
+  task automatic move_trees();
+    logic [31:0] record;
+    logic [31:0] other;
+    int          pair;
+    int          other_pair;
+    int          tree;
+    int          word;
+    set_pclk(pclk_load_ns);
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int pick = 0; pick < 2; pick++) begin
+        tree = pick ? 15 : 0;
+        pair = int'(hot_image[tile * 64 + 4 * tree + 1][26:17]);
+        other_pair = int'(hot_image[tile * 64 + 4 * ((tree + 8) % 16) + 1][26:17]);
+        for (int level = 2; level <= 5; level++) begin
+          reg_write(REG_LOAD_ADDR, load_addr(tile, SPACE_NODE, pair + 512));
+          for (int side = 0; side < 2; side++) begin
+            record = node_image[tile * 1024 + pair + side][31:0];
+            if (level < 5) record[26:17] = record[26:17] + 10'd512;
+            reg_write(REG_LOAD_DATA, record);
+          end
+          reg_write(REG_LOAD_ADDR, load_addr(tile, SPACE_NODE, pair));
+          for (int side = 0; side < 2; side++) begin
+            other = node_image[tile * 1024 + other_pair + side][31:0];
+            reg_write(REG_LOAD_DATA, other);
+          end
+          record = node_image[tile * 1024 + pair][31:0];
+          if (level < 5 && node_image[tile * 1024 + pair + 1][26:17] != record[26:17])
+            fail($sformatf("tile %0d tree %0d: the pair at %0d splits", tile, tree, pair));
+          pair = int'(record[26:17]);
+          other_pair = int'(node_image[tile * 1024 + other_pair][26:17]);
+        end
+        reg_write(REG_LOAD_ADDR, load_addr(tile, SPACE_HOT, 4 * tree + 1));
+        for (int node = 1; node <= 2; node++) begin
+          word = tile * 64 + 4 * tree + node;
+          record = hot_image[word][31:0];
+          record[26:17] = record[26:17] + 10'd512;
+          reg_write(REG_LOAD_DATA, record);
+        end
+      end
+    end
+    set_pclk(pclk_run_ns);
+    set_enable(1'b1);
+    send_pool(24, 8, 0);
+    wait_results(5000);
+    set_enable(1'b0);
+  endtask
+
   task automatic test_load();
     check_register_rules();
     read_images("light", "light");
@@ -1128,6 +1229,7 @@ module gbdt_tb;
     set_enable(1'b0);
     drain_and_write();
     stale_drained_race();
+    move_trees();
     check_counters();
   endtask
 
@@ -1155,6 +1257,44 @@ module gbdt_tb;
         end
       end
     join
+  endtask
+
+  // The core leaves reset at the third clk edge after rst_n rises. A read
+  // is refused when that edge comes after the pclk edge that ends its setup
+  // phase, and answered when it comes before. The release is swept across
+  // that edge in steps shorter than half a clk period.
+  task automatic check_core_release();
+    int      ticket;
+    int      answered;
+    int      refused;
+    bit      late;
+    realtime margin;
+    answered = 0;
+    refused = 0;
+    for (int step = 0; step < 24; step++) begin
+      pclk_cycles(1);
+      core_reset_begin();
+      #40.0;
+      apb_post(1'b0, REG_TREES, 32'd0, ticket);
+      #(12.0 + 0.41 * step);
+      core_reset_end();
+      apb_collect(ticket);
+      margin = core_release_time - apb_setup_end[ticket];
+      late = margin > 0.0;
+      if (margin > 0.05 || margin < -0.05) begin
+        if (apb_error != late)
+          fail($sformatf("release %0.3f ns from the setup edge: pslverr %b, expected %b",
+                         margin, apb_error, late));
+        if (!apb_error && apb_rdata !== params[0])
+          fail($sformatf("TREES reads %h just after rst_n", apb_rdata));
+        if (late) refused++;
+        else answered++;
+      end
+    end
+    if (answered == 0 || refused == 0)
+      fail($sformatf("release sweep missed the setup edge: %0d answered, %0d refused",
+                     answered, refused));
+    clk_cycles(4);
   endtask
 
   task automatic test_core_reset();
@@ -1245,6 +1385,10 @@ module gbdt_tb;
     pclk_cycles(5);
     check_reset_values(32'd0, 32'd0);
 
+    // Exact release of rst_n
+    check_core_release();
+    check_reset_values(32'd0, 32'd0);
+
     // Scoring resumes with the same model
     mready_random = 1'b0;
     mready_level = 1'b1;
@@ -1257,6 +1401,38 @@ module gbdt_tb;
   // ------------------------------------------------------------------------
   // Test: APB reset alone
   // ------------------------------------------------------------------------
+
+  // The APB slave leaves reset at the third pclk edge after presetn rises.
+  // An ID read whose setup phase starts as presetn rises gets apb_pready
+  // at the fourth edge, the earliest any access can.
+  task automatic check_apb_release();
+    int edges;
+    for (int step = 0; step < 4; step++) begin
+      pclk_cycles(1);
+      apb_reset_begin();
+      #(40.0 + 0.5 + 2.8 * step);
+      presetn = 1'b1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = REG_ID;
+      pclk_cycles(1);
+      edges = 1;
+      apb_penable = 1'b1;
+      while (apb_pready !== 1'b1 && edges < 8) begin
+        pclk_cycles(1);
+        edges++;
+      end
+      if (edges != 4)
+        fail($sformatf("first apb_pready at pclk edge %0d after presetn rose, expected 4", edges));
+      if (apb_pslverr !== 1'b0 || apb_prdata !== ID_VALUE)
+        fail($sformatf("ID read as presetn rose: pslverr %b, data %h", apb_pslverr, apb_prdata));
+      pclk_cycles(1);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+    pclk_cycles(2);
+  endtask
 
   task automatic test_apb_reset();
     int          kind;
@@ -1321,6 +1497,10 @@ module gbdt_tb;
       reg_check(REG_CTRL, 32'd0, 32'd1);
       reg_check(REG_LOAD_ADDR, 32'd0, LOAD_ADDR_MASK);
     end
+
+    // Exact release of presetn
+    check_apb_release();
+    reg_check(REG_CTRL, 32'd0, 32'd1);
     check_counters();
     set_enable(1'b1);
     send_pool(0, 8, 0);
@@ -1458,6 +1638,8 @@ module gbdt_tb;
     mready_percent = 100;
     core_edges = 1000;
     presetn_edges = 1000;
+    release_edges = 3;
+    core_release_time = 0.0;
     result_held = 1'b0;
     apb_done = 1'b0;
     apb_error = 1'b0;
@@ -1478,16 +1660,24 @@ module gbdt_tb;
     void'($value$plusargs("seed=%d", rng_state));
     if (rng_state == 32'd0) rng_state = 32'h2545_F491;
     next_tag = rng_state[15:0];
-    // Nominal pclk in the reset runs; elsewhere a faster one shortens loads
+    // Nominal pclk in the reset runs once the model is loaded; elsewhere a
+    // faster one shortens the runs. Model writes go faster still, since the
+    // tiles pace them, but a LOAD_DATA read at that speed would take more
+    // than 16 pclk cycles.
     pclk_fast_ns = 2.137;
+    pclk_load_ns = 1.5;
     if (test_name == "core_reset" || test_name == "apb_reset" || test_name == "both_resets")
       pclk_run_ns = 10.0;
     else
       pclk_run_ns = pclk_fast_ns;
     void'($value$plusargs("pclk_ns=%f", pclk_run_ns));
     // A run given its own pclk keeps it throughout, as the power run does
-    if (test_name == "apb_reset" || $test$plusargs("pclk_ns=")) set_pclk(pclk_run_ns);
-    else set_pclk(pclk_fast_ns);
+    if ($test$plusargs("pclk_ns=")) begin
+      pclk_load_ns = pclk_run_ns;
+      set_pclk(pclk_run_ns);
+    end else begin
+      set_pclk(pclk_fast_ns);
+    end
     watchdog_us = 2000.0;
     $display("test %s, clk %0.3f ns, pclk %0.3f ns", test_name, period_ns, pclk_run_ns);
 
