@@ -83,6 +83,7 @@ check-floorplan-tile: $(TILE_DIR)/place.odb
 -include flow/flat.mk
 -include scripts/checks.mk
 -include formal/model.mk
+-include formal/proof.mk
 
 # --------------------------------------------------------------------------
 # Sign-off of every level and hand-off
