@@ -16,6 +16,8 @@ plans, and the design's own hazards. Every fault below was shown with a
 failing case, and the plan was changed before the RTL. Rows P1 to P4 come from
 a second reading of the plan, and rows M1 to M3 from the model check of the
 replay protocol (*Rotala-GBDT tile: walk lane and miss queue*, section 5).
+Rows V1 to V7 come from the mutants that survived the testbench at RTL
+freeze, and from its run time.
 
 The testbench runs named in the last column are those of the top-level
 testbench (``+test=NAME``). The reset simulation and the broadcast latency
@@ -64,4 +66,26 @@ The findings, their fixes and the checks that cover them are listed below.
                    cycle
    M3    minor     A load request meets a lane request if admission opens      APB accesses are sequential, so ``enable`` is set only after  message model check
                    while a model access is still in flight                     the model access ends, and 32 beats outlast a tile write
+   V1    minor     Tree 11's lost flag stuck at 0 (the S1 loss) changed no     None needed. Neither state is picked by round robin and both  lost-flag proof (``make proof``)
+                   port in any bench run: the tree waits in flight instead of  are left by the replay, so the flag only names the state;
+                   waiting for replay                                          the lane with the flag removed is proved equal to the lane
+                                                                               at every output
+   V2    minor     Miss queue entries 2 to 15 never hold a tree: the first     None in the frozen RTL. A queue never holds more than two     occupancy proof (``make proof``)
+                   push at entry 5 and the second push at entries 14 and 15    trees, so 56 of the 64 entry flops of each lane (112 a tile,
+                   change no port                                              896 in the scorer) and the push muxes and compares in front
+                                                                               of them cost cells for nothing
+   V3    minor     The first stages of the core and APB reset synchronizers    The interface fixes the release edge of each reset and the    ``core_reset`` release sweep, ``apb_reset``
+                   could release one edge early, because the interface gave    outcome of an access at it (section 7.3)                      first access as ``presetn`` rises
+                   no exact release
+   V4    minor     A hot pointer's bit 9 stuck at 0 changed no score, because  Trees 0 and 15 of every tile are moved above node address     ``load``
+                   no model placed tree 0's level-2 nodes above address 511    512, and their old node words hold another tree's records
+   V5    minor     The feature store read enable held high while ``scan_en``   None needed. In ``func`` the extra reads are idle-cycle       store-read proof (``make proof``)
+                   is 1 changed no port                                        reads that the lane never uses, which is proved; in
+                                                                               ``shift`` the store's output is undefined either way
+   V6    minor     Bit 6 of the feature-byte select forced to 1 reads past     None. A four-state simulator gives an unknown byte there and  open, listed in run record B6
+                   the 64-bit beat, which the bench's simulator wraps to the   fails the runs, but the sign-off command judges mutants in
+                   same byte                                                   the two-state one only
+   V7    major     The eight bench runs took 27 to 42 s against the sign-off   Model writes queued back to back on a 1.5 ns ``pclk``, the    bench table, run B6
+                   command's 40 s, so a loaded machine timed out the bench     register hole sweep queued too, and no model load on the 10
+                                                                               ns ``pclk``; every check stays
    ====  ========  ==========================================================  ============================================================  ============================================

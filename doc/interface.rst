@@ -328,10 +328,19 @@ register), about 8 ns. The ``pclk`` side must see the core's reset to end an
 APB access, which takes 3 edges, and one more period covers the phase of the
 two clocks, so 40 ns.
 
-After ``rst_n`` rises, ``s_axis_tready`` stays low until ``enable`` is set. An
-APB access that starts within 4 ``pclk`` cycles of ``rst_n`` rising may end with
-``apb_pslverr`` and no effect. Later ones complete normally. After ``presetn``
-rises the first access completes normally.
+After ``rst_n`` rises, ``s_axis_tready`` stays low until ``enable`` is set.
+The core leaves reset at the third ``clk`` rising edge after ``rst_n`` rises.
+An APB access other than ``ID`` is refused with ``apb_pslverr`` and no effect
+when that edge comes after the ``pclk`` edge that ends the access's setup
+phase (the edge at which ``apb_penable`` rises), and proceeds normally when it
+comes before. An access that starts 4 ``pclk`` cycles or more after ``rst_n``
+rises therefore always completes normally.
+
+The APB slave leaves reset at the third ``pclk`` rising edge after ``presetn``
+rises. An access whose setup phase starts in the ``pclk`` cycle in which
+``presetn`` rises completes with ``apb_pready`` at the fourth ``pclk`` edge
+after ``presetn`` rises, and no access completes earlier. The first access
+after ``presetn`` rises completes normally.
 
 8 Tile ports
 ============

@@ -205,6 +205,11 @@ largest number of losses of one step.
 A lost S3 step and a lost S1 step of one lane can meet in one cycle, so the
 miss queue takes two entries a cycle (section 3).
 
+On the RTL, with 16 trees a lane and the tile's arbiters, a miss queue never
+holds more than two trees while no model access meets a lane request. This
+is proved on the walk lanes and arbiters themselves (``make proof``, record
+of run B6), so queue entries 2 to 15 never hold a tree.
+
 A load request meets a lane request if admission opens while a model access
 is still in flight. The tile relies on the top's rule that model accesses
 happen only while the lanes are idle, and on the 32 beats of a document
