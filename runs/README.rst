@@ -82,6 +82,12 @@ runs together.
          mutants 25 of 30 caught
    B5    hot-tier byte lane phases in the framing    8 of 8      28        36.99
          run; mutants 26 of 30 caught
+   B6    B5 bench measured again, three runs         8 of 8      21.2,     36.99
+                                                                 22.0,
+                                                                 31.3
+   B6    model writes back to back on a 1.5 ns       8 of 8      17.9,     36.99
+         pclk, no load at 10 ns, release and moved               19.7,
+         tree checks; mutants 28 of 30 caught                    18.2
    ====  ==========================================  ==========  ========  ==================
 
 Hold is not repaired before the clock tree, so the negative hold figures of
@@ -112,4 +118,5 @@ The runs that decided something have a record of their own.
    R1, R2  ``r1_clean_signoff.rst``: make signoff from a clean clone
    B1      ``b1_first_bench.rst``: first bench run and its faults
    B3-B5   ``b3_mutants.rst``: mutant runs and their survivors
+   B6      ``b6_survivors.rst``: survivors answered, bench time
    ======  =========================================================

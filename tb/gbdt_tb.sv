@@ -941,7 +941,7 @@ module gbdt_tb;
     reg_check(REG_DOC_COUNT, 32'd0);
 
     // Every unmapped word address refuses, reads zero and changes nothing.
-    // The accesses are queued together and go out back to back; each is
+    // The accesses are queued together and go out back to back. Each is
     // answered on the pclk side, so the fast load clock serves.
     period = pclk_ns;
     set_pclk(pclk_load_ns);

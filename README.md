@@ -49,8 +49,8 @@ recorded in `runs/`.
 | Clock skew and insertion | skew in a tile 50 ps, tile offset 60 ps, insertion 700 ps | 22.9 ps, 24.3 ps, 542 ps at SS | F2 |
 | Scan | full scan, every chain shifts | 11 chains shift at their traced lengths (tile 4,991, top 3,627 and 126) | T8, S5 |
 | Reset, four states | no control output unknown after reset | none unknown for 600 clk cycles after both resets | RTL |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches, no exclusions | S5 |
-| Mutants | 85% of 30 and 70% of 20 caught | top draw 87% (26 of 30) and 90% (18 of 20); tile draw 87% and 100% | S5, T8 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches, no exclusions | B6 |
+| Mutants | 85% of 30 and 70% of 20 caught | top draw 93% (28 of 30) and 90% (18 of 20); tile draw 90% and 100%; of the seven left, six are proved to change no port | B6 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T8, R2 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S5, R2 |
 | `make signoff` from a clean checkout | SIGNOFF PASS at every level, project checks pass | both levels PASS, every check passes, 37 minutes | R2 |
