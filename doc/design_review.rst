@@ -71,9 +71,10 @@ The findings, their fixes and the checks that cover them are listed below.
                    waiting for replay                                          the lane with the flag removed is proved equal to the lane
                                                                                at every output
    V2    minor     Miss queue entries 2 to 15 never hold a tree: the first     None in the frozen RTL. A queue never holds more than two     occupancy proof (``make proof``)
-                   push at entry 5 and the second push at entries 14 and 15    trees, so 56 of the 64 entry flops of each lane (112 a tile,
-                   change no port                                              896 in the scorer) and the push muxes and compares in front
-                                                                               of them cost cells for nothing
+                   push at entry 5 and the second push at entries 14 and 15    trees, so entries 2 to 15 cost about 289 of the queue's 364
+                   change no port                                              cells (56 of its 69 flops) in each lane, 578 a tile and
+                                                                               about 4,600 in the scorer, from a synthesis of the queue
+                                                                               alone
    V3    minor     The first stages of the core and APB reset synchronizers    The interface fixes the release edge of each reset and the    ``core_reset`` release sweep, ``apb_reset``
                    could release one edge early, because the interface gave    outcome of an access at it (section 7.3)                      first access as ``presetn`` rises
                    no exact release

@@ -100,9 +100,11 @@ at their bank, which the top's load rule ensures. It proves that neither
 queue ever holds more than two trees. The same run with a bound of zero fails
 at cycle 6, so the count is live. Entries 2 to 15 therefore never hold a
 tree, and survivors 5, 94, 99 and tile survivor 16 change no port. This is
-a review finding (*Rotala-GBDT scorer: design review record*, row V2):
-56 of the 64 entry flops of each lane, 896 in the scorer, with their push
-muxes and compares, do no work. The RTL is frozen and keeps them.
+a review finding (*Rotala-GBDT scorer: design review record*, row V2). A
+synthesis of the queue alone gives 364 cells with 16 entries and 75 with
+two, so entries 2 to 15 cost about 289 cells (56 flops) a lane, 578 a tile
+and about 4,600 in the scorer, some 2.7% of the tile. The RTL is frozen and
+keeps them.
 
 **Feature store read enable.** In ``func`` ``scan_en`` is 0, so the mutant
 differs only in reads in cycles in which the lane asked for none. The proof
