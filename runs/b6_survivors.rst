@@ -89,7 +89,8 @@ compares the walk lane with a copy that has the mutation, on the same free
 inputs from reset, and asserts every output equal in every cycle, with
 invariants that relate the two copies' registers (property-directed
 reachability, 83 s). The same check fails in 6 cycles on a copy whose
-tree 11 lost flag is held high, which hangs the bench.
+tree 11 lost flag is held high, which hangs the bench, at the invariant
+that relates the two copies' tree states.
 
 **Miss queue depth.** Each lane issues one step a cycle, a non-empty queue
 is popped every cycle, and at each bank the lanes' conflicts alternate, so
@@ -110,11 +111,15 @@ keeps them.
 differs only in reads in cycles in which the lane asked for none. The proof
 runs the walk lane twice on free inputs, the two copies' store data equal
 after every cycle in which the lane read and free otherwise, and shows every
-output equal. Without that rule the check fails at cycle 9. In ``shift`` the
+output equal. Without that rule the check fails at cycle 9, where the S5
+feature bytes of the two copies part. In ``shift`` the
 store's output is undefined with or without the mutant.
 
 2 Left open
 ===========
+
+The new checks ran on the RTL only. The sign-off command's gate-level runs
+of the bench were not run here, since this worktree holds no netlist.
 
 Tile survivor 3 forces bit 6 of the byte select's shift amount, so the
 selected byte starts past bit 63 of the beat. The bench's two-state
