@@ -108,14 +108,18 @@ interface*, section 7, and summarized below.
 
 .. table::
 
-   ===========  ========  ============  ==================================================
-   Reset        Domain    Min. length   Effect
-   ===========  ========  ============  ==================================================
-   ``rst_n``    ``clk``   40 ns         core reset, drops documents in flight, keeps the
-                                        model
-   ``presetn``  ``pclk``  40 ns         APB reset, closes admission, lets admitted
-                                        documents finish
-   ===========  ========  ============  ==================================================
+   ===========  ========  ============  ===================  ===================================
+   Reset        Domain    Min. length   Released at          Effect
+   ===========  ========  ============  ===================  ===================================
+   ``rst_n``    ``clk``   40 ns         3rd ``clk`` edge     core reset, drops documents in
+                                        after it rises       flight, keeps the model
+   ``presetn``  ``pclk``  40 ns         3rd ``pclk`` edge    APB reset, closes admission, lets
+                                        after it rises       admitted documents finish
+   ===========  ========  ============  ===================  ===================================
+
+An APB access that starts 4 ``pclk`` cycles or more after ``rst_n`` rises
+always completes normally, and the first access after ``presetn`` rises
+completes normally, at the fourth ``pclk`` edge at the earliest.
 
 Both resets must be held high during scan shift and capture.
 
