@@ -80,7 +80,7 @@ scorer, as to any cell.
 Each delivered SDC names its reference registers by ``-reference_pin`` and
 needs no other file. The reference register differs by corner, so each
 corner has its own set. Read back on the delivered netlist and SPEF, each
-set gives the same worst slacks as the project's own constraints (run H2).
+set gives the same worst slacks as the project's own constraints (run R3).
 
 3 Clocks and resets
 ===================
@@ -201,7 +201,7 @@ admission once the result path is full.
 =======
 
 The block has one supply, ``VDD``, with ground ``VSS``. Its power on the
-sustained workload is 415 mW at TT, about 3 W/mm2 (run S6). The layers are
+sustained workload is 416 mW at TT, about 3 W/mm2 (run R3). The layers are
 used as below.
 
 .. table::
@@ -230,9 +230,9 @@ cells. The measured drops are listed below.
    ============  ========  =========  ========
    Level         ``VDD``   ``VSS``    Run
    ============  ========  =========  ========
-   Top           1.30%     1.23%      S6
-   Tile          0.44%     0.41%      T9
-   Sum, worst    1.74%                S6, T9
+   Top           1.30%     1.23%      R3
+   Tile          0.44%     0.41%      R3
+   Sum, worst    1.74%                R3
    ============  ========  =========  ========
 
 6 Scan
@@ -305,9 +305,8 @@ are estimates.
   tiles' wires is in any SPEF or timing figure, flat timing included.
 - In the top's IR check, each tile's current is placed on the tile's middle
   line by the sign-off command's model of a hardened block.
-- At the top, the DRC deck runs on the windows that the sign-off command
-  samples (286 of 1,430), not on the whole die. The tile's DRC covers the
-  whole tile.
+- The DRC deck runs on the windows that the sign-off command samples, 286
+  of 1,430 at the top and 36 of 132 in the tile, not on the whole die.
 - The scan shift simulation of the chains has no delays.
 
 9 Sign-off status

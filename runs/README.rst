@@ -84,6 +84,10 @@ of the core was kept.
          crossings in both modes    (record, levels)
    H2    make handoff on the T9     hand-off checks, PASS  \-      \-     \-      \-        \-     \-
          and S6 build
+   R3    release: make signoff      sign-off, PASS at      +16.6   0      +7.8    0         0      2,349
+         --release and make         both levels under the
+         handoff, clean clone of    release bars, checks
+         1941315                    and hand-off pass
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -142,6 +146,7 @@ The runs that decided something have a record of their own.
    E1-E3   ``e1_eco_stage.rst``: the routed ECO stage at both levels
    S6-F3   ``s6_scan_enable.rst``: ``scan_en`` timed in shift
    H1, H2  ``h1_handoff.rst``: delivered constraints and the scorer's views
+   R3      ``r3_release.rst``: release 1.0 from a clean clone
    B1      ``b1_first_bench.rst``: first bench run and its faults
    B3-B5   ``b3_mutants.rst``: mutant runs and their survivors
    B6      ``b6_survivors.rst``: survivors answered, bench time
