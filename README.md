@@ -119,9 +119,9 @@ Other targets:
 | `make -k checks` | broadcast latency, top outline, SLVT share, reset and scan simulations, IR sum |
 
 Required tools: the `signoff` command (sign-off), Verilator 5, Python 3.11,
-OpenROAD for pictures, rumur for `make model`, and the synthesis, layout,
-simulation and equivalence tools listed with their versions in
-`tools/README.rst`. Build products go to `build/`.
+OpenROAD for pictures, rumur for `make model`, sby for `make proof`, and the
+synthesis, layout, simulation and equivalence tools listed with their
+versions in `tools/README.rst`. Build products go to `build/`.
 
 ## Contents
 
