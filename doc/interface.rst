@@ -191,11 +191,11 @@ The registers are listed below. All reset values hold after either reset.
    ======  ================  ====  ==========  ======================================================
    0x000   ``ID``            RO    0x47424454  Identification, read in ``pclk`` only
    0x004   ``CTRL``          RW    0           bit 0 ``enable``: admission open
-   0x008   ``STATUS``        RO    1           bit 0 ``drained`` (section 5.3)
+   0x008   ``STATUS``        RO    0x3         bit 0 ``drained``, bit 1 ``empty`` (section 5.3)
    0x00C   ``FRAME_ERRORS``  RO    0           Documents with a framing error, wraps at 2^32
    0x010   ``DOC_COUNT``     RO    0           Results sent on ``m_axis_``, wraps at 2^32
    0x014   ``TREES``         RO    ``TREES``   Trees in each tile
-   0x018   ``REVISION``      RO    0x00010100  Revision, read in ``pclk`` only (section 5.5)
+   0x018   ``REVISION``      RO    0x00010101  Revision, read in ``pclk`` only (section 5.5)
    0x020   ``LOAD_ADDR``     RW    0           bits 9:0 ``address``, 13:12 ``space``, 18:16 ``tile``
    0x024   ``LOAD_DATA_HI``  RW    0           Bits 63:32 of model data
    0x028   ``LOAD_DATA``     RW    \-          Model access window (section 5.4)
@@ -205,17 +205,34 @@ Every register except ``ID`` and ``REVISION`` lives in the ``clk`` domain.
 ``CTRL``, ``LOAD_ADDR`` and ``LOAD_DATA_HI`` are cleared by either reset, and
 ``FRAME_ERRORS`` and ``DOC_COUNT`` by ``rst_n`` only.
 
-5.3 Drained status and model access rule
-----------------------------------------
+5.3 Drained and empty status, and the model access rule
+-------------------------------------------------------
 
 ``drained`` is 1 when ``enable`` is 0, no document is being received, every
 tile slot is free and the reduction holds no score. Results waiting on
-``m_axis_`` do not count. ``drained`` is computed in ``clk``, and a model
-access is accepted or refused there, with the value that ``drained`` has in
-the cycle in which the access arrives. An access that is refused ends with
-``apb_pslverr``. A document taken on ``s_axis_`` just before ``enable`` falls
-is admitted and scored, and model accesses are refused until it has left the
-tiles.
+``m_axis_`` do not count. ``drained`` is a register in ``clk``: its value in
+cycle *n* is formed from ``enable``, the input and the reduction as they were
+in cycle *n* - 1, and it is 1 in core reset. A model access is accepted or
+refused in ``clk``, with the value that ``drained`` has in the cycle in which
+the access arrives. An access that is refused ends with ``apb_pslverr``. A
+document taken on ``s_axis_`` just before ``enable`` falls is admitted and
+scored, and model accesses are refused until it has left the tiles.
+
+``empty`` (from release 1.2) is 1 when ``drained`` is 1 and no result is
+waiting on ``m_axis_``. It is the one bit that says every admitted
+document's result has left the scorer, which software reads before it stops
+``clk`` or resets the core. Like ``drained`` it is computed in ``clk`` and
+read with the values of the cycle in which the access arrives: a ``STATUS``
+read that arrives in cycle *n* returns, in bit 1, ``drained`` of cycle *n*
+and not ``m_axis_tvalid`` of cycle *n*. A result taken on ``m_axis_`` in
+cycle *n* (``m_axis_tvalid`` and ``m_axis_tready`` both 1) no longer counts
+from cycle *n* + 1 on, so a read arriving in cycle *n* + 1 sees ``empty`` 1 if
+no other result waits and ``drained`` is 1. While a result is held on
+``m_axis_`` with ``m_axis_tready`` low, ``STATUS`` reads 0x1 once the rest of
+the scorer has drained. ``STATUS`` reads 0x3 after a core reset. An APB reset
+alone clears ``enable`` and leaves documents and results in flight, so
+``STATUS`` reads 0x3 after it once they have left. A write to ``STATUS`` ends
+with ``apb_pslverr`` and changes nothing.
 
 5.4 Model access window
 -----------------------
@@ -266,20 +283,21 @@ tier, and a write updates both.
 ------------
 
 ``REVISION`` gives the design's revision in three fields, listed below. It
-reads 0x00010100 in release 1.1. Like ``ID``, it is read-only, answered in
+read 0x00010100 in release 1.1 and reads 0x00010101 in release 1.2, the
+first fix in metal alone of release 1.1. Like ``ID``, it is read-only, answered in
 ``pclk`` and readable while the core is in reset. A write to it ends with
 ``apb_pslverr`` and changes nothing.
 
 .. table::
 
-   ======  =============  ===========  =====================================
-   Bits    Field          Release 1.1  Changed by
-   ======  =============  ===========  =====================================
-   31:24   \-             0            reads zero
-   23:16   ``major``      1            a new design
-   15:8    ``minor``      1            a change of the base layers
-   7:0     ``metal_fix``  0            a change in metal alone
-   ======  =============  ===========  =====================================
+   ======  =============  ===========  ===========  =====================================
+   Bits    Field          Release 1.1  Release 1.2  Changed by
+   ======  =============  ===========  ===========  =====================================
+   31:24   \-             0            0            reads zero
+   23:16   ``major``      1            1            a new design
+   15:8    ``minor``      1            1            a change of the base layers
+   7:0     ``metal_fix``  0            1            a change in metal alone
+   ======  =============  ===========  ===========  =====================================
 
 Each bit of bits 23:0 is driven by one cell of its own pair of tie-high and
 tie-low cells, which are placed side by side. A metal fix moves a bit to the

@@ -20,6 +20,7 @@ module gbdt_apb_bridge #(
   input  logic        reduction_busy,
   input  logic        frame_error,
   input  logic        result_taken,
+  input  logic        result_waiting,   // m_axis_tvalid
   input  logic        loader_ready,
   output logic        loader_start,
   output logic        loader_write,
@@ -122,8 +123,9 @@ module gbdt_apb_bridge #(
           finish_rdata = {31'd0, enable};
         end
         ADDR_STATUS: begin
+          // empty: drained, and no result left on m_axis_ (release 1.2)
           finish_error = request_write;
-          finish_rdata = {31'd0, drained_q};
+          finish_rdata = {30'd0, drained_q & !result_waiting, drained_q};
         end
         ADDR_FRAME_ERRORS: begin
           finish_error = request_write;

@@ -438,6 +438,7 @@ module gbdt_scorer #(
     .reduction_busy   (reduction_busy),
     .frame_error      (frame_error),
     .result_taken     (result_taken),
+    .result_waiting   (m_axis_tvalid),
     .loader_ready     (loader_ready),
     .loader_start     (loader_start),
     .loader_write     (loader_write),
