@@ -88,9 +88,27 @@ def cell_centre(component, macros):
     return (left + right) / 2, (bottom + top) / 2
 
 
-def check_groups(design, nets, members, macros, report):
-    """Contents, masters, ties and open outputs of every group; returns
-    the place of each group and the count of spare logic cells."""
+def read_used(path):
+    """Spare pins that a fix in metal puts on a signal, from its patch
+    script: (instance, pin) to net."""
+    used = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise ReadError("cannot read the patch %s (%s)" % (path, error))
+    for line in lines:
+        match = re.match(r"^\s*fix_(?:free_input|connect|move)\s+\{?([^\s}]+)\}?\s+(\w+)\s+(\S+)", line)
+        if match and SPARE.match(match.group(1)):
+            used[(match.group(1), match.group(2))] = match.group(3)
+    if not used:
+        raise ReadError("the patch %s uses no spare cell" % path)
+    return used
+
+
+def check_groups(design, nets, members, macros, used, report):
+    """Contents, masters, ties and open outputs of every group, with the
+    pins that a fix uses on its own nets; returns the place of each group,
+    the count of spare logic cells left and of those used."""
     components = design["components"]
     groups = {}
     for name, component in components.items():
@@ -112,6 +130,7 @@ def check_groups(design, nets, members, macros, report):
 
     places = {}
     logic = 0
+    taken = {}
     for group in sorted(groups):
         cells = groups[group]
         high, low = "spare_%s_high" % group, "spare_%s_low" % group
@@ -134,9 +153,19 @@ def check_groups(design, nets, members, macros, report):
                 if net != "spare_%s_%s" % (group, level):
                     report.fail("%s/%s drives %s, not spare_%s_%s" % (name, pin, net or "no net", group, level))
                 continue
-            logic += 1
+            pins_used = {pin: net for (cell, pin), net in used.items() if cell == name}
+            if pins_used:
+                taken.setdefault(group, []).append(kind)
+            else:
+                logic += 1
             tie = "spare_%s_%s" % (group, KINDS[kind][1])
+            for pin in INPUTS[master] + OUTPUTS.get(master, ["Y"]):
+                if pin in pins_used and nets.get((name, pin)) != pins_used[pin]:
+                    report.fail("%s/%s is on %s, the fix puts it on %s"
+                                % (name, pin, nets.get((name, pin)) or "no net", pins_used[pin]))
             for pin in INPUTS[master]:
+                if pin in pins_used:
+                    continue
                 net = nets.get((name, pin))
                 if net != tie:
                     if kind == "flop" and pin in ("SI", "SE"):
@@ -144,6 +173,8 @@ def check_groups(design, nets, members, macros, report):
                     else:
                         report.fail("%s/%s is on %s, not on its own tie net %s" % (name, pin, net or "no net", tie))
             for pin in OUTPUTS.get(master, ["Y"]):
+                if pin in pins_used:
+                    continue
                 net = nets.get((name, pin))
                 if net is not None:
                     report.fail("%s/%s is on net %s, but spare outputs stay open" % (name, pin, net))
@@ -160,7 +191,11 @@ def check_groups(design, nets, members, macros, report):
         if boxes:
             places[group] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
                              (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
-    return places, logic
+    for group in sorted(groups):
+        if group in taken:
+            print("  group %s: %d spare logic cells used (%s), %d left"
+                  % (group, len(taken[group]), ", ".join(taken[group]), len(KINDS) - len(taken[group])))
+    return places, logic, sum(len(kinds) for kinds in taken.values())
 
 
 def check_chains(paths, report):
@@ -239,6 +274,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell LEF of the kit, repeatable")
     parser.add_argument("--chain", action="append", default=[], help="traced scan chain file, repeatable")
     parser.add_argument("--revision-pairs", type=int, default=0, help="revision tie pairs expected")
+    parser.add_argument("--used", help="patch script of a fix in metal, whose spare pins are on its nets")
     parser.add_argument("--max-distance", type=float, default=MAX_DISTANCE_UM, help="um")
     parser.add_argument("--min-share", type=float, default=MIN_SHARE_PCT, help="percent of placed cells")
     args = parser.parse_args()
@@ -249,6 +285,7 @@ def main():
         design = read_def(args.def_file)
         wanted = {name for name in design["components"] if SPARE.match(plain(name))}
         nets, members = read_def_nets(args.def_file, wanted, lambda net: SPARE.match(plain(net)) is not None)
+        used = read_used(args.used) if args.used else {}
     except ReadError as error:
         print("spares FAIL: %s" % error)
         return 1
@@ -272,7 +309,7 @@ def main():
     if unsized:
         report.fail("no LEF size for %s" % ", ".join(sorted(unsized)))
 
-    places, logic = check_groups(design, nets, members, macros, report)
+    places, logic, in_use = check_groups(design, nets, members, macros, used, report)
     check_chains(args.chain, report)
     if args.revision_pairs:
         check_revision(design, macros, args.revision_pairs, report)
@@ -291,8 +328,9 @@ def main():
 
     # Share and distance
     share = 100.0 * logic / len(cells) if cells else 0.0
-    print("  placed cells %d without the spares, %d with them; %d spare logic cells and %d tie cells in %d groups"
-          % (len(cells), len(cells) + len(wanted), logic, len(wanted) - logic, len(places)))
+    print("  placed cells %d without the spares, %d with them; %d spare logic cells, %d used by a fix and %d tie cells"
+          " in %d groups" % (len(cells), len(cells) + len(wanted), logic, in_use, len(wanted) - logic - in_use,
+                             len(places)))
     if share < args.min_share:
         report.fail("spare logic cells are %.2f%% of the placed cells, below %.2f%%" % (share, args.min_share))
     farthest, farthest_cell = 0.0, None

@@ -38,6 +38,7 @@ check-slvt:
 # Both levels are checked even when the first fails.
 CHECKS_CELL_LEFS     ?= $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 CHECKS_REVISION_BITS ?= 24
+CHECKS_SCORER_FIX    ?= flow/gbdt_scorer/fix_1_2.tcl
 
 check-spares:
 	status=0; \
@@ -45,7 +46,7 @@ check-spares:
 	  --chain $(CHECKS_TILE_DIR)/scan_chain.txt || status=1; \
 	$(PYTHON) scripts/check_spares.py --def $(CHECKS_SCORER_DIR)/final.def $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef)) \
 	  --chain $(CHECKS_SCORER_DIR)/scan_chain_8.txt --chain $(CHECKS_SCORER_DIR)/scan_chain_9.txt \
-	  --revision-pairs $(CHECKS_REVISION_BITS) || status=1; \
+	  --revision-pairs $(CHECKS_REVISION_BITS) --used $(CHECKS_SCORER_FIX) || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
