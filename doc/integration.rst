@@ -124,6 +124,11 @@ completes normally, at the fourth ``pclk`` edge at the earliest.
 
 Both resets must be held high during scan shift and capture.
 
+``rst_n`` drops the documents and results in flight. To stop ``clk`` or
+reset the core without losing results, software clears ``enable`` and reads
+``STATUS`` until ``empty`` (bit 1, from release 1.2) is 1, which means every
+admitted document's result has been taken from ``m_axis_``.
+
 4 Ports, budgets and pins
 =========================
 
@@ -337,8 +342,8 @@ to the nearest leaf net of ``clk``, which gains one sink, and that leaf is
 timed again. Its scan pins stay tied, so a flop added this way is not
 scanned.
 
-``REVISION`` reads 0x00010100 in release 1.1 (*Rotala-GBDT scorer:
-interface*, section 5.5). Each of its bits 23:0 is driven by one cell of a
+``REVISION`` read 0x00010100 in release 1.1 and reads 0x00010101 in
+release 1.2 (*Rotala-GBDT scorer: interface*, section 5.5). Each of its bits 23:0 is driven by one cell of a
 pair of tie cells, ``u_apb_slave.gen_revision[k].u_revision_bit.u_tie_high``
 and ``..._tie_low``, which stand side by side in a block beside the APB read
 data registers, six pairs to a row. A fix moves the net of each bit that
@@ -346,6 +351,18 @@ changes from one cell of its pair to the other, and steps the ``metal_fix``
 field by one. In the RTL, the parameter ``VALUE`` of each
 ``gbdt_revision_bit`` names the cell that drives the bit, and the fix's RTL
 patch changes it to match.
+
+Release 1.2 is such a fix, on the top of release 1.1 (*Rotala-GBDT scorer:
+specification*, section 4.4). It adds ``STATUS.empty`` with five cells of
+top group 03 (``nor2_1``, ``nand2_1``, ``nand2_2``, ``inv_1`` and
+``oai21``), and moves ``REVISION`` bit 0 to its tie-high cell. Every cell
+and its place, the pins, the outline and M5 to M9 with their vias are those
+of release 1.1. Only M1 to M4 and vias V1 to V3 changed, on 14 nets. A chip
+that taped out the base layers of release 1.1 takes release 1.2 as new
+masks for M1 to M4 and V1 to V3 alone. Group 03 has seven spare cells left
+(``inv_2``, ``buf_1``, ``buf_2``, ``nor2_2``, ``aoi21``, ``xor2`` and the
+flop), and the other 23 groups of the top and all 24 of each tile are
+untouched.
 
 9 Estimates
 ===========

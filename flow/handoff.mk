@@ -178,8 +178,8 @@ $(eval $(call handoff_lef,gbdt_scorer,$(HANDOFF_SCORER_LEF)))
 # Checks
 # --------------------------------------------------------------------------
 # Run with make -k to see every check when one fails.
-.PHONY: handoff-checks check-handoff-constraints check-handoff-views check-handoff-lef
-handoff-checks: check-handoff-constraints check-handoff-views check-handoff-lef
+.PHONY: handoff-checks check-handoff-constraints check-handoff-views check-handoff-lef check-handoff-pins
+handoff-checks: check-handoff-constraints check-handoff-views check-handoff-lef check-handoff-pins
 
 check-handoff-constraints: $(foreach session,$(HANDOFF_SESSIONS),\
     $(HANDOFF_WORK)/timing/$(session).committed/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).delivered/reports/slack.rpt)
@@ -203,6 +203,18 @@ check-handoff-lef: $(HANDOFF_WORK)/lef/gbdt_tile.rpt $(HANDOFF_WORK)/lef/gbdt_sc
 	  --supply-layers M9 --obstruction-layers M1,M2,M3,M4,M5,M6,M7,M8,M9 --bumps signoff/gbdt_scorer.bumps.toml \
 	  --out $(HANDOFF_WORK)/lef_gbdt_scorer.txt || status=1; \
 	exit $$status
+
+# A fix in metal keeps the pins, so the top's abstract has the pins and size
+# of release 1.1's, which that release's own make writes in its tree.
+RELEASE_BASE_LEF := $(RELEASE_BASE_TREE)/build/gbdt_scorer/views/gbdt_scorer.lef
+
+$(RELEASE_BASE_LEF): $(RELEASE_BASE_TOP)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_BASE_TREE) NUM_CORES=$(NUM_CORES) \
+	  build/gbdt_scorer/views/gbdt_scorer.lef > $(RELEASE_BASE_DIR)/views.log 2>&1 \
+	  || { tail -20 $(RELEASE_BASE_DIR)/views.log; exit 1; }
+
+check-handoff-pins: $(RELEASE_BASE_LEF) $(SCORER_VIEWS)/gbdt_scorer.lef
+	$(PYTHON) scripts/lef_pins.py --old $(RELEASE_BASE_LEF) --new $(SCORER_VIEWS)/gbdt_scorer.lef
 
 # --------------------------------------------------------------------------
 # Delivered files
