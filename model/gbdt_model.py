@@ -23,7 +23,7 @@ LEAVES = 2 ** DEPTH
 # REVISION register fields
 REVISION_MAJOR = 1
 REVISION_MINOR = 1
-REVISION_METAL_FIX = 0
+REVISION_METAL_FIX = 1
 
 
 # --------------------------------------------------------------------------

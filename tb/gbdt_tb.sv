@@ -26,6 +26,11 @@ module gbdt_tb;
   localparam logic [31:0] ID_VALUE         = 32'h4742_4454;
   localparam logic [31:0] LOAD_ADDR_MASK   = 32'h0007_33FF;
 
+  // STATUS words
+  localparam logic [31:0] STATUS_BUSY      = 32'h0000_0000;
+  localparam logic [31:0] STATUS_HELD      = 32'h0000_0001;
+  localparam logic [31:0] STATUS_EMPTY     = 32'h0000_0003;
+
   localparam int SPACE_NODE = 0;
   localparam int SPACE_LEAF = 1;
   localparam int SPACE_HOT  = 2;
@@ -194,6 +199,7 @@ module gbdt_tb;
   bit          apb_result_error    [int];
   logic [31:0] apb_result_data     [int];
   realtime     apb_result_time     [int];
+  realtime     apb_setup_start     [int];
   realtime     apb_setup_end       [int];
   logic [31:0] apb_rdata;
   bit          apb_error;
@@ -207,6 +213,10 @@ module gbdt_tb;
   int          core_edges;
   bit          result_held;
   logic [63:0] result_held_word;
+  realtime     result_take_time;
+  logic        tvalid_seen;
+  // Edge at which m_axis_tvalid was first seen with its present value
+  realtime     tvalid_change_time;
   int          presetn_edges;
   int          release_edges;
   realtime     core_release_time;
@@ -434,6 +444,8 @@ module gbdt_tb;
   always @(posedge clk) begin
     logic [63:0] expected;
     if (core_edges < 1000) core_edges++;
+    if (m_axis_tvalid !== tvalid_seen) tvalid_change_time = $realtime;
+    tvalid_seen = m_axis_tvalid;
     if (checking) begin
       if (!rst_n && core_edges >= 3) begin
         // m_axis_tvalid falls at the second edge after rst_n
@@ -447,6 +459,7 @@ module gbdt_tb;
         if (m_axis_tvalid === 1'b1) begin
           if (m_axis_tlast !== 1'b1) fail("m_axis_tlast low on a result");
           if (m_axis_tready) begin
+            result_take_time = $realtime;
             if (expect_word.size() == 0) begin
               fail($sformatf("result %h with no document outstanding", m_axis_tdata));
             end else begin
@@ -535,6 +548,7 @@ module gbdt_tb;
     apb_paddr   <= apb_request_address[0];
     apb_pwdata  <= apb_request_data[0];
     apb_start_edge = apb_edges;
+    apb_setup_start[apb_finished] = $realtime;
     apb_state = APB_SETUP;
   endtask
 
@@ -554,11 +568,28 @@ module gbdt_tb;
         fail("apb_prdata unknown");
       if (!apb_request_write[0] && apb_pslverr === 1'b1 && apb_prdata !== 32'd0)
         fail($sformatf("refused read of %h returned %h", address, apb_prdata));
+      if (!apb_request_write[0] && apb_pslverr === 1'b0 && address[11:2] == REG_STATUS[11:2])
+        check_status_read(apb_prdata, apb_setup_start[apb_finished]);
     end
     void'(apb_request_write.pop_front());
     void'(apb_request_address.pop_front());
     void'(apb_request_data.pop_front());
     apb_finished++;
+  endtask
+
+  // A STATUS read takes drained and empty from the clk cycle in which it
+  // arrives, somewhere inside the access, so bit 1 is known exactly only
+  // when m_axis_tvalid held still from the setup phase to the end. A change
+  // at the last clk edge shows only as a value unlike the one sampled there.
+  task automatic check_status_read(input logic [31:0] data, input realtime start);
+    if (data[31:2] !== 30'd0)
+      fail($sformatf("STATUS reads %h, bits 31:2 set", data));
+    if (data[1] === 1'b1 && data[0] !== 1'b1)
+      fail($sformatf("STATUS reads %h, empty without drained", data));
+    if (tvalid_change_time < start && m_axis_tvalid === tvalid_seen &&
+        data[1] !== (data[0] && m_axis_tvalid !== 1'b1))
+      fail($sformatf("STATUS reads %h with m_axis_tvalid %b throughout the read", data,
+                     m_axis_tvalid));
   endtask
 
   // Queue an access and return its ticket
@@ -768,7 +799,7 @@ module gbdt_tb;
     reg_check(REG_ID, ID_VALUE);
     reg_check(REG_REVISION, revision_value);
     reg_check(REG_CTRL, 32'd0, 32'd1);
-    reg_check(REG_STATUS, 32'd1, 32'd1);
+    reg_check(REG_STATUS, STATUS_EMPTY);
     reg_check(REG_FRAME_ERRORS, frame_errors);
     reg_check(REG_DOC_COUNT, doc_count);
     reg_check(REG_TREES, params[0]);
@@ -845,6 +876,123 @@ module gbdt_tb;
                      admissions - earlier, cycles));
   endtask
 
+  task automatic wait_result_shown(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (m_axis_tvalid !== 1'b1 && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (m_axis_tvalid !== 1'b1) fail($sformatf("no result on m_axis_ after %0d cycles",
+                                               limit_cycles));
+    clk_cycles(4);
+  endtask
+
+  // pclk runs at three clk periods and rises a fixed time after a clk edge,
+  // so every read that starts on a pclk edge reaches the clk side at the
+  // same clk edge after its setup phase, whatever the design's latency.
+  task automatic lock_pclk_phase(input real after_clk);
+    realtime clk_edge;
+    real     shift;
+    set_pclk(3.0 * period_ns);
+    pclk_cycles(2);
+    @(posedge clk);
+    clk_edge = $realtime;
+    @(posedge pclk);
+    shift = after_clk - ($realtime - clk_edge);
+    while (shift < 0.0) shift += period_ns;
+    #0.01;
+    // Stretch one low phase, then back to the plain period
+    pclk_low_ns = pclk_low_ns + shift;
+    @(posedge pclk);
+    set_pclk(3.0 * period_ns);
+    #0.01;
+  endtask
+
+  // Each step holds one result with the rest drained, starts a STATUS read
+  // on a pclk edge and takes the result one clk edge later than the step
+  // before. A result taken by the edge that ends the setup phase is gone
+  // before the read can arrive, and one held to the end of the read was
+  // there throughout. In between the reads turn from empty to held once.
+  // The read arrives at the same edge every step, so one step has it
+  // arrive in the cycle right after the transfer.
+  task automatic check_status_transfer();
+    int          ticket;
+    int          steps_after;
+    int          first_held;
+    logic [31:0] status;
+    logic [31:0] window_address;
+    logic [31:0] window_high;
+    realtime     setup_end;
+    realtime     done_time;
+    realtime     last_empty;
+    real         period;
+    period = pclk_ns;
+    mready_random = 1'b0;
+    mready_level = 1'b0;
+    lock_pclk_phase(0.3);
+    first_held = -1;
+    last_empty = -1.0e9;
+    steps_after = 0;
+    for (int step = 0; step < 64 && steps_after < 2; step++) begin
+      set_enable(1'b1);
+      send_pool(step, 1, 0);
+      set_enable(1'b0);
+      wait_result_shown(2000);
+
+      // Held result, and a refused STATUS write
+      if (step == 0) begin
+        reg_check(REG_STATUS, STATUS_HELD);
+        reg_read(REG_LOAD_ADDR, window_address);
+        reg_read(REG_LOAD_DATA_HI, window_high);
+        reg_write(REG_STATUS, 32'hFFFF_FFFF, REFUSE);
+        reg_check(REG_STATUS, STATUS_HELD);
+        reg_check(REG_CTRL, 32'd0, 32'd1);
+        reg_check(REG_LOAD_ADDR, window_address, LOAD_ADDR_MASK);
+        reg_check(REG_LOAD_DATA_HI, window_high);
+      end
+
+      // Read, then the transfer at a chosen clk edge
+      pclk_cycles(1);
+      apb_post(1'b0, REG_STATUS, 32'd0, ticket);
+      clk_cycles(1 + step);
+      mready_level = 1'b1;
+      apb_collect(ticket);
+      status = apb_rdata;
+      setup_end = apb_setup_end[ticket];
+      done_time = apb_done_time;
+      wait_results(2000);
+      mready_level = 1'b0;
+
+      note($sformatf("step %0d: STATUS %h, setup %0.3f, taken %0.3f, done %0.3f", step, status,
+                     setup_end, result_take_time, done_time));
+      if (!apb_done || apb_error) begin
+        fail($sformatf("step %0d: STATUS read refused", step));
+      end else if (result_take_time <= setup_end && status !== STATUS_EMPTY) begin
+        fail($sformatf("step %0d: STATUS reads %h, result taken %0.3f ns before setup ended",
+                       step, status, setup_end - result_take_time));
+      end else if (result_take_time >= done_time && status !== STATUS_HELD) begin
+        fail($sformatf("step %0d: STATUS reads %h with the result held until the read ended",
+                       step, status));
+      end else if (status === STATUS_EMPTY && first_held >= 0) begin
+        fail($sformatf("step %0d: STATUS reads %h, but held at step %0d with an earlier transfer",
+                       step, status, first_held));
+      end else if (status !== STATUS_EMPTY && status !== STATUS_HELD) begin
+        fail($sformatf("step %0d: STATUS reads %h around a transfer", step, status));
+      end
+      if (status === STATUS_HELD && first_held < 0) first_held = step;
+      if (status === STATUS_EMPTY) last_empty = result_take_time - setup_end;
+      if (result_take_time >= done_time) steps_after++;
+    end
+    if (first_held <= 0 || steps_after < 2)
+      fail($sformatf("transfer sweep saw held from step %0d, %0d steps after the read",
+                     first_held, steps_after));
+    $display("STATUS empty after a transfer up to %0.3f ns (%0d clk edges) after setup ended",
+             last_empty, $rtoi($floor(last_empty / period_ns)));
+    set_pclk(period);
+    mready_level = 1'b1;
+  endtask
+
   task automatic test_backpressure();
     load_grouped_model();
     set_pclk(pclk_run_ns);
@@ -872,6 +1020,8 @@ module gbdt_tb;
     mready_random = 1'b0;
     mready_level = 1'b1;
     wait_results(20000);
+    check_counters();
+    check_status_transfer();
     check_counters();
   endtask
 
@@ -933,7 +1083,7 @@ module gbdt_tb;
     for (int step = 0; step < fill_steps; step++) begin
       if (step != 0) begin
         set_enable(1'b0);
-        reg_check(REG_STATUS, 32'd1, 32'd1);
+        reg_check(REG_STATUS, STATUS_EMPTY);
         for (int index = 0; index < 512; index++) hot_image[index] = fill_hot[step * 512 + index];
         set_pclk(pclk_load_ns);
         for (int tile = 0; tile < TILES; tile++) load_space(tile, SPACE_HOT, 64);
@@ -967,6 +1117,7 @@ module gbdt_tb;
     reg_write(REG_TREES, 32'd3, REFUSE);
     reg_check(REG_ID, ID_VALUE);
     reg_check(REG_REVISION, revision_value);
+    reg_check(REG_STATUS, STATUS_EMPTY);
     reg_check(REG_TREES, params[0]);
     reg_check(REG_DOC_COUNT, 32'd0);
 
@@ -1059,7 +1210,10 @@ module gbdt_tb;
 
     // Model access while enabled is refused
     set_enable(1'b1);
-    reg_check(REG_STATUS, 32'd0, 32'd1);
+    reg_check(REG_STATUS, STATUS_BUSY);
+    reg_write(REG_STATUS, STATUS_EMPTY, REFUSE);
+    reg_check(REG_STATUS, STATUS_BUSY);
+    reg_check(REG_CTRL, 32'd1, 32'd1);
     reg_write(REG_LOAD_ADDR, load_addr(3, SPACE_LEAF, 2));
     reg_write(REG_LOAD_DATA_HI, 32'h5555_AAAA);
     reg_write(REG_LOAD_DATA, 32'h1234_5678, REFUSE);
@@ -1067,7 +1221,7 @@ module gbdt_tb;
     reg_check(REG_LOAD_ADDR, load_addr(3, SPACE_LEAF, 2), LOAD_ADDR_MASK);
     reg_check(REG_LOAD_DATA_HI, 32'h5555_AAAA);
     set_enable(1'b0);
-    reg_check(REG_STATUS, 32'd1, 32'd1);
+    reg_check(REG_STATUS, STATUS_EMPTY);
     check_word(3, SPACE_LEAF, 2, leaf_image[3 * 256 + 2][63:0]);
   endtask
 
@@ -1420,6 +1574,9 @@ module gbdt_tb;
         core_reset_end();
       end
     join
+    // Waiting results are dropped, so empty with m_axis_tready still low
+    pclk_cycles(5);
+    reg_check(REG_STATUS, STATUS_EMPTY);
     mready_level = 1'b1;
     clk_cycles(100);
     pclk_cycles(5);
@@ -1564,10 +1721,27 @@ module gbdt_tb;
       mready_level = 1'b1;
       quick_pclk();
       wait_results(5000);
+      reg_check(REG_STATUS, STATUS_EMPTY);
       reg_check(REG_LOAD_ADDR, 32'd0, LOAD_ADDR_MASK);
       reg_check(REG_LOAD_DATA_HI, 32'd0);
       check_counters();
     end
+
+    // presetn after the last beat, result held until STATUS has shown it
+    quick_pclk();
+    set_enable(1'b1);
+    set_pclk(pclk_run_ns);
+    mready_level = 1'b0;
+    send_pool(9, 1, 0);
+    apb_reset_begin();
+    #40.0;
+    presetn = 1'b1;
+    wait_result_shown(2000);
+    reg_check(REG_STATUS, STATUS_HELD);
+    reg_check(REG_CTRL, 32'd0, 32'd1);
+    mready_level = 1'b1;
+    wait_results(2000);
+    reg_check(REG_STATUS, STATUS_EMPTY);
 
     // presetn swept across each cycle of a transfer
     for (int step = 0; step < 96; step++) begin
@@ -1593,6 +1767,7 @@ module gbdt_tb;
       quick_pclk();
       reg_check(REG_TREES, params[0]);
       reg_check(REG_CTRL, 32'd0, 32'd1);
+      reg_check(REG_STATUS, STATUS_EMPTY);
       reg_check(REG_LOAD_ADDR, 32'd0, LOAD_ADDR_MASK);
     end
 
@@ -1601,6 +1776,7 @@ module gbdt_tb;
     check_apb_release();
     quick_pclk();
     reg_check(REG_CTRL, 32'd0, 32'd1);
+    reg_check(REG_STATUS, STATUS_EMPTY);
     check_counters();
     set_enable(1'b1);
     send_pool(0, 8, 0);
@@ -1680,6 +1856,7 @@ module gbdt_tb;
       ctrl_uncertain = 1'b0;
       // A request left over from before the reset must not act after it
       reg_check(REG_CTRL, 32'd0, 32'd1);
+      reg_check(REG_STATUS, STATUS_EMPTY);
       reg_check(REG_LOAD_ADDR, 32'd0, LOAD_ADDR_MASK);
       if (step % 16 == 15) begin
         set_enable(1'b1);
@@ -1744,6 +1921,9 @@ module gbdt_tb;
     release_edges = 3;
     core_release_time = 0.0;
     result_held = 1'b0;
+    result_take_time = 0.0;
+    tvalid_seen = 1'b0;
+    tvalid_change_time = 0.0;
     apb_done = 1'b0;
     apb_error = 1'b0;
     apb_rdata = 32'd0;
@@ -1785,6 +1965,9 @@ module gbdt_tb;
     $display("test %s, clk %0.3f ns, pclk %0.3f ns", test_name, period_ns, pclk_run_ns);
 
     // Cases
+    // Entries that the file leaves out read all ones, since a two-state
+    // simulator has no unknown to show them
+    for (int index = 0; index < 16; index++) params[index] = '1;
     $readmemh({CASES, "params.hex"}, params);
     $readmemh({CASES, "docs.hex"}, doc_beats);
     $readmemh({CASES, "full_score.hex"}, full_score);
@@ -1809,8 +1992,8 @@ module gbdt_tb;
     short_case = 0;
     for (int index = frame_count - 1; index >= 0; index--)
       if (frame_case[index][47:40] > 1 && frame_case[index][47:40] < 32) short_case = index;
-    if ($isunknown(params[7]) || pool_docs < 16 || pool_docs > POOL_MAX ||
-        probe_docs > PROBE_MAX || fill_steps > STEPS_MAX) begin
+    if ($isunknown(params[8]) || params[8][31:24] != 8'd0 || pool_docs < 16 ||
+        pool_docs > POOL_MAX || probe_docs > PROBE_MAX || fill_steps > STEPS_MAX) begin
       $display("BENCH FAIL: case files in %s missing or unreadable", CASES);
       $fatal(1, "BENCH FAIL");
     end
