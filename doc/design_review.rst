@@ -21,7 +21,10 @@ and rows V1 to V7 from the mutants that survived the testbench at RTL freeze
 and from its run time. All were answered after RTL freeze, and none changed
 the RTL. Rows D1 to D8 come from a reading of the plan of release 1.1 (spare
 cells, decap and the ``REVISION`` register) by a reader who had no part in
-it, and rows H3 and H4 from the review of release 1.0 as a hand-off.
+it, and rows H3 and H4 from the review of release 1.0 as a hand-off. Rows E1
+to E8 come from a reading of the plan of release 1.2 (the fix in metal alone
+on the top of release 1.1, *Rotala-GBDT scorer: specification*, section 4.4)
+by a reader who had no part in it, before the patch was laid out.
 
 The testbench runs named in the last column are those of the top-level
 testbench (``+test=NAME``). The reset simulation and the broadcast latency
@@ -125,4 +128,23 @@ The findings, their fixes and the checks that cover them are listed below.
                    pins, and the tile's M6 likewise                            its supply pins                                               uncut abstracts
    H4    minor     A run stopped by process name can end a process of          Runs are stopped by the process ids of their own jobs         run record rule
                    another run on the same machine
+   E1    major     The spare check asks every spare input on its tie net and   The check reads the patch script, checks each of its spare    ``check-spares`` on the patched top (run
+                   every output open, so the patched top fails it on about 15  pins on the fix's net and every other spare pin tied or open  R5), failed on a patch with one net changed
+                   pins
+   E2    major     Routing the changed nets on M2 to M4 routes anew a changed  The kept wire of each changed net is held in the routing      sign-off ``frozen``: M5 to M9 and V4 to V8
+                   net whose wire reaches M5 (``_05330_``, ``_05183_``), so    session, and taps join the new pins to it                     unchanged (run R5)
+                   M5 and V4 change
+   E3    minor     Tie-net wire left over the freed spare pins until after     Cut wire is pruned before the routing session                 routing session with no violation (run R5)
+                   routing shuts the router out of those pins
+   E4    major     The bench masks ``STATUS`` bit 1, so every test passes on   Checks of ``empty`` with a result held and in the cycle       ``backpressure``, ``core_reset``,
+                   the release 1.1 netlist                                     after it is taken, reset values, a refused write and the new  ``apb_reset``, ``both_resets`` (run B8),
+                                                                               ``REVISION`` word                                             failed on the RTL with ``empty`` inverted
+   E5    minor     A cone comparison that counts scan pins finds every         Cones followed from D alone, as with ``scan_en`` at 0, with   ``cones-top`` (2 changed ends), sign-off
+                   register changed, and equal leaves prove no equal logic     the equivalence check deciding                                ``equiv`` and ``rtl``
+   E6    minor     The plan names no OAI21 pin, and with the INV on A1 the     Every pin named in the table of the specification, section    sign-off ``equiv`` and ``rtl``
+                   patch computes the wrong function                           4.4
+   E7    minor     ``_05349_`` (an AND3x1) gains a long branch, and            Slack reported through the patch after the stage              ``metal_paths.rpt``: +142.4 ps setup, +42.5
+                   ``_03734_`` also drives the ``m_axis_tvalid`` port                                                                        ps hold at worst (run R5)
+   E8    minor     The specification still gives one RTL change after the      Both written                                                  specification sections 4.4 and 9.4
+                   freeze, and no fallback if M5 cannot be held
    ====  ========  ==========================================================  ============================================================  ============================================

@@ -182,7 +182,8 @@ reads return zero.
 5.2 Register map
 ----------------
 
-The registers are listed below. All reset values hold after either reset.
+The registers are listed below with their values after a core reset. Bits
+that a register does not name read zero.
 
 .. table::
 
@@ -219,12 +220,15 @@ document taken on ``s_axis_`` just before ``enable`` falls is admitted and
 scored, and model accesses are refused until it has left the tiles.
 
 ``empty`` (from release 1.2) is 1 when ``drained`` is 1 and no result is
-waiting on ``m_axis_``. It is the one bit that says every admitted
+waiting on ``m_axis_``, neither the one offered nor one held behind it in
+the output register slice. It is the one bit that says every admitted
 document's result has left the scorer, which software reads before it stops
 ``clk`` or resets the core. Like ``drained`` it is computed in ``clk`` and
 read with the values of the cycle in which the access arrives: a ``STATUS``
-read that arrives in cycle *n* returns, in bit 1, ``drained`` of cycle *n*
-and not ``m_axis_tvalid`` of cycle *n*. A result taken on ``m_axis_`` in
+read that arrives in cycle *n* returns in bit 1 the AND of ``drained`` of
+cycle *n* and the inverse of ``m_axis_tvalid`` of cycle *n*. The cycle in
+which an access arrives is set by the request synchronizer and is not fixed
+against ``pclk``. A result taken on ``m_axis_`` in
 cycle *n* (``m_axis_tvalid`` and ``m_axis_tready`` both 1) no longer counts
 from cycle *n* + 1 on, so a read arriving in cycle *n* + 1 sees ``empty`` 1 if
 no other result waits and ``drained`` is 1. While a result is held on
