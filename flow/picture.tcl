@@ -33,5 +33,23 @@ gui::show {
         select -type Inst -name DECAP_* -highlight 1
         select -type Inst -name *u_revision_bit* -highlight 2
     }
-    save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+
+    # With PICTURE_NETS set, the other signal wires are hidden, and those
+    # nets and the cells named by PICTURE_CELLS are drawn in the first two
+    # highlight colours over PICTURE_AREA (x1 y1 x2 y2 in um).
+    if {[info exists ::env(PICTURE_NETS)]} {
+        gui::set_display_controls "Nets/Signal" visible false
+        gui::set_display_controls "Nets/Clock" visible false
+        foreach name $::env(PICTURE_NETS) {
+            select -type Net -name $name -highlight 0
+        }
+        foreach name $::env(PICTURE_CELLS) {
+            select -type Inst -name $name -highlight 1
+        }
+    }
+    if {[info exists ::env(PICTURE_AREA)]} {
+        save_image -area $::env(PICTURE_AREA) -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+    } else {
+        save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+    }
 } false

@@ -13,7 +13,7 @@ Each run is named by level and number (T for the tile, S for the scorer top, I
 for an IR check of the top alone, F for a flat run across both levels, C for
 the project's own checks, R for make signoff from a clean clone, B for the
 testbench under the sign-off command, E for the routed ECO stage, H for make
-handoff). Slack is at SS for setup and at FF for hold, in ps, with clocks
+handoff, M for the fix in metal). Slack is at SS for setup and at FF for hold, in ps, with clocks
 still ideal before the clock tree. Area is the placed cell and macro area. A
 dash means the stage did not produce the figure. For T1 only the utilization
 of the core was kept.
@@ -107,6 +107,19 @@ of the core was kept.
          --release and make         both levels under the
          handoff, clean clone of    release bars, checks
          47b0a45                    and hand-off pass
+   M1    fix in metal, changed      routing session, M5    \-      \-     \-      \-        \-     \-
+         nets on M2 to M4           wire of 2 nets lost
+   M2    changed nets on M2 to M7   routing session, new   \-      \-     \-      \-        \-     \-
+                                    wire on M5 to M7
+   M3    M5 wire held as the net's  routing session, M5    \-      \-     \-      \-        5      \-
+         own special wire           wire left floating
+   M4    kept wire held, taps for   splice, 12 wiring      \-      \-     \-      \-        0      \-
+         the new pins               faults
+   M5    taps at ends, pruning,     splice clean, session  \-      \-     \-      \-        0      \-
+         patches, overlaps cut      marks at freed pins
+   M6    detached pins' wire out    sign-off subsets,      +9.8    0      +7.0    0         0      2,484
+         of the session             PASS (frozen: 0
+                                    changes on M5 to M9)
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -137,6 +150,9 @@ runs together.
    B7    grouped model in the back pressure and      8 of 8      20.5,     36.99
          reset runs, quick pclk between reset                    19.5
          steps, ``REVISION`` checks; 513.6 us
+   B8    ``STATUS.empty`` and ``REVISION`` 1.1.1     8 of 8      21.7,     36.99
+         checks, held results, the sweep of the                  16.2
+         cycle after a transfer; 520.9 us
    ====  ==========================================  ==========  ========  ==================
 
 Hold is not repaired before the clock tree, so the negative hold figures of
