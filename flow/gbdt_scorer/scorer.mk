@@ -231,6 +231,8 @@ $(SCORER_DIR)/final.gds: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.odb
 bump-map: $(SCORER_DIR)/final.def
 	$(PYTHON) scripts/bump_map.py --def $(SCORER_DIR)/final.def --out signoff/gbdt_scorer.bumps.toml
 
-# Sign-off times the tiles at TT too, whose view no layout step needs.
-signoff-top: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds bump-map views-tile
+# Sign-off times the tiles at TT too, whose view no layout step needs, and
+# compares the layout with the new synthesis, which the fix in metal does
+# not read.
+signoff-top: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds $(SCORER_DIR)/synth.v bump-map views-tile
 	$(SIGNOFF) run signoff/gbdt_scorer.toml $(SIGNOFF_FLAGS) --out build/signoff/top_full
