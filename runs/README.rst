@@ -120,6 +120,10 @@ of the core was kept.
    M6    detached pins' wire out    sign-off subsets,      +9.8    0      +7.0    0         0      2,484
          of the session             PASS (frozen: 0
                                     changes on M5 to M9)
+   R5    release 1.2: make signoff  sign-off, PASS at      +9.8    0      +7.0    0         0      2,484
+         --release and make         both levels under the
+         handoff, clean clone of    release bars, checks
+         9060ba4                    and hand-off pass
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
