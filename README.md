@@ -138,8 +138,8 @@ It runs the sign-off command's lock, design, bench and coverage checks at both
 levels and its mutant check at the top, synthesis and placement of the tile with
 its stage checks in both modes, the floorplan and scan check, equivalence of
 the placed tile netlist with the RTL, early sign-off at both levels, the
-broadcast latency trace and the four-state reset simulation. It took about
-11 minutes on 15 cores at the last landing.
+broadcast latency trace and the four-state reset simulation. It took 10.7
+minutes on 15 cores at the last landing (commit 9060ba4).
 
 Other targets:
 
@@ -149,7 +149,7 @@ Other targets:
 | `make place-top` | top through placement on the tile views (a new layout of the current netlist, which no release since 1.1 uses) |
 | `make check-floorplan-tile` | placed tile held to its floorplan and scan targets |
 | `make model` | the two Murphi models of the miss queue protocol (outside CI) |
-| `make eco-tile`, `make eco-top` | the ECO stage on a level's routed database (part of the flow) |
+| `make eco-tile`, `make eco-top` | the ECO stage on a level's routed database (part of the tile's flow; the top's runs only on a new layout of the top) |
 | `make signoff` | release 1.2: the tile to GDS, the top by the fix in metal on release 1.1's layout, whole sign-off of each, then the project's checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make release-base check-start` | release 1.1 exported from commit 47b0a45 into `build/release_1.1/src` and built there by its own make, and its final DEFs and this build's tile checked against `flow/release_1.1.sha256` |
 | `make cones-top` | the register cones that the new RTL changes, against the netlist of release 1.1 |
