@@ -330,8 +330,8 @@ listed below, with the farthest placed cell from the centre of a group.
    ======  ======  ===========  =========  =============  =====
    Level   Groups  Spare cells  Tie cells  Farthest cell  Run
    ======  ======  ===========  =========  =============  =====
-   Tile    24      288          48         28.3 um        R4
-   Top     24      288          48         32.3 um        R4
+   Tile    24      288          48         28.3 um        R5
+   Top     24      288, 5 used  48         32.3 um        R5
    ======  ======  ===========  =========  =============  =====
 
 A fix takes a spare's inputs off its tie net onto the fix's signals and
