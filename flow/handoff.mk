@@ -204,17 +204,16 @@ check-handoff-lef: $(HANDOFF_WORK)/lef/gbdt_tile.rpt $(HANDOFF_WORK)/lef/gbdt_sc
 	  --out $(HANDOFF_WORK)/lef_gbdt_scorer.txt || status=1; \
 	exit $$status
 
-# A fix in metal keeps the pins, so the top's abstract has the pins and size
-# of release 1.1's, which that release's own make writes in its tree.
-RELEASE_BASE_LEF := $(RELEASE_BASE_TREE)/build/gbdt_scorer/views/gbdt_scorer.lef
+# Each level's abstract keeps the pins and size of release 1.2's, whose pin
+# tables lef_pins.py wrote from that release's abstracts.
+PINS_TILE_1_2   := flow/handoff/gbdt_tile_1_2.pins
+PINS_SCORER_1_2 := flow/handoff/gbdt_scorer_1_2.pins
 
-$(RELEASE_BASE_LEF): $(RELEASE_BASE_TOP)
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_BASE_TREE) NUM_CORES=$(NUM_CORES) \
-	  build/gbdt_scorer/views/gbdt_scorer.lef > $(RELEASE_BASE_DIR)/views.log 2>&1 \
-	  || { tail -20 $(RELEASE_BASE_DIR)/views.log; exit 1; }
-
-check-handoff-pins: $(RELEASE_BASE_LEF) $(SCORER_VIEWS)/gbdt_scorer.lef
-	$(PYTHON) scripts/lef_pins.py --old $(RELEASE_BASE_LEF) --new $(SCORER_VIEWS)/gbdt_scorer.lef
+check-handoff-pins: $(TILE_VIEWS)/gbdt_tile.lef $(SCORER_VIEWS)/gbdt_scorer.lef
+	status=0; \
+	$(PYTHON) scripts/lef_pins.py --old $(PINS_TILE_1_2) --new $(TILE_VIEWS)/gbdt_tile.lef || status=1; \
+	$(PYTHON) scripts/lef_pins.py --old $(PINS_SCORER_1_2) --new $(SCORER_VIEWS)/gbdt_scorer.lef || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Delivered files

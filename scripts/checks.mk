@@ -10,10 +10,10 @@ CHECKS_OUT        ?= build/checks
 CHECKS_LIB_DIR    ?= $(LIB_DIR)
 PYTHON            ?= python3
 
-.PHONY: checks check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum check-spares check-decap
+.PHONY: checks check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum check-spares check-decap check-sram-clocks
 
 # Run with make -k to see every figure when one check fails
-checks: check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum check-spares check-decap
+checks: check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum check-spares check-decap check-sram-clocks
 
 # --------------------------------------------------------------------------
 # Broadcast latency on the synthesized netlists
@@ -38,7 +38,6 @@ check-slvt:
 # Both levels are checked even when the first fails.
 CHECKS_CELL_LEFS     ?= $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 CHECKS_REVISION_BITS ?= 24
-CHECKS_SCORER_FIX    ?= flow/gbdt_scorer/fix_1_2.tcl
 
 check-spares:
 	status=0; \
@@ -46,7 +45,7 @@ check-spares:
 	  --chain $(CHECKS_TILE_DIR)/scan_chain.txt || status=1; \
 	$(PYTHON) scripts/check_spares.py --def $(CHECKS_SCORER_DIR)/final.def $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef)) \
 	  --chain $(CHECKS_SCORER_DIR)/scan_chain_8.txt --chain $(CHECKS_SCORER_DIR)/scan_chain_9.txt \
-	  --revision-pairs $(CHECKS_REVISION_BITS) --used $(CHECKS_SCORER_FIX) || status=1; \
+	  --revision-pairs $(CHECKS_REVISION_BITS) || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -66,6 +65,15 @@ check-scan:
 	  --chain 8=$(CHECKS_SCORER_DIR)/scan_chain_8.txt --chain 9=$(CHECKS_SCORER_DIR)/scan_chain_9.txt \
 	  --tile-netlist $(CHECKS_TILE_DIR)/final.v --tile-chain $(CHECKS_TILE_DIR)/scan_chain.txt \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --threads 4 --out $(CHECKS_OUT)/scan_shift/top
+
+# --------------------------------------------------------------------------
+# SRAM clock edges of one tile over the workload run
+# --------------------------------------------------------------------------
+# Every macro clock pin of the first tile must rise in exactly the cycles in
+# which its macro samples an access.
+check-sram-clocks:
+	$(PYTHON) tools/sram_clocks.py --tile-netlist $(CHECKS_TILE_DIR)/final.v \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --threads 4 --out $(CHECKS_OUT)/sram_clocks
 
 # --------------------------------------------------------------------------
 # IR drop of both levels, from their whole sign-off runs

@@ -13,6 +13,8 @@ def read_pins(path):
         text = open(path).read()
     except OSError as error:
         sys.exit("lef_pins: cannot read %s (%s)" % (path, error))
+    if text.startswith(TABLE_HEAD):
+        return read_table(path, text)
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M)
     pins = {}
     for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
@@ -22,11 +24,54 @@ def read_pins(path):
     return size.groups(), pins
 
 
+# A pin table keeps an earlier release's abstract in the repository: its
+# size and each pin's shapes as one line, in the form that the comparison
+# reads.
+TABLE_HEAD = "# lef_pins table"
+
+
+def read_table(path, text):
+    size = None
+    pins = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split(" ", 2)
+        if fields[0] == "SIZE" and len(fields) == 3 and size is None:
+            size = tuple(fields[1:])
+        elif fields[0] == "PIN" and len(fields) == 3 and fields[1] not in pins:
+            pins[fields[1]] = fields[2]
+        else:
+            sys.exit("lef_pins: %s line %d cannot be read" % (path, number))
+    if not size or not pins:
+        sys.exit("lef_pins: %s has no SIZE or no PIN" % path)
+    return size, pins
+
+
+def write_table(path, source, note, size, pins):
+    with open(path, "w") as table:
+        table.write("%s, written by scripts/lef_pins.py --write; do not edit\n" % TABLE_HEAD)
+        table.write("# from %s\n" % note)
+        table.write("SIZE %s %s\n" % size)
+        for name in sorted(pins):
+            table.write("PIN %s %s\n" % (name, pins[name]))
+    print("lef_pins: %d pins and the size of %s written to %s" % (len(pins), source, path))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the pins and size of two abstracts.")
-    parser.add_argument("--old", required=True, help="abstract of the earlier release")
+    parser.add_argument("--old", help="abstract or pin table of the earlier release")
     parser.add_argument("--new", required=True, help="abstract of this build")
+    parser.add_argument("--write", help="write the pin table of --new to this file, and compare nothing")
+    parser.add_argument("--note", default="", help="what the table was written from, for its header")
     args = parser.parse_args()
+
+    if args.write:
+        new_size, new_pins = read_pins(args.new)
+        write_table(args.write, args.new, args.note or args.new, new_size, new_pins)
+        return 0
+    if not args.old:
+        parser.error("--old is needed for a comparison")
 
     old_size, old_pins = read_pins(args.old)
     new_size, new_pins = read_pins(args.new)

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. decap.tcl]
 
 set ::clock_tree_built 1
-load_stage $::env(FINISH_FROM) $::env(SDC_FILE)
+load_stage eco $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------

@@ -119,88 +119,7 @@ $(SCORER_DIR)/eco.odb: $(SCORER_DIR)/route.odb $(SCORER_FLOW)/eco.tcl flow/eco.t
 	grep -h "^eco:" $(SCORER_DIR)/logs/eco.log
 	cat $(SCORER_DIR)/reports/eco_after.rpt
 
-# --------------------------------------------------------------------------
-# Release 1.2: fix in metal alone on the release 1.1 top
-# --------------------------------------------------------------------------
-# The stages above lay out the current netlist anew, which a release that
-# keeps its base layers does not do. The top of release 1.2 starts from the
-# final DEF of release 1.1, rebuilt by that release's own flow in a tree
-# exported from the project's history and checked against its SHA-256 sums.
-# The tile of this build must match the same sums.
-RELEASE_BASE_COMMIT := 47b0a454351f7005b1ec6aef5c7960fc4de24fa1
-RELEASE_BASE_SUMS   := flow/release_1.1.sha256
-RELEASE_BASE_DIR    := build/release_1.1
-RELEASE_BASE_TREE   := $(RELEASE_BASE_DIR)/src
-RELEASE_BASE_TOP    := $(RELEASE_BASE_TREE)/build/gbdt_scorer/final.def
-RELEASE_BASE_TILE   := $(RELEASE_BASE_TREE)/build/gbdt_tile/final.def
-SCORER_FIX          := $(SCORER_FLOW)/fix_1_2.tcl
-
-.PHONY: release-base check-start metal-top
-release-base: $(RELEASE_BASE_TOP)
-metal-top:    $(SCORER_DIR)/metal.odb
-
-$(RELEASE_BASE_TREE)/.commit:
-	$(PYTHON) scripts/release_start.py export --commit $(RELEASE_BASE_COMMIT) --out $(RELEASE_BASE_TREE)
-
-# The release's own make runs with none of this make's flags or variables.
-$(RELEASE_BASE_TOP) $(RELEASE_BASE_TILE) &: $(RELEASE_BASE_TREE)/.commit
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_BASE_TREE) NUM_CORES=$(NUM_CORES) \
-	  build/gbdt_tile/final.def build/gbdt_scorer/final.def > $(RELEASE_BASE_DIR)/build.log 2>&1 \
-	  || { tail -20 $(RELEASE_BASE_DIR)/build.log; exit 1; }
-
-check-start: $(RELEASE_BASE_TOP) $(RELEASE_BASE_TILE) $(TILE_DIR)/final.def
-	$(PYTHON) scripts/release_start.py check --sums $(RELEASE_BASE_SUMS) \
-	  --def gbdt_scorer=$(RELEASE_BASE_TOP) --def gbdt_tile=$(RELEASE_BASE_TILE) --def gbdt_tile=$(TILE_DIR)/final.def
-
-# The registers whose cones the new RTL changes, against the netlist of the
-# start; any other change fails.
-CONE_LIBS := $(SYNTH_LIBS) $(SCORER_TILE_SS)
-
-.PHONY: cones-top
-cones-top: $(RELEASE_BASE_TOP) $(SCORER_DIR)/synth.v
-	$(PYTHON) scripts/cone_diff.py --old $(RELEASE_BASE_TREE)/build/gbdt_scorer/final.v --new $(SCORER_DIR)/synth.v \
-	  --top gbdt_scorer $(foreach lib,$(CONE_LIBS),--lib $(lib)) --macro gbdt_tile --skip-port 'scan_out' \
-	  --skip-cell 'spare_*' --expect 'register u_apb_bridge.response_rdata[1]$$_DFFE_PP_/D' \
-	  --expect 'register u_apb_slave.apb_prdata[0]$$_DFFE_PP_/D'
-
-# The patch edits the netlist of the start. Wire of the changed nets is cut
-# back at the pins they lost, the changed nets are routed in a session that
-# holds every other net, and their new wire is spliced into the start.
-METAL_STAGES := $(SCORER_DIR)/metal_patch.def $(SCORER_DIR)/metal_route.def $(SCORER_DIR)/metal.odb
-METAL_TECH   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-$(METAL_STAGES): export TILE_LEF       := $(abspath $(SCORER_TILE_LEF))
-$(METAL_STAGES): export TILE_LIB_SS    := $(abspath $(SCORER_TILE_SS))
-$(METAL_STAGES): export TILE_LIB_FF    := $(abspath $(SCORER_TILE_FF))
-$(METAL_STAGES): export START_DEF      := $(abspath $(RELEASE_BASE_TOP))
-$(METAL_STAGES): export FIX_SCRIPT     := $(abspath $(SCORER_FIX))
-$(METAL_STAGES): export FIX_LOG        := $(abspath $(SCORER_DIR))/metal_patch.log
-$(METAL_STAGES): export CUT_DEF        := $(abspath $(SCORER_DIR))/metal_cut.def
-$(METAL_STAGES): export TAPS           := $(abspath $(SCORER_DIR))/metal_taps.tcl
-$(METAL_STAGES): export SPLICE_DEF     := $(abspath $(SCORER_DIR))/metal_splice.def
-$(METAL_STAGES): export SHIFT_SDC_FILE := $(abspath $(SCORER_SHIFT_SDC))
-$(METAL_STAGES): export WIRING_CHECK   := $(abspath tools/wiring_check.tcl)
-
-$(SCORER_DIR)/metal_patch.def: $(RELEASE_BASE_TOP) $(TILE_DIR)/final.def $(SCORER_FIX) flow/metal.tcl \
-                               $(SCORER_FLOW)/metal_patch.tcl scripts/metal_wires.py $(SCORER_SETTINGS) \
-                               $(SCORER_TILE_LEF) $(SCORER_TILE_FF)
-	$(MAKE) check-start
-	$(call layout,$(SCORER_FLOW)/metal_patch.tcl,$(SCORER_DIR),metal_patch,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
-	grep -h "^metal_patch:" $(SCORER_DIR)/logs/metal_patch.log
-	$(PYTHON) scripts/metal_wires.py cut --def $@ --log $(SCORER_DIR)/metal_patch.log --tech $(METAL_TECH) \
-	  --taps $(SCORER_DIR)/metal_taps.tcl --out $(SCORER_DIR)/metal_cut.def
-
-$(SCORER_DIR)/metal_route.def: $(SCORER_DIR)/metal_patch.def $(SCORER_FLOW)/metal_route.tcl
-	$(call layout,$(SCORER_FLOW)/metal_route.tcl,$(SCORER_DIR),metal_route,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
-	$(PYTHON) scripts/metal_wires.py splice --def $(SCORER_DIR)/metal_cut.def --routed $@ \
-	  --log $(SCORER_DIR)/metal_patch.log --tech $(METAL_TECH) --out $(SCORER_DIR)/metal_splice.def
-
-$(SCORER_DIR)/metal.odb: $(SCORER_DIR)/metal_route.def $(SCORER_FLOW)/metal_save.tcl flow/eco.tcl $(SCORER_SHIFT_SDC) \
-                         tools/wiring_check.tcl
-	$(call layout,$(SCORER_FLOW)/metal_save.tcl,$(SCORER_DIR),metal_save,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
-	cat $(SCORER_DIR)/reports/metal_timing.rpt
-
-$(SCORER_DIR)/final.odb: export FINISH_FROM := metal
-$(SCORER_DIR)/final.odb: $(SCORER_DIR)/metal.odb $(SCORER_FLOW)/finish.tcl flow/decap.tcl $(SCORER_SETTINGS)
+$(SCORER_DIR)/final.odb: $(SCORER_DIR)/eco.odb $(SCORER_FLOW)/finish.tcl flow/decap.tcl $(SCORER_SETTINGS)
 	$(call layout,$(SCORER_FLOW)/finish.tcl,$(SCORER_DIR),finish,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
 	cat $(SCORER_DIR)/reports/final_summary.rpt $(SCORER_DIR)/reports/final_decap.rpt
 
@@ -231,8 +150,6 @@ $(SCORER_DIR)/final.gds: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.odb
 bump-map: $(SCORER_DIR)/final.def
 	$(PYTHON) scripts/bump_map.py --def $(SCORER_DIR)/final.def --out signoff/gbdt_scorer.bumps.toml
 
-# Sign-off times the tiles at TT too, whose view no layout step needs, and
-# compares the layout with the new synthesis, which the fix in metal does
-# not read.
-signoff-top: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds $(SCORER_DIR)/synth.v bump-map views-tile
+# Sign-off times the tiles at TT too, whose view no layout step needs.
+signoff-top: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds bump-map views-tile
 	$(SIGNOFF) run signoff/gbdt_scorer.toml $(SIGNOFF_FLAGS) --out build/signoff/top_full
