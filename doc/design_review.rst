@@ -24,7 +24,10 @@ cells, decap and the ``REVISION`` register) by a reader who had no part in
 it, and rows H3 and H4 from the review of release 1.0 as a hand-off. Rows E1
 to E8 come from a reading of the plan of release 1.2 (the fix in metal alone
 on the top of release 1.1, *Rotala-GBDT scorer: specification*, section 4.4)
-by a reader who had no part in it, before the patch was laid out.
+by a reader who had no part in it, before the patch was laid out. Rows G1
+to G8 come from a reading of the plan of release 1.3 (a clock gate on each
+SRAM clock pin of the tile, section 5.4 of *Rotala-GBDT scorer:
+specification*) by a reader who had no part in it, before the RTL changed.
 
 The testbench runs named in the last column are those of the top-level
 testbench (``+test=NAME``). The reset simulation and the broadcast latency
@@ -147,4 +150,32 @@ The findings, their fixes and the checks that cover them are listed below.
                    ``_03734_`` also drives the ``m_axis_tvalid`` port                                                                        ps hold at worst (run R5)
    E8    minor     The specification still gives one RTL change after the      Both written                                                  specification sections 4.4 and 9.4
                    freeze, and no fallback if M5 cannot be held
+   G1    major     Each ICGx1 drives a 25 fF SRAM clock pin with no buffer:    The nine SRAM gates are ICGx4 cells behind a wrapper of       sign-off electrical, slack and clocks at the
+                   357 ps slew at SS against the 320 ps limit, and the macro   their own (gbdt_sram_clock_gate), placed beside the pin,      tile (run T12)
+                   clock 184 ps after the gate's CLK (85 ps through today's    with no buffer after them
+                   BUFx4), which takes shift hold into u_store_a wen_in to
+                   about -31 ps at FF
+   G2    major     At the measured duties the macros alone draw 35.7 mW on     Power measured on the sustained stream at both levels;        sign-off power at both levels (runs P1, T12,
+                   the stream, which leaves 4.3 mW for 5.75 mW of logic and    further cuts taken from the power report of the gated tile,   S9)
+                   clock, so neither 40.0 mW a tile nor 330 mW at the top can  and a target still missed after three attempts listed as
+                   be met by the gates alone                                   pending with its figure and cause
+   G3    minor     The plan's 25.86 mW of clock-pin energy includes 0.15 mW    Figures restated in the specification, section 7.1            release 1.2's power over the stream (run P1)
+                   of switching on the macro outputs (the nine pins draw
+                   25.67 mW), and the top's own logic is 8.8 mW, not 8.5
+   G4    minor     By the field rule of the interface, new base layers raise   None to the value: REVISION gives the release, and release    REVISION reads in every bench run and in
+                   minor by one, so 1.1.1 would become 1.2.0 and not 1.3.0     number 1.2 went to the fix in metal, so minor steps from 1    gate simulation (params.hex from the model)
+                                                                               to 3. The interface, section 5.5, says so
+   G5    minor     A check that counted accesses only at gated edges would     The check counts each access at every ungated clk edge and    check-sram-clocks on the gated netlist, and
+                   pass with a gate held shut, and a lost read now returns     each pin's edges separately, cycle by cycle; the hidden lost  on copies with one enable tied high and tied
+                   the previous word, which two steps that share a store word  read is listed as a weakness of the bench                     low (run C3)
+                   hide from the testbench
+   G6    minor     The power targets stand as goals in each level's            None: the release asks for them there. The specification,     sign-off goals (runs T12, S9)
+                   configuration, where the project could change them without  section 7.1, and the README state both figures
+                   the lock comparison seeing it
+   G7    minor     The plan updates no document: the specification still       Specification sections 5.2, 5.4, 7.1 and 9.4, the             the documents against run R6
+                   lists six gates, and its power section and the README       interface's revision table, the README and this record
+                   still give release 1.2's figures                            updated
+   G8    note      An access can still pass at the edge after rst_n falls,     The gate's enable is the macro's own enable, so the edge and  check-sram-clocks over the whole workload
+                   since the lanes' valid bits clear one edge later, so 'no    the access agree there too; that, not an idle reset, is why   run, reset included (run C3)
+                   access in reset' is not exact                               the gate stays shut in reset
    ====  ========  ==========================================================  ============================================================  ============================================
