@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/gbdt_pkg.sv",
     "rtl/common/gbdt_clock_gate.sv",
+    "rtl/common/gbdt_sram_clock_gate.sv",
     "rtl/common/gbdt_node_ram.sv",
     "rtl/common/gbdt_leaf_ram.sv",
     "rtl/common/gbdt_feature_store.sv",

@@ -22,8 +22,8 @@ LEAVES = 2 ** DEPTH
 
 # REVISION register fields
 REVISION_MAJOR = 1
-REVISION_MINOR = 1
-REVISION_METAL_FIX = 1
+REVISION_MINOR = 3
+REVISION_METAL_FIX = 0
 
 
 # --------------------------------------------------------------------------

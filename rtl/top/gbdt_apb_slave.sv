@@ -27,9 +27,8 @@ module gbdt_apb_slave (
   localparam logic [9:0]  ID_ADDRESS       = 10'h000;
   localparam logic [9:0]  REVISION_ADDRESS = 10'h006;
 
-  // Major, minor and metal fix. Release 1.2 is the first metal fix of 1.1:
-  // bit 0 moved from the low to the high tie cell of its pair.
-  localparam logic [23:0] REVISION_VALUE = {8'd1, 8'd1, 8'd1};
+  // Major, minor and metal fix: release 1.3, new base layers
+  localparam logic [23:0] REVISION_VALUE = {8'd1, 8'd3, 8'd0};
 
   typedef enum logic [1:0] {
     IDLE,

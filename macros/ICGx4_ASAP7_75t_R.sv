@@ -1,0 +1,23 @@
+// ==========================================================================
+// ICGx4_ASAP7_75t_R.sv  Simulation model of the integrated clock gate
+// ==========================================================================
+
+module ICGx4_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // Latch transparent while CLK is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
