@@ -73,10 +73,17 @@ check_antennas
 # --------------------------------------------------------------------------
 # Repair on extracted wires
 # --------------------------------------------------------------------------
+# Setup and hold are repaired on extracted wires, and the changed nets are
+# routed again.
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -setup_margin 0 -hold_margin 5 -skip_design \
-    -extract_args $extract_args -route_args $route_args \
-    -repair_args {-skip_pin_swap}
+extract_parasitics -for_timing {*}$extract_args
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -hold -hold_margin 5 -skip_pin_swap
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion_routed.rpt
+detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
 
 # Hold repair leaves some fabric inputs with 15 to 20 ps of hold in hand
 # and next to no setup, because its delay cells come in coarse steps. On

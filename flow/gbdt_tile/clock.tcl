@@ -11,24 +11,30 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # --------------------------------------------------------------------------
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the flops. Their clock pins leave the clock net here and go
+# The tree builder would put the SRAMs' clock gates on a tree of their own,
+# clocked well before the flops. The gates leave the clock net here and go
 # onto the leaf net of the nearest ungated flop once the tree stands.
 set clock_net [[$block findBTerm clk] getNet]
-set sram_pins {}
+set sram_gates [sram_clock_gates]
+set gate_pins {}
+foreach {gate iterm} $sram_gates {
+    set pin [$gate findITerm CLK]
+    if {[$pin getNet] ne $clock_net} {
+        error "[$gate getName]/CLK is not on the clock net"
+    }
+    lappend gate_pins $pin
+    [$iterm getNet] setSigType CLOCK
+}
 set ungated_flops {}
 foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        lappend sram_pins $iterm
-    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend ungated_flops $inst
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ungated_flops [$iterm getInst]
     }
 }
-foreach iterm $sram_pins { $iterm disconnect }
-puts "clock: [llength $sram_pins] SRAM clock pins held off the tree, [llength $ungated_flops] ungated flops"
+foreach pin $gate_pins { $pin disconnect }
+puts "clock: [llength $gate_pins] SRAM clock gates held off the tree, [llength $ungated_flops] ungated flops"
 
 # --------------------------------------------------------------------------
 # Tree
@@ -51,19 +57,20 @@ clock_tree_synthesis \
 # --------------------------------------------------------------------------
 # SRAMs on the register tree
 # --------------------------------------------------------------------------
-# Each SRAM clock pin gets a buffer of its own beside it, driven from the
-# net that feeds the leaf buffer of the nearest ungated flop, so the SRAM is
-# clocked with that flop and no leaf net carries a long wire. A register
-# file's two clock pins lie far apart on its edge, so they are not shared.
+# Each SRAM clock gate, beside its macro's pin, is driven from the net that
+# feeds the leaf buffer of the nearest ungated flop, so the SRAM is clocked
+# with that flop and no leaf net carries a long wire. A register file's two
+# clock pins lie far apart on its edge, so their gates are not shared.
 proc distance {x y inst} {
     set box [$inst getBBox]
     expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set index 0
-foreach iterm $sram_pins {
-    lassign [$iterm getAvgXY] found x y
+foreach pin $gate_pins {
+    set gate [$pin getInst]
+    set box  [$gate getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest ""
     set best 1e12
     foreach flop $ungated_flops {
@@ -75,19 +82,9 @@ foreach iterm $sram_pins {
     }
     set leaf_driver [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
     set branch [[$leaf_driver findITerm A] getNet]
-
-    set name   "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
-    set net    [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $branch
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "clock: %s on %s beside %s, nearest flop %.1f um" $name [$branch getName] \
+    $pin connect $branch
+    puts [format "clock: %s on %s beside %s, nearest flop %.1f um" [$gate getName] [$branch getName] \
         [$leaf_driver getName] [expr {$best / 1000.0}]]
-    incr index
 }
 global_connect
 detailed_placement

@@ -10,6 +10,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [get_nets scan_si_tie]
 
 # --------------------------------------------------------------------------
+# SRAM clock gates
+# --------------------------------------------------------------------------
+# Each gate goes beside its macro's clock pin, outside the macro on the
+# pin's side, so that the gated net is a stub. Legalization takes it to the
+# nearest free site, and it is locked there for the rest of the flow.
+set sram_gates [sram_clock_gates]
+foreach {gate iterm} $sram_gates {
+    lassign [$iterm getAvgXY] found x y
+    set macro_box [[$iterm getInst] getBBox]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {$x - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+}
+
+# --------------------------------------------------------------------------
 # Spare cells
 # --------------------------------------------------------------------------
 # The lattice keeps every row within 32 um of a group, which leaves 8 um of
@@ -48,6 +65,14 @@ global_connect
 # Legalize
 # --------------------------------------------------------------------------
 detailed_placement
+foreach {gate iterm} $sram_gates {
+    $gate setPlacementStatus LOCKED
+    lassign [$iterm getAvgXY] found x y
+    set box [$gate getBBox]
+    set gap [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    puts [format "place: %s beside %s/%s, %.1f um" [$gate getName] [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [expr {$gap / 1000.0}]]
+}
 check_placement -verbose
 report_spare_groups $::env(REPORTS_DIR)/place_spares.rpt
 

@@ -99,3 +99,32 @@ set decap_target    20300
 # RVT cells and their fF at TT, 0.70 V, from scripts/decap_capacitance.py
 set decap_cells     {DECAPx10_ASAP7_75t_R 3.956 DECAPx6_ASAP7_75t_R 2.374 DECAPx4_ASAP7_75t_R 1.582
                      DECAPx2_ASAP7_75t_R 0.791 DECAPx1_ASAP7_75t_R 0.396}
+
+# --------------------------------------------------------------------------
+# SRAM clock gates
+# --------------------------------------------------------------------------
+# Every SRAM clock pin is driven by a clock gate of its own. Returns the
+# pairs of gate instance and macro clock pin, and stops on a pin that is
+# driven otherwise.
+set sram_clock_pins 9
+
+proc sram_clock_gates {} {
+    global macros sram_clock_pins
+    set pairs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $macros} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+            set net [$iterm getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+            }
+            lappend pairs [$driver getInst] $iterm
+        }
+    }
+    if {[llength $pairs] != 2 * $sram_clock_pins} {
+        error "found [expr {[llength $pairs] / 2}] SRAM clock pins, expected $sram_clock_pins"
+    }
+    return $pairs
+}
