@@ -11,14 +11,6 @@ synth = "build/gbdt_scorer/synth.v"
 def   = "build/gbdt_scorer/final.def"
 gds   = "build/gbdt_scorer/final.gds"
 
-# Release 1.2 is a fix in metal alone on the final layout of release 1.1,
-# rebuilt from its commit. Only wires and vias below M5 may change.
-[frozen]
-start  = "build/release_1.1/src/build/gbdt_scorer/final.def"
-keep   = ["base_layers", "pins", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 1.2 changes the top in metal below M5 alone (specification, section 4.4)"
-
 # --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
@@ -187,3 +179,9 @@ load_ff   = 10
 workload = "test=workload +pclk_ns=10.0"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# Release 1.3 target at TT on the sustained workload (specification,
+# section 7.1). Each tile counts as its own run's figure.
+[[goal]]
+figure = "power_mw"
+max    = 330.0

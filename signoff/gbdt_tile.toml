@@ -96,3 +96,18 @@ input_pct  = [0, 40]
 output_pct = [0, 40]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 15
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+# Over the sustained stream alone, as at the top: the workload run spends
+# most of its time loading the model, with no document in flight.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# Release 1.3 target at TT on the sustained workload (specification,
+# section 7.1)
+[[goal]]
+figure = "power_mw"
+max    = 40.0
