@@ -5,6 +5,7 @@
 module gbdt_load_port (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   input  logic                             load_valid,
   input  logic                             load_write,
@@ -56,11 +57,24 @@ module gbdt_load_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    port_write <= load_write;
-    port_space <= load_space;
-    port_address <= load_addr;
-    port_data <= load_wdata;
+  // The port fields load only with a transfer, on a clock of their own
+  logic port_clk;
+
+  gbdt_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (load_valid),
+    .force_open (1'b0),
+    .scan_en    (scan_en),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (load_valid) begin
+      port_write <= load_write;
+      port_space <= load_space;
+      port_address <= load_addr;
+      port_data <= load_wdata;
+    end
   end
 
   // Unused record bits are written as zero
@@ -94,13 +108,29 @@ module gbdt_load_port (
       read_valid <= 1'b0;
     end
     else begin
-      read_valid <= port_valid & ~port_write;
+      read_valid <= read_start;
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_space <= port_space;
-    read_hot <= hot_read_data;
+  // The read-back fields load only with a read, on a clock of their own
+  logic read_start;
+  logic read_clk;
+
+  assign read_start = port_valid & ~port_write;
+
+  gbdt_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_start),
+    .force_open (1'b0),
+    .scan_en    (scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (read_start) begin
+      read_space <= port_space;
+      read_hot <= hot_read_data;
+    end
   end
 
   // Bank mux selected by the registered grants
@@ -129,7 +159,17 @@ module gbdt_load_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic rdata_clk;
+
+  gbdt_clock_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (read_valid),
+    .force_open (1'b0),
+    .scan_en    (scan_en),
+    .gated_clk  (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (read_valid) begin
       load_rdata <= read_word;
     end

@@ -7,6 +7,7 @@ module gbdt_miss_queue #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      push_first,
   input  logic [$clog2(TREES)-1:0]  first_tree,
@@ -43,6 +44,18 @@ module gbdt_miss_queue #(
     end
   end
 
+  // The entries change only with a push or a pop, so they take a clock of
+  // their own that runs only then
+  logic entry_clk;
+
+  gbdt_clock_gate u_entry_gate (
+    .clk        (clk),
+    .enable     (push_first | push_second | pop),
+    .force_open (1'b0),
+    .scan_en    (scan_en),
+    .gated_clk  (entry_clk)
+  );
+
   for (genvar index = 0; index < TREES; index++) begin : g_entry
     logic [TREE_W-1:0] shifted;
 
@@ -53,7 +66,7 @@ module gbdt_miss_queue #(
       assign shifted = entry[index];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge entry_clk) begin
       if (push_first && kept == COUNT_W'(index)) begin
         entry[index] <= first_tree;
       end

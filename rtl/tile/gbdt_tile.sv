@@ -190,6 +190,7 @@ module gbdt_tile #(
   ) u_lane_a (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .document_written   (document_written[0]),
     .document_slot      (document_slot),
     .tree_slot          (tree_slot[0]),
@@ -220,6 +221,7 @@ module gbdt_tile #(
   ) u_lane_b (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .document_written   (document_written[1]),
     .document_slot      (document_slot),
     .tree_slot          (tree_slot[1]),
@@ -353,6 +355,7 @@ module gbdt_tile #(
   gbdt_load_port u_load_port (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .load_valid      (load_valid),
     .load_write      (load_write),
     .load_space      (load_space),

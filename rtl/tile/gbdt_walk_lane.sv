@@ -7,6 +7,7 @@ module gbdt_walk_lane #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      document_written,
   input  logic                      document_slot,
@@ -41,6 +42,9 @@ module gbdt_walk_lane #(
 
   localparam int TREE_W = $clog2(TREES);
 
+  // Trees that share one clock gate on their level and address registers
+  localparam int RECORD_GROUP = 4;
+
   localparam int FEATURE_LSB   = gbdt_pkg::REC_FEATURE_LSB;
   localparam int THRESHOLD_LSB = gbdt_pkg::REC_THRESHOLD_LSB;
   localparam int FLAG_BIT      = gbdt_pkg::REC_FLAG_BIT;
@@ -63,6 +67,8 @@ module gbdt_walk_lane #(
   logic [TREES-1:0][2:0]   tree_state;
   logic [TREES-1:0][1:0]   tree_level;
   logic [TREES-1:0][9:0]   tree_address;
+  logic [TREES-1:0]        record_load;
+  logic [TREES/RECORD_GROUP-1:0] record_clk;
   logic [1:0][TREES-1:0]   pending;
   logic [1:0]              document_present;
   logic [1:0][31:0]        accumulator;
@@ -395,7 +401,9 @@ module gbdt_walk_lane #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    assign record_load[tree] = (tree_state[tree] == TREE_HOT) | resolved;
+
+    always_ff @(posedge record_clk[tree / RECORD_GROUP]) begin
       if (tree_state[tree] == TREE_HOT) begin
         tree_level[tree] <= 2'd0;
         tree_address[tree] <= entry_address[tree];
@@ -405,6 +413,18 @@ module gbdt_walk_lane #(
         tree_address[tree] <= next_address;
       end
     end
+  end
+
+  // Each group of four trees' level and address registers takes a clock
+  // that runs only when one of them loads
+  for (genvar group = 0; group < TREES / RECORD_GROUP; group++) begin : g_record_gate
+    gbdt_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (|record_load[group * RECORD_GROUP +: RECORD_GROUP]),
+      .force_open (1'b0),
+      .scan_en    (scan_en),
+      .gated_clk  (record_clk[group])
+    );
   end
 
   // --------------------------------------------------------------------------
@@ -426,7 +446,6 @@ module gbdt_walk_lane #(
       if (!rst_n) begin
         document_present[slot] <= 1'b0;
         pending[slot] <= '0;
-        accumulator[slot] <= '0;
       end
       else begin
         if (written) begin
@@ -439,11 +458,31 @@ module gbdt_walk_lane #(
 
         if (released) begin
           document_present[slot] <= 1'b0;
-          accumulator[slot] <= '0;
         end
-        else if (added) begin
-          accumulator[slot] <= go_right ? right_sum : left_sum;
-        end
+      end
+    end
+
+    // The sum loads only when a leaf is added or the score leaves, on a
+    // clock of its own that stays open in reset
+    logic sum_clk;
+
+    gbdt_clock_gate u_sum_gate (
+      .clk        (clk),
+      .enable     (released | added),
+      .force_open (~rst_n),
+      .scan_en    (scan_en),
+      .gated_clk  (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      if (!rst_n) begin
+        accumulator[slot] <= '0;
+      end
+      else if (released) begin
+        accumulator[slot] <= '0;
+      end
+      else if (added) begin
+        accumulator[slot] <= go_right ? right_sum : left_sum;
       end
     end
 
@@ -463,6 +502,7 @@ module gbdt_walk_lane #(
   ) u_miss_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push_first  (leaf_lost),
     .first_tree  (s3_tree),
     .push_second (node_lost),
