@@ -75,6 +75,23 @@ check-sram-clocks:
 	$(PYTHON) tools/sram_clocks.py --tile-netlist $(CHECKS_TILE_DIR)/final.v \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --threads 4 --out $(CHECKS_OUT)/sram_clocks
 
+# The same check on copies of the netlist with the leaf bank gate's enable
+# tied open and tied shut, each of which must fail it. Run by hand.
+CHECKS_BAD_GATE ?= u_leaf_ram.u_clock_gate.u_icg
+
+.PHONY: check-sram-clocks-faults
+check-sram-clocks-faults:
+	status=0; \
+	for value in 1 0; do \
+	  $(PYTHON) scripts/tie_gate_enable.py --netlist $(CHECKS_TILE_DIR)/final.v --gate $(CHECKS_BAD_GATE) \
+	    --value $$value --out $(CHECKS_OUT)/sram_clocks_tied_$$value.v || status=1; \
+	  if $(PYTHON) tools/sram_clocks.py --tile-netlist $(CHECKS_OUT)/sram_clocks_tied_$$value.v \
+	       --cells $(PLATFORM_DIR)/verilog/stdcell --threads 4 --out $(CHECKS_OUT)/sram_clocks_tied_$$value; then \
+	    echo "check-sram-clocks-faults: the check passed with the enable tied to $$value"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # --------------------------------------------------------------------------
 # IR drop of both levels, from their whole sign-off runs
 # --------------------------------------------------------------------------
