@@ -41,7 +41,11 @@ puts "clock: [llength $gate_pins] SRAM clock gates held off the tree, [llength $
 # --------------------------------------------------------------------------
 # Clock wires are estimated on M5, where the tree is routed, in place of the
 # platform's default, which is about three times as resistive. The slew aim
-# of 75 ps at SS keeps the clock pins under 60 ps at TT.
+# of 75 ps at SS keeps the clock pins under 60 ps at TT. Since release 1.3
+# about 760 flops stay on the ungated tree, beside 32 gates; leaf clusters
+# of up to 24 sinks within 40 um gave 59 ps of setup and 12 ps of hold at
+# sign-off, where clusters of 16 within 30 um left 0.1 ps of shift hold at
+# FF.
 set_wire_rc -clock -layer M5
 set_max_transition -clock_path 75 [get_clocks clk]
 
@@ -49,8 +53,8 @@ clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -sink_clustering_enable \
-    -sink_clustering_size 16 \
-    -sink_clustering_max_diameter 30 \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 40 \
     -balance_levels \
     -repair_clock_nets
 
