@@ -40,8 +40,35 @@ PEEK_SHARES  = (0.25, 0.5, 0.75)
 DONE_LINE    = "SCAN SHIFT DONE"
 
 # The project's clock gate and tie cell models come after the kit's and
-# replace them.
-KNOWN_MESSAGES = [re.compile(r"warning: (ICGx1|TIEHIx1|TIELOx1)_ASAP7_75t_R is declared twice; the last stands")]
+# replace them. poppy prints the first three such warnings and counts the
+# rest in one line, which is taken only if the count makes up the models.
+PROJECT_MODELS = {"ICGx1", "ICGx4", "TIEHIx1", "TIELOx1"}
+KNOWN_MESSAGES = [re.compile(r"warning: (%s)_ASAP7_75t_R is declared twice; the last stands"
+                             % "|".join(sorted(PROJECT_MODELS)))]
+MORE_LIKE      = re.compile(r"^poppy: warning: (\d+) more like \[row (\d+)\]$")
+
+
+def unexpected_messages(lines):
+    """Warnings and errors other than the project models' replacements."""
+    messages = []
+    shown = set()
+    summaries = []
+    for line in lines:
+        if not re.search(r"\b(error|warning|fatal)\b", line, re.I):
+            continue
+        known = [match for match in (pattern.search(line) for pattern in KNOWN_MESSAGES) if match]
+        if known:
+            shown.add(known[0].group(1))
+            continue
+        summary = MORE_LIKE.match(line.strip())
+        if summary:
+            summaries.append((line, int(summary.group(1))))
+            continue
+        messages.append(line)
+    hidden = sum(count for _, count in summaries)
+    if summaries and (len(summaries) > 1 or len(shown) + hidden != len(PROJECT_MODELS)):
+        messages.extend(line for line, _ in summaries)
+    return messages
 
 
 class Fail(Exception):
@@ -516,8 +543,7 @@ def simulate(args, out, files):
     log.write_text(output)
 
     lines = output.splitlines()
-    messages = [line for line in lines if re.search(r"\b(error|warning|fatal)\b", line, re.I)
-                and not any(known.search(line) for known in KNOWN_MESSAGES)]
+    messages = unexpected_messages(lines)
     done = [line for line in lines if line.startswith(DONE_LINE)]
     if process.returncode != 0 or len(done) != 1 or messages:
         for line in (messages or lines)[-20:]:
