@@ -98,3 +98,26 @@ budget-revision: flat-timing $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt
 	$(PYTHON) scripts/budget_revision.py --tile $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt \
 	  --flat $(FLAT_OUT)/ports.txt --budget-before $(FLAT_BUDGET_BEFORE_PS) --margin $(FLAT_BUDGET_MARGIN_PS) \
 	  --out $(FLAT_OUT)/budget.txt
+
+# --------------------------------------------------------------------------
+# Slack at the SRAM pins
+# --------------------------------------------------------------------------
+# The tile alone: setup from each macro's read data at SS in func, and hold
+# at its inputs at FF in func and in shift. SRAM_SLACK_TILE names the tile
+# build to read, so that an earlier release's tile can be read alike.
+SRAM_SLACK_TILE ?= $(FLAT_TILE_DIR)
+SRAM_SLACK_OUT  ?= $(FLAT_OUT)/sram_slack
+
+.PHONY: sram-slack
+sram-slack: $(SRAM_SLACK_TILE)/final.spef flow/sram_slack.tcl
+	for session in func:ss func:ff shift:ff; do \
+	  mode=$${session%%:*}; corner=$${session##*:}; \
+	  CORNERS=$$corner TILE_SPEF=$(abspath $(SRAM_SLACK_TILE)/final.spef) \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) NUM_CORES=$(FLAT_THREADS) sram-slack-session \
+	    SESSION_SDC=constraints/gbdt_tile.$$mode.sdc || exit 1; \
+	done
+	cat $(SRAM_SLACK_OUT)/reports/sram_slack_*.rpt
+
+.PHONY: sram-slack-session
+sram-slack-session:
+	$(call layout,flow/sram_slack.tcl,$(SRAM_SLACK_OUT),sram_slack,$(SRAM_SLACK_TILE)/final.v,$(SESSION_SDC))
