@@ -61,15 +61,21 @@ clock_tree_synthesis \
 # --------------------------------------------------------------------------
 # SRAMs on the register tree
 # --------------------------------------------------------------------------
-# Each SRAM clock gate, beside its macro's pin, is driven from the net that
-# feeds the leaf buffer of the nearest ungated flop, so the SRAM is clocked
-# with that flop and no leaf net carries a long wire. A register file's two
-# clock pins lie far apart on its edge, so their gates are not shared.
+# Each SRAM clock gate, beside its macro's pin, is driven by a buffer of its
+# own beside it, which hangs on the net that feeds the leaf buffer of the
+# nearest ungated flop, so the SRAM is clocked with that flop and no leaf
+# net carries a long wire. The buffer keeps that net's load what it was
+# before the gates: a gate's clock pin has four times a BUFx4's input
+# capacitance, and three of them on one branch made its flops 40 ps late,
+# which took the skew in the tile to 53 ps. A register file's two clock pins
+# lie far apart on its edge, so their gates are not shared.
 proc distance {x y inst} {
     set box [$inst getBBox]
     expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}
 }
 
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set index 0
 foreach pin $gate_pins {
     set gate [$pin getInst]
     set box  [$gate getBBox]
@@ -86,9 +92,18 @@ foreach pin $gate_pins {
     }
     set leaf_driver [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
     set branch [[$leaf_driver findITerm A] getNet]
-    $pin connect $branch
-    puts [format "clock: %s on %s beside %s, nearest flop %.1f um" [$gate getName] [$branch getName] \
-        [$leaf_driver getName] [expr {$best / 1000.0}]]
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+    set net    [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s on %s through %s, beside %s, nearest flop %.1f um" [$gate getName] [$branch getName] \
+        [$buffer getName] [$leaf_driver getName] [expr {$best / 1000.0}]]
+    incr index
 }
 global_connect
 detailed_placement
