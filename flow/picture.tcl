@@ -47,6 +47,22 @@ gui::show {
             select -type Inst -name $name -highlight 1
         }
     }
+    # With PICTURE_MASTERS set, the signal wires are hidden, and every cell
+    # of those masters is drawn in the second highlight colour with its
+    # output net in the first.
+    if {[info exists ::env(PICTURE_MASTERS)]} {
+        gui::set_display_controls "Nets/Signal" visible false
+        gui::set_display_controls "Nets/Clock" visible false
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ni $::env(PICTURE_MASTERS)} continue
+            select -type Inst -name [$inst getName] -highlight 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    select -type Net -name [[$iterm getNet] getName] -highlight 0
+                }
+            }
+        }
+    }
     if {[info exists ::env(PICTURE_AREA)]} {
         save_image -area $::env(PICTURE_AREA) -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
     } else {
