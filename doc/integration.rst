@@ -278,8 +278,12 @@ later or more, at the functional period or slower, and raises ``scan_en``
 again within 4,000 ps after the last capture edge. The sequence and the
 timing of ``scan_en`` are given in *Rotala-GBDT scorer: specification*,
 section 5.3. SRAM write and chip enables are held off while ``scan_en`` is 1,
-so the model survives a scan shift. In functional operation ``scan_en`` must
-be held at 0.
+so the model survives a scan shift. From release 1.3 every SRAM clock pin
+has a clock gate of its own, which ``scan_en`` opens: in shift each SRAM
+clock toggles at every edge with the macro idle, and in capture a macro is
+clocked only in a cycle that accesses it, as in function (*Rotala-GBDT
+scorer: specification*, section 5.4). In functional operation ``scan_en``
+must be held at 0.
 
 7 Model load
 ============
@@ -383,6 +387,10 @@ are estimates.
 - The decap targets rest on the standard cells' share of the workload power
   of release 1.0, with the SRAMs left out (*Rotala-GBDT scorer:
   specification*, section 7.5).
+- The power saving of the SRAM clock gates of release 1.3 rests on the SRAM
+  views, which charge a fixed energy on every clock edge whatever the
+  enables, and on the fixed 3 mW estimate for each SRAM. A vendor's macro
+  that draws less while deselected would show a smaller saving.
 
 10 Sign-off status
 ==================
