@@ -13,7 +13,7 @@ Each run is named by level and number (T for the tile, S for the scorer top, I
 for an IR check of the top alone, F for a flat run across both levels, C for
 the project's own checks, R for make signoff from a clean clone, B for the
 testbench under the sign-off command, E for the routed ECO stage, H for make
-handoff, M for the fix in metal). Slack is at SS for setup and at FF for hold, in ps, with clocks
+handoff, M for the fix in metal, P for a power check alone). Slack is at SS for setup and at FF for hold, in ps, with clocks
 still ideal before the clock tree. Area is the placed cell and macro area. A
 dash means the stage did not produce the figure. For T1 only the utilization
 of the core was kept.
@@ -124,6 +124,34 @@ of the core was kept.
          --release and make         both levels under the
          handoff, clean clone of    release bars, checks
          9060ba4                    and hand-off pass
+   P1    release 1.2's tile, power  power check, 53.51 mW  \-      \-     \-      \-        \-     \-
+         over the stream
+   C2    SRAM clock check on        FAIL as expected, the  \-      \-     \-      \-        \-     \-
+         release 1.2's tile         duty of each pin
+   T12   an ICGx4 on each of the    sign-off, FAIL (power  +43.9   0      +8.8    0         0      3,969
+         nine SRAM clock pins       41.47 mW)
+   S9    top on T12                 sign-off, FAIL (power  +19.6   0      +10.3   0         0      2,474
+                                    340.5 mW)
+   T13   gates on the load port     power check, 40.94 mW  \-      \-     \-      \-        \-     \-
+         and accumulators
+   T14   gates on the miss queues   sign-off, FAIL (power  +31.0   0      +0.1    0         0      4,056
+         and tree records           40.37 mW)
+   S10   gates on the top's score   power and slack, own   -3.1    \-     +3.2    0         \-     \-
+         FIFOs and load stations    logic 6.07 mW, setup
+                                    -3.1 ps
+   T15   leaf clusters of 24        sign-off, FAIL (power  +58.8   0      +12.1   0         0      3,981
+         within 40 um               40.36 mW); flat skew
+                                    53.2 ps
+   S11   top on T15                 sign-off, FAIL (power  +10.7   0      +8.3    0         0      2,551
+                                    331.7 mW)
+   T16   a BUFx4 ahead of each      sign-off, FAIL (power  +51.8   0      +12.0   0         0      4,037
+         SRAM gate                  40.41 mW); flat skew
+                                    45.0 ps
+   S12   top on T16                 sign-off, FAIL (power  +23.0   0      +3.5    0         0      2,451   
+                                    332.2 mW)
+   C3    SRAM clock check on T16,   pass; FAIL on both     \-      \-     \-      \-        \-     \-
+         and on copies with one     copies
+         enable tied
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -196,6 +224,9 @@ The runs that decided something have a record of their own.
    B1      ``b1_first_bench.rst``: first bench run and its faults
    B3-B5   ``b3_mutants.rst``: mutant runs and their survivors
    B6      ``b6_survivors.rst``: survivors answered, bench time
+   M1-M6   ``m1_metal_fix.rst``: the fix in metal of release 1.2
+   R5      ``r5_release.rst``: release 1.2 from a clean clone
+   P1-T16  ``p1_sram_gating.rst``: SRAM clock gating and power
    ======  =========================================================
 
 3 Stopping a run
