@@ -40,7 +40,10 @@ floorplan-tile:    $(TILE_DIR)/floorplan.odb
 global-place-tile: $(TILE_DIR)/global_place.odb
 place-tile:        $(TILE_DIR)/place.odb
 
-$(TILE_DIR)/floorplan.odb: $(TILE_DIR)/synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_SETTINGS) $(TILE_FUNC_SDC)
+# The tile keeps the pins of release 1.2, from that release's pin table.
+TILE_PIN_TABLE := flow/handoff/gbdt_tile_1_2.pins
+$(TILE_DIR)/floorplan.odb: export PIN_TABLE := $(abspath $(TILE_PIN_TABLE))
+$(TILE_DIR)/floorplan.odb: $(TILE_DIR)/synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_SETTINGS) $(TILE_FUNC_SDC) $(TILE_PIN_TABLE)
 	$(call layout,$(TILE_FLOW)/floorplan.tcl,$(TILE_DIR),floorplan,$(TILE_DIR)/synth.v,$(TILE_FUNC_SDC))
 
 $(TILE_DIR)/global_place.odb: $(TILE_DIR)/floorplan.odb $(TILE_FLOW)/global_place.tcl $(TILE_SETTINGS)
@@ -73,7 +76,7 @@ $(TILE_VIEWS)/gbdt_tile.uncut.lef: $(TILE_VIEWS)/gbdt_tile_ss.lib
 # of them.
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-$(TILE_VIEWS)/gbdt_tile.lef: $(TILE_VIEWS)/gbdt_tile.uncut.lef scripts/cut_obstruction.py
+$(TILE_VIEWS)/gbdt_tile.lef: $(TILE_VIEWS)/gbdt_tile.uncut.lef $(TILE_VIEWS)/gbdt_tile_ss.lib scripts/cut_obstruction.py
 	$(PYTHON) scripts/cut_obstruction.py --lef $< --tech $(TECH_LEF) --layer M6 --out $@
 
 # --------------------------------------------------------------------------

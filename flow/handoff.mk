@@ -66,7 +66,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call scorer_view,$(corner))))
 $(SCORER_VIEWS)/gbdt_scorer.uncut.lef: $(SCORER_VIEWS)/gbdt_scorer_ss.lib
 
 # The M9 obstruction is cut clear of the supply pins, as for the tile on M6.
-$(SCORER_VIEWS)/gbdt_scorer.lef: $(SCORER_VIEWS)/gbdt_scorer.uncut.lef scripts/cut_obstruction.py
+$(SCORER_VIEWS)/gbdt_scorer.lef: $(SCORER_VIEWS)/gbdt_scorer.uncut.lef $(SCORER_VIEWS)/gbdt_scorer_ss.lib scripts/cut_obstruction.py
 	$(PYTHON) scripts/cut_obstruction.py --lef $< --tech $(TECH_LEF) --layer M9 --out $@
 
 # --------------------------------------------------------------------------

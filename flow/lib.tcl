@@ -545,3 +545,37 @@ proc report_spare_groups {file} {
     puts $line
     return $figures
 }
+
+# --------------------------------------------------------------------------
+# Pins of an earlier release
+# --------------------------------------------------------------------------
+# Places every signal pin as a pin table of scripts/lef_pins.py gives it
+# (layer and rectangle in um), so that a new layout keeps the pins of the
+# release whose abstract wrote the table. Supply pins are left to the grid.
+# Stops on a port that the table lacks, or a table pin that is no port.
+proc place_pins_from_table {path} {
+    set channel [open $path]
+    set placed 0
+    set named {}
+    while {[gets $channel line] >= 0} {
+        if {![string match "PIN *" $line]} continue
+        set name [lindex $line 1]
+        if {![regexp {USE SIGNAL ; PORT LAYER (\S+) ; RECT ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ; END$} \
+                  $line -> layer x1 y1 x2 y2]} {
+            if {[string match "*USE SIGNAL*" $line]} { error "pins: cannot read the shape of $name in $path" }
+            continue
+        }
+        if {[get_ports -quiet $name] eq ""} { error "pins: $name of $path is no port of the design" }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        lappend named $name
+        incr placed
+    }
+    close $channel
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getName] ni $named} { error "pins: port [$bterm getName] is not in $path" }
+    }
+    puts "pins: $placed pins placed as in $path"
+}

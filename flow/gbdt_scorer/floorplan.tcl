@@ -178,20 +178,26 @@ set spine_middle [expr {($lower_top + $upper_bottom) / 2}]
 proc edge_span {middle low high} {
     format %.2f-%.2f [expr {$middle + $low}] [expr {$middle + $high}]
 }
-set_io_pin_constraint -region left:[edge_span $spine_middle -0.5 0.5] -pin_names [get_ports {clk rst_n}]
-set_io_pin_constraint -region left:[edge_span $spine_middle 1 14]     -pin_names [get_ports s_axis_*]
-set_io_pin_constraint -region left:[edge_span $spine_middle -14 -1]   -pin_names [get_ports m_axis_*]
+# A release that keeps an earlier release's pins takes them from its pin
+# table (PIN_TABLE); the rules below placed them first.
+if {[info exists ::env(PIN_TABLE)]} {
+    place_pins_from_table $::env(PIN_TABLE)
+} else {
+    set_io_pin_constraint -region left:[edge_span $spine_middle -0.5 0.5] -pin_names [get_ports {clk rst_n}]
+    set_io_pin_constraint -region left:[edge_span $spine_middle 1 14]     -pin_names [get_ports s_axis_*]
+    set_io_pin_constraint -region left:[edge_span $spine_middle -14 -1]   -pin_names [get_ports m_axis_*]
 
-set_io_pin_constraint -region bottom:[edge_span $core_left 2 26] -pin_names [get_ports {pclk presetn apb_*}]
-set_io_pin_constraint -region bottom:[edge_span $core_left 30 42] \
-    -pin_names [get_ports {scan_en scan_in[8] scan_in[9] scan_out[8] scan_out[9]}]
-for {set column 0} {$column < 4} {incr column} {
-    set lower [expr {$column + 4}]
-    set channel_middle [expr {$first_column + $column * $column_pitch - $tile_channel / 2}]
-    set_io_pin_constraint -region bottom:[edge_span $channel_middle -2 2] \
-        -pin_names [get_ports "scan_in\[$column\] scan_out\[$column\] scan_in\[$lower\] scan_out\[$lower\]"]
+    set_io_pin_constraint -region bottom:[edge_span $core_left 2 26] -pin_names [get_ports {pclk presetn apb_*}]
+    set_io_pin_constraint -region bottom:[edge_span $core_left 30 42] \
+        -pin_names [get_ports {scan_en scan_in[8] scan_in[9] scan_out[8] scan_out[9]}]
+    for {set column 0} {$column < 4} {incr column} {
+        set lower [expr {$column + 4}]
+        set channel_middle [expr {$first_column + $column * $column_pitch - $tile_channel / 2}]
+        set_io_pin_constraint -region bottom:[edge_span $channel_middle -2 2] \
+            -pin_names [get_ports "scan_in\[$column\] scan_out\[$column\] scan_in\[$lower\] scan_out\[$lower\]"]
+    }
+    place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 2 -min_distance_in_tracks
 
 # --------------------------------------------------------------------------
 # Scan flops

@@ -51,8 +51,11 @@ $(SCORER_STAGES): export TILE_LEF    := $(abspath $(SCORER_TILE_LEF))
 $(SCORER_STAGES): export TILE_LIB_SS := $(abspath $(SCORER_TILE_SS))
 $(SCORER_STAGES): export TILE_LIB_FF := $(abspath $(SCORER_TILE_FF))
 
+# The top keeps the pins of release 1.2, from that release's pin table.
+SCORER_PIN_TABLE := flow/handoff/gbdt_scorer_1_2.pins
+$(SCORER_DIR)/floorplan.odb: export PIN_TABLE := $(abspath $(SCORER_PIN_TABLE))
 $(SCORER_DIR)/floorplan.odb: $(SCORER_DIR)/synth.v $(SCORER_FLOW)/floorplan.tcl $(SCORER_SETTINGS) $(SCORER_FUNC_SDC) \
-                             $(SCORER_TILE_LEF) $(SCORER_TILE_FF)
+                             $(SCORER_TILE_LEF) $(SCORER_TILE_FF) $(SCORER_PIN_TABLE)
 	$(call layout,$(SCORER_FLOW)/floorplan.tcl,$(SCORER_DIR),floorplan,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
 
 $(SCORER_DIR)/global_place.odb: $(SCORER_DIR)/floorplan.odb $(SCORER_FLOW)/global_place.tcl $(SCORER_SETTINGS)

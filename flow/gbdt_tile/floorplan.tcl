@@ -156,13 +156,19 @@ set middle [expr {$die_width / 2}]
 proc edge_span {from to} {
     format "bottom:%.2f-%.2f" $from $to
 }
-set_io_pin_constraint -region [edge_span 4 9] -pin_names [get_ports scan_*]
-set_io_pin_constraint -region [edge_span [expr {$middle - 22}] [expr {$middle - 2}]] -pin_names [get_ports feat_*] -group
-set_io_pin_constraint -region [edge_span [expr {$middle - 2}] [expr {$middle - 0.5}]] -pin_names [get_ports rst_n]
-set_io_pin_constraint -region [edge_span [expr {$middle - 0.5}] [expr {$middle + 0.5}]] -pin_names [get_ports clk]
-set_io_pin_constraint -region [edge_span [expr {$middle + 1}] [expr {$middle + 9}]] -pin_names [get_ports score_*] -group
-set_io_pin_constraint -region [edge_span [expr {$middle + 10}] [expr {$die_width - 6}]] -pin_names [get_ports load_*] -group
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 4 -min_distance_in_tracks
+# A release that keeps an earlier release's pins takes them from its pin
+# table (PIN_TABLE); the rules below placed them first.
+if {[info exists ::env(PIN_TABLE)]} {
+    place_pins_from_table $::env(PIN_TABLE)
+} else {
+    set_io_pin_constraint -region [edge_span 4 9] -pin_names [get_ports scan_*]
+    set_io_pin_constraint -region [edge_span [expr {$middle - 22}] [expr {$middle - 2}]] -pin_names [get_ports feat_*] -group
+    set_io_pin_constraint -region [edge_span [expr {$middle - 2}] [expr {$middle - 0.5}]] -pin_names [get_ports rst_n]
+    set_io_pin_constraint -region [edge_span [expr {$middle - 0.5}] [expr {$middle + 0.5}]] -pin_names [get_ports clk]
+    set_io_pin_constraint -region [edge_span [expr {$middle + 1}] [expr {$middle + 9}]] -pin_names [get_ports score_*] -group
+    set_io_pin_constraint -region [edge_span [expr {$middle + 10}] [expr {$die_width - 6}]] -pin_names [get_ports load_*] -group
+    place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 4 -min_distance_in_tracks
+}
 
 # --------------------------------------------------------------------------
 # Scan flops
