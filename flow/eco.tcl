@@ -139,3 +139,12 @@ proc eco_changes {before after file} {
     close $out
     return $counts
 }
+
+# Counts the scenes whose slack named lies under the limit given (ps).
+proc eco_count_below {figures key limit} {
+    set count 0
+    dict for {scene row} $figures {
+        if {[dict get $row $key] < $limit} { incr count }
+    }
+    return $count
+}

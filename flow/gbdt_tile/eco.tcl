@@ -20,7 +20,13 @@ set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 # --------------------------------------------------------------------------
 extract_parasitics -for_timing {*}$extract_args
 set before [eco_figures $reports/eco_before.rpt]
-set misses [eco_count $before {setup_wns hold_wns slew cap fanout}]
+
+# The top times the tile's own paths again through the tile's view, with a
+# further derate on the tile, which took about 15 ps from them: a tile with
+# 12.2 ps of setup failed the top's minimum period at SS by 2.4 ps (run R8).
+# Setup under this target in any scene is repaired too.
+set setup_target 25
+set misses [expr {[eco_count $before {hold_wns slew cap fanout}] + [eco_count_below $before setup_wns $setup_target]}]
 puts [exec cat $reports/eco_before.rpt]
 
 # A clean database is kept as it is, byte for byte.
@@ -51,8 +57,8 @@ global_route -start_incremental
 if {[eco_count $before {slew cap fanout}] > 0} {
     repair_design
 }
-if {[eco_count $before setup_wns] > 0} {
-    repair_timing -setup -setup_margin 5
+if {[eco_count_below $before setup_wns $setup_target] > 0} {
+    repair_timing -setup -setup_margin [expr {$setup_target + 5}]
 }
 if {[eco_count $before hold_wns] > 0} {
     repair_timing -hold -hold_margin 5
