@@ -150,7 +150,9 @@ counted from the mean clock arrival at the block's port registers.
 The scorer's signal pins are on its west and south edges, as listed below
 (positions along the edge from the die's lower left corner). The table is
 printed by ``scripts/pin_map.py`` from the routed top, and the abstract gives
-each pin's shape.
+each pin's shape. The abstracts of both levels keep every pin and the size of
+release 1.2's, which ``make handoff`` checks against pin tables written from
+that release's abstracts.
 
 .. table::
 
@@ -207,8 +209,13 @@ admission once the result path is full.
 =======
 
 The block has one supply, ``VDD``, with ground ``VSS``. Its power on the
-sustained workload is 416 mW at TT, about 3 W/mm2 (run R4). The layers are
-used as below.
+sustained workload at TT, taken over the stream of documents, is 332.6 mW,
+about 2.4 W/mm2, of which each tile draws 40.42 mW (run R8). With the clock
+running and no document in flight, as while the model loads, a tile draws
+23.5 mW. Release 1.2's figure of 416 mW took each tile's power over a run
+that was mostly the model load; over the stream it would have been about
+437 mW. The figures rest on the estimates of section 9. The layers are used
+as below.
 
 .. table::
 
@@ -239,9 +246,9 @@ cells. The measured drops are listed below.
    ============  ========  =========  ========
    Level         ``VDD``   ``VSS``    Run
    ============  ========  =========  ========
-   Top           1.30%     1.23%      R4
-   Tile          0.44%     0.41%      R4
-   Sum, worst    1.74%                R4
+   Top           1.03%     0.98%      R8
+   Tile          0.34%     0.32%      R8
+   Sum, worst    1.37%                R8
    ============  ========  =========  ========
 
 Decap cells stand in the standard-cell whitespace of both levels, 20.3 pF in
@@ -334,8 +341,8 @@ listed below, with the farthest placed cell from the centre of a group.
    ======  ======  ===========  =========  =============  =====
    Level   Groups  Spare cells  Tie cells  Farthest cell  Run
    ======  ======  ===========  =========  =============  =====
-   Tile    24      288          48         28.3 um        R5
-   Top     24      288, 5 used  48         32.3 um        R5
+   Tile    26      312          52         22.6 um        R8
+   Top     24      288          48         35.4 um        R8
    ======  ======  ===========  =========  =============  =====
 
 A fix takes a spare's inputs off its tie net onto the fix's signals and
@@ -346,8 +353,9 @@ to the nearest leaf net of ``clk``, which gains one sink, and that leaf is
 timed again. Its scan pins stay tied, so a flop added this way is not
 scanned.
 
-``REVISION`` read 0x00010100 in release 1.1 and reads 0x00010101 in
-release 1.2 (*Rotala-GBDT scorer: interface*, section 5.5). Each of its bits 23:0 is driven by one cell of a
+``REVISION`` read 0x00010100 in release 1.1 and 0x00010101 in release
+1.2, and reads 0x00010300 in release 1.3 (*Rotala-GBDT scorer: interface*,
+section 5.5). Each of its bits 23:0 is driven by one cell of a
 pair of tie cells, ``u_apb_slave.gen_revision[k].u_revision_bit.u_tie_high``
 and ``..._tie_low``, which stand side by side in a block beside the APB read
 data registers, six pairs to a row. A fix moves the net of each bit that
@@ -363,10 +371,13 @@ top group 03 (``nor2_1``, ``nand2_1``, ``nand2_2``, ``inv_1`` and
 and its place, the pins, the outline and M5 to M9 with their vias are those
 of release 1.1. Only M1 to M4 and vias V1 to V3 changed, on 14 nets. A chip
 that taped out the base layers of release 1.1 takes release 1.2 as new
-masks for M1 to M4 and V1 to V3 alone. Group 03 has seven spare cells left
-(``inv_2``, ``buf_1``, ``buf_2``, ``nor2_2``, ``aoi21``, ``xor2`` and the
-flop), and the other 23 groups of the top and all 24 of each tile are
-untouched.
+masks for M1 to M4 and V1 to V3 alone.
+
+Release 1.3 changes the base layers of both levels and lays them out anew,
+so every spare cell of the table above is unused again, and a fix in metal
+on release 1.3 starts from its own final layouts. The stages of release
+1.2's fix build from that release's commit (*Rotala-GBDT scorer:
+specification*, section 4.4).
 
 9 Estimates
 ===========

@@ -152,6 +152,26 @@ of the core was kept.
    C3    SRAM clock check on T16,   pass; FAIL on both     \-      \-     \-      \-        \-     \-
          and on copies with one     copies
          enable tied
+   R6    release 1.3: make signoff  sign-off, FAIL on the  +23.0   0      +3.5    0         0      2,451
+         --release and make         open items alone;
+         handoff, clean clone of    hand-off: pins moved
+         ee41ae7
+   T17   pins of both levels from   sign-off, OPEN (power  +12.2   0      +7.4    0         0      4,037
+         release 1.2's pin tables   40.42 mW)
+         (R8)
+   S13   top on T17 (R8)            sign-off, FAIL         +21.9   0      +4.2    0         0      2,624
+                                    (minimum period -2.4
+                                    ps); flat offset 86.8
+                                    ps
+   R8    make signoff --record and  T17 and S13; checks    +12.2   0      +4.2    0         0      \-
+         make handoff, clean clone  pass but the clock
+         of 10fbc9f                 check
+   T18   tile ECO repairs setup     slack subsets, PASS    +45.6   0      +7.2    \-        \-     \-
+         under 25 ps
+   S14   top on T18                 slack subsets, PASS    +16.3   0      +3.8    \-        \-     \-
+                                    (minimum period +33.1
+                                    ps); flat offset 77.1
+                                    ps
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -226,7 +246,8 @@ The runs that decided something have a record of their own.
    B6      ``b6_survivors.rst``: survivors answered, bench time
    M1-M6   ``m1_metal_fix.rst``: the fix in metal of release 1.2
    R5      ``r5_release.rst``: release 1.2 from a clean clone
-   P1-T16  ``p1_sram_gating.rst``: SRAM clock gating and power
+   P1-T17  ``p1_sram_gating.rst``: SRAM clock gating and power
+   R6, R8  ``r8_release.rst``: release 1.3 from clean clones
    ======  =========================================================
 
 3 Stopping a run

@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 =====================================================
-Runs P1 to T16: SRAM clock gating in the tile
+Runs P1 to T17: SRAM clock gating in the tile
 =====================================================
 
 1 Where the power went
@@ -87,6 +87,8 @@ sign-off command's at SS (setup) and FF (hold, either mode), in ps.
          on T15)
    T15   leaf clusters of 24 within 40 um        40.36      331.7 (S11)    +58.8  +12.1
    T16   a BUFx4 ahead of each SRAM gate         40.41      332.2 (S12)    +51.8  +12.0
+   T17   pins of both levels placed as release   40.42      332.6 (R8)     +12.2  +7.4
+         1.2's (run R8)
    ====  ======================================  =========  =============  =====  =====
 
 - T12: the SRAM gates alone, as the plan gave them, with the ICGx4 that
@@ -114,6 +116,13 @@ sign-off command's at SS (setup) and FF (hold, either mode), in ps.
   beside each gate, as before release 1.3, restores the branch load: 45.0
   ps of skew in a tile, 58.2 ps of offset (limit 60) and 549 ps of
   insertion, and 0.05 mW more than T15.
+- T17: the new layouts had also placed their pins anew, which moved the
+  tile's ``clk`` and ``rst_n`` and 109 of the top's pins from release
+  1.2's places (run R6's hand-off). Both floorplans now place every signal
+  pin from release 1.2's pin tables. The tile's setup fell to +12.2 ps (the
+  enable of a split-feature cache gate) and its shift hold to +7.4 ps, and
+  the top's own logic rose to 9.2 mW; the figures of the release are those
+  of this layout (run R8).
 
 3 Release 1.3 against release 1.2
 =================================
@@ -232,8 +241,8 @@ edge beside the five banks' pins and on the inner edges of the two stores.
 6 Left open
 ===========
 
-- The tile's power is 0.41 mW over its target and the top's 2.2 mW
-  over its own; both are listed in ``signoff/pending``.
+- The tile's power is 0.42 mW over its target and the top's 2.6 mW
+  over its own (run R8); both are listed in ``signoff/pending``.
 - The top's fabric inputs keep +3.5 ps of hold at FF (was +7.0) and +23.0
   ps of setup at SS (was +9.8).
 - Mutants: the tile's draw has one new survivor, ``read_enable &
