@@ -63,7 +63,7 @@ release 1.1 as its start.
 
 | Item | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|---|
-| Commit | 1941315 (RTL of b7111f4) | 47b0a45 | 9060ba4 (fix in metal on 47b0a45) | RELCOMMIT (both levels laid out anew; the design files of 10fbc9f) |
+| Commit | 1941315 (RTL of b7111f4) | 47b0a45 | 9060ba4 (fix in metal on 47b0a45) | 7692433 (both levels laid out anew; run R8 built 10fbc9f, and 658873b then made the tile's ECO stage repair setup under 25 ps) |
 | Change | first release | spare cell groups at both levels, decap sized by the supply's target impedance, the `REVISION` register on 24 kept tie pairs, abstracts cut clear of their supply pins | `STATUS.empty` (drained and no result waiting on `m_axis_`) and `REVISION` 1.1.1, in metal alone on the top of 1.1: five cells of spare group 03 and the bit 0 tie pair, 14 nets on M1 to M4, every cell, pin and upper layer kept | a clock gate (ICGx4, behind its own BUFx4 on the register tree) on each of the tile's nine SRAM clock pins, opened only in a cycle that accesses the pin and by `scan_en` in shift; gates on 17 groups of tile registers that idle on the sustained stream; `REVISION` 1.3.0; power taken over the sustained stream at both levels |
 | Runs that sign it off | R3: `make signoff SIGNOFF_FLAGS=--release` (38 minutes) and `make handoff` (1 minute) from a clean clone on 15 cores, `runs/r3_release.rst` | R4: the same two commands from a clean clone on 15 cores (42 minutes and 1 minute), `runs/r4_release.rst` | R5: the same two commands from a clean clone on 15 cores, which also rebuild release 1.1 from its commit as the start, `runs/r5_release.rst`; the stage's trials M1 to M6, `runs/m1_metal_fix.rst`; bench B8 | R8: `make signoff SIGNOFF_FLAGS=--record` and `make handoff` from a clean clone of 10fbc9f on 15 cores (R6, the release bars on ee41ae7, failed only on the open items and on pins moved from 1.2's, which 10fbc9f fixes), `runs/r8_release.rst`; the attempts P1 to T17 and the SRAM clock checks C2 and C3, `runs/p1_sram_gating.rst` |
 | Signed off | both levels under the release bars (function, logic, layout, decks, timing in both modes at SS and FF with extracted wires and 5% OCV, power, IR drop, project checks), flat timing in both modes, the scan shift of all ten chains, the hand-off files | the same, and the spare groups and decap of both levels and the revision tie pairs of the top | the same, with the start's SHA-256 sums, the changed cones, and the `frozen` check of base layers, pins, outline and M5 to M9 with their vias against release 1.1 | the same as 1.1, with the SRAM clock check, but not the power goals of either level (tile 40.42 mW against 40.0, top 332.6 mW against 330) |
@@ -155,8 +155,8 @@ It runs the sign-off command's lock, design, bench and coverage checks at both
 levels and its mutant check at the top, synthesis and placement of the tile with
 its stage checks in both modes, the floorplan and scan check, equivalence of
 the placed tile netlist with the RTL, early sign-off at both levels, the
-broadcast latency trace and the four-state reset simulation. It took 10.7
-minutes on 15 cores at the last landing (commit 9060ba4).
+broadcast latency trace and the four-state reset simulation. It took 15.0
+minutes on 15 cores at commit 10fbc9f, beside a sign-off run.
 
 Other targets:
 
