@@ -62,13 +62,13 @@ clock_tree_synthesis \
 # SRAMs on the register tree
 # --------------------------------------------------------------------------
 # Each SRAM clock gate, beside its macro's pin, is driven by a buffer of its
-# own beside it, which hangs on the net that feeds the leaf buffer of the
-# nearest ungated flop, so the SRAM is clocked with that flop and no leaf
-# net carries a long wire. The buffer keeps that net's load what it was
-# before the gates: a gate's clock pin has four times a BUFx4's input
-# capacitance, and three of them on one branch made its flops 40 ps late,
-# which took the skew in the tile to 53 ps. A register file's two clock pins
-# lie far apart on its edge, so their gates are not shared.
+# own beside it, which first hangs on the net that feeds the leaf buffer of
+# the nearest ungated flop, so no leaf net carries a long wire. The buffer
+# keeps that net's load what it was before the gates: a gate's clock pin has
+# four times a BUFx4's input capacitance, and three of them on one branch
+# made its flops 40 ps late, which took the skew in the tile to 53 ps. A
+# register file's two clock pins lie far apart on its edge, so their gates
+# are not shared.
 proc distance {x y inst} {
     set box [$inst getBBox]
     expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}
@@ -109,14 +109,90 @@ global_connect
 detailed_placement
 
 # --------------------------------------------------------------------------
-# Constraints after the tree
+# SRAM clock arrival
 # --------------------------------------------------------------------------
-# Port budgets now count from the registers' mean clock arrival.
+# Buffer, gate and macro pin take about 125 ps at SS, some 70 ps more than
+# a leaf buffer, so on the leaf branch the SRAM pins were the tile's latest
+# sinks. The timing view gives the latest sink as the tile's insertion
+# delay, and the top balanced its own flops against that, 77 ps after the
+# tile's mean flop arrival. Each buffer therefore moves up the tree to the
+# net whose arrival brings its macro pin closest to the mean arrival of the
+# tile's flops. Port budgets count from that mean too, once the tree is
+# built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+proc rise_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+proc flop_mean_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [get_property $pin instance]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+proc gated_clock_pins {gate} {
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+set flop_mean [flop_mean_arrival]
+set moves {}
+foreach {gate iterm} $sram_gates {
+    set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    set input  [$buffer findITerm A]
+    set pins   [gated_clock_pins $gate]
+    set chain  [expr {[rise_arrival [lindex $pins 0]] - [rise_arrival [$buffer getName]/A]}]
+    set target [expr {$flop_mean - $chain}]
+
+    set net [$input getNet]
+    set best $net
+    set best_gap [expr {abs([rise_arrival [$buffer getName]/A] - $target)}]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set tree_buffer [$driver getInst]
+        if {![string match BUF* [[$tree_buffer getMaster] getName]]} break
+        set net [[$tree_buffer findITerm A] getNet]
+        set arrival [rise_arrival [$tree_buffer getName]/A]
+        if {abs($arrival - $target) < $best_gap} {
+            set best $net
+            set best_gap [expr {abs($arrival - $target)}]
+        }
+    }
+    if {$best ne [$input getNet]} {
+        $input disconnect
+        $input connect $best
+    }
+    lappend moves $buffer $pins $chain $target $best
+}
+
+estimate_parasitics -placement
+set channel [open $::env(REPORTS_DIR)/cts_sram_clocks.rpt w]
+puts $channel [format "mean flop arrival %.1f ps (SS, placement estimate)" $flop_mean]
+puts $channel [format "%-16s %-22s %10s %10s %10s" buffer net chain target "pin arrival"]
+foreach {buffer pins chain target net} $moves {
+    foreach pin $pins {
+        puts $channel [format "%-16s %-22s %10.1f %10.1f %10.1f  %s" [$buffer getName] [$net getName] $chain $target [rise_arrival $pin] $pin]
+    }
+}
+close $channel
+
 
 # --------------------------------------------------------------------------
 # Timing repair
