@@ -172,6 +172,15 @@ of the core was kept.
                                     (minimum period +33.1
                                     ps); flat offset 77.1
                                     ps
+   T19   SRAM clock buffers moved   sign-off, OPEN (power  +51.5   0      +13.3   0         0      4,024
+         up the tree to the         40.35 mW)
+         flops' mean arrival
+   S15   top on T19                 sign-off, OPEN (power  +17.9   0      +7.4    0         0      2,460
+                                    331.8 mW); flat
+                                    offset 21.1 ps
+   R9    make signoff --record and  T19 and S15; every     +17.9   0      +7.4    0         0      \-
+         make handoff, clean clone  project check and the
+         of c33d3f0                 hand-off pass
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -248,6 +257,7 @@ The runs that decided something have a record of their own.
    R5      ``r5_release.rst``: release 1.2 from a clean clone
    P1-T17  ``p1_sram_gating.rst``: SRAM clock gating and power
    R6, R8  ``r8_release.rst``: release 1.3 from clean clones
+   T19-R9  ``r9_release.rst``: tile clock offset, release 1.3 run
    ======  =========================================================
 
 3 Stopping a run
