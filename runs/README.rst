@@ -181,6 +181,10 @@ of the core was kept.
    R9    make signoff --record and  T19 and S15; every     +17.9   0      +7.4    0         0      \-
          make handoff, clean clone  project check and the
          of c33d3f0                 hand-off pass
+   R10   make signoff --release     FAIL on the power      +17.9   0      +7.4    0         0      \-
+         and make handoff, clean    goals alone; record,
+         clone of b0bf999           checks and hand-off
+                                    pass
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -258,6 +262,7 @@ The runs that decided something have a record of their own.
    P1-T17  ``p1_sram_gating.rst``: SRAM clock gating and power
    R6, R8  ``r8_release.rst``: release 1.3 from clean clones
    T19-R9  ``r9_release.rst``: tile clock offset, release 1.3 run
+   R10     ``r9_release.rst``: release 1.3 under the release bars
    ======  =========================================================
 
 3 Stopping a run

@@ -2,9 +2,9 @@
 .. r9_release.rst  Tile clock offset and release 1.3 from a clean clone
 .. ==========================================================================
 
-==========================================================
-Runs T19, S15 and R9: tile clock offset, release 1.3 run
-==========================================================
+================================================================
+Runs T19, S15, R9 and R10: tile clock offset, release 1.3 runs
+================================================================
 
 1 Tile offset
 =============
@@ -146,7 +146,34 @@ The eight bench runs took 37.2 s at the tile and 26.8 s at the top in
 simulation (the sum of the simulator's wall times), on a machine that the
 CI run beside it loaded to about 24 runnable threads on 15 cores.
 
-3 Power
+3 Release bars
+==============
+
+Run R10 is a fresh clone of commit b0bf999, which holds R9's record, on 15
+cores with nothing else running:
+
+.. code-block:: sh
+
+   git clone REPOSITORY clone && cd clone
+   make signoff SIGNOFF_FLAGS=--release
+   make handoff
+
+``make signoff`` took 48 minutes and exited 2; ``make handoff`` exited 0.
+Under the release bars an open item fails its level, so both levels fail on
+the power goals alone, and the top on the tile's report as well:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gbdt_tile (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL gbdt_scorer (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed at both levels (17 and 18 figures equal to R9's),
+and the lock was compared. Every project check passed with the figures of
+R9, and so did the hand-off. The eight bench runs took 33.4 s at the tile
+and 23.0 s at the top in simulation, beside the sign-off command's own
+parallel jobs.
+
+4 Power
 =======
 
 Power on the sustained stream at TT, from the sign-off reports of R9, with
