@@ -1,0 +1,188 @@
+.. ==========================================================================
+.. r11_release.rst  Logic power recovery and release 1.4
+.. ==========================================================================
+
+==========================================================
+Runs T20 to R12: logic power recovery, release 1.4
+==========================================================
+
+1 Power by group in release 1.3
+===============================
+
+Release 1.3 missed its power targets by 0.35 mW a tile and 1.8 mW at the
+top (run R9). The SRAMs take 35.66 mW of the tile's 40.35, so the cut has
+to come from the 4.69 mW of logic and clock tree. The tables below group
+the cells of ``power/instances.tsv`` of the tile and of the top by
+function (``scripts/power_groups.py``). They were made from the
+development build's sign-off of the same layouts (runs T19 and S15), whose
+figures equal R9's (40.347 mW and 331.8 mW), since R9's own folder was not
+kept.
+
+A register, clock gate, clock buffer or spare takes its group from its
+name. Other logic takes the group to which most of the power of its fanout
+belongs, so a cone of logic counts with the registers that it feeds, and
+logic into an SRAM's or a tile's pins counts apart. *Clocked* is the share
+of cycles in which a group's flops see a clock edge, and *Changes* the
+share in which a flop's output changes, both averaged over the group's
+flops over the sustained stream window. For logic and clock buffers,
+*Changes* is the output toggles a cycle, so a free-running clock buffer
+reads 200%.
+
+The tile's 4.68 mW by group:
+
+.. table::
+
+   ===============================  ==========  =======  =====  ===========  ===========
+   Group                            Power (uW)  Cells    Flops  Clocked (%)  Changes (%)
+   ===============================  ==========  =======  =====  ===========  ===========
+   Split-feature cache              1459.0      7,240    1,536  16.9         0.3
+   Lane tree registers              672.0       5,007    588    50.8         3.4
+   Clock tree of clk, level 4       385.8       36       0      \-           200.0
+   Lane stages, other               297.8       461      134    100.0        26.9
+   Clock tree behind gates          250.0       227      0      \-           19.6
+   Lane stage 3 (feature select)    212.4       304      70     100.0        39.9
+   Stream input                     192.8       250      72     100.0        40.5
+   Lane stage 1 (node request)      177.6       851      36     100.0        31.5
+   Hot tier                         144.7       7,796    1,984  4.8          0.0
+   Lane stage 4 (compare)           133.0       144      60     100.0        38.4
+   Lane accumulators                109.2       849      128    11.5         4.1
+   SRAM inputs                      88.7        510      0      \-           10.4
+   Miss queues                      86.9        862      138    30.8         1.1
+   SRAM clock gates                 81.2        21       0      \-           57.7
+   Clock tree of clk, level 2       79.2        15       0      \-           200.0
+   Clock tree of clk, level 3       65.0        8        0      \-           200.0
+   Clock tree of clk, level 1       54.4        3        0      \-           200.0
+   Score output                     48.9        252      35     100.0        1.4
+   Bank arbiters                    33.9        63       20     100.0        15.7
+   Lane stage 2 (node read)         27.5        39       16     100.0        27.7
+   Clock buffers of the SRAM gates  27.5        9        0      \-           200.0
+   Register clock gates             23.7        59       0      \-           21.5
+   Clock tree of clk, level 0       23.4        1        0      \-           200.0
+   Load port                        5.3         1,446    173    1.7          0.0
+   Output port drivers              2.3         153      0      \-           0.8
+   Reset                            1.3         3        1      100.0        0.0
+   Spares                           0.1         364      0      \-           0.0
+   Decap, taps and fill             0.0         103,450  0      \-           \-
+   Total                            4683.5      130,423  4,991
+   ===============================  ==========  =======  =====  ===========  ===========
+
+The top's own 9.04 mW by group, the tiles' eight figures aside:
+
+.. table::
+
+   ===========================  ==========  =======  =====  ===========  ===========
+   Group                        Power (uW)  Cells    Flops  Clocked (%)  Changes (%)
+   ===========================  ==========  =======  =====  ===========  ===========
+   Feature stations             2021.2      1,132    497    100.0        41.0
+   Clock tree of clk, level 10  1631.6      239      0      \-           200.0
+   Score FIFOs, tile            1350.7      3,255    1,072  100.0        0.4
+   Load stations                725.0       1,199    563    100.0        0.0
+   Score FIFOs, column          683.5       1,978    524    100.0        0.7
+   Stream input                 589.5       847      270    100.0        25.0
+   Drivers of tile inputs       487.3       922      0      \-           22.9
+   Reduction                    417.0       1,756    278    100.0        3.6
+   APB registers                226.0       1,434    280    58.3         0.0
+   Clock tree of clk, level 9   225.9       16       0      \-           200.0
+   Loader                       202.2       721      155    100.0        0.0
+   Stream output                141.1       379      101    100.0        2.9
+   Clock tree of clk, level 5   70.6        6        0      \-           200.0
+   Clock tree of clk, level 8   62.7        9        0      \-           200.0
+   Clock tree of clk, level 7   40.0        3        0      \-           200.0
+   Clock tree of clk, level 4   34.6        2        0      \-           200.0
+   Clock tree of clk, level 3   26.3        2        0      \-           200.0
+   Broadcast, other             20.8        27       14     100.0        2.6
+   Clock tree of clk, level 6   16.6        3        0      \-           200.0
+   Clock tree of clk, level 1   16.2        1        0      \-           200.0
+   Clock tree of clk, level 0   15.8        1        0      \-           200.0
+   Output port drivers          9.5         118      0      \-           2.1
+   Reset control                8.9         24       9      69.8         0.0
+   Clock tree of clk, level 2   8.4         1        0      \-           200.0
+   Clock tree of pclk, level 1  7.3         10       0      \-           18.9
+   Score collection, other      2.8         6        2      100.0        2.7
+   Clock tree of pclk, level 0  1.3         1        0      \-           18.9
+   Spares                       0.1         336      0      \-           0.0
+   Logic without load           0.0         25       0      \-           0.0
+   Decap, taps and fill         0.0         509,300  0      \-           \-
+   Total                        9043.0      523,753  3,765
+   ===========================  ==========  =======  =====  ===========  ===========
+
+2 Plan
+======
+
+The cuts below are read from the two tables. Each gate follows the
+design's convention: an ICGx1 through ``gbdt_clock_gate``, opened by
+``scan_en`` in shift, and opened by reset where its registers take a
+synchronous reset.
+
+2.1 Miss queue at its proven depth
+----------------------------------
+
+A lane's miss queue keeps 16 entries, and the occupancy proof shows that it
+never holds more than two trees (design review finding V2). The queue takes
+a ``DEPTH`` parameter, which the walk lane sets to 2, and its count becomes
+two bits wide. The proof then shows on the new RTL that no push ever finds
+the queue full (the count before a cycle's pushes and pop, plus the pushes,
+less the pop, never exceeds 2), and a second task at depth 1 is expected to
+fail, which shows that occupancy 2 is reached. The queue's own assertion
+on overflow is bounded by ``DEPTH``. The table gives the queues 87 uW and
+862 cells. About 578 cells a tile are expected to go.
+
+2.2 Split-feature cache fill
+----------------------------
+
+The cache is the largest group, 1.46 mW. Its 1,536 flops are clocked in
+16.9% of cycles and change in 0.3%, yet the 64-bit beat register
+(``port_data``) reaches the 48 byte selects of the fill through buffer
+trees that draw 759 uW, since the beat toggles about 40% of its bits each
+cycle while each select uses one beat in 32. Two changes follow.
+
+- Operand isolation. Each byte of the beat goes to the byte selects through
+  an AND with a byte-used bit, which is set when some node takes that byte
+  of the current beat (its ``fill_enable`` and a decode of its feature's
+  byte number). With 48 features over 256 bytes, a byte is used in about
+  one beat in five, so the trees and selects should toggle about 60% less.
+  The store's write data keeps the whole beat.
+- Finer gates. Each lane and slot has one gate today, open whenever any of
+  the 48 nodes fills. One gate a tree (three nodes, 24 flops), 64 in all,
+  opens only in the beat of one of its three features, about 2% of cycles
+  instead of 16.9%. The flops draw about 330 uW, nearly all of it clock.
+
+2.3 Lane tree registers
+-----------------------
+
+``pending`` (32 flops a lane), ``tree_slot`` (16) and ``document_present``
+(2) are clocked every cycle and change in 1.3% of cycles. They take one
+gate a lane, open with reset, a document written to the lane, a released
+slot, or a tree resolved. Pipeline stages are not gated, since their
+valid bits are high in 87% of cycles on the stream.
+
+2.4 Top registers that idle on the stream
+-----------------------------------------
+
+As in run S10, gates go on the score FIFO entries (one a FIFO, opened by a
+push), the return stations' score and read data registers (opened by a
+valid bit, and the read data also in the cycle after, since the column
+outputs are ORed and a station must return to zero), and the load stations
+at the root, spine and columns (opened by a load valid bit of the stations
+that they feed). Together these draw 2.76 mW, changing in under 1% of
+cycles.
+
+In S10 the fabric inputs then fell to -3.1 ps of setup at SS
+(``s_axis_tlast`` to ``u_stream_input.count_q[3]``), because the top's
+tree grew by about 55 ps. Port budgets count from the mean clock arrival
+of the registers, so a tree that balances its gated branches later moves
+the budgets' reference later than the stream input's registers. The fix is
+sought in the tree first: the registers behind the new gates are balanced
+so that the mean arrival stays near release 1.3's, or the stream input's
+registers are clocked no earlier than the mean. The port budgets and the
+uncertainty are not changed. The record gives the path and the tree's
+insertion before and after.
+
+2.5 Expected figures
+--------------------
+
+The cuts above add up to about 0.9 mW a tile (0.55 in the fill's buffers
+and selects, 0.25 in the cache's clock, 0.1 in the lane registers, 0.06 in
+the queues, less the new gates) and 2.6 mW at the top, which would bring
+the tile to about 39.4 mW and the top to about 322 mW. If a target is
+still missed, the second attempt is read from the first one's table.
