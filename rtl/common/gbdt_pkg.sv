@@ -15,6 +15,9 @@ package gbdt_pkg;
   localparam int SCORE_W       = 32;
   localparam logic [7:0] MISSING = 8'hFF;
 
+  // Miss queue entries a lane, the bound of the occupancy proof
+  localparam int MISS_DEPTH    = 2;
+
   // Node and hot record fields
   localparam int REC_FEATURE_LSB   = 0;
   localparam int REC_THRESHOLD_LSB = 8;

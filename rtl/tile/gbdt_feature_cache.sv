@@ -17,42 +17,44 @@ module gbdt_feature_cache #(
   output logic [1:0][3*TREES-1:0][7:0]   split_value
 );
 
-  localparam int NODES = 3 * TREES;
-
-  logic fill_any;
-
-  assign fill_any = |fill_enable;
+  localparam int NODES       = 3 * TREES;
+  localparam int GROUP_NODES = 12;
+  localparam int GROUPS      = NODES / GROUP_NODES;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [1:0][NODES-1:0][7:0] cache_byte;
 
-    // One gate for each lane and slot, open only in cycles that fill a byte
-    // of it. The bytes have no reset, and the fill enables stay low while
-    // the tile is in reset, so the gates stay closed then.
+    // One gate for each lane, slot and group of four trees, open only in a
+    // cycle that fills one of the group's twelve bytes. The bytes have no
+    // reset, and the fill enables stay low while the tile is in reset, so
+    // the gates stay closed then.
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-      logic                  bank_write;
-      logic                  bank_clk;
-      logic [NODES-1:0][7:0] stored;
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic                        group_write;
+        logic                        group_clk;
+        logic [GROUP_NODES-1:0][7:0] stored;
 
-      assign bank_write = fill_any & (fill_lane == 1'(lane)) & (fill_slot == 1'(slot));
+        assign group_write = (|fill_enable[GROUP_NODES * group +: GROUP_NODES])
+                           & (fill_lane == 1'(lane)) & (fill_slot == 1'(slot));
 
-      gbdt_clock_gate u_gate (
-        .clk        (clk),
-        .enable     (bank_write),
-        .force_open (1'b0),
-        .scan_en    (scan_en),
-        .gated_clk  (bank_clk)
-      );
+        gbdt_clock_gate u_gate (
+          .clk        (clk),
+          .enable     (group_write),
+          .force_open (1'b0),
+          .scan_en    (scan_en),
+          .gated_clk  (group_clk)
+        );
 
-      always_ff @(posedge bank_clk) begin
-        for (int node = 0; node < NODES; node++) begin
-          if (fill_enable[node]) begin
-            stored[node] <= fill_byte[node];
+        always_ff @(posedge group_clk) begin
+          for (int node = 0; node < GROUP_NODES; node++) begin
+            if (fill_enable[GROUP_NODES * group + node]) begin
+              stored[node] <= fill_byte[GROUP_NODES * group + node];
+            end
           end
         end
-      end
 
-      assign cache_byte[slot] = stored;
+        assign cache_byte[slot][GROUP_NODES * group +: GROUP_NODES] = stored;
+      end
     end
 
     // Each tree reads the slot of its own next document

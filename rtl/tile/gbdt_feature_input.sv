@@ -84,6 +84,9 @@ module gbdt_feature_input #(
   assign fill_lane = port_lane;
   assign fill_slot = port_slot;
 
+  logic [7:0]  byte_used;
+  logic [63:0] fill_data;
+
   for (genvar node = 0; node < NODES; node++) begin : g_node
     logic [4:0] feature_beat;
     logic [2:0] feature_byte;
@@ -91,7 +94,23 @@ module gbdt_feature_input #(
     assign feature_beat = split_feature[node][7:3];
     assign feature_byte = split_feature[node][2:0];
     assign fill_enable[node] = rst_n & port_valid & (port_beat == feature_beat);
-    assign fill_byte[node] = port_data[8 * feature_byte +: 8];
+    assign fill_byte[node] = fill_data[8 * feature_byte +: 8];
+  end
+
+  // Operand isolation. A byte reaches the byte selects only in a beat in
+  // which some node takes it, since the beat toggles every cycle and each
+  // select uses one beat in 32. Nodes that do not fill ignore their byte.
+  always_comb begin
+    byte_used = '0;
+    for (int node = 0; node < NODES; node++) begin
+      if (fill_enable[node]) begin
+        byte_used[split_feature[node][2:0]] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_byte
+    assign fill_data[8 * index +: 8] = port_data[8 * index +: 8] & {8{byte_used[index]}};
   end
 
 endmodule

@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module gbdt_miss_queue #(
-  parameter int TREES = gbdt_pkg::TREES
+  parameter int TREES = gbdt_pkg::TREES,
+  parameter int DEPTH = gbdt_pkg::MISS_DEPTH
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -20,9 +21,11 @@ module gbdt_miss_queue #(
 );
 
   localparam int TREE_W  = $clog2(TREES);
-  localparam int COUNT_W = $clog2(TREES + 1);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  logic [TREES-1:0][TREE_W-1:0] entry;
+  // A lane never queues more than two trees, which the occupancy proof
+  // shows for the tile's arbiters, so the queue stops there
+  logic [DEPTH-1:0][TREE_W-1:0] entry;
   logic [COUNT_W-1:0]           count;
   logic [COUNT_W-1:0]           kept;
   logic [COUNT_W-1:0]           second_index;
@@ -56,10 +59,10 @@ module gbdt_miss_queue #(
     .gated_clk  (entry_clk)
   );
 
-  for (genvar index = 0; index < TREES; index++) begin : g_entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic [TREE_W-1:0] shifted;
 
-    if (index < TREES - 1) begin : g_shift
+    if (index < DEPTH - 1) begin : g_shift
       assign shifted = pop ? entry[index + 1] : entry[index];
     end
     else begin : g_last
@@ -97,7 +100,7 @@ module gbdt_miss_queue #(
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pop |-> head_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    32'(count) - 32'(pop) + 32'(push_first) + 32'(push_second) <= TREES);
+    32'(count) - 32'(pop) + 32'(push_first) + 32'(push_second) <= DEPTH);
 
   // A tree is queued at most once
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
@@ -105,10 +108,10 @@ module gbdt_miss_queue #(
 
   // One assertion over all entries, which simulates far faster than one
   // assertion an entry
-  logic [TREES-1:0] first_queued;
-  logic [TREES-1:0] second_queued;
+  logic [DEPTH-1:0] first_queued;
+  logic [DEPTH-1:0] second_queued;
 
-  for (genvar index = 0; index < TREES; index++) begin : g_queued
+  for (genvar index = 0; index < DEPTH; index++) begin : g_queued
     assign first_queued[index] = (COUNT_W'(index) < count) & (entry[index] == first_tree);
     assign second_queued[index] = (COUNT_W'(index) < count) & (entry[index] == second_tree);
   end

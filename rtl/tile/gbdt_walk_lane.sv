@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module gbdt_walk_lane #(
-  parameter int TREES = gbdt_pkg::TREES
+  parameter int TREES      = gbdt_pkg::TREES,
+  parameter int MISS_DEPTH = gbdt_pkg::MISS_DEPTH
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -69,6 +70,7 @@ module gbdt_walk_lane #(
   logic [TREES-1:0][9:0]   tree_address;
   logic [TREES-1:0]        record_load;
   logic [TREES/RECORD_GROUP-1:0] record_clk;
+  logic                          slot_clk;
   logic [1:0][TREES-1:0]   pending;
   logic [1:0]              document_present;
   logic [1:0][31:0]        accumulator;
@@ -365,7 +367,6 @@ module gbdt_walk_lane #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         tree_state[tree] <= TREE_IDLE;
-        tree_slot[tree] <= 1'b0;
       end
       else begin
         case (tree_state[tree])
@@ -388,7 +389,6 @@ module gbdt_walk_lane #(
             end
             else if (resolved && s5_level == LEVEL_LEAF) begin
               tree_state[tree] <= TREE_IDLE;
-              tree_slot[tree] <= ~tree_slot[tree];
             end
             else if (resolved) begin
               tree_state[tree] <= TREE_READY;
@@ -398,6 +398,16 @@ module gbdt_walk_lane #(
             tree_state[tree] <= TREE_IDLE;
           end
         endcase
+      end
+    end
+
+    // The slot turns over when the tree adds its leaf
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n) begin
+        tree_slot[tree] <= 1'b0;
+      end
+      else if (tree_state[tree] == TREE_FLIGHT && !lost && resolved && s5_level == LEVEL_LEAF) begin
+        tree_slot[tree] <= ~tree_slot[tree];
       end
     end
 
@@ -414,6 +424,15 @@ module gbdt_walk_lane #(
       end
     end
   end
+
+  // Tree slots change only when a leaf is added
+  gbdt_clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (tree_done),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gated_clk  (slot_clk)
+  );
 
   // Each group of four trees' level and address registers takes a clock
   // that runs only when one of them loads
@@ -442,7 +461,19 @@ module gbdt_walk_lane #(
     assign released = release_valid & (release_slot == 1'(slot));
     assign added = tree_done & (s5_slot == 1'(slot));
 
-    always_ff @(posedge clk) begin
+    // The slot's registers load only when a document arrives, a leaf is
+    // added or the score leaves, on a clock that stays open in reset
+    logic document_clk;
+
+    gbdt_clock_gate u_sum_gate (
+      .clk        (clk),
+      .enable     (written | released | added),
+      .force_open (~rst_n),
+      .scan_en    (scan_en),
+      .gated_clk  (document_clk)
+    );
+
+    always_ff @(posedge document_clk) begin
       if (!rst_n) begin
         document_present[slot] <= 1'b0;
         pending[slot] <= '0;
@@ -462,19 +493,7 @@ module gbdt_walk_lane #(
       end
     end
 
-    // The sum loads only when a leaf is added or the score leaves, on a
-    // clock of its own that stays open in reset
-    logic sum_clk;
-
-    gbdt_clock_gate u_sum_gate (
-      .clk        (clk),
-      .enable     (released | added),
-      .force_open (~rst_n),
-      .scan_en    (scan_en),
-      .gated_clk  (sum_clk)
-    );
-
-    always_ff @(posedge sum_clk) begin
+    always_ff @(posedge document_clk) begin
       if (!rst_n) begin
         accumulator[slot] <= '0;
       end
@@ -498,7 +517,8 @@ module gbdt_walk_lane #(
 
   // The leaf loser is the older step, so it goes in first
   gbdt_miss_queue #(
-    .TREES (TREES)
+    .TREES (TREES),
+    .DEPTH (MISS_DEPTH)
   ) u_miss_queue (
     .clk         (clk),
     .rst_n       (rst_n),
