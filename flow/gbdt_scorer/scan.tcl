@@ -67,13 +67,15 @@ puts "scan: $restored synchronizer flops restored to plain flops"
 # Flops of each clock
 # --------------------------------------------------------------------------
 # A flop's clock is the port that its CLK net leads back to, through any
-# buffers that repair put on it.
+# buffers that repair put on it and through a clock gate.
 proc clock_port {net} {
     while {1} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
-        set net [[[$driver getInst] findITerm A] getNet]
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$inst findITerm $input] getNet]
         if {$net eq "NULL"} { return "" }
     }
 }

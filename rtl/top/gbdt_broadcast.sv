@@ -5,6 +5,7 @@
 module gbdt_broadcast (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  feat_valid,
   input  logic                  feat_lane,
   input  logic                  feat_slot,
@@ -72,7 +73,22 @@ module gbdt_broadcast (
 
   always_ff @(posedge clk) begin
     root_feature <= {feat_lane, feat_slot, feat_beat, feat_data};
-    root_load    <= {load_write, load_space, load_addr, load_wdata};
+  end
+
+  // Load stations take their fields only with a valid bit for a tile they
+  // feed, and the tiles' load ports read the fields only with that bit.
+  logic root_load_clk;
+
+  gbdt_clock_gate u_root_load_gate (
+    .clk        (clk),
+    .enable     (|load_valid),
+    .force_open (1'b0),
+    .scan_en    (scan_en),
+    .gated_clk  (root_load_clk)
+  );
+
+  always_ff @(posedge root_load_clk) begin
+    root_load <= {load_write, load_space, load_addr, load_wdata};
   end
 
   // --------------------------------------------------------------------------
@@ -102,7 +118,20 @@ module gbdt_broadcast (
 
     always_ff @(posedge clk) begin
       spine_feature[s] <= root_feature;
-      spine_load[s]    <= root_load;
+    end
+
+    logic spine_load_clk;
+
+    gbdt_clock_gate u_load_gate (
+      .clk        (clk),
+      .enable     (|{root_load_valid[2*s+5:2*s+4], root_load_valid[2*s+1:2*s]}),
+      .force_open (1'b0),
+      .scan_en    (scan_en),
+      .gated_clk  (spine_load_clk)
+    );
+
+    always_ff @(posedge spine_load_clk) begin
+      spine_load[s] <= root_load;
     end
   end
 
@@ -134,7 +163,20 @@ module gbdt_broadcast (
 
     always_ff @(posedge clk) begin
       column_feature[c] <= spine_feature[c/2];
-      column_load[c]    <= spine_load[c/2];
+    end
+
+    logic column_load_clk;
+
+    gbdt_clock_gate u_load_gate (
+      .clk        (clk),
+      .enable     (spine_load_valid[c/2][c%2] | spine_load_valid[c/2][2 + c%2]),
+      .force_open (1'b0),
+      .scan_en    (scan_en),
+      .gated_clk  (column_load_clk)
+    );
+
+    always_ff @(posedge column_load_clk) begin
+      column_load[c] <= spine_load[c/2];
     end
   end
 

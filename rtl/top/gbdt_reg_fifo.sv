@@ -8,6 +8,7 @@ module gbdt_reg_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -23,7 +24,18 @@ module gbdt_reg_fifo #(
   logic [POINTER_W:0] write_pointer;
   logic [POINTER_W:0] read_pointer;
 
-  always_ff @(posedge clk) begin
+  // Entries load only on a push, on a clock of their own
+  logic entry_clk;
+
+  gbdt_clock_gate u_entry_gate (
+    .clk        (clk),
+    .enable     (push),
+    .force_open (1'b0),
+    .scan_en    (scan_en),
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (push) begin
       entry[write_pointer[POINTER_W-1:0]] <= push_data;
     end

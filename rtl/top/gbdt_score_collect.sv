@@ -5,6 +5,7 @@
 module gbdt_score_collect (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [7:0]           score_valid,
   input  logic [7:0][31:0]     score_data,
   input  logic [7:0]           load_rvalid,
@@ -29,6 +30,7 @@ module gbdt_score_collect (
     gbdt_return_station u_station (
       .clk                 (clk),
       .rst_n               (rst_n),
+      .scan_en             (scan_en),
       .score_valid         ({score_valid[c+4], score_valid[c]}),
       .score_data          ({score_data[c+4], score_data[c]}),
       .load_rvalid         ({load_rvalid[c+4], load_rvalid[c]}),
@@ -57,6 +59,7 @@ module gbdt_score_collect (
     ) u_fifo (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push      (station_score_valid[t%4][t/4]),
       .push_data (station_score_data[t%4][t/4]),
       .pop       (pop),

@@ -122,6 +122,7 @@ module gbdt_scorer #(
   gbdt_stream_input u_stream_input (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .reset_released (core_released),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
@@ -144,6 +145,7 @@ module gbdt_scorer #(
   gbdt_broadcast u_broadcast (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .feat_valid      (feat_valid),
     .feat_lane       (feat_lane),
     .feat_slot       (feat_slot),
@@ -360,6 +362,7 @@ module gbdt_scorer #(
   gbdt_score_collect u_score_collect (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .score_valid    (tile_score_valid),
     .score_data     (tile_score_data),
     .load_rvalid    (tile_load_rvalid),

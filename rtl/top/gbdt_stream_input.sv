@@ -5,6 +5,7 @@
 module gbdt_stream_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reset_released,
   input  logic        s_axis_tvalid,
   output logic        s_axis_tready,
@@ -214,6 +215,7 @@ module gbdt_stream_input (
   ) u_tag_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (push_result),
     .push_data ({push_error, tag_q}),
     .pop       (score_pop),
