@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. eco.tcl]
+source [file join [file dirname [info script]] fabric.tcl]
 
 set ::clock_tree_built 1
 read_db $::env(RESULTS_DIR)/route.odb
@@ -22,9 +23,16 @@ extract_parasitics -for_timing {*}$extract_args
 set before [eco_figures $reports/eco_before.rpt]
 set misses [eco_count $before {setup_wns hold_wns slew cap fanout}]
 puts [exec cat $reports/eco_before.rpt]
+set cells_before [eco_cells]
+
+# The route stage steps down the fabric inputs' delay cells before its last
+# detailed route, which can move them again, so the step-down is repeated
+# on the routed wires.
+set stepped [step_down_fabric_delays $extract_args]
+puts "eco: $stepped delay cells stepped down on fabric inputs"
 
 # A clean database is kept as it is, byte for byte.
-if {$misses == 0} {
+if {$misses == 0 && $stepped == 0} {
     puts "eco: nothing to repair in any mode or corner; the routed database is kept"
     file copy -force $::env(RESULTS_DIR)/route.odb $::env(RESULTS_DIR)/eco.odb
     file copy -force $::env(RESULTS_DIR)/route.def $::env(RESULTS_DIR)/eco.def
@@ -38,7 +46,6 @@ if {$misses == 0} {
     exit
 }
 puts "eco: $misses misses to repair"
-set cells_before [eco_cells]
 
 # --------------------------------------------------------------------------
 # Repair

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. decap.tcl]
+source [file join [file dirname [info script]] fabric.tcl]
 
 # Port budgets count from the built tree from here on.
 set ::clock_tree_built 1
@@ -86,64 +87,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_routed
 detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
 
 # Hold repair leaves some fabric inputs with 15 to 20 ps of hold in hand
-# and next to no setup, because its delay cells come in coarse steps. On
-# such paths the largest delay cell ahead of the flop is stepped down one
-# size or taken out, which setup repair never does, until setup has 10 ps
-# or hold would keep less than about 5. The changed nets are routed again.
-set fabric_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}]
-set block [ord::get_db_block]
-for {set round 0} {$round < 4} {incr round} {
-    extract_parasitics -for_timing {*}$extract_args
-    set stepped 0
-    foreach path [find_timing_paths -scenes ss -path_delay max -from $fabric_inputs \
-                      -slack_max 10 -group_path_count 1000 -endpoint_path_count 1] {
-        set endpoint [get_property $path endpoint]
-        set hold [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
-        if {$hold < 14} continue
-
-        set largest ""
-        set largest_size 0
-        set net [[$block findITerm [get_full_name $endpoint]] getNet]
-        while {1} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match port_buffer_* [$inst getName]]} break
-            set size 0
-            set flavour ""
-            regexp {^HB([1-4])xp67_ASAP7_75t_(L|R)$} $master -> size flavour
-            if {$size == 0 && [string match BUF* $master]} { set size 1 }
-            if {$size == 0} break
-            if {$size > $largest_size} {
-                set largest $inst
-                set largest_size $size
-                set largest_flavour $flavour
-            }
-            set net [[$inst findITerm A] getNet]
-        }
-        if {$largest eq ""} continue
-
-        # A buffer or the smallest delay cell goes altogether where hold
-        # keeps enough, and its loads move to its input net.
-        if {$largest_size > 1} {
-            $largest swapMaster [[ord::get_db] findMaster HB[expr {$largest_size - 1}]xp67_ASAP7_75t_$largest_flavour]
-        } elseif {$hold >= 20 && [llength [[[$largest findITerm Y] getNet] getITerms]] == 2} {
-            set input  [[$largest findITerm A] getNet]
-            set output [[$largest findITerm Y] getNet]
-            foreach iterm [$output getITerms] {
-                if {[$iterm getInst] ne $largest} { $iterm disconnect; $iterm connect $input }
-            }
-            odb::dbInst_destroy $largest
-            odb::dbNet_destroy $output
-        } else {
-            continue
-        }
-        incr stepped
-    }
-    puts "route: round $round stepped down $stepped delay cells on fabric inputs"
-    if {$stepped == 0} break
-}
+# and next to no setup, because its delay cells come in coarse steps. Their
+# delay cells are stepped down (fabric.tcl) and the changed nets are routed
+# again.
+step_down_fabric_delays $extract_args
 
 detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
 

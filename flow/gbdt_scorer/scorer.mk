@@ -109,14 +109,14 @@ $(SCORER_DIR)/cts.odb: $(SCORER_DIR)/scan.odb $(SCORER_FLOW)/clock.tcl $(SCORER_
 	$(call layout,$(SCORER_FLOW)/clock.tcl,$(SCORER_DIR),cts,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
 	cat $(SCORER_DIR)/reports/cts_summary.rpt $(SCORER_DIR)/reports/cts_arrival.rpt $(SCORER_DIR)/reports/cts_ports.rpt
 
-$(SCORER_DIR)/route.odb: $(SCORER_DIR)/cts.odb $(SCORER_FLOW)/route.tcl flow/decap.tcl $(SCORER_SETTINGS)
+$(SCORER_DIR)/route.odb: $(SCORER_DIR)/cts.odb $(SCORER_FLOW)/route.tcl $(SCORER_FLOW)/fabric.tcl flow/decap.tcl $(SCORER_SETTINGS)
 	$(call layout,$(SCORER_FLOW)/route.tcl,$(SCORER_DIR),route,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
 	cat $(SCORER_DIR)/reports/route_summary.rpt $(SCORER_DIR)/reports/route_decap.rpt
 
 # The ECO stage times both modes at both corners on extracted wires and
 # repairs what is left. With nothing to repair it keeps the routed database.
 $(SCORER_DIR)/eco.odb: export SHIFT_SDC_FILE := $(abspath $(SCORER_SHIFT_SDC))
-$(SCORER_DIR)/eco.odb: $(SCORER_DIR)/route.odb $(SCORER_FLOW)/eco.tcl flow/eco.tcl $(SCORER_SETTINGS) \
+$(SCORER_DIR)/eco.odb: $(SCORER_DIR)/route.odb $(SCORER_FLOW)/eco.tcl $(SCORER_FLOW)/fabric.tcl flow/eco.tcl $(SCORER_SETTINGS) \
                        $(SCORER_FUNC_SDC) $(SCORER_SHIFT_SDC)
 	$(call layout,$(SCORER_FLOW)/eco.tcl,$(SCORER_DIR),eco,$(SCORER_DIR)/synth.v,$(SCORER_FUNC_SDC))
 	grep -h "^eco:" $(SCORER_DIR)/logs/eco.log
