@@ -75,9 +75,9 @@ The top's own 9.04 mW by group, the tiles' eight figures aside:
    ===========================  ==========  =======  =====  ===========  ===========
    Feature stations             2021.2      1,132    497    100.0        41.0
    Clock tree of clk, level 10  1631.6      239      0      \-           200.0
-   Score FIFOs, tile            1350.7      3,255    1,072  100.0        0.4
+   Score FIFOs                  1350.7      3,255    1,072  100.0        0.4
    Load stations                725.0       1,199    563    100.0        0.0
-   Score FIFOs, column          683.5       1,978    524    100.0        0.7
+   Return stations              683.5       1,978    524    100.0        0.7
    Stream input                 589.5       847      270    100.0        25.0
    Drivers of tile inputs       487.3       922      0      \-           22.9
    Reduction                    417.0       1,756    278    100.0        3.6
