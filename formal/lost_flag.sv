@@ -42,6 +42,7 @@ module lost_flag #(
   ) u_lane (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .document_written   (document_written),
     .document_slot      (document_slot),
     .tree_slot          (tree_slot[0]),
@@ -72,6 +73,7 @@ module lost_flag #(
   ) u_mutant (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .document_written   (document_written),
     .document_slot      (document_slot),
     .tree_slot          (tree_slot[1]),
@@ -183,7 +185,23 @@ module lost_flag #(
       assert (u_lane.s5_pair == u_mutant.s5_pair);
       assert (u_lane.u_miss_queue.count == u_mutant.u_miss_queue.count);
       assert (u_lane.u_miss_queue.entry == u_mutant.u_miss_queue.entry);
-      assert (u_lane.u_miss_queue.count <= TREES);
+      assert (u_lane.u_miss_queue.count <= 2);
+
+      // The clock gates' latches, which the multiclock model keeps as state
+      assert (u_lane.g_record_gate[0].u_gate.u_icg.enable_latch == u_mutant.g_record_gate[0].u_gate.u_icg.enable_latch);
+      assert (u_lane.g_record_gate[1].u_gate.u_icg.enable_latch == u_mutant.g_record_gate[1].u_gate.u_icg.enable_latch);
+      assert (u_lane.g_record_gate[2].u_gate.u_icg.enable_latch == u_mutant.g_record_gate[2].u_gate.u_icg.enable_latch);
+      assert (u_lane.g_record_gate[3].u_gate.u_icg.enable_latch == u_mutant.g_record_gate[3].u_gate.u_icg.enable_latch);
+      assert (u_lane.u_slot_gate.u_icg.enable_latch == u_mutant.u_slot_gate.u_icg.enable_latch);
+      assert (u_lane.g_slot[0].u_sum_gate.u_icg.enable_latch == u_mutant.g_slot[0].u_sum_gate.u_icg.enable_latch);
+      assert (u_lane.g_slot[1].u_sum_gate.u_icg.enable_latch == u_mutant.g_slot[1].u_sum_gate.u_icg.enable_latch);
+      assert (u_lane.u_miss_queue.u_entry_gate.u_icg.enable_latch ==
+              u_mutant.u_miss_queue.u_entry_gate.u_icg.enable_latch);
+      assert (u_lane.record_clk == u_mutant.record_clk);
+      assert (u_lane.slot_clk == u_mutant.slot_clk);
+      assert (u_lane.g_slot[0].document_clk == u_mutant.g_slot[0].document_clk);
+      assert (u_lane.g_slot[1].document_clk == u_mutant.g_slot[1].document_clk);
+      assert (u_lane.u_miss_queue.entry_clk == u_mutant.u_miss_queue.entry_clk);
 
       for (int tree = 0; tree < TREES; tree++) begin
         if (tree == 11)

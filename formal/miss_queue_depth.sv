@@ -4,7 +4,8 @@
 
 module miss_queue_depth #(
   parameter int TREES = gbdt_pkg::TREES,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter int BOUND = DEPTH
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -47,10 +48,12 @@ module miss_queue_depth #(
     logic                idle;
 
     gbdt_walk_lane #(
-      .TREES (TREES)
+      .TREES      (TREES),
+      .MISS_DEPTH (DEPTH)
     ) u_lane (
       .clk                (clk),
       .rst_n              (rst_n),
+      .scan_en            (1'b0),
       .document_written   (document_written[lane]),
       .document_slot      (document_slot),
       .tree_slot          (tree_slot),
@@ -167,10 +170,21 @@ module miss_queue_depth #(
   // Bound
   // --------------------------------------------------------------------------
 
+  // No push finds its queue full: the count left after the pop, plus the
+  // pushes, stays within the queue
+  logic [1:0][31:0] next_count;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_next
+    assign next_count[lane] = 32'(g_lane[lane].u_lane.u_miss_queue.count)
+                            - 32'(g_lane[lane].u_lane.u_miss_queue.pop)
+                            + 32'(g_lane[lane].u_lane.u_miss_queue.push_first)
+                            + 32'(g_lane[lane].u_lane.u_miss_queue.push_second);
+  end
+
   always @(*) begin
-    if (started) begin
-      assert (g_lane[0].u_lane.u_miss_queue.count <= DEPTH);
-      assert (g_lane[1].u_lane.u_miss_queue.count <= DEPTH);
+    if (started && rst_n) begin
+      assert (next_count[0] <= BOUND);
+      assert (next_count[1] <= BOUND);
     end
   end
 

@@ -38,7 +38,34 @@ $(PROOF_OUT)/%.done:
 $(PROOF_OUT)/lost_flag-prove.done $(PROOF_OUT)/lost_flag-stuck.done: \
   $(PROOF_OUT)/gbdt_walk_lane_lost.sv $(PROOF_OUT)/gbdt_walk_lane_stuck.sv
 
-PROOFS := miss_queue_depth-bound miss_queue_depth-tight store_read-prove store_read-any_data \
+# The occupancy witness runs random legal lane traffic on the proof's
+# harness. At two entries a queue reaches two trees; at one entry the
+# bound's assertion must fail. A bounded check from reset is too shallow,
+# since the first double loss comes some 70 cycles in.
+REACH_SOURCES := rtl/common/gbdt_pkg.sv macros/ICGx1_ASAP7_75t_R.sv rtl/common/gbdt_clock_gate.sv \
+                 rtl/tile/gbdt_split_compare.sv rtl/tile/gbdt_miss_queue.sv rtl/tile/gbdt_walk_lane.sv \
+                 rtl/tile/gbdt_bank_arbiter.sv formal/miss_queue_depth.sv formal/miss_queue_reach.sv
+
+$(PROOF_OUT)/reach_%/sim: $(REACH_SOURCES) formal/miss_queue_reach.cpp
+	@mkdir -p $(PROOF_OUT)
+	verilator --cc --exe --build -j 2 -O2 --assert -Wno-fatal -Wno-lint -Wno-style -DSYNTHESIS \
+	  -GDEPTH=$* --top-module miss_queue_reach --Mdir $(PROOF_OUT)/reach_$* $^ -o sim > $(PROOF_OUT)/reach_$*.build.log
+
+$(PROOF_OUT)/miss_queue_reach-2.done: $(PROOF_OUT)/reach_2/sim
+	$< +seed=1 > $(PROOF_OUT)/reach_2.log 2>&1 || { cat $(PROOF_OUT)/reach_2.log; exit 1; }
+	@cat $(PROOF_OUT)/reach_2.log
+	@grep -q "^REACHED occupancy 2" $(PROOF_OUT)/reach_2.log
+	@touch $@
+
+$(PROOF_OUT)/miss_queue_reach-1.done: $(PROOF_OUT)/reach_1/sim
+	! $< +seed=1 > $(PROOF_OUT)/reach_1.log 2>&1
+	@cat $(PROOF_OUT)/reach_1.log
+	@grep -q "^FAILED the bound" $(PROOF_OUT)/reach_1.log && \
+	  grep -q "Assertion failed in TOP.miss_queue_reach.u_depth" $(PROOF_OUT)/reach_1.log || \
+	  { echo "proof: the one-entry queue did not fail its bound" >&2; exit 1; }
+	@touch $@
+
+PROOFS := miss_queue_depth-bound miss_queue_reach-2 miss_queue_reach-1 store_read-prove store_read-any_data \
           lost_flag-prove lost_flag-stuck
 
 proof: $(addprefix $(PROOF_OUT)/,$(addsuffix .done,$(PROOFS)))

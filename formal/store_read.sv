@@ -42,6 +42,7 @@ module store_read #(
   ) u_lane (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .document_written   (document_written),
     .document_slot      (document_slot),
     .tree_slot          (tree_slot[0]),
@@ -72,6 +73,7 @@ module store_read #(
   ) u_mutant (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .document_written   (document_written),
     .document_slot      (document_slot),
     .tree_slot          (tree_slot[1]),
