@@ -28,6 +28,10 @@ by a reader who had no part in it, before the patch was laid out. Rows G1
 to G8 come from a reading of the plan of release 1.3 (a clock gate on each
 SRAM clock pin of the tile, section 5.4 of *Rotala-GBDT scorer:
 specification*) by a reader who had no part in it, before the RTL changed.
+Rows K1 to K9 come from a reading of the plan of release 1.4 (the miss
+queue at its proven depth and the cuts of logic power, *Runs T20 to R12:
+logic power recovery, release 1.4*, section 2) by a reader who had no part
+in it, before the RTL changed.
 
 The testbench runs named in the last column are those of the top-level
 testbench (``+test=NAME``). The reset simulation and the broadcast latency
@@ -178,4 +182,35 @@ The findings, their fixes and the checks that cover them are listed below.
    G8    note      An access can still pass at the edge after rst_n falls,     The gate's enable is the macro's own enable, so the edge and  check-sram-clocks over the whole workload
                    since the lanes' valid bits clear one edge later, so 'no    the access agree there too; that, not an idle reset, is why   run, reset included (run C3)
                    access in reset' is not exact                               the gate stays shut in reset
+   K1    major     The occupancy, store-read and lost-flag proofs have not     The proofs read the gate wrapper and the ICG cell's model     make proof, each proof and its task that
+                   elaborated since release 1.3 put clock gates in the walk    with multiclock on, so the gates' own enables are proved,     must fail (T20)
+                   lane and the miss queue (unknown module gbdt_clock_gate),   and the lanes' scan_en is tied low
+                   so make proof fails and findings V1, V2 and V5 rest on no
+                   proof
+   K2    major     Nothing shows that a queue reaches two trees: a bounded     A simulation of the proof's harness with random legal lane    make proof: miss_queue_reach-2 and -1 (T20)
+                   check from reset at one entry found no overflow in 34       traffic reaches two trees at cycle 73, and with one entry
+                   cycles, and the first double loss needs a tree at level 5   the bound's assertion fails at cycle 72; both are tasks of
+                                                                               make proof
+   K3    major     The byte isolation of the cache fill lengthens the tile's   Kept in the same cycle: the cache gates now take 12 fill      sign-off slack at the tile, +45.7 ps at SS
+                   worst path of release 1.3, the beat number into the cache   enables instead of 48, and the new worst path (beat number    (T20), and the top's minimum period
+                   gates (+12.2 ps before the ECO stage in run R8)             to a cache byte) is measured
+   K4    major     A gated return station's read data keeps its power-up       The read data gate is also open in reset, which clears the    load, core_reset; four-state reset
+                   value, and the four columns are ORed, so the first read     register                                                      simulation (S16)
+                   after power-up returns junk
+   K5    major     Load stations enabled by the valid one stage downstream     Each load station's gate takes the valid at its own input:    load, core_reset, gate simulation (S16)
+                   would capture a model access one cycle late, and a model    any load_valid at the root, the spine's four tiles' bits,
+                   write would take the previous address                       the column's two
+   K6    major     Moving the stream input's clock against the mean arrival    The growth did not recur: with release 1.3's tile views the   sign-off slack at the top in both modes
+                   trades setup for hold; in run S10 the fabric inputs had     gated branches sit one level deeper and the mean arrival      (S16)
+                   -3.1 ps of setup and +3.2 ps of hold, a window of 0.1 ps    moved by 2 ps; S10 was laid out on tile views whose
+                   against 28 ps in release 1.3                                insertion was 57 ps longer. Setup and hold at the fabric
+                                                                               inputs are reported together
+   K7    minor     The lane register gate opened by any resolved tree is open  The slot's gate opens with a document written, a leaf added   Clocked share of the lane tree registers,
+                   whenever stage 5 is valid, 87% of cycles                    or a score released, and the tree slots' gate with a leaf     36.4% (T20)
+                                                                               added
+   K8    minor     One ICGx1 for each 24 cache flops is near the slew limit    One gate for each lane, slot and four trees (96 flops, 16     sign-off electrical and clocks at the tile
+                   at SS, and 60 more gates cost about 50 uW                   gates a tile, 12 more than release 1.3), with the tree        (T20)
+                                                                               builder's buffers behind each
+   K9    minor     The plan's sum does not follow from its parts: 60% of 759   Estimate restated; the measured figures replace it            power table of run T20
+                   uW is 455 uW, not 550
    ====  ========  ==========================================================  ============================================================  ============================================

@@ -196,7 +196,7 @@ that a register does not name read zero.
    0x00C   ``FRAME_ERRORS``  RO    0           Documents with a framing error, wraps at 2^32
    0x010   ``DOC_COUNT``     RO    0           Results sent on ``m_axis_``, wraps at 2^32
    0x014   ``TREES``         RO    ``TREES``   Trees in each tile
-   0x018   ``REVISION``      RO    0x00010300  Revision, read in ``pclk`` only (section 5.5)
+   0x018   ``REVISION``      RO    0x00010400  Revision, read in ``pclk`` only (section 5.5)
    0x020   ``LOAD_ADDR``     RW    0           bits 9:0 ``address``, 13:12 ``space``, 18:16 ``tile``
    0x024   ``LOAD_DATA_HI``  RW    0           Bits 63:32 of model data
    0x028   ``LOAD_DATA``     RW    \-          Model access window (section 5.4)
@@ -288,20 +288,21 @@ tier, and a write updates both.
 
 ``REVISION`` gives the design's revision in three fields, listed below. It
 read 0x00010100 in release 1.1 and 0x00010101 in release 1.2, the first fix
-in metal alone of release 1.1, and reads 0x00010300 in release 1.3. Like
+in metal alone of release 1.1, 0x00010300 in release 1.3, and reads
+0x00010400 in release 1.4. Like
 ``ID``, it is read-only, answered in ``pclk`` and readable while the core is
 in reset. A write to it ends with ``apb_pslverr`` and changes nothing.
 
 .. table::
 
-   ======  =============  ===========  ===========  ===========  =====================================
-   Bits    Field          Release 1.1  Release 1.2  Release 1.3  Changed by
-   ======  =============  ===========  ===========  ===========  =====================================
-   31:24   \-             0            0            0            reads zero
-   23:16   ``major``      1            1            1            a new design
-   15:8    ``minor``      1            1            3            a change of the base layers
-   7:0     ``metal_fix``  0            1            0            a change in metal alone
-   ======  =============  ===========  ===========  ===========  =====================================
+   ======  =============  ===========  ===========  ===========  ===========  =====================================
+   Bits    Field          Release 1.1  Release 1.2  Release 1.3  Release 1.4  Changed by
+   ======  =============  ===========  ===========  ===========  ===========  =====================================
+   31:24   \-             0            0            0            0            reads zero
+   23:16   ``major``      1            1            1            1            a new design
+   15:8    ``minor``      1            1            3            4            a change of the base layers
+   7:0     ``metal_fix``  0            1            0            0            a change in metal alone
+   ======  =============  ===========  ===========  ===========  ===========  =====================================
 
 ``major`` and ``minor`` give the release that laid out the base layers, and
 ``metal_fix`` counts the fixes in metal alone on it. Release number 1.2 went

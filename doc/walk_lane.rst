@@ -60,9 +60,9 @@ for one cycle, and the bank mux select is the registered grant.
 3 Miss queue
 ============
 
-Each lane has one miss queue, a first-in first-out list of tree numbers with
-one entry for each tree at most, so ``TREES`` entries. A step that loses at S1
-or S3 does not change its tree's level or address. Its tree number enters the
+Each lane has one miss queue, a first-in first-out list of tree numbers
+with two entries (``MISS_DEPTH``), the bound proved in section 5. A step
+that loses at S1 or S3 does not change its tree's level or address. Its tree number enters the
 queue and the tree waits for replay. A step lost at S3 and a step lost at S1
 can enter the queue in one cycle, the S3 step first, so the queue takes two
 entries a cycle. At S0 a non-empty queue has priority over the round-robin
@@ -205,10 +205,18 @@ largest number of losses of one step.
 A lost S3 step and a lost S1 step of one lane can meet in one cycle, so the
 miss queue takes two entries a cycle (section 3).
 
-On the RTL, with 16 trees a lane and the tile's arbiters, a miss queue never
-holds more than two trees while no model access meets a lane request. This
-is proved on the walk lanes and arbiters themselves (``make proof``, record
-of run B6), so queue entries 2 to 15 never hold a tree.
+On the RTL, with 16 trees a lane and the tile's arbiters, no push finds a
+miss queue of two entries full while no model access meets a lane request:
+the count left after a cycle's pop, plus that cycle's pushes, never exceeds
+two. This is proved on the walk lanes and arbiters themselves (``make
+proof``), and the same proof with a bound of zero fails, so the count is
+live. Two is also reached. With random legal traffic on the same lanes and
+arbiters (documents only into free slots, releases only of finished
+scores), a queue holds two trees 73 cycles after reset, and with a queue of
+one entry the bound fails in the cycle before. A bounded proof from reset
+does not reach that depth, so this witness is a simulation. Until release
+1.4 each queue had 16 entries, of which entries 2 to 15 never held a tree
+(design review finding V2).
 
 A load request meets a lane request if admission opens while a model access
 is still in flight. The tile relies on the top's rule that model accesses

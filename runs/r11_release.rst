@@ -186,3 +186,163 @@ and selects, 0.25 in the cache's clock, 0.1 in the lane registers, 0.06 in
 the queues, less the new gates) and 2.6 mW at the top, which would bring
 the tile to about 39.4 mW and the top to about 322 mW. If a target is
 still missed, the second attempt is read from the first one's table.
+
+The plan was read by a reviewer who had no part in it before the RTL
+changed. Its nine findings, their fixes and the runs that cover them are
+rows K1 to K9 of *Rotala-GBDT scorer: design review record*. Four changed
+the work: the proofs did not elaborate since release 1.3 (K1), occupancy 2
+had never been shown (K2), the cache gates went to one for each four trees
+instead of each tree (K8), and each load station's gate takes the valid at
+its own input (K5).
+
+3 Attempt 1: runs T20, S16 and S17
+==================================
+
+Run T20 is the tile with all the tile's cuts of section 2, laid out anew and
+signed off. S16 is the top with its gates on T20's views, and S17 the same
+top after the fabric input fix of section 5. The tile met its target in
+this first attempt, and so did the top.
+
+.. table::
+
+   ==================================  ==============  ==============
+   Figure                              Release 1.3     Release 1.4
+   ==================================  ==============  ==============
+   Tile power, stream (mW)             40.35 (R9)      39.48 (T20)
+   Tile logic and tree (mW)            4.68            3.84
+   Top power, stream (mW)              331.8 (R9)      321.0 (S16)
+   Top own logic (mW)                  9.04            5.13
+   Tile energy a document (nJ)         1.407           1.377
+   Top energy a document (nJ)          11.57           11.20
+   Tile cells, synthesis               21,785          21,538
+   Tile cells, placed                  26,973          25,779
+   Miss queue cells, both lanes        862             95
+   Miss queue flops, both lanes        138             20
+   Register clock gates, tile          23              37
+   Clock gates, top                    0               24
+   ==================================  ==============  ==============
+
+The tile's groups before and after, in uW, with the share of cycles in
+which their flops are clocked:
+
+.. table::
+
+   ===============================  ===========  ===========  ============
+   Group                            1.3 (R9)     1.4 (T20)    Clocked (%)
+   ===============================  ===========  ===========  ============
+   Split-feature cache              1459.0       755.7        16.9 to 6.4
+   Lane tree registers              672.0        560.9        50.8 to 36.4
+   Clock tree behind gates          250.0        155.5        \-
+   SRAM inputs                      88.7         232.1        \-
+   Miss queues                      86.9         17.9         30.8 to 40.3
+   Register clock gates             23.7         38.6         \-
+   Clock tree, ungated levels       607.8        576.0        \-
+   Other groups                     1495.4       1504.5       \-
+   Total                            4683.5       3841.2       \-
+   ===============================  ===========  ===========  ============
+
+The byte isolation took 703 uW out of the cache's select and buffer trees,
+and 143 uW of the beat's buffering now counts with the feature stores'
+write data, which takes the whole beat in every cycle. The finer cache
+gates clock its flops in 6.4% of cycles. The lane registers' gates took
+111 uW, and the queues of two entries 69 uW and 767 cells.
+
+The top's own groups, in uW:
+
+.. table::
+
+   ===============================  ===========  ===========
+   Group                            1.3 (R9)     1.4 (S16)
+   ===============================  ===========  ===========
+   Score FIFOs                      1350.7       183.8
+   Return stations                  683.5        58.8
+   Load stations                    725.0        42.4
+   Clock tree, level 10             1631.6       714.4
+   Feature stations                 2021.2       1832.8
+   Other groups                     2631.0       2299.2
+   Total                            9043.0       5131.4
+   ===============================  ===========  ===========
+
+The gated registers now clock in 4 to 7% of cycles, and the last level of
+the free tree, which drove them, lost 917 uW.
+
+4 Miss queue proofs
+===================
+
+``make proof`` had not elaborated since release 1.3, which put clock gates
+in the walk lane and the miss queue without adding them to the proofs' file
+lists (design review finding K1). The proofs now read the gate wrapper and
+the ICG cell's latch model, with ``multiclock on``, so each gated register
+sees only the edges that its gate passes. The bounded proof of the occupancy
+bound thereby checks the gates' enables too.
+
+.. table::
+
+   ============================  ======================================  ==================
+   Task                          Checks                                  Result
+   ============================  ======================================  ==================
+   ``miss_queue_depth-bound``    no push finds a two-entry queue full    proved (PDR)
+   ``miss_queue_depth-tight``    the same with a bound of zero           fails, as it must
+   ``miss_queue_reach-2``        random legal traffic reaches two trees  reached at cycle 73
+   ``miss_queue_reach-1``        the same with a one-entry queue         bound fails at
+                                                                         cycle 72, as it must
+   ``store_read-prove``          store read mask survivor changes no     proved (PDR)
+                                 output
+   ``store_read-any_data``       the same without the read data rule     fails, as it must
+   ``lost_flag-stuck``           lost flag held high                     fails, as it must
+   ============================  ======================================  ==================
+
+A bounded check from reset did not reach occupancy 2 in 34 cycles (the
+reviewer's run) nor in 30 cycles here, since the first double loss needs a
+tree at level 5, so the witness is a simulation of the proof's own harness
+(``formal/miss_queue_reach.sv``) with documents only into free slots and
+releases only of finished scores. With a queue of one entry the harness's
+bound fails one cycle before the two-entry queue holds two trees, which
+shows depth 1 too small.
+
+5 Fabric inputs
+===============
+
+Run S10 of release 1.3 lost the fabric inputs' setup when it gated the same
+registers. The gates went back in here, on release 1.3's tile views first
+(run G1, a trial) and then on T20's (S16). The tree did not grow in either.
+Each gate sits at level 9 of the top's tree with its own buffers behind
+it, and the free branches gained a level, so the mean arrival of the top's
+``clk`` registers, from which the port budgets count, moved by about 1 ps.
+S10 had been laid out on tile views whose insertion was 57 ps longer,
+before commit 68ce1ed.
+
+The setup went instead to hold repair. In S16 ``m_axis_tready`` reaches
+``u_stream_output.result_taken`` through its port buffer, three delay cells
+of 134 ps at SS and an AND gate, and kept +1.1 ps of setup against +28.6 ps
+of hold at FF. The route stage steps such delay cells down, but it walked
+back from the flop only through delay cells and stopped at the AND gate.
+The step-down now takes the largest delay cell anywhere on the path that
+drives that path alone, in the route stage and again in the ECO stage on
+the routed wires (``flow/gbdt_scorer/fabric.tcl``). Port budgets,
+uncertainty and derates are unchanged. Run S17 is S16 with that change
+from the route stage on.
+
+The figures are below, in ps. Setup and hold are the sign-off command's;
+the mean arrival and the ``s_axis_tlast`` path come from the flow's own
+timing of the same extracted wires.
+
+.. table::
+
+   ================================  ===================  ===================  ===================  ===================
+   Figure                            R9 (1.3)             G1 (trial)           S16                  S17
+   ================================  ===================  ===================  ===================  ===================
+   Worst fabric input setup, SS      +17.9                +9.5                 +1.1                 +4.4
+   Its endpoint                      ``port_tag[14]``     ``port_data[27]``    ``result_taken``     ``in_doc_q``
+   Worst fabric input hold, FF       +10.1                \-                   +4.1                 +4.1
+   ``s_axis_tlast`` to               +19.7                +26.4                +15.1                +15.1
+   ``count_q[3]``, SS (flow)
+   Mean ``clk`` register arrival,    512.1                511.4                510.9                510.9
+   SS (flow)
+   The same, FF (flow)               285.1                283.3                285.6                285.6
+   Flat setup and hold, func         +16.4, +7.3          +14.0, +11.1         -1.5, +4.4           +0.9, +4.4
+   ================================  ===================  ===================  ===================  ===================
+
+The fabric inputs keep less margin than in release 1.3, +4.4 ps of setup
+and +4.1 ps of hold at the top and +0.9 ps of setup in flat timing. They
+are listed as a weakness.
