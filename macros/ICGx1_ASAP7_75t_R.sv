@@ -9,6 +9,7 @@ module ICGx1_ASAP7_75t_R (
   output logic GCLK
 );
 
+`ifdef SYNTHESIS
   logic enable_latch;
 
   // Latch transparent while CLK is low
@@ -19,5 +20,16 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latch;
+`else
+  // Both edges of CLK and ENA | SE from before the time step, since a latch
+  // makes the simulator settle the enable logic at every clock change (B9).
+  logic gate = 1'b0;
+
+  always @(posedge CLK or negedge CLK) begin
+    gate = CLK & $sampled(ENA | SE);
+  end
+
+  assign GCLK = gate;
+`endif
 
 endmodule

@@ -185,6 +185,21 @@ of the core was kept.
          and make handoff, clean    goals alone; record,
          clone of b0bf999           checks and hand-off
                                     pass
+   T20   miss queues of two         sign-off, FAIL on the  +45.7   0      +8.0    0         0      3,920
+         entries, isolated cache    record and the
+         fill, cache gates for      pending row alone
+         each four trees, lane      (power 39.48 mW)
+         slot gates
+   G1    trial: top gates on        slack subsets, PASS    +9.5    0      +10.9   \-        \-     \-
+         release 1.3's tile views
+   S16   top gates on T20           sign-off, FAIL on the  +1.1    0      +4.1    0         0      2,495
+                                    record and the
+                                    pending row (power
+                                    321.0 mW); flat setup
+                                    -1.5 ps
+   S17   S16 with the step-down     sign-off; flat setup   +4.4    0      +4.1    0         0      \-
+         along whole fabric input   +0.9 ps
+         paths, route stage on
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -218,6 +233,9 @@ runs together.
    B8    ``STATUS.empty`` and ``REVISION`` 1.1.1     8 of 8      21.7,     36.99
          checks, held results, the sweep of the                  16.2
          cycle after a transfer; 520.9 us
+   B9    clock gate models of ``macros/`` in the     8 of 8      24.5,     36.99
+         bench instead of the Liberty latch, tile                23.9,
+         only, ``-j 4``                                          21.3
    ====  ==========================================  ==========  ========  ==================
 
 Hold is not repaired before the clock tree, so the negative hold figures of
@@ -233,37 +251,39 @@ The runs that decided something have a record of their own.
 
 .. table::
 
-   ======  =========================================================
-   Run     Record
-   ======  =========================================================
-   T1      ``t1_first_synthesis.rst``: cell count and ``TREES``
-   T2      ``t2_clock_gates.rst``: gate count, bench speed, cells
-   T3      ``t3_tile_size.rst``: tile outline from the cell area
-   T4-T8   ``t4_tile_signoff.rst``: routed tile under sign-off
-   S1      ``s1_spine.rst``: spine height from global route overflow
-   S3, S4  ``s3_top_signoff.rst``: routed top under sign-off
-   I1-S5   ``s5_top_signoff.rst``: bump-fed grid, top signed off
-   F1, F2  ``f1_flat_timing.rst``: flat timing, tile port budget revision
-   C1      ``c1_project_checks.rst``: own checks and their failing cases
-   R1, R2  ``r1_clean_signoff.rst``: make signoff from a clean clone
-   E1-E3   ``e1_eco_stage.rst``: the routed ECO stage at both levels
-   S6-F3   ``s6_scan_enable.rst``: ``scan_en`` timed in shift
-   H1, H2  ``h1_handoff.rst``: delivered constraints and the scorer's views
-   R3      ``r3_release.rst``: release 1.0 from a clean clone
-   H3      ``h3_abstract_pins.rst``: supply pins clear of obstructions
-   SP1-S8  ``t10_base_layers.rst``: spare cells, decap and ``REVISION``
-   B7      ``b7_bench_time.rst``: shorter bench runs, every check kept
-   R4      ``r4_release.rst``: release 1.1 from a clean clone
-   B1      ``b1_first_bench.rst``: first bench run and its faults
-   B3-B5   ``b3_mutants.rst``: mutant runs and their survivors
-   B6      ``b6_survivors.rst``: survivors answered, bench time
-   M1-M6   ``m1_metal_fix.rst``: the fix in metal of release 1.2
-   R5      ``r5_release.rst``: release 1.2 from a clean clone
-   P1-T17  ``p1_sram_gating.rst``: SRAM clock gating and power
-   R6, R8  ``r8_release.rst``: release 1.3 from clean clones
-   T19-R9  ``r9_release.rst``: tile clock offset, release 1.3 run
-   R10     ``r9_release.rst``: release 1.3 under the release bars
-   ======  =========================================================
+   =======  =========================================================
+   Run      Record
+   =======  =========================================================
+   T1       ``t1_first_synthesis.rst``: cell count and ``TREES``
+   T2       ``t2_clock_gates.rst``: gate count, bench speed, cells
+   T3       ``t3_tile_size.rst``: tile outline from the cell area
+   T4-T8    ``t4_tile_signoff.rst``: routed tile under sign-off
+   S1       ``s1_spine.rst``: spine height from global route overflow
+   S3, S4   ``s3_top_signoff.rst``: routed top under sign-off
+   I1-S5    ``s5_top_signoff.rst``: bump-fed grid, top signed off
+   F1, F2   ``f1_flat_timing.rst``: flat timing, tile port budget revision
+   C1       ``c1_project_checks.rst``: own checks and their failing cases
+   R1, R2   ``r1_clean_signoff.rst``: make signoff from a clean clone
+   E1-E3    ``e1_eco_stage.rst``: the routed ECO stage at both levels
+   S6-F3    ``s6_scan_enable.rst``: ``scan_en`` timed in shift
+   H1, H2   ``h1_handoff.rst``: delivered constraints and the scorer's views
+   R3       ``r3_release.rst``: release 1.0 from a clean clone
+   H3       ``h3_abstract_pins.rst``: supply pins clear of obstructions
+   SP1-S8   ``t10_base_layers.rst``: spare cells, decap and ``REVISION``
+   B7       ``b7_bench_time.rst``: shorter bench runs, every check kept
+   R4       ``r4_release.rst``: release 1.1 from a clean clone
+   B1       ``b1_first_bench.rst``: first bench run and its faults
+   B3-B5    ``b3_mutants.rst``: mutant runs and their survivors
+   B6       ``b6_survivors.rst``: survivors answered, bench time
+   M1-M6    ``m1_metal_fix.rst``: the fix in metal of release 1.2
+   R5       ``r5_release.rst``: release 1.2 from a clean clone
+   P1-T17   ``p1_sram_gating.rst``: SRAM clock gating and power
+   R6, R8   ``r8_release.rst``: release 1.3 from clean clones
+   T19-R9   ``r9_release.rst``: tile clock offset, release 1.3 run
+   R10      ``r9_release.rst``: release 1.3 under the release bars
+   B9       ``b9_bench_time.rst``: clock gate model for the bench
+   T20-R12  ``r11_release.rst``: logic power recovery, release 1.4
+   =======  =========================================================
 
 3 Stopping a run
 ================

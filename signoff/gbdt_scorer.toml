@@ -45,6 +45,16 @@ name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
 # --------------------------------------------------------------------------
+# Clock gate models
+# --------------------------------------------------------------------------
+# As in the tile's configuration: the project's models of the two clock
+# gate cells replace the latch built from their Liberty, with the same
+# function, since a latch on a clock makes the bench settle the gates'
+# enable logic again at every clock change (run B9).
+[sim]
+models = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/ICGx4_ASAP7_75t_R.sv"]
+
+# --------------------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------------------
 [[crossing]]

@@ -39,6 +39,16 @@ name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
 # --------------------------------------------------------------------------
+# Clock gate models
+# --------------------------------------------------------------------------
+# The project's models of the two clock gate cells replace the latch that is
+# built from their Liberty, with the same function. Simulated as a latch, the
+# gates' enable logic is settled again at every clock change, and the bench
+# takes a quarter longer (run B9).
+[sim]
+models = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/ICGx4_ASAP7_75t_R.sv"]
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 [[inserted]]
