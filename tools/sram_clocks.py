@@ -67,8 +67,23 @@ def top_sources(args):
     if args.rtl:
         return paths
     tile_paths = set(args.rtl_root / name for name in read_file_list(args.tile_design))
-    return [path for path in paths if path not in tile_paths
+    kept = [path for path in paths if path not in tile_paths
             or re.search(r"^\s*package\b", path.read_text(), re.M)]
+
+    # A tile file stays too where the top's own files instantiate one of its
+    # modules, as they do the clock gate wrapper
+    changed = True
+    while changed:
+        changed = False
+        text = "".join(path.read_text() for path in kept)
+        for path in paths:
+            if path in kept or path.name == "gbdt_tile.sv":
+                continue
+            defined = re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M)
+            if any(re.search(r"^\s*%s\s*(#|\w+\s*\()" % name, text, re.M) for name in defined):
+                kept.append(path)
+                changed = True
+    return kept
 
 
 def normalized(name):
