@@ -289,6 +289,7 @@ bound thereby checks the gates' enables too.
    ``store_read-prove``          store read mask survivor changes no     proved (PDR)
                                  output
    ``store_read-any_data``       the same without the read data rule     fails, as it must
+   ``lost_flag-prove``           lost flag survivor changes no output    undecided
    ``lost_flag-stuck``           lost flag held high                     fails, as it must
    ============================  ======================================  ==================
 
@@ -299,6 +300,14 @@ tree at level 5, so the witness is a simulation of the proof's own harness
 releases only of finished scores. With a queue of one entry the harness's
 bound fails one cycle before the two-entry queue holds two trees, which
 shows depth 1 too small.
+
+The lost-flag proof is undecided. With the gates' latches as state it ran
+out of its 30 minutes on PDR, and k-induction over 8 and 24 steps failed,
+since the two copies' gated clocks can differ in the states that induction
+starts from, even with their latches and gated clocks asserted equal. So
+``make proof`` fails on that task, and design review finding V1 (top
+survivor 0) rests on the bench and on release 1.2's proof, made before the
+gates. It is listed as open.
 
 5 Fabric inputs
 ===============
@@ -346,3 +355,45 @@ timing of the same extracted wires.
 The fabric inputs keep less margin than in release 1.3, +4.4 ps of setup
 and +4.1 ps of hold at the top and +0.9 ps of setup in flat timing. They
 are listed as a weakness.
+
+6 Mutants
+=========
+
+The draws keep their settings. They follow the RTL's mutation sites, so
+release 1.4 draws anew (runs T20 and S16, the same in R11).
+
+.. table::
+
+   =============  ===============  ===============
+   Draw           Release 1.3      Release 1.4
+   =============  ===============  ===============
+   Tile, all      28 of 30         26 of 30
+   Tile, control  20 of 20         20 of 20
+   Top, all       27 of 30         29 of 30
+   Top, control   18 of 20         18 of 20
+   =============  ===============  ===============
+
+The tile's survivors are listed below.
+
+- 13, the feature store's read enable with ``scan_en`` stuck at 1, carried
+  from release 1.3: it differs only in scan shift (store-read proof).
+- 25, one node's fill enable stuck at 1 in the byte-used bit: the byte then
+  passes in every beat, so the mutant changes toggles and no value.
+- 27, a cache gate's lane compare stuck at 1: lane 1's slot-1 bytes of one
+  group also take lane 0's fill. Lane 1 fills them again from its own
+  document before its trees read them, in every bench run, so the bench
+  cannot see it. The bench would need a case in which lane 0 fills slot 1
+  while lane 1 still walks its own slot-1 document.
+- 31, the value that a slot's presence takes with a written document stuck
+  at 1: behind the slot's gate, the register sees no edge between a release
+  and the next document, so the mutant changes no value. No proof was made.
+
+Release 1.3's tile survivor 3 (bit 6 of the byte select's shift) is not in
+the new draw, since the select now reads the isolated beat. The top's
+survivors are 0, tree 11's lost flag (design review finding V1, carried),
+and 93 and 99, the second push of a cycle into a queue's second entry,
+which no bench run makes. Release 1.3's top survivors 94 and 99 were the
+same two mutants. Its survivor 5, a data bit of a queue entry's first push,
+and 15, a gate's clock inverted, are not in the new draw. Its record does
+not say which entry survivor 5 changed, so whether it fell in the removed
+entries is not known.
