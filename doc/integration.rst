@@ -209,12 +209,13 @@ admission once the result path is full.
 =======
 
 The block has one supply, ``VDD``, with ground ``VSS``. Its power on the
-sustained workload at TT, taken over the stream of documents, is 331.8 mW,
-about 2.4 W/mm2, of which each tile draws 40.35 mW (run R9). With the clock
-running and no document in flight, as while the model loads, a tile draws
-23.5 mW. Release 1.2's figure of 416 mW took each tile's power over a run
-that was mostly the model load; over the stream it would have been about
-437 mW. The figures rest on the estimates of section 9. The layers are used
+sustained workload at TT, taken over the stream of documents, is 321.0 mW,
+about 2.3 W/mm2, of which each tile draws 39.48 mW (run R11). With the clock
+running and no document in flight, as while the model loads, a tile of
+release 1.3 drew 23.5 mW (run T16). Release 1.3 drew 331.8 mW, 40.35 mW a
+tile. Release 1.2's figure of 416 mW took each tile's power over a run that
+was mostly the model load; over the stream it would have been about 437
+mW. The figures rest on the estimates of section 9. The layers are used
 as below.
 
 .. table::
@@ -246,9 +247,9 @@ cells. The measured drops are listed below.
    ============  ========  =========  ========
    Level         ``VDD``   ``VSS``    Run
    ============  ========  =========  ========
-   Top           1.03%     0.98%      R9
-   Tile          0.34%     0.32%      R9
-   Sum, worst    1.37%                R9
+   Top           1.01%     0.95%      R11
+   Tile          0.34%     0.32%      R11
+   Sum, worst    1.35%                R11
    ============  ========  =========  ========
 
 Decap cells stand in the standard-cell whitespace of both levels, 20.3 pF in
@@ -341,8 +342,8 @@ listed below, with the farthest placed cell from the centre of a group.
    ======  ======  ===========  =========  =============  =====
    Level   Groups  Spare cells  Tie cells  Farthest cell  Run
    ======  ======  ===========  =========  =============  =====
-   Tile    26      312          52         22.6 um        R9
-   Top     24      288          48         32.3 um        R9
+   Tile    26      312          52         26.5 um        R11
+   Top     24      288          48         37.5 um        R11
    ======  ======  ===========  =========  =============  =====
 
 A fix takes a spare's inputs off its tie net onto the fix's signals and
