@@ -200,6 +200,14 @@ of the core was kept.
    S17   S16 with the step-down     sign-off; flat setup   +4.4    0      +4.1    0         0      \-
          along whole fabric input   +0.9 ps
          paths, route stage on
+   R11   make signoff --record and  T20 and S17; both      +4.4    0      +4.1    0         0      \-
+         make handoff, clean clone  levels PASS, SRAM
+         of b0edea4                 clock check's build
+                                    failed (fixed in
+                                    7d30a92)
+   R12   make signoff --release     both levels PASS,      +4.4    0      +4.1    0         0      \-
+         and make handoff, clean    every check and the
+         clone of 661903b           hand-off pass
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the

@@ -216,6 +216,8 @@ this first attempt, and so did the top.
    Top energy a document (nJ)          11.57           11.20
    Tile cells, synthesis               21,785          21,538
    Tile cells, placed                  26,973          25,779
+   Top cells, synthesis                9,598           9,785
+   Top cells, placed                   14,453          14,573
    Miss queue cells, both lanes        862             95
    Miss queue flops, both lanes        138             20
    Register clock gates, tile          23              37
@@ -264,7 +266,34 @@ The top's own groups, in uW:
    ===============================  ===========  ===========
 
 The gated registers now clock in 4 to 7% of cycles, and the last level of
-the free tree, which drove them, lost 917 uW.
+the free tree, which drove them, lost 917 uW. The top gained 187 cells at
+synthesis, the 24 gates and their enables.
+
+The worst paths that moved are listed below, from the sign-off command at
+SS for setup and FF for hold, in ps (R9 against R11, whose figures equal
+T20's and S17's).
+
+.. table::
+
+   ======  ============  ===========================================  ========  ========
+   Level   Check         Worst path in release 1.4                    1.3       1.4
+   ======  ============  ===========================================  ========  ========
+   Tile    setup, func   ``u_feature_input.port_beat[4]`` to a cache  +51.5     +45.7
+                         byte (the byte-used bit and the select)
+   Tile    hold, func    ``load_wdata[41]`` to the load port          +13.3     +10.7
+   Tile    hold, shift   ``scan_en`` to ``u_store_a``'s macro         +13.3     +8.0
+   Top     setup, func   ``s_axis_tvalid`` to                         +17.9     +4.4
+                         ``u_stream_input.in_doc_q``
+   Top     hold, func    ``m_axis_tready`` to                         +7.4      +4.1
+                         ``u_stream_output.out_data[32]``
+   Top     minimum       at the tiles' clock pins                     +29.0     +31.6
+           period
+   Flat    setup, func   fabric inputs                                +16.4     +0.9
+   Flat    hold, func    fabric inputs                                +7.3      +4.4
+   ======  ============  ===========================================  ========  ========
+
+The tile's new worst setup path is the byte isolation of the cache fill, as
+design review finding K3 expected, with 45.7 ps to spare.
 
 4 Miss queue proofs
 ===================
@@ -349,10 +378,14 @@ timing of the same extracted wires.
    Mean ``clk`` register arrival,    512.1                511.4                510.9                510.9
    SS (flow)
    The same, FF (flow)               285.1                283.3                285.6                285.6
+   Latest ``clk`` register, flat SS  577.0                566.6                590.2                590.2
    Flat setup and hold, func         +16.4, +7.3          +14.0, +11.1         -1.5, +4.4           +0.9, +4.4
    ================================  ===================  ===================  ===================  ===================
 
-The fabric inputs keep less margin than in release 1.3, +4.4 ps of setup
+The tree's insertion, the latest ``clk`` register in flat timing, grew by
+13 ps with T20's views, whose own insertion rose with the cache's gated
+branches (skew in a tile 47.5 ps, against 37.4), while the top's mean did
+not move. The fabric inputs keep less margin than in release 1.3, +4.4 ps of setup
 and +4.1 ps of hold at the top and +0.9 ps of setup in flat timing. They
 are listed as a weakness.
 
@@ -397,3 +430,67 @@ same two mutants. Its survivor 5, a data bit of a queue entry's first push,
 and 15, a gate's clock inverted, are not in the new draw. Its record does
 not say which entry survivor 5 changed, so whether it fell in the removed
 entries is not known.
+
+7 Release runs
+==============
+
+Run R11 is ``make signoff SIGNOFF_FLAGS=--record`` and then ``make
+handoff`` in a clean clone of b0edea4, on 15 cores. The tile and the top
+gave SIGNOFF PASS (28 and 29 checks, the record written), with the figures
+of T20 and S17, and the hand-off passed. ``make signoff`` itself failed in
+47.9 minutes on one project check. The SRAM clock check builds the scorer's
+RTL around the tile's routed netlist and drops the tile's files from the
+list, and the top now instantiates the clock gate wrapper, a tile file, so
+its build stopped on six missing modules::
+
+  sram clocks FAIL: build exit 1, 6 errors, modules declared twice: none
+
+Commit 7d30a92 keeps a tile file where the top's own files instantiate one
+of its modules. The check then passed on R11's build, every pin's edges
+equal to its accesses over the whole run (3,066 to 6,144 each), and its two
+copies with the leaf bank gate's enable tied open and shut failed it. Every
+other project check passed: the broadcast latency (5 edges), the top's
+outline, the SLVT share, the reset and scan simulations, the spare groups
+and revision ties, the IR sum (1.35%), decap, the floorplan, flat timing
+and the clock check.
+
+Run R12 is ``make signoff SIGNOFF_FLAGS=--release`` and then ``make
+handoff`` in a clean clone of 661903b, which adds the clock gate models of
+run B9, the check's fix, the record of R11 and the pictures.
+``make signoff`` ended with exit 0 in 47.3 minutes, and ``make handoff``
+in 1 minute. Both levels gave SIGNOFF PASS under the release bars with the
+record matching, and every project check passed, the SRAM clock check
+included. The tile's bench took 16.7 s and the top's 20.9 s, with a CI run
+beside them for the first 15 minutes. The figures equal R11's.
+
+.. code-block:: text
+
+   figures: ... synth_cells=21538 die_area_um2=12535 core_area_um2=12031 cell_area_um2=3920.4
+     power_mw=39.484 period_ns=0.943 setup_slack_ns=0.045725 hold_slack_ns=0.008049
+   SIGNOFF PASS gbdt_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... synth_cells=9785 die_area_um2=1.3741e+05 cell_area_um2=2494.9
+     power_mw=321 period_ns=0.943 setup_slack_ns=0.004393 hold_slack_ns=0.004134
+   SIGNOFF PASS gbdt_scorer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   sram clocks pass
+   flat timing PASS
+   flat clock PASS
+
+In R11 the same lines read ``28 passed`` and ``29 passed``, with the record
+written rather than compared.
+
+8 Left open
+===========
+
+- The lost-flag proof is undecided (section 4), so ``make proof`` fails on
+  that task.
+- The fabric inputs keep +4.4 ps of setup and +4.1 ps of hold at the top
+  and +0.9 ps of setup in flat timing (section 5).
+- Skew in a tile is 47.5 ps against 50, from the cache's gated branches.
+- Tile mutant survivor 27 is a gap of the locked bench, and survivors 25
+  and 31 change no value without a proof (section 6). Top survivors 93 and
+  99 need a second push in one cycle, which no bench run makes.
+- A read lost by a gate is still missed by the bench when two steps read
+  one store word, and the fix-in-metal stages are still out of the tree and
+  untried on a fix that needs a spare flop.
+- The clock gate models of run B9 are checked against the Liberty latch by
+  simulation and the project's checks, not by a proof.
