@@ -202,7 +202,7 @@ versions in `tools/README.rst`. Build products go to `build/`.
 | `rtl/` | SystemVerilog, one module a file: `common/`, `tile/`, `top/` |
 | `macros/` | simulation models of the SRAM macros, the clock-gate cell and the tie cells |
 | `tb/`, `tests/cases/`, `model/` | testbench, generated cases, reference model and model compiler |
-| `formal/` | Murphi models of the miss queue and bank arbitration, and the proofs beside the surviving mutants |
+| `formal/` | Murphi models of the miss queue and bank arbitration, the proofs beside the surviving mutants, and the miss queue's occupancy proof and witness |
 | `constraints/`, `flow/` | constraints by mode, layout scripts by level |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table and records |
