@@ -182,9 +182,9 @@ The findings, their fixes and the checks that cover them are listed below.
    G8    note      An access can still pass at the edge after rst_n falls,     The gate's enable is the macro's own enable, so the edge and  check-sram-clocks over the whole workload
                    since the lanes' valid bits clear one edge later, so 'no    the access agree there too; that, not an idle reset, is why   run, reset included (run C3)
                    access in reset' is not exact                               the gate stays shut in reset
-   K1    major     The occupancy, store-read and lost-flag proofs have not     The proofs read the gate wrapper and the ICG cell's model     make proof, each proof and its task that
-                   elaborated since release 1.3 put clock gates in the walk    with multiclock on, so the gates' own enables are proved,     must fail (T20)
-                   lane and the miss queue (unknown module gbdt_clock_gate),   and the lanes' scan_en is tied low
+   K1    major     The occupancy, store-read and lost-flag proofs have not     The proofs read the gate wrapper and the ICG cell's model     make proof: the occupancy and store-read
+                   elaborated since release 1.3 put clock gates in the walk    with multiclock on, so the gates' own enables are proved,     proofs and every task that must fail (T20);
+                   lane and the miss queue (unknown module gbdt_clock_gate),   and the lanes' scan_en is tied low                            the lost-flag proof is undecided, listed
                    so make proof fails and findings V1, V2 and V5 rest on no
                    proof
    K2    major     Nothing shows that a queue reaches two trees: a bounded     A simulation of the proof's harness with random legal lane    make proof: miss_queue_reach-2 and -1 (T20)
