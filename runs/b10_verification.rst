@@ -1,0 +1,230 @@
+.. ==========================================================================
+.. b10_verification.rst  Bench and proof closure on the release 1.4 design
+.. ==========================================================================
+
+=====================================================================
+Runs B10 to R14: verification closure on the design of release 1.4
+=====================================================================
+
+1 Scope
+=======
+
+Release 1.5 keeps the design of release 1.4 (commit 661903b, runs R11 and
+R12) and closes the gaps that release lists in its bench and its proofs. The
+RTL, constraints, floorplans and flow do not change, ``REVISION`` stays
+0x00010400, and the netlists and GDS of both levels rebuilt from a clean
+clone must equal run R12's by SHA-256. The testbench may gain cases, checks,
+coverage points and runs. No case, check or coverage point of release 1.4 is
+removed or weakened, ``params.hex`` does not change, and the mutant draws
+keep their settings.
+
+The gaps are these:
+
+* tile mutant survivors 13, 25, 27 and 31, and top survivors 0, 93 and 99,
+* a read lost by an SRAM clock gate, which the bench cannot tell from a read
+  of the same store word (design review finding G5),
+* the lost-flag proof, undecided since the proofs read the clock gates
+  (finding K1), so that ``make proof`` fails,
+* the bench's models of the ICGx1 and ICGx4 cells, checked against the
+  Liberty latch by simulation only.
+
+2 Test plan
+===========
+
+2.1 Where checks can look
+-------------------------
+
+The sign-off command's bench drives and reads the top's ports only. It may
+not look inside the design, and a mutant counts as caught only when one of
+its runs fails or hangs. Conditions inside a tile are therefore counted by a
+second run of the same bench, with monitors bound into the design's modules
+(``tb/gbdt_monitors.sv``). That run, the monitored bench, repeats every run
+of the sign-off bench's list from ``designs/gbdt_scorer.json`` on the RTL,
+prints one line for each coverage point and instance with its count, and
+fails when a monitor's assertion fails, when a run does not end in
+``BENCH PASS``, or when a coverage point named as required has a count of
+zero in every run. It is a project check (``make check-bench-monitors``),
+part of ``make ci`` and of ``make signoff``.
+
+2.2 Coverage points
+-------------------
+
+The coverage points below are counted for every instance that the table
+names. Each one counts the condition that its case is made to reach, so a
+later change that stops reaching it shows as a zero.
+
+.. table::
+
+   ======  =====================================================  ============================  ==========
+   Point   Condition in one cycle                                 Instances                     For
+   ======  =====================================================  ============================  ==========
+   Q2      a miss queue takes a push into its second entry: the   each lane of each tile (16)   top 93, 99
+           S1 loser lands at entry 1 (``push_second`` with
+           ``kept + push_first`` equal to 1)
+   Q2D     as Q2, with the S3 loser pushed in the same cycle      each lane of each tile (16)   top 93, 99
+   Q2N     as Q2, with entry 1 holding a tree other than the S1   each lane of each tile (16)   top 93
+           loser, so that a lost write changes the entry
+   F1L     lane A fills slot 1 of a cache group while lane B      each tile (8)                 tile 27
+           holds a document in its own slot 1
+   F1R     a tree of lane B reads its slot 1 cache byte after     each tile (8)                 tile 27
+           lane A filled that byte's node for slot 1 and before
+           lane B's own next slot 1 fill of it
+   SW      a feature store read of the same word as that          each store of each tile (16)  finding G5
+           port's previous read, with no write to the word in
+           between
+   ======  =====================================================  ============================  ==========
+
+Q2N must be reached in tile 0 lane A, where top survivor 93 sits, and Q2,
+Q2D and SW in every instance that the table lists. F1L must be reached in
+tile 0, the instance of the tile's draw. F1R is the only condition in which
+tile survivor 27 can change a value. It is unreachable by the argument of
+section 2.4, and it is counted so that a run that reaches it shows.
+
+2.3 SRAM clock monitor
+----------------------
+
+Bound into the feature store, the node and leaf SRAM wrappers of every tile,
+the monitor checks each macro clock pin at every edge of the ungated
+``clk`` while ``scan_en`` was low before the edge. The pin must rise at the
+edge exactly when the macro's own access input (``ce_in``, ``ren_in`` or
+``wen_in``) was high before it. The rises are counted and compared at the
+following falling edge, since the cell model raises the pin in the edge's
+own time step. A read lost by its gate is then seen whether or not the word
+is the one the port read last. This is the RTL counterpart of the SRAM clock
+check on the gated netlist (``check-sram-clocks``), which remains.
+
+The monitor is seen to fail on copies of the RTL made by
+``scripts/drop_gate_access.py``, which hold one gate of one instance shut
+for exactly one access:
+
+* the read gate of tile 0's feature store A, at the first read after the
+  workload's first document of the word that the port read last, with no
+  write to that word in between (the hidden case of finding G5),
+* the leaf bank gate of tile 0, at the first access after the workload's
+  first document, whatever its word.
+
+The monitored bench must fail on both copies. The sign-off bench's runs are
+also run on both, to record whether they see the lost access. They cannot
+see the first, since the word returned is the right one.
+
+2.4 Cases for the sign-off bench
+--------------------------------
+
+The sign-off bench has eight runs and may have twelve. Every run, old and
+new, is timed, and all runs together must stay under 25 s on an idle
+machine. A figure over that is listed with its cause. New runs go into the
+run lists of both levels' design files, which stay identical, since the
+tile's draw runs the tile's list.
+
+**Double pushes (top 93).** The mutant loses the S1 loser's write into
+entry 1 of tile 0 lane A's miss queue. A new run (``+test=queues``) loads a
+model whose cold nodes are placed so that both lanes of every tile meet at
+the same node bank and at the leaf bank in the same cycles, and sends pool
+documents back to back. A lane that loses the leaf bank at S3 and a node
+bank at S1 in one cycle with an empty queue, or a node bank with two trees
+queued and one replayed, pushes into entry 1. The mutant then replays the
+tree that entry 1 held before (point Q2N), loses the S1 loser, and the run
+fails on a score or hangs. The sign-off command's own draw confirms the
+kill.
+
+**Top 99 changes no value.** The mutant writes the S1 loser into entry 1 of
+tile 1 lane B's queue also when the loser belongs in entry 0. The queue's
+count then stays at one, so entry 1 is never read before a later push or
+shift writes it. It goes to the proofs (section 2.5), and Q2 stays a
+coverage point for it.
+
+**Cache slot overlap (tile 27).** The mutant lets lane A's fill of slot 1
+write lane B's slot 1 cache bytes of trees 8 to 11. Lane B reads a tree's
+cache bytes only in the last cycle in which the tree is idle with its slot's
+document pending, since the hot tier registers its compare in every cycle
+and the lane takes the level-2 address in the next state. Documents enter
+slots in the order A0, B0, A1, B1, and the top admits a document only when
+its slot is free in every tile, that is, when the score of the slot's
+previous document has left the score FIFOs, which pop in order
+(*Rotala-GBDT scorer: specification*, section 3.2). Let document n go to
+lane A slot 1. Its admission needs the pop of document n - 4, so document n
+- 5 (lane B slot 0) has popped, and every lane B tree has added its leaf to
+it and moved to slot 1. Document n - 3 (lane B slot 1) was complete before
+document n - 2 was admitted, since a short document is padded and a long
+one cut before the next one starts. Each lane B tree therefore reads its
+slot 1 bytes one cycle after the later of its leaf of document n - 5 and
+the last beat of document n - 3, before document n's first beat. Lane B's
+next slot 1 document, n + 1, is filled in full before its last beat makes
+it pending, and after a core reset every tree starts in slot 0. So F1R is
+unreachable and no case can kill 27: lane A's fill reaches lane B while its
+slot 1 document still walks (point F1L), but never before a read. 27 needs
+a proof of the tile under the admission order, with that order proved of
+the stream input and score collection. If that proof does not close in
+this release, 27 stays a listed survivor with this argument.
+
+**Lost read of a shared word (G5).** Covered by the monitor of section 2.3
+and the coverage point SW, not by a case of the sign-off bench, since a read
+of the same word that a gate loses changes no port.
+
+2.5 Proofs
+----------
+
+Each survivor below gets a proof that a copy of the RTL with the mutation
+applied has outputs equal to the design's in every cycle from reset, under
+the inputs that the specification allows. The unit proved is the smallest
+for which equal outputs of the unit imply equal outputs of the tile. Each
+proof has a task on a mutant that changes a value, which must fail.
+
+.. table::
+
+   ========  =============================================  ===============================  ================================
+   Survivor  Mutation                                       Unit                             Task that must fail
+   ========  =============================================  ===============================  ================================
+   tile 13   the store macro's read enable stuck at 1       feature store, ``scan_en`` low   a change that reads a wrong word
+   tile 25   byte isolation of node 23's feature byte       feature input and cache          a byte dropped from the fill
+             always on
+   tile 31   slot document flag set at every load of the    walk lane                        a flag that a lane output reads
+             slot's registers                                                                changed
+   top 0     tree 11's S1 loss out of its lost flag         walk lane (lost-flag proof)      tree 11's lost flag held high
+   top 99    the S1 loser also written into entry 1 when    miss queue                       top 93, entry 1's write lost
+             it belongs in entry 0
+   ========  =============================================  ===============================  ================================
+
+An assumption on a unit's inputs is allowed only where it is a rule of the
+specification or is itself proved where the input is made, and each is
+listed with its proof. The miss queue proof takes the occupancy bound from
+the occupancy proof and pops whenever the head is valid, as the lane's
+replay select does. The walk lane proof of 31 needs that a document is
+written only into a free slot and a score released only when ready, and
+each is either proved of the unit that makes it or written down as an
+assumption of the specification with the monitored bench asserting it.
+
+Survivor 13 differs from the design only while ``scan_en`` is high: the
+store's read gate then passes every edge, and the mutant's macro reads a
+word at each, where the design's macro model gives an unknown word. Its
+proof covers functional operation, and the scan difference is listed.
+
+The proofs run with one clock, by a method proved once: an ICG cell with
+its flops equals flops with a clock enable (``ENA | SE``) on the ungated
+clock, when the enables and the unit's other inputs, ``rst_n`` among them,
+change only after a rising edge and settle before the next one, the
+condition that the clock gating checks time. The rewrite covers the
+macros' clock pins behind the ICGx4 cells as well as flops, and a flop with
+a synchronous reset behind a gate resets only when the gate passes, which
+is the design's behaviour, since the gates in front of reset flops open in
+reset. Each proof's design is rewritten that way before it is proved, the
+rewrite is checked on the design against the multiclock original, and it
+is seen to fail on a wrong rewrite. The bench's models of ICGx1 and ICGx4
+are checked against the latch built from the Liberty over every order of
+enable and clock changes within a cycle under the same condition, and the
+check is seen to fail on a model that samples the enable after the edge.
+
+2.6 Review
+----------
+
+The plan was read by a reader who had no part in it before any case was
+written. Its twelve findings are rows L1 to L12 of the design review table,
+and the plan above is the one after their fixes.
+
+2.7 Figures
+-----------
+
+Recorded beside release 1.4's: mutants caught in each draw with each
+survivor left and its reason, line and branch coverage at both levels, each
+coverage point's counts, bench time of the tile's and the top's runs, and
+each ``make proof`` task with its result and time.
