@@ -1,0 +1,302 @@
+// ==========================================================================
+// gbdt_monitors.sv  Coverage counts and SRAM clock checks inside tiles
+// ==========================================================================
+// Bound into the design's modules for the monitored bench run only. The
+// sign-off bench never reads this file, because it may look at ports alone.
+
+// --------------------------------------------------------------------------
+// Count lines
+// --------------------------------------------------------------------------
+
+package gbdt_monitor_pkg;
+
+  // Host path below the bench top, from a bound monitor's own path
+  function automatic string host_path(input string monitor);
+    int first;
+    int last;
+    first = -1;
+    last = -1;
+    for (int index = 0; index < monitor.len(); index++) begin
+      if (monitor[index] == ".") begin
+        if (first < 0) first = index;
+        last = index;
+      end
+    end
+    return monitor.substr(first + 1, last - 1);
+  endfunction
+
+endpackage
+
+// --------------------------------------------------------------------------
+// SRAM clock pin
+// --------------------------------------------------------------------------
+
+module gbdt_clock_pin_monitor #(
+  parameter string PIN = "clk"
+) (
+  input logic clk,
+  input logic scan_en,
+  input logic pin,
+  input logic access
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  string   host;
+  int      rises = 0;
+  int      stray = 0;
+  int      edges = 0;
+  int      faults = 0;
+  logic    expected = 1'b0;
+  bit      armed = 1'b0;
+  bit      functional = 1'b0;
+  realtime edge_time = 0.0;
+
+  initial host = gbdt_monitor_pkg::host_path($sformatf("%m"));
+
+  // A rise while clk is low belongs to no edge
+  always @(posedge pin) begin
+    if (clk === 1'b1) rises++;
+    else stray++;
+  end
+
+  always @(posedge clk) begin
+    functional = (scan_en === 1'b0);
+    edge_time = $realtime;
+  end
+
+  // The access inputs change only after rising edges, so their value at a
+  // falling edge is the one that the next rising edge samples.
+  always @(negedge clk) begin
+    if (armed && functional) begin
+      edges++;
+      if (rises != int'(expected === 1'b1) || stray != 0) begin
+        faults++;
+        $error("SRAM clock: %s.%s rose %0d times (%0d outside clk high) at the clk edge of %0.3f ns, access input %b",
+               host, PIN, rises, stray, edge_time, expected);
+      end
+    end
+    expected = access;
+    rises = 0;
+    stray = 0;
+    armed = 1'b1;
+  end
+
+  final $display("MONITOR SRAM_EDGES %s.%s %0d", host, PIN, edges);
+
+endmodule
+
+// --------------------------------------------------------------------------
+// Miss queue: Q2 and Q2D
+// --------------------------------------------------------------------------
+
+module gbdt_queue_monitor (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       scan_en,
+  input logic       push_first,
+  input logic       push_second,
+  input logic [7:0] second_index
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  string host;
+  int    second_push = 0;
+  int    double_push = 0;
+
+  initial host = gbdt_monitor_pkg::host_path($sformatf("%m"));
+
+  // The S1 loser is written at second_index, which already counts a pop
+  // and an S3 loser of the same cycle, so index 1 is the second entry.
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && scan_en === 1'b0 && push_second === 1'b1 && second_index == 8'd1) begin
+      second_push++;
+      if (push_first === 1'b1) double_push++;
+    end
+  end
+
+  final begin
+    $display("MONITOR Q2 %s %0d", host, second_push);
+    $display("MONITOR Q2D %s %0d", host, double_push);
+  end
+
+endmodule
+
+// --------------------------------------------------------------------------
+// Feature store: SW
+// --------------------------------------------------------------------------
+
+module gbdt_store_monitor (
+  input logic       clk,
+  input logic       scan_en,
+  input logic       read_enable,
+  input logic [5:0] read_address
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  string      host;
+  int         same_word = 0;
+  bit         read_before = 1'b0;
+  logic [5:0] last_address;
+
+  initial host = gbdt_monitor_pkg::host_path($sformatf("%m"));
+
+  // A read is an edge with the macro's read enable high. Only the port's
+  // own previous read counts, since the output holds that word.
+  always @(posedge clk) begin
+    if (scan_en === 1'b0 && read_enable === 1'b1) begin
+      if (read_before && read_address == last_address) same_word++;
+      last_address = read_address;
+      read_before = 1'b1;
+    end
+  end
+
+  final $display("MONITOR SW %s %0d", host, same_word);
+
+endmodule
+
+// --------------------------------------------------------------------------
+// Split-feature cache: F1L and F1R
+// --------------------------------------------------------------------------
+
+module gbdt_cache_monitor #(
+  parameter int TREES = 16
+) (
+  input logic                       clk,
+  input logic                       rst_n,
+  input logic [3*TREES-1:0]         fill_enable,
+  input logic                       fill_lane,
+  input logic                       fill_slot,
+  input logic [TREES-1:0][2:0]      lane_b_state,
+  input logic [TREES-1:0]           lane_b_slot,
+  input logic [1:0][TREES-1:0]      lane_b_pending
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int         NODES       = 3 * TREES;
+  localparam int         GROUP_NODES = 12;
+  localparam int         GROUP_TREES = GROUP_NODES / 3;
+  localparam int         GROUPS      = NODES / GROUP_NODES;
+  localparam logic [2:0] TREE_IDLE   = 3'd0;
+
+  string            host;
+  int               fill_beside = 0;
+  int               foreign_read = 0;
+  logic [NODES-1:0] foreign = '0;
+
+  initial host = gbdt_monitor_pkg::host_path($sformatf("%m"));
+
+  always @(posedge clk) begin
+    logic lane_a_fill;
+    logic lane_b_fill;
+    logic beside;
+
+    lane_a_fill = (rst_n === 1'b1) && fill_lane === 1'b0 && fill_slot === 1'b1;
+    lane_b_fill = (rst_n === 1'b1) && fill_lane === 1'b1 && fill_slot === 1'b1;
+
+    // F1L: a lane A slot 1 fill of a group whose lane B trees still owe a
+    // leaf to their slot 1 document
+    beside = 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (lane_a_fill && |fill_enable[GROUP_NODES * group +: GROUP_NODES]
+          && |lane_b_pending[1][GROUP_TREES * group +: GROUP_TREES]) begin
+        beside = 1'b1;
+      end
+    end
+    if (beside) fill_beside++;
+
+    // F1R: the hot tier registers its compares at every edge and the lane
+    // takes the entry in TREE_HOT, so a tree reads its cache bytes in the
+    // last cycle that it is idle with its document pending. The bytes of
+    // this cycle's fills are written at this edge and are not read yet.
+    if (rst_n === 1'b1) begin
+      for (int tree = 0; tree < TREES; tree++) begin
+        if (lane_b_state[tree] == TREE_IDLE && lane_b_slot[tree] === 1'b1
+            && lane_b_pending[1][tree] === 1'b1 && |foreign[3 * tree +: 3]) begin
+          foreign_read++;
+        end
+      end
+    end
+
+    // A lane A slot 1 fill marks the node's lane B slot 1 byte foreign
+    // until lane B fills that node for slot 1 again
+    for (int node = 0; node < NODES; node++) begin
+      if (fill_enable[node] === 1'b1) begin
+        if (lane_a_fill) foreign[node] = 1'b1;
+        if (lane_b_fill) foreign[node] = 1'b0;
+      end
+    end
+  end
+
+  final begin
+    $display("MONITOR F1L %s %0d", host, fill_beside);
+    $display("MONITOR F1R %s %0d", host, foreign_read);
+  end
+
+endmodule
+
+// --------------------------------------------------------------------------
+// Binds
+// --------------------------------------------------------------------------
+
+bind gbdt_node_ram gbdt_clock_pin_monitor #(.PIN("u_macro.clk")) u_clock_monitor (
+  .clk     (clk),
+  .scan_en (scan_en),
+  .pin     (u_macro.clk),
+  .access  (u_macro.ce_in)
+);
+
+bind gbdt_leaf_ram gbdt_clock_pin_monitor #(.PIN("u_macro.clk")) u_clock_monitor (
+  .clk     (clk),
+  .scan_en (scan_en),
+  .pin     (u_macro.clk),
+  .access  (u_macro.ce_in)
+);
+
+bind gbdt_feature_store gbdt_clock_pin_monitor #(.PIN("u_macro.rclk")) u_read_clock_monitor (
+  .clk     (clk),
+  .scan_en (scan_en),
+  .pin     (u_macro.rclk),
+  .access  (u_macro.ren_in)
+);
+
+bind gbdt_feature_store gbdt_clock_pin_monitor #(.PIN("u_macro.wclk")) u_write_clock_monitor (
+  .clk     (clk),
+  .scan_en (scan_en),
+  .pin     (u_macro.wclk),
+  .access  (u_macro.wen_in)
+);
+
+bind gbdt_feature_store gbdt_store_monitor u_store_monitor (
+  .clk          (clk),
+  .scan_en      (scan_en),
+  .read_enable  (u_macro.ren_in),
+  .read_address (read_address)
+);
+
+bind gbdt_miss_queue gbdt_queue_monitor u_queue_monitor (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .scan_en      (scan_en),
+  .push_first   (push_first),
+  .push_second  (push_second),
+  .second_index (8'(second_index))
+);
+
+bind gbdt_tile gbdt_cache_monitor #(.TREES(TREES)) u_cache_monitor (
+  .clk            (clk),
+  .rst_n          (reset_n),
+  .fill_enable    (fill_enable),
+  .fill_lane      (fill_lane),
+  .fill_slot      (fill_slot),
+  .lane_b_state   (u_lane_b.tree_state),
+  .lane_b_slot    (tree_slot[1]),
+  .lane_b_pending (u_lane_b.pending)
+);
