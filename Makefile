@@ -162,10 +162,11 @@ ci-function:
 	$(SIGNOFF) run signoff/gbdt_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_function_tile
 	$(SIGNOFF) run signoff/gbdt_scorer.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_scorer
 
-# Broadcast latency on both netlists, and the four-state reset simulation
+# Broadcast latency on both netlists, the four-state reset simulation and
+# the monitored bench runs of the RTL
 .PHONY: ci-checks
 ci-checks: $(TILE_DIR)/synth.v $(SCORER_DIR)/synth.v
-	$(MAKE) check-broadcast check-reset
+	$(MAKE) check-broadcast check-reset check-bench-monitors
 
 # Constraints and taps of each level, on the placed tile and the top's netlist
 ci-early: $(TILE_DIR)/global_place.odb $(SCORER_DIR)/synth.v views-tile

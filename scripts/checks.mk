@@ -10,10 +10,12 @@ CHECKS_OUT        ?= build/checks
 CHECKS_LIB_DIR    ?= $(LIB_DIR)
 PYTHON            ?= python3
 
-.PHONY: checks check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum check-spares check-decap check-sram-clocks
+.PHONY: checks check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum check-spares check-decap check-sram-clocks \
+  check-bench-monitors
 
 # Run with make -k to see every figure when one check fails
-checks: check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum check-spares check-decap check-sram-clocks
+checks: check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum check-spares check-decap check-sram-clocks \
+  check-bench-monitors
 
 # --------------------------------------------------------------------------
 # Broadcast latency on the synthesized netlists
@@ -90,6 +92,42 @@ check-sram-clocks-faults:
 	    echo "check-sram-clocks-faults: the check passed with the enable tied to $$value"; status=1; \
 	  fi; \
 	done; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Monitored bench runs of the RTL
+# --------------------------------------------------------------------------
+# Every run of the bench's list, with coverage monitors and the SRAM clock
+# monitor bound into the tiles. The required points are listed at the top
+# of the script.
+check-bench-monitors:
+	$(PYTHON) tools/bench_monitors.py --threads 4 --jobs 4 --out $(CHECKS_OUT)/bench_monitors
+
+# The monitored runs on two copies of the RTL whose gate loses one read,
+# each of which must fail on the SRAM clock monitor at that gate's pin. The
+# sign-off bench's runs on each copy are recorded, not judged. Run by hand.
+CHECKS_DROP_OUT ?= $(CHECKS_OUT)/bench_monitors_faults
+
+# Copy name, original file, pin of the lost read and the copy's settings
+define bench_drop
+	$(PYTHON) scripts/drop_gate_access.py --source $(2) --out $(CHECKS_DROP_OUT)/$(1).sv $(4) || status=1; \
+	if $(PYTHON) tools/bench_monitors.py --replace $(2)=$(CHECKS_DROP_OUT)/$(1).sv --out $(CHECKS_DROP_OUT)/$(1); then \
+	  echo "check-bench-monitors-faults: the monitored runs passed on $(1)"; status=1; \
+	elif ! grep -q "SRAM clock monitor fired at $(3) in" $(CHECKS_DROP_OUT)/$(1)/report.txt; then \
+	  echo "check-bench-monitors-faults: the monitored runs on $(1) failed, but not on $(3) alone"; status=1; \
+	fi; \
+	$(PYTHON) tools/bench_monitors.py --no-monitors --replace $(2)=$(CHECKS_DROP_OUT)/$(1).sv \
+	  --out $(CHECKS_DROP_OUT)/$(1)_plain > /dev/null; \
+	echo "check-bench-monitors-faults: sign-off bench runs on $(1): $$(tail -n 1 $(CHECKS_DROP_OUT)/$(1)_plain/report.txt)";
+endef
+
+.PHONY: check-bench-monitors-faults
+check-bench-monitors-faults:
+	status=0; \
+	$(call bench_drop,store_a_same_word,rtl/common/gbdt_feature_store.sv,dut.u_tile_0.u_store_a.u_macro.rclk,\
+	  --instance u_tile_0.u_store_a --after-reads 64 --same-word) \
+	$(call bench_drop,leaf_read,rtl/common/gbdt_leaf_ram.sv,dut.u_tile_0.u_leaf_ram.u_macro.clk,\
+	  --instance u_tile_0.u_leaf_ram --after-reads 16) \
 	exit $$status
 
 # --------------------------------------------------------------------------

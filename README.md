@@ -167,8 +167,10 @@ It runs the sign-off command's lock, design, bench and coverage checks at both
 levels and its mutant check at the top, synthesis and placement of the tile with
 its stage checks in both modes, the floorplan and scan check, equivalence of
 the placed tile netlist with the RTL, early sign-off at both levels, the
-broadcast latency trace and the four-state reset simulation. It took 14.9
-minutes on 15 cores at commit 661903b, beside a sign-off run.
+broadcast latency trace, the four-state reset simulation and the monitored
+bench runs of the RTL. It took 14.9 minutes on 15 cores at commit 661903b,
+beside a sign-off run, before the monitored runs (about 40 s on four cores)
+were added.
 
 Other targets:
 
@@ -183,7 +185,9 @@ Other targets:
 | `make handoff` | delivered constraint sets, abstracts, timing views, netlists, SPEF and GDS of both levels, flat timing reports and their checks, in `build/handoff/` (see *Rotala-GBDT scorer: integration notes*) |
 | `make proof` | the proofs beside the surviving mutants and the miss queue's occupancy bound with its witness, each with a task that must fail (needs sby and Verilator) |
 | `make flat-timing check-clock` | flat timing of both levels and the clock skew and insertion check |
-| `make -k checks` | broadcast latency, top outline, SLVT share, reset and scan simulations, spare groups and revision tie pairs, IR sum, decap, and the SRAM clock check on the gate-level workload run |
+| `make -k checks` | broadcast latency, top outline, SLVT share, reset and scan simulations, spare groups and revision tie pairs, IR sum, decap, the SRAM clock check on the gate-level workload run, and the monitored bench runs |
+| `make check-bench-monitors` | every bench run on the RTL with coverage monitors and the SRAM clock monitor bound into the tiles, counts in `build/checks/bench_monitors/` |
+| `make check-bench-monitors-faults` | the monitored runs on two RTL copies whose SRAM gate loses one read, each of which must fail on the SRAM clock monitor; the sign-off bench's runs on them are recorded |
 | `make check-sram-clocks-faults` | the SRAM clock check on two copies of the tile netlist with one gate's enable tied open and shut, each of which must fail it |
 | `make sram-slack` | slack at the tile's SRAM pins, tile alone (`SRAM_SLACK_TILE` reads another build) |
 | `make pictures` | the routed top and the tile's SRAM clock gates in `doc/figures/` |
