@@ -22,22 +22,30 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # --------------------------------------------------------------------------
 # Coverage points and where they must be reached
 # --------------------------------------------------------------------------
-# Point, instances that print it, their number, and the rule on the total
-# over all runs: "every" instance, "any" one of them, or "none" (reported).
-# SRAM_EDGES is the number of clk edges that the clock monitor checked at a
-# pin, so a zero there means a monitor that never ran.
+# Point, instances that print it, their number, the rule on the total over
+# all runs ("every" instance, "any" one of them, or "none", reported only),
+# and the instances that the rule covers. SRAM_EDGES is the number of clk
+# edges that the clock monitor checked at a pin, and WRITES and RELEASES
+# those that the slot rules checked, so a zero there means a monitor that
+# never ran.
 TILE  = r"dut\.u_tile_[0-7]"
-QUEUE = TILE + r"\.u_lane_[ab]\.u_miss_queue"
+LANE  = TILE + r"\.u_lane_[ab]"
+QUEUE = LANE + r"\.u_miss_queue"
 STORE = TILE + r"\.u_store_[ab]"
 PIN   = TILE + r"\.(g_bank\[[0-3]\]\.u_node_ram\.u_macro\.clk|u_leaf_ram\.u_macro\.clk|u_store_[ab]\.u_macro\.[rw]clk)"
 
+# Tile 0 is the instance of the tile's mutant draw, and its lane A queue
+# holds the top's survivor 93 of release 1.4.
 POINTS = [
-    ("Q2",         QUEUE, 16, "every"),
-    ("Q2D",        QUEUE, 16, "every"),
-    ("F1L",        TILE,  8,  "any"),
-    ("F1R",        TILE,  8,  "none"),
-    ("SW",         STORE, 16, "every"),
-    ("SRAM_EDGES", PIN,   72, "every"),
+    ("Q2",         QUEUE, 16, "every", None),
+    ("Q2D",        QUEUE, 16, "every", None),
+    ("Q2N",        QUEUE, 16, "every", r"dut\.u_tile_0\.u_lane_a\.u_miss_queue"),
+    ("F1L",        TILE,  8,  "every", r"dut\.u_tile_0"),
+    ("F1R",        TILE,  8,  "none",  None),
+    ("SW",         STORE, 16, "every", None),
+    ("WRITES",     LANE,  16, "every", None),
+    ("RELEASES",   LANE,  16, "every", None),
+    ("SRAM_EDGES", PIN,   72, "every", None),
 ]
 
 MONITORS     = "tb/gbdt_monitors.sv"
@@ -214,13 +222,13 @@ def read_log(entry, status, output, timeout):
 def check_counts(counts):
     """Every point must be printed once for each of its instances."""
     problems = []
-    for point, pattern, number, _ in POINTS:
+    for point, pattern, number, _, _ in POINTS:
         names = [name for (found, name) in counts if found == point]
         wrong = [name for name in names if not re.fullmatch(pattern, name)]
         if len(names) != number or wrong:
             problems.append("%s printed for %d instances, not %d%s" % (
                 point, len(names), number, " (unexpected %s)" % ", ".join(wrong[:3]) if wrong else ""))
-    known = set(point for point, _, _, _ in POINTS)
+    known = set(point for point, _, _, _, _ in POINTS)
     for point in sorted(set(found for found, _ in counts) - known):
         problems.append("unknown point %s printed" % point)
     return problems
@@ -236,7 +244,7 @@ def totals_of(entries, results):
 
 def count_table(entries, results, totals):
     """Coverage points, one row an instance and one column a run."""
-    order = [point for point, _, _, _ in POINTS]
+    order = [point for point, _, _, _, _ in POINTS]
     keys = sorted((key for key in totals if key[0] != "SRAM_EDGES"),
                   key=lambda key: (order.index(key[0]) if key[0] in order else len(order), key[1]))
     names = [run_name(entry) for entry in entries]
@@ -258,10 +266,11 @@ def count_table(entries, results, totals):
 
 def check_required(points, totals):
     problems = []
-    for point, _, number, rule in points:
+    for point, _, number, rule, where in points:
         if rule == "none":
             continue
-        names = sorted(name for (found, name) in totals if found == point)
+        names = sorted(name for (found, name) in totals
+                       if found == point and (where is None or re.fullmatch(where, name)))
         zero = [name for name in names if totals[(point, name)] == 0]
         if not names:
             problems.append("no %s counts" % point)
@@ -343,10 +352,11 @@ def check(args, out, report):
     (out / "counts.txt").write_text("\n".join(lines) + "\n")
     report += lines
     report.append("")
-    points = [(point, pattern, number, args.require.get(point, rule))
-              for point, pattern, number, rule in POINTS]
-    report.append("required: %s" % ", ".join("%s in %s instance" % (point, rule)
-                                               for point, _, _, rule in points if rule != "none"))
+    points = [(point, pattern, number, args.require.get(point, rule), where)
+              for point, pattern, number, rule, where in POINTS]
+    report.append("required: %s" % ", ".join("%s in %s instance%s" % (point, rule, "" if where is None else
+                                                                     " of " + where.replace("\\", ""))
+                                               for point, _, _, rule, where in points if rule != "none"))
     problems += check_required(points, totals)
     return problems
 
@@ -360,7 +370,7 @@ def replacement(text):
 
 def requirement(text):
     point, _, rule = text.partition("=")
-    if point not in [name for name, _, _, _ in POINTS] or rule not in ("every", "any", "none"):
+    if point not in [name for name, _, _, _, _ in POINTS] or rule not in ("every", "any", "none"):
         raise argparse.ArgumentTypeError("expected POINT=every|any|none with a known point, got %r" % text)
     return point, rule
 
