@@ -21,12 +21,14 @@ WRAPPERS = {
         "enable":  "read_enable",
         "read":    "read_enable",
         "address": "read_address",
+        "write":   "write_enable & ~scan_en & (write_address == {word})",
     },
     "gbdt_leaf_ram": {
         "gate":    "u_clock_gate",
         "enable":  "chip_enable",
         "read":    "chip_enable & ~write_enable",
         "address": "address",
+        "write":   None,
     },
 }
 
@@ -35,8 +37,9 @@ FAULT_TEXT = """\
   // Lost access
   // ------------------------------------------------------------------------
   // Fault copy: the gate stays shut for one read of {instance},
-  // the first {what} after {after_reads} reads and {after_ns} ns. The
-  // macro's own access input stays high.
+  // the first {what},
+  // once {after_reads} reads and {after_ns} ns have passed. The macro's
+  // own access input stays high.
   localparam string DROP_INSTANCE = ".{instance}";
 
   bit         drop_here = 1'b0;
@@ -45,6 +48,7 @@ FAULT_TEXT = """\
   bit         drop_seen = 1'b0;
   int         drop_reads = 0;
   logic [{width}:0] drop_last;
+  bit         drop_written = 1'b0;
   logic       drop_read;
   logic       drop_access;
 
@@ -70,6 +74,10 @@ FAULT_TEXT = """\
       drop_reads <= drop_reads + 1;
       drop_seen <= 1'b1;
       drop_last <= {address};
+      drop_written <= {write_new};
+    end
+    else if ({write_last}) begin
+      drop_written <= 1'b1;
     end
     if (drop_reads >= {after_reads} && $realtime >= {after_ns}) drop_armed <= 1'b1;
   end
@@ -122,12 +130,18 @@ def main():
     if count != 1:
         fail("gate %s has %d enables of %s" % (wrapper["gate"], count, wrapper["enable"]))
 
+    if args.same_word and not wrapper["write"]:
+        fail("%s has no write port to follow for --same-word" % module)
+
     fault = FAULT_TEXT.format(
         instance=args.instance, after_reads=args.after_reads,
         after_ns="%.3f" % args.after_ns, read=wrapper["read"], address=wrapper["address"],
         width=address_width(text, wrapper["address"]),
-        what="read of the previous word" if args.same_word else "read",
-        same_word=" & drop_seen & (%s == drop_last)" % wrapper["address"] if args.same_word else "")
+        what="read of the word it read last, unwritten since" if args.same_word else "read",
+        same_word=(" & drop_seen & (%s == drop_last) & ~drop_written & ~(%s)"
+                   % (wrapper["address"], wrapper["write"].format(word="drop_last")) if args.same_word else ""),
+        write_new=wrapper["write"].format(word=wrapper["address"]) if wrapper["write"] else "1'b0",
+        write_last=wrapper["write"].format(word="drop_last") if wrapper["write"] else "1'b0")
 
     # The fault logic goes ahead of the gate, whose enable reads it
     start = gate.search(text).start()

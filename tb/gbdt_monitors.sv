@@ -88,7 +88,7 @@ module gbdt_clock_pin_monitor #(
 endmodule
 
 // --------------------------------------------------------------------------
-// Miss queue: Q2 and Q2D
+// Miss queue: Q2, Q2D and Q2N
 // --------------------------------------------------------------------------
 
 module gbdt_queue_monitor (
@@ -97,7 +97,9 @@ module gbdt_queue_monitor (
   input logic       scan_en,
   input logic       push_first,
   input logic       push_second,
-  input logic [7:0] second_index
+  input logic [7:0] second_index,
+  input logic [7:0] second_tree,
+  input logic [7:0] second_entry
 );
 
   timeunit 1ns;
@@ -106,21 +108,25 @@ module gbdt_queue_monitor (
   string host;
   int    second_push = 0;
   int    double_push = 0;
+  int    new_tree = 0;
 
   initial host = gbdt_monitor_pkg::host_path($sformatf("%m"));
 
   // The S1 loser is written at second_index, which already counts a pop
-  // and an S3 loser of the same cycle, so index 1 is the second entry.
+  // and an S3 loser of the same cycle, so index 1 is the second entry. A
+  // lost write there shows only when entry 1 held another tree (Q2N).
   always @(posedge clk) begin
     if (rst_n === 1'b1 && scan_en === 1'b0 && push_second === 1'b1 && second_index == 8'd1) begin
       second_push++;
       if (push_first === 1'b1) double_push++;
+      if (second_entry != second_tree) new_tree++;
     end
   end
 
   final begin
     $display("MONITOR Q2 %s %0d", host, second_push);
     $display("MONITOR Q2D %s %0d", host, double_push);
+    $display("MONITOR Q2N %s %0d", host, new_tree);
   end
 
 endmodule
@@ -133,7 +139,9 @@ module gbdt_store_monitor (
   input logic       clk,
   input logic       scan_en,
   input logic       read_enable,
-  input logic [5:0] read_address
+  input logic [5:0] read_address,
+  input logic       write_enable,
+  input logic [5:0] write_address
 );
 
   timeunit 1ns;
@@ -142,17 +150,24 @@ module gbdt_store_monitor (
   string      host;
   int         same_word = 0;
   bit         read_before = 1'b0;
+  bit         written = 1'b0;
   logic [5:0] last_address;
 
   initial host = gbdt_monitor_pkg::host_path($sformatf("%m"));
 
   // A read is an edge with the macro's read enable high. Only the port's
-  // own previous read counts, since the output holds that word.
+  // own previous read counts, since the output holds that word, and only
+  // while nothing was written to it since. A write at the read's own edge
+  // counts as written, to stay on the safe side.
   always @(posedge clk) begin
+    logic write_now;
+    write_now = (scan_en === 1'b0 && write_enable === 1'b1);
+    if (write_now && write_address == last_address) written = 1'b1;
     if (scan_en === 1'b0 && read_enable === 1'b1) begin
-      if (read_before && read_address == last_address) same_word++;
+      if (read_before && read_address == last_address && !written) same_word++;
       last_address = read_address;
       read_before = 1'b1;
+      written = write_now && write_address == read_address;
     end
   end
 
@@ -243,6 +258,55 @@ module gbdt_cache_monitor #(
 endmodule
 
 // --------------------------------------------------------------------------
+// Walk lane: slot rules
+// --------------------------------------------------------------------------
+
+module gbdt_slot_monitor (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       scan_en,
+  input logic       document_written,
+  input logic       document_slot,
+  input logic [1:0] document_present,
+  input logic       release_valid,
+  input logic       release_slot,
+  input logic [1:0] score_ready
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  string host;
+  int    writes = 0;
+  int    releases = 0;
+
+  initial host = gbdt_monitor_pkg::host_path($sformatf("%m"));
+
+  // Rules that the proof of the slot registers takes from the top's
+  // admission and the tile's score output
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && scan_en === 1'b0) begin
+      if (document_written === 1'b1) begin
+        writes++;
+        if (document_present[document_slot] !== 1'b0)
+          $error("slot rule: %s wrote a document into slot %0d, which holds one", host, document_slot);
+      end
+      if (release_valid === 1'b1) begin
+        releases++;
+        if (score_ready[release_slot] !== 1'b1)
+          $error("slot rule: %s released slot %0d before its score was ready", host, release_slot);
+      end
+    end
+  end
+
+  final begin
+    $display("MONITOR WRITES %s %0d", host, writes);
+    $display("MONITOR RELEASES %s %0d", host, releases);
+  end
+
+endmodule
+
+// --------------------------------------------------------------------------
 // Binds
 // --------------------------------------------------------------------------
 
@@ -275,10 +339,12 @@ bind gbdt_feature_store gbdt_clock_pin_monitor #(.PIN("u_macro.wclk")) u_write_c
 );
 
 bind gbdt_feature_store gbdt_store_monitor u_store_monitor (
-  .clk          (clk),
-  .scan_en      (scan_en),
-  .read_enable  (u_macro.ren_in),
-  .read_address (read_address)
+  .clk           (clk),
+  .scan_en       (scan_en),
+  .read_enable   (u_macro.ren_in),
+  .read_address  (read_address),
+  .write_enable  (u_macro.wen_in),
+  .write_address (write_address)
 );
 
 bind gbdt_miss_queue gbdt_queue_monitor u_queue_monitor (
@@ -287,7 +353,9 @@ bind gbdt_miss_queue gbdt_queue_monitor u_queue_monitor (
   .scan_en      (scan_en),
   .push_first   (push_first),
   .push_second  (push_second),
-  .second_index (8'(second_index))
+  .second_index (8'(second_index)),
+  .second_tree  (8'(second_tree)),
+  .second_entry (8'(entry[1]))
 );
 
 bind gbdt_tile gbdt_cache_monitor #(.TREES(TREES)) u_cache_monitor (
@@ -299,4 +367,16 @@ bind gbdt_tile gbdt_cache_monitor #(.TREES(TREES)) u_cache_monitor (
   .lane_b_state   (u_lane_b.tree_state),
   .lane_b_slot    (tree_slot[1]),
   .lane_b_pending (u_lane_b.pending)
+);
+
+bind gbdt_walk_lane gbdt_slot_monitor u_slot_monitor (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .scan_en          (scan_en),
+  .document_written (document_written),
+  .document_slot    (document_slot),
+  .document_present (document_present),
+  .release_valid    (release_valid),
+  .release_slot     (release_slot),
+  .score_ready      (score_ready)
 );
