@@ -128,6 +128,70 @@ def group_light(images):
     return grouped
 
 
+# --------------------------------------------------------------------------
+# Queue model: both lanes of a tile meet at node bank 0 and the leaf bank
+# --------------------------------------------------------------------------
+
+# Banks of the level 2 to 5 records of each chain
+QUEUE_CHAINS = ((0, 0, 0, 0), (0, 0, 0, 3))
+QUEUE_RIGHT = 0.25           # share of pool walks that a root sends to chain 1
+
+
+def always_left(rng, pointer):
+    # No value reaches threshold 255, and MISSING takes the left flag
+    return gm.pack_record(rng.randrange(gm.FEATURES), 255, 0, pointer)
+
+
+def pool_split(rng, pool, right):
+    """Feature and threshold that send about this share of the pool right."""
+    while True:
+        feature = rng.randrange(gm.FEATURES)
+        values = sorted(features[feature] for features in pool
+                        if features[feature] != gm.MISSING)
+        if len(values) < len(pool) * 7 // 8:
+            continue
+        threshold = values[int(len(values) * (1 - right))]
+        if 0 < threshold < 255:
+            return feature, threshold
+
+
+def make_queue_layout(rng, pool):
+    """Records shared by every tile. Each tree's root chooses a chain, and
+    every record below it turns left down to level 5, so that a walk reads
+    its chain's four records. Chain 1 differs only in its level-5 bank."""
+    chains = [[16 * chain + 4 * step + bank for step, bank in enumerate(banks)]
+              for chain, banks in enumerate(QUEUE_CHAINS)]
+    node = {}
+    for addresses in chains:
+        for step in range(3):
+            node[addresses[step]] = always_left(rng, addresses[step + 1])
+    hot = {}
+    for tree in range(gm.TREES):
+        feature, threshold = pool_split(rng, pool, QUEUE_RIGHT)
+        hot[4 * tree + 0] = gm.pack_record(feature, threshold, 0, 0)
+        hot[4 * tree + 1] = always_left(rng, chains[0][0])
+        hot[4 * tree + 2] = always_left(rng, chains[1][0])
+    return chains, node, hot
+
+
+def make_queue_tile(rng, layout, pool):
+    """The shared records, with the tile's own level-5 splits and leaves.
+    These decide only the half of the leaf word, so every tile keeps the
+    same bank timing."""
+    chains, node, hot = layout
+    image = gm.TileImage()
+    for address, record in node.items():
+        image.node[address] = record
+    for address, record in hot.items():
+        image.hot[address] = record
+    for chain, addresses in enumerate(chains):
+        feature, threshold = pool_split(rng, pool, 0.5)
+        image.node[addresses[3]] = gm.pack_record(feature, threshold, rng.randrange(2), chain)
+        image.leaf[2 * chain] = random_leaf(rng)
+        image.leaf[2 * chain + 1] = random_leaf(rng)
+    return image
+
+
 def apply_write(images, tile, space, address, data):
     image = images[tile]
     if space == gm.SPACE_NODE:
@@ -610,6 +674,18 @@ def main():
     gc.write_hex(path("fill_count.hex"), fill_counts, 8, BANNER)
     gc.write_sparse_hex(path("fill_hot.hex"), fill_hot, 8, BANNER)
 
+    # Queue model on the pool documents. Its generator is its own, so that
+    # the files above do not change with it.
+    queue_rng = random.Random(SEED + 3)
+    queue_layout = make_queue_layout(queue_rng, pool)
+    queues = [make_queue_tile(queue_rng, queue_layout, pool) for _ in range(gm.TILES)]
+    gc.write_load_images(path("queues"), queues, BANNER)
+    gc.write_hex(path("queues_score.hex"),
+                 [gm.image_score(queues, features) & 0xFFFFFFFF for features in pool], 8, BANNER)
+    queue_level5 = queue_layout[0][1][3]
+    queue_walks = sum(queues[0].trace(tree, features)[1][3] == queue_level5
+                      for tree in range(gm.TREES) for features in pool)
+
     params = [gm.TREES, POOL_DOCS, len(frames), len(delta), DRAIN_DOCS, len(probes),
               COLLIDE_DOCS, FILL_STEPS, gm.revision_word()]
     gc.write_hex(path("params.hex"), params, 8, BANNER)
@@ -624,6 +700,8 @@ def main():
     kinds = [item[0] for item in covered]
     print(f"probes    {len(probes)} documents, {kinds.count('node')} hot decisions and "
           f"{kinds.count('bit')} forced bits shown in a score")
+    print(f"queues    {queue_walks} of {gm.TREES * POOL_DOCS} pool walks in a tile reach "
+          f"level 5 through bank {QUEUE_CHAINS[1][3]}")
     print(f"fill      {len(fill_documents)} documents in {FILL_STEPS} phases, "
           f"{fill_possible - len(fill_missed)} of {fill_possible} forced cache bits "
           f"shown in a score")
