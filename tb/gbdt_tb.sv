@@ -42,6 +42,7 @@ module gbdt_tb;
   localparam int PROBE_MAX  = 256;
   localparam int STEPS_MAX  = 8;
   localparam int FILL_MAX   = 2048;
+  localparam int QUEUE_WAIT = 2000;
 
   // Expected APB outcome
   localparam int OKAY   = 0;
@@ -139,6 +140,7 @@ module gbdt_tb;
   logic [31:0] light_score   [0:POOL_MAX-1];
   logic [31:0] delta_score   [0:POOL_MAX-1];
   logic [31:0] grouped_score [0:POOL_MAX-1];
+  logic [31:0] queue_score   [0:POOL_MAX-1];
   logic [31:0] model_score   [0:POOL_MAX-1];
   logic [31:0] probe_score   [0:PROBE_MAX-1];
   logic [31:0] fill_score    [0:FILL_MAX-1];
@@ -1874,6 +1876,55 @@ module gbdt_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Test: miss queue double pushes
+  // ------------------------------------------------------------------------
+
+  // The queue model walks every tree down a chain of records in node bank
+  // 0. Each tree's root picks, by document, one of two chains, which differ
+  // only in the bank of the level-5 record (0 or 3). Both lanes then meet
+  // at bank 0 and at the leaf bank in the same cycles, so that a lane can
+  // lose both in one cycle and push two trees into its miss queue. The
+  // pool goes in back to back.
+  task automatic test_queues();
+    bit sending;
+    int quiet;
+    int last_seen;
+    read_images("queues", "queues");
+    model_score = queue_score;
+    load_model();
+    set_pclk(pclk_run_ns);
+    set_enable(1'b1);
+    sending = 1'b1;
+    fork
+      begin
+        send_pool(0, pool_docs, 0);
+        sending = 1'b0;
+      end
+      // A tree lost from its miss queue never adds its leaf, and its
+      // document then holds the stream for good, so the run stops here
+      // rather than at the watchdog.
+      begin
+        quiet = 0;
+        last_seen = results_seen;
+        while (sending) begin
+          @(posedge clk);
+          if (results_seen != last_seen || expect_word.size() == 0) quiet = 0;
+          else quiet++;
+          last_seen = results_seen;
+          if (quiet == QUEUE_WAIT) begin
+            fail($sformatf("no result for %0d cycles with %0d documents outstanding",
+                           QUEUE_WAIT, expect_word.size()));
+            stream_abort = 1'b1;
+          end
+        end
+      end
+    join
+    stream_abort = 1'b0;
+    wait_results(QUEUE_WAIT);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------------
 
@@ -1974,6 +2025,7 @@ module gbdt_tb;
     $readmemh({CASES, "light_score.hex"}, light_score);
     $readmemh({CASES, "delta_score.hex"}, delta_score);
     $readmemh({CASES, "grouped_score.hex"}, grouped_score);
+    $readmemh({CASES, "queues_score.hex"}, queue_score);
     $readmemh({CASES, "frame.hex"}, frame_case);
     $readmemh({CASES, "delta.hex"}, delta_write);
     $readmemh({CASES, "probe.hex"}, doc_beats, POOL_MAX * 32);
@@ -2026,6 +2078,7 @@ module gbdt_tb;
       "core_reset":  test_core_reset();
       "apb_reset":   test_apb_reset();
       "both_resets": test_both_resets();
+      "queues":      test_queues();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
