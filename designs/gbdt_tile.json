@@ -65,7 +65,8 @@
       "+test=load",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=queues"
     ]
   },
   "spec": "doc/specification.rst",
