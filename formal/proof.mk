@@ -27,10 +27,15 @@ $(PROOF_OUT)/gbdt_walk_lane_stuck.sv: rtl/tile/gbdt_walk_lane.sv
 
 # Each task must end as its file expects: the proofs pass, the checks on a
 # bad input fail. The file lists in the .sby files are relative to formal/.
+# A task stops at its own limit (PROOF_LIMIT_<task>, else PROOF_LIMIT), and
+# its wall time goes to <task>.time.
+proof_limit = $(or $(PROOF_LIMIT_$(1)),$(PROOF_LIMIT))
+
 $(PROOF_OUT)/%.done:
 	@mkdir -p $(PROOF_OUT)
-	cd $(PROOF_DIR) && timeout $(PROOF_LIMIT) sby -f $(word 1,$(subst -, ,$*)).sby \
-	  -d $(CURDIR)/$(PROOF_OUT)/$* $(word 2,$(subst -, ,$*))
+	start=$$(date +%s); cd $(PROOF_DIR) && timeout $(call proof_limit,$*) sby -f $(word 1,$(subst -, ,$*)).sby \
+	  -d $(CURDIR)/$(PROOF_OUT)/$* $(word 2,$(subst -, ,$*)); \
+	echo "$*  $$(( $$(date +%s) - start )) s" > $(CURDIR)/$(PROOF_OUT)/$*.time
 	@grep -q "DONE (\(PASS\|FAIL\), rc=0)" $(PROOF_OUT)/$*/logfile.txt || \
 	  { echo "proof: $* did not end as expected" >&2; exit 1; }
 	@touch $@
@@ -38,6 +43,72 @@ $(PROOF_OUT)/%.done:
 $(PROOF_OUT)/lost_flag-prove.done $(PROOF_OUT)/lost_flag-stuck.done: \
   $(PROOF_OUT)/gbdt_walk_lane_lost.sv $(PROOF_OUT)/gbdt_walk_lane_stuck.sv
 
+# --------------------------------------------------------------------------
+# Clock gate models against the Liberty latch
+# --------------------------------------------------------------------------
+# The latch comes from the cells' statetable in the SEQ Liberty files. The
+# simulation models and the latch branch must match it under every order of
+# enable and clock changes that the gating checks allow. An enable ahead of
+# the edge in its time step, a model that samples the enable after the edge
+# and a latch open while CLK is high must each fail.
+GATE_CELLS := ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R
+GATE_LIBS  := $(foreach corner,SS TT FF,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(corner)_nldm_220123.lib)
+GATE_OUT   := $(PROOF_OUT)/icg
+GATE_CHECK := verilator --binary --timing --timescale 1ns/100ps -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
+              --top-module icg_model_check
+
+$(GATE_OUT)/icg_liberty.sv: formal/icg_liberty.py $(GATE_LIBS)
+	@mkdir -p $(GATE_OUT)
+	$(PYTHON) formal/icg_liberty.py $(foreach lib,$(GATE_LIBS),--lib $(lib)) \
+	  $(foreach cell,$(GATE_CELLS),--cell $(cell)) --out $@
+
+$(GATE_OUT)/%_late.sv: macros/%.sv
+	@mkdir -p $(GATE_OUT)
+	sed -e 's/\$$sampled(ENA | SE)/(ENA | SE)/' $< > $@
+	@grep -q "gate = CLK & (ENA | SE);" $@ || { echo "proof: late copy not made" >&2; rm -f $@; exit 1; }
+
+$(GATE_OUT)/%_high.sv: macros/%.sv
+	@mkdir -p $(GATE_OUT)
+	sed -e 's/if (!CLK) begin/if (CLK) begin/' $< > $@
+	@grep -q "if (CLK) begin" $@ || { echo "proof: high copy not made" >&2; rm -f $@; exit 1; }
+
+$(GATE_OUT)/simulation/sim: $(GATE_OUT)/icg_liberty.sv $(foreach cell,$(GATE_CELLS),macros/$(cell).sv) \
+  formal/icg_model_check.sv
+	$(GATE_CHECK) --Mdir $(@D) $^ -o sim > $(@D).build.log 2>&1
+
+$(GATE_OUT)/latch/sim: $(GATE_OUT)/icg_liberty.sv $(foreach cell,$(GATE_CELLS),macros/$(cell).sv) \
+  formal/icg_model_check.sv
+	$(GATE_CHECK) -DSYNTHESIS --Mdir $(@D) $^ -o sim > $(@D).build.log 2>&1
+
+$(GATE_OUT)/late_sample/sim: $(GATE_OUT)/icg_liberty.sv $(foreach cell,$(GATE_CELLS),$(GATE_OUT)/$(cell)_late.sv) \
+  formal/icg_model_check.sv
+	$(GATE_CHECK) --Mdir $(@D) $^ -o sim > $(@D).build.log 2>&1
+
+$(GATE_OUT)/high_latch/sim: $(GATE_OUT)/icg_liberty.sv $(foreach cell,$(GATE_CELLS),$(GATE_OUT)/$(cell)_high.sv) \
+  formal/icg_model_check.sv
+	$(GATE_CHECK) -DSYNTHESIS --Mdir $(@D) $^ -o sim > $(@D).build.log 2>&1
+
+# $(1) task, $(2) build, $(3) plusargs, $(4) PASSED or FAILED
+define gate_check
+$(PROOF_OUT)/icg_model-$(1).done: $(GATE_OUT)/$(2)/sim
+	start=$$$$(date +%s); timeout $$(call proof_limit,icg_model-$(1)) $$< +verilator+seed+1 $(3) \
+	  > $(GATE_OUT)/$(1).log 2>&1; echo "rc=$$$$?" >> $(GATE_OUT)/$(1).log; \
+	echo "icg_model-$(1)  $$$$(( $$$$(date +%s) - start )) s" > $(PROOF_OUT)/icg_model-$(1).time
+	@grep "^PASSED\|^FAILED\|^MISMATCH" $(GATE_OUT)/$(1).log
+	@grep -q "^$(4) " $(GATE_OUT)/$(1).log && grep -qx "rc=$(if $(filter PASSED,$(4)),0,1)" $(GATE_OUT)/$(1).log || \
+	  { echo "proof: icg_model-$(1) did not end $(4)" >&2; exit 1; }
+	@touch $$@
+endef
+
+$(eval $(call gate_check,simulation,simulation,,PASSED))
+$(eval $(call gate_check,latch,latch,,PASSED))
+$(eval $(call gate_check,early_enable,simulation,+bad_enable,FAILED))
+$(eval $(call gate_check,late_sample,late_sample,,FAILED))
+$(eval $(call gate_check,high_latch,high_latch,,FAILED))
+
+# --------------------------------------------------------------------------
+# Occupancy witness
+# --------------------------------------------------------------------------
 # The occupancy witness runs random legal lane traffic on the proof's
 # harness. At two entries a queue reaches two trees; at one entry the
 # bound's assertion must fail. A bounded check from reset is too shallow,
@@ -52,21 +123,43 @@ $(PROOF_OUT)/reach_%/sim: $(REACH_SOURCES) formal/miss_queue_reach.cpp
 	  -GDEPTH=$* --top-module miss_queue_reach --Mdir $(PROOF_OUT)/reach_$* $^ -o sim > $(PROOF_OUT)/reach_$*.build.log
 
 $(PROOF_OUT)/miss_queue_reach-2.done: $(PROOF_OUT)/reach_2/sim
-	$< +seed=1 > $(PROOF_OUT)/reach_2.log 2>&1 || { cat $(PROOF_OUT)/reach_2.log; exit 1; }
+	start=$$(date +%s); timeout $(call proof_limit,miss_queue_reach-2) $< +seed=1 > $(PROOF_OUT)/reach_2.log 2>&1 \
+	  || { cat $(PROOF_OUT)/reach_2.log; exit 1; }; \
+	echo "miss_queue_reach-2  $$(( $$(date +%s) - start )) s" > $(PROOF_OUT)/miss_queue_reach-2.time
 	@cat $(PROOF_OUT)/reach_2.log
 	@grep -q "^REACHED occupancy 2" $(PROOF_OUT)/reach_2.log
 	@touch $@
 
 $(PROOF_OUT)/miss_queue_reach-1.done: $(PROOF_OUT)/reach_1/sim
-	! $< +seed=1 > $(PROOF_OUT)/reach_1.log 2>&1
+	start=$$(date +%s); ! timeout $(call proof_limit,miss_queue_reach-1) $< +seed=1 > $(PROOF_OUT)/reach_1.log 2>&1 \
+	  && echo "miss_queue_reach-1  $$(( $$(date +%s) - start )) s" > $(PROOF_OUT)/miss_queue_reach-1.time
 	@cat $(PROOF_OUT)/reach_1.log
 	@grep -q "^FAILED the bound" $(PROOF_OUT)/reach_1.log && \
 	  grep -q "Assertion failed in TOP.miss_queue_reach.u_depth" $(PROOF_OUT)/reach_1.log || \
 	  { echo "proof: the one-entry queue did not fail its bound" >&2; exit 1; }
 	@touch $@
 
-PROOFS := miss_queue_depth-bound miss_queue_reach-2 miss_queue_reach-1 store_read-prove store_read-any_data \
+# --------------------------------------------------------------------------
+# Tasks and their limits (s)
+# --------------------------------------------------------------------------
+PROOFS := icg_model-simulation icg_model-latch icg_model-early_enable icg_model-late_sample \
+          icg_model-high_latch \
+          miss_queue_depth-bound miss_queue_reach-2 miss_queue_reach-1 store_read-prove store_read-any_data \
           lost_flag-prove lost_flag-stuck
 
+PROOF_LIMIT_icg_model-simulation       := 120
+PROOF_LIMIT_icg_model-latch            := 120
+PROOF_LIMIT_icg_model-early_enable     := 120
+PROOF_LIMIT_icg_model-late_sample      := 120
+PROOF_LIMIT_icg_model-high_latch       := 120
+PROOF_LIMIT_miss_queue_depth-bound     := 300
+PROOF_LIMIT_miss_queue_reach-2         := 300
+PROOF_LIMIT_miss_queue_reach-1         := 300
+PROOF_LIMIT_store_read-prove           := 1800
+PROOF_LIMIT_store_read-any_data        := 600
+PROOF_LIMIT_lost_flag-prove            := 1800
+PROOF_LIMIT_lost_flag-stuck            := 300
+
 proof: $(addprefix $(PROOF_OUT)/,$(addsuffix .done,$(PROOFS)))
+	@cat $(wildcard $(addprefix $(PROOF_OUT)/,$(addsuffix .time,$(PROOFS))))
 	@echo "proof: all proofs ended as expected"
