@@ -40,9 +40,6 @@ $(PROOF_OUT)/%.done:
 	  { echo "proof: $* did not end as expected" >&2; exit 1; }
 	@touch $@
 
-$(PROOF_OUT)/lost_flag-prove.done $(PROOF_OUT)/lost_flag-stuck.done: \
-  $(PROOF_OUT)/gbdt_walk_lane_lost.sv $(PROOF_OUT)/gbdt_walk_lane_stuck.sv
-
 # --------------------------------------------------------------------------
 # Clock gate models against the Liberty latch
 # --------------------------------------------------------------------------
@@ -106,6 +103,88 @@ $(eval $(call gate_check,early_enable,simulation,+bad_enable,FAILED))
 $(eval $(call gate_check,late_sample,late_sample,,FAILED))
 $(eval $(call gate_check,high_latch,high_latch,,FAILED))
 
+# A gated flop equals an enabled flop on the ungated clock
+$(PROOF_OUT)/clock_gate_flop-prove.done $(PROOF_OUT)/clock_gate_flop-high_latch.done \
+$(PROOF_OUT)/clock_gate_flop-ena_only.done: formal/clock_gate_flop.sv formal/clock_gate_flop.sby \
+  $(GATE_OUT)/icg_liberty.sv $(foreach cell,$(GATE_CELLS),$(GATE_OUT)/$(cell)_high.sv)
+
+# --------------------------------------------------------------------------
+# Single-clock models
+# --------------------------------------------------------------------------
+# Each harness is elaborated twice: with the gate cells as black boxes, and
+# with their latch model for an independent count of the gated flops. The
+# rewrite puts every gated flop on the gate's CLK with EN = ENA | SE before
+# any flop is merged with its enable or reset, so a reset behind a gate
+# still acts only when the gate opens.
+LANE_SOURCES := rtl/common/gbdt_pkg.sv macros/ICGx1_ASAP7_75t_R.sv rtl/common/gbdt_clock_gate.sv \
+                rtl/tile/gbdt_split_compare.sv rtl/tile/gbdt_miss_queue.sv rtl/tile/gbdt_walk_lane.sv
+
+# $(1) model, $(2) top, $(3) sources, $(4) more read_slang options
+define single_clock
+$(PROOF_OUT)/$(1).enabled.json: $(3) formal/gated_flops.py
+	@mkdir -p $(PROOF_OUT)
+	yosys -q -l $(PROOF_OUT)/$(1).yosys.log -p "\
+	  read_slang -D SYNTHESIS $(4) $(foreach cell,$(GATE_CELLS),--blackboxed-module $(cell)) $(3) --top $(2); \
+	  hierarchy -top $(2); proc; flatten; opt_clean; write_json $(PROOF_OUT)/$(1).gated.json; design -reset; \
+	  read_slang -D SYNTHESIS $(4) $(3) --top $(2); \
+	  hierarchy -top $(2); proc; flatten; opt_clean; write_json $(PROOF_OUT)/$(1).latch.json"
+	$(PYTHON) formal/gated_flops.py --top $(2) $(foreach cell,$(GATE_CELLS),--gate-cell $(cell)) \
+	  --design $(PROOF_OUT)/$(1).gated.json --latch-design $(PROOF_OUT)/$(1).latch.json --out $$@ \
+	  > $(PROOF_OUT)/$(1).gated_flops.log
+	@head -1 $(PROOF_OUT)/$(1).gated_flops.log
+endef
+
+$(eval $(call single_clock,walk_lane,gbdt_walk_lane,$(LANE_SOURCES)))
+
+$(PROOF_OUT)/lost_flag-prove.done $(PROOF_OUT)/lost_flag-stuck.done: \
+  $(PROOF_OUT)/gbdt_walk_lane_lost.sv $(PROOF_OUT)/gbdt_walk_lane_stuck.sv
+
+# --------------------------------------------------------------------------
+# Check of the rewrite
+# --------------------------------------------------------------------------
+# The walk lane and its rewrite run side by side on random inputs, scan
+# shift and resets included. Enables rotated between the gates must make
+# them differ, and a flop left without its gate must fail the count.
+$(PROOF_OUT)/walk_lane.rotate.json: $(PROOF_OUT)/walk_lane.enabled.json
+	$(PYTHON) formal/gated_flops.py --top gbdt_walk_lane $(foreach cell,$(GATE_CELLS),--gate-cell $(cell)) \
+	  --design $(PROOF_OUT)/walk_lane.gated.json --latch-design $(PROOF_OUT)/walk_lane.latch.json \
+	  --wrong rotate --out $@ > $(PROOF_OUT)/walk_lane.rotate.log
+
+.SECONDARY: $(PROOF_OUT)/walk_lane.enabled.v $(PROOF_OUT)/walk_lane.rotate.v
+
+$(PROOF_OUT)/walk_lane.%.v: $(PROOF_OUT)/walk_lane.%.json
+	yosys -q -p "read_json $<; rename gbdt_walk_lane gbdt_walk_lane_enabled; write_verilog -noattr $@"
+
+$(PROOF_OUT)/cosim_%/sim: $(PROOF_OUT)/walk_lane.%.v $(LANE_SOURCES) formal/gated_flops_cosim.sv \
+  formal/gated_flops_cosim.cpp
+	verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style -DSYNTHESIS \
+	  --top-module gated_flops_cosim --Mdir $(@D) $(LANE_SOURCES) $< formal/gated_flops_cosim.sv \
+	  formal/gated_flops_cosim.cpp -o sim > $(@D).build.log 2>&1
+
+$(PROOF_OUT)/gated_flops-cosim.done: $(PROOF_OUT)/cosim_enabled/sim
+	start=$$(date +%s); timeout $(call proof_limit,gated_flops-cosim) $< +seed=1 > $(PROOF_OUT)/cosim_enabled.log 2>&1; \
+	echo "gated_flops-cosim  $$(( $$(date +%s) - start )) s" > $(PROOF_OUT)/gated_flops-cosim.time
+	@cat $(PROOF_OUT)/cosim_enabled.log
+	@grep -q "^EQUAL" $(PROOF_OUT)/cosim_enabled.log || { echo "proof: the rewrite differs" >&2; exit 1; }
+	@touch $@
+
+$(PROOF_OUT)/gated_flops-rotate.done: $(PROOF_OUT)/cosim_rotate/sim
+	start=$$(date +%s); timeout $(call proof_limit,gated_flops-rotate) $< +seed=1 > $(PROOF_OUT)/cosim_rotate.log 2>&1; \
+	echo "gated_flops-rotate  $$(( $$(date +%s) - start )) s" > $(PROOF_OUT)/gated_flops-rotate.time
+	@cat $(PROOF_OUT)/cosim_rotate.log
+	@grep -q "^DIFFER" $(PROOF_OUT)/cosim_rotate.log || { echo "proof: rotated enables not seen" >&2; exit 1; }
+	@touch $@
+
+$(PROOF_OUT)/gated_flops-drop.done: $(PROOF_OUT)/walk_lane.enabled.json
+	start=$$(date +%s); ! $(PYTHON) formal/gated_flops.py --top gbdt_walk_lane $(foreach cell,$(GATE_CELLS),--gate-cell $(cell)) \
+	  --design $(PROOF_OUT)/walk_lane.gated.json --latch-design $(PROOF_OUT)/walk_lane.latch.json \
+	  --wrong drop --out $(PROOF_OUT)/walk_lane.drop.json > $(PROOF_OUT)/walk_lane.drop.log 2>&1 \
+	  && echo "gated_flops-drop  $$(( $$(date +%s) - start )) s" > $(PROOF_OUT)/gated_flops-drop.time
+	@cat $(PROOF_OUT)/walk_lane.drop.log
+	@grep -q "rewritten flop bits differ" $(PROOF_OUT)/walk_lane.drop.log || \
+	  { echo "proof: dropped flop not counted" >&2; exit 1; }
+	@touch $@
+
 # --------------------------------------------------------------------------
 # Occupancy witness
 # --------------------------------------------------------------------------
@@ -143,7 +222,8 @@ $(PROOF_OUT)/miss_queue_reach-1.done: $(PROOF_OUT)/reach_1/sim
 # Tasks and their limits (s)
 # --------------------------------------------------------------------------
 PROOFS := icg_model-simulation icg_model-latch icg_model-early_enable icg_model-late_sample \
-          icg_model-high_latch \
+          icg_model-high_latch clock_gate_flop-prove clock_gate_flop-high_latch clock_gate_flop-ena_only \
+          gated_flops-cosim gated_flops-rotate gated_flops-drop \
           miss_queue_depth-bound miss_queue_reach-2 miss_queue_reach-1 store_read-prove store_read-any_data \
           lost_flag-prove lost_flag-stuck
 
@@ -152,6 +232,11 @@ PROOF_LIMIT_icg_model-latch            := 120
 PROOF_LIMIT_icg_model-early_enable     := 120
 PROOF_LIMIT_icg_model-late_sample      := 120
 PROOF_LIMIT_icg_model-high_latch       := 120
+PROOF_LIMIT_clock_gate_flop-prove      := 120
+PROOF_LIMIT_clock_gate_flop-high_latch := 120
+PROOF_LIMIT_clock_gate_flop-ena_only   := 120
+PROOF_LIMIT_gated_flops-cosim          := 300
+PROOF_LIMIT_gated_flops-rotate         := 300
 PROOF_LIMIT_miss_queue_depth-bound     := 300
 PROOF_LIMIT_miss_queue_reach-2         := 300
 PROOF_LIMIT_miss_queue_reach-1         := 300
