@@ -100,17 +100,31 @@ module lost_flag #(
   );
 
   // --------------------------------------------------------------------------
-  // Every output equal in every cycle after the first reset
+  // Environment
   // --------------------------------------------------------------------------
 
-  logic started = 1'b0;
+  // Starts in reset. The grants never make a push find the lane's queue
+  // full, which the occupancy proof shows for the tile's arbiters. Free
+  // grants would overflow the two entries within a few hundred cycles.
+  logic        started = 1'b0;
+  logic [31:0] next_count;
 
   always @(posedge clk) started <= 1'b1;
 
+  assign next_count = 32'(u_lane.u_miss_queue.count) - 32'(u_lane.u_miss_queue.pop)
+                    + 32'(u_lane.u_miss_queue.push_first) + 32'(u_lane.u_miss_queue.push_second);
+
   always @(*) begin
-    if (!started) begin
-      assume (!rst_n);
-    end else begin
+    if (!started) assume (!rst_n);
+    if (started && rst_n) assume (next_count <= 2);
+  end
+
+  // --------------------------------------------------------------------------
+  // Every output equal in every cycle after the first reset
+  // --------------------------------------------------------------------------
+
+  always @(*) begin
+    if (started) begin
       assert (tree_slot[0] == tree_slot[1]);
       assert (node_request[0] == node_request[1]);
       assert (node_bank[0] == node_bank[1]);
@@ -187,22 +201,6 @@ module lost_flag #(
       assert (u_lane.u_miss_queue.entry == u_mutant.u_miss_queue.entry);
       assert (u_lane.u_miss_queue.count <= 2);
 
-      // The clock gates' latches, which the multiclock model keeps as state
-      assert (u_lane.g_record_gate[0].u_gate.u_icg.enable_latch == u_mutant.g_record_gate[0].u_gate.u_icg.enable_latch);
-      assert (u_lane.g_record_gate[1].u_gate.u_icg.enable_latch == u_mutant.g_record_gate[1].u_gate.u_icg.enable_latch);
-      assert (u_lane.g_record_gate[2].u_gate.u_icg.enable_latch == u_mutant.g_record_gate[2].u_gate.u_icg.enable_latch);
-      assert (u_lane.g_record_gate[3].u_gate.u_icg.enable_latch == u_mutant.g_record_gate[3].u_gate.u_icg.enable_latch);
-      assert (u_lane.u_slot_gate.u_icg.enable_latch == u_mutant.u_slot_gate.u_icg.enable_latch);
-      assert (u_lane.g_slot[0].u_sum_gate.u_icg.enable_latch == u_mutant.g_slot[0].u_sum_gate.u_icg.enable_latch);
-      assert (u_lane.g_slot[1].u_sum_gate.u_icg.enable_latch == u_mutant.g_slot[1].u_sum_gate.u_icg.enable_latch);
-      assert (u_lane.u_miss_queue.u_entry_gate.u_icg.enable_latch ==
-              u_mutant.u_miss_queue.u_entry_gate.u_icg.enable_latch);
-      assert (u_lane.record_clk == u_mutant.record_clk);
-      assert (u_lane.slot_clk == u_mutant.slot_clk);
-      assert (u_lane.g_slot[0].document_clk == u_mutant.g_slot[0].document_clk);
-      assert (u_lane.g_slot[1].document_clk == u_mutant.g_slot[1].document_clk);
-      assert (u_lane.u_miss_queue.entry_clk == u_mutant.u_miss_queue.entry_clk);
-
       for (int tree = 0; tree < TREES; tree++) begin
         if (tree == 11)
           assert (u_lane.tree_state[tree] == u_mutant.tree_state[tree] ||
@@ -227,6 +225,15 @@ module lost_flag #(
         end
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reach of the difference
+  // --------------------------------------------------------------------------
+
+  // Tree 11 waits in the lane while the copy still has it in flight
+  always @(*) begin
+    if (started) cover (u_lane.tree_state[11] == WAIT && u_mutant.tree_state[11] == FLIGHT);
   end
 
 endmodule

@@ -134,10 +134,18 @@ $(PROOF_OUT)/$(1).enabled.json: $(3) formal/gated_flops.py
 	@head -1 $(PROOF_OUT)/$(1).gated_flops.log
 endef
 
+$(eval $(call single_clock,lost_flag_lost,lost_flag,$(LANE_SOURCES) $(PROOF_OUT)/gbdt_walk_lane_lost.sv formal/lost_flag.sv))
+$(eval $(call single_clock,lost_flag_stuck,lost_flag,$(LANE_SOURCES) $(PROOF_OUT)/gbdt_walk_lane_stuck.sv formal/lost_flag.sv))
+$(eval $(call single_clock,store_read,store_read,$(LANE_SOURCES) formal/store_read.sv))
+$(eval $(call single_clock,store_read_any_data,store_read,$(LANE_SOURCES) formal/store_read.sv,-D ANY_DATA))
 $(eval $(call single_clock,walk_lane,gbdt_walk_lane,$(LANE_SOURCES)))
 
-$(PROOF_OUT)/lost_flag-prove.done $(PROOF_OUT)/lost_flag-stuck.done: \
-  $(PROOF_OUT)/gbdt_walk_lane_lost.sv $(PROOF_OUT)/gbdt_walk_lane_stuck.sv
+$(PROOF_OUT)/lost_flag-prove.done $(PROOF_OUT)/lost_flag-differ.done $(PROOF_OUT)/lost_flag-stuck.done: \
+  formal/lost_flag.sby \
+  $(PROOF_OUT)/lost_flag_lost.enabled.json $(PROOF_OUT)/lost_flag_stuck.enabled.json
+
+$(PROOF_OUT)/store_read-prove.done $(PROOF_OUT)/store_read-any_data.done: formal/store_read.sby \
+  $(PROOF_OUT)/store_read.enabled.json $(PROOF_OUT)/store_read_any_data.enabled.json
 
 # --------------------------------------------------------------------------
 # Check of the rewrite
@@ -224,8 +232,8 @@ $(PROOF_OUT)/miss_queue_reach-1.done: $(PROOF_OUT)/reach_1/sim
 PROOFS := icg_model-simulation icg_model-latch icg_model-early_enable icg_model-late_sample \
           icg_model-high_latch clock_gate_flop-prove clock_gate_flop-high_latch clock_gate_flop-ena_only \
           gated_flops-cosim gated_flops-rotate gated_flops-drop \
-          miss_queue_depth-bound miss_queue_reach-2 miss_queue_reach-1 store_read-prove store_read-any_data \
-          lost_flag-prove lost_flag-stuck
+          miss_queue_depth-bound miss_queue_depth-tight miss_queue_reach-2 miss_queue_reach-1 \
+          store_read-prove store_read-any_data lost_flag-prove lost_flag-differ lost_flag-stuck
 
 PROOF_LIMIT_icg_model-simulation       := 120
 PROOF_LIMIT_icg_model-latch            := 120
@@ -238,11 +246,13 @@ PROOF_LIMIT_clock_gate_flop-ena_only   := 120
 PROOF_LIMIT_gated_flops-cosim          := 300
 PROOF_LIMIT_gated_flops-rotate         := 300
 PROOF_LIMIT_miss_queue_depth-bound     := 300
+PROOF_LIMIT_miss_queue_depth-tight     := 300
 PROOF_LIMIT_miss_queue_reach-2         := 300
 PROOF_LIMIT_miss_queue_reach-1         := 300
-PROOF_LIMIT_store_read-prove           := 1800
-PROOF_LIMIT_store_read-any_data        := 600
-PROOF_LIMIT_lost_flag-prove            := 1800
+PROOF_LIMIT_store_read-prove           := 600
+PROOF_LIMIT_store_read-any_data        := 300
+PROOF_LIMIT_lost_flag-prove            := 600
+PROOF_LIMIT_lost_flag-differ           := 300
 PROOF_LIMIT_lost_flag-stuck            := 300
 
 proof: $(addprefix $(PROOF_OUT)/,$(addsuffix .done,$(PROOFS)))
