@@ -256,3 +256,142 @@ own reads and writes. The pipeline model has no load port, since it cannot
 meet a lane under the rule above. The bounds of section 5.2 hold at two trees
 a lane only. Longer miss queues, more trees between a loss and its replay,
 and throughput are left to the testbench.
+
+6 Clock gates in the RTL proofs
+===============================
+
+Each lane has eight clock gates, ICGx1 cells behind the gate wrapper
+(*Rotala-GBDT scorer: specification*, section 5.4). The proofs on the lane's
+RTL beside the surviving mutants run on one clock. Every flop behind a gate
+becomes a flop on ``clk`` whose clock enable is the gate's ``ENA | SE``, and
+the gate is removed. The gates of one lane and their flops are listed below.
+A harness of two lanes has 16 gates and 628 such bits.
+
+.. table::
+
+   ===============================  =============================================  =========
+   Gate                             ENA (SE is ``scan_en``)                        Flop bits
+   ===============================  =============================================  =========
+   ``u_slot_gate``                  ``tree_done``, or reset                        16
+   ``g_record_gate[0]`` to ``[3]``  ``record_load`` of one of its four trees       48 each
+   ``g_slot[0..1].u_sum_gate``      ``written``, ``released`` or ``added``, or     49 each
+                                    reset
+   ``u_miss_queue.u_entry_gate``    ``push_first``, ``push_second`` or ``pop``     8
+   Lane                                                                            314
+   ===============================  =============================================  =========
+
+6.1 Rewrite
+-----------
+
+The rewrite (``formal/gated_flops.py``) works on the harness after
+elaboration and flattening, with the gate cells kept as black boxes, and
+before any flop is merged with its enable or reset. A synchronous reset
+behind a gate therefore still acts only in a cycle in which the gate opens,
+as in the gated design. The rewrite stops with an error when a gate's output
+reaches anything but the clock pin of a rising-edge flop, when a flop is left
+on another clock, and when the flop bits of any gate differ from those found
+in a second elaboration of the same harness with the latch model.
+
+6.2 Condition on the enables
+----------------------------
+
+ENA and SE may change only after a rising edge of ``clk`` and must settle
+before the next rising edge. In silicon this is what the ICG cells'
+``setup_rising`` and ``hold_rising`` checks of ENA and SE against CLK
+require, and sign-off timing checks them. In a zero-delay simulation a
+change in the time step of a rising edge must come after the edge in delta
+order, as a flop's output does, and the last change must fall in an earlier
+time step than the next rising edge. Changes in the high and the low phase
+are allowed, glitches included.
+
+6.3 Soundness
+-------------
+
+The single-clock proofs stand for the gated design for the reasons below.
+
+1. The Liberty function of ICGx1 and ICGx4 (``latch_posedge_precontrol``,
+   statetable from CLK, ENA and SE to IQ, GCLK = CLK & IQ) is a latch that is
+   open while CLK is low. A latch and a next-state function are written from
+   that statetable at run time (``formal/icg_liberty.py``), with the SS, TT
+   and FF files required to agree.
+2. A multiclock proof (``formal/clock_gate_flop.sv``) shows that for every
+   sequence of CLK, ENA, SE and data the proofs' cell model gives the Liberty
+   latch's GCLK at every step, and that a flop behind it always equals a flop
+   on CLK with enable ENA | SE. In the multiclock model a flop takes the data
+   of the step before its edge, so an enable that changes in the step of an
+   edge is seen after that edge. The model holds the condition of section 6.2
+   by construction.
+3. Neither flop's output depends combinationally on ENA, SE or data. Every
+   gate and its flops can therefore be exchanged for enabled flops, and every
+   other signal of the harness stays equal at every step.
+4. After the rewrite every flop takes the rising edge of one clock. The
+   harnesses' assertions and assumptions are immediate, over state and
+   inputs. A step of the multiclock model between two edges is then a state
+   of the single-clock model with other inputs, and the single-clock proof
+   covers it.
+
+The multiclock model also has runs with a rising edge into its first step,
+which load the solver's free sampled values rather than any design state.
+The proof of item 2 assumes CLK low in the first step, and the single-clock
+proofs leave those runs out. Both harnesses start in reset.
+
+6.4 Lost-flag environment
+-------------------------
+
+The lost-flag harness drives the grants freely. Free grants can overflow the
+queue's two entries (a random simulation of one lane with free grants, not
+part of ``make proof``, overflowed at cycle 362), and the harness's invariant
+on the queue count then fails. The harness therefore
+assumes that no push finds the lane's queue full. This is the occupancy
+bound of section 5.4, which is proved for the tile's arbiters under the
+top's load rule. The copy's requests equal the lane's, so in the tile the
+arbiters grant both alike.
+
+6.5 Results
+-----------
+
+The figures below come from ``make proof`` with one job. Times are wall
+seconds of each task, without the builds and elaborations before it. The
+whole run took 3 min 17 s from an empty build directory.
+
+.. table::
+
+   ==============================  =================================================  =====================  ========
+   Task                            Checks                                             Result                 Time (s)
+   ==============================  =================================================  =====================  ========
+   ``icg_model-simulation``        bench models against the Liberty latch, with       equal                  1
+                                   every enable pair at 7 places of a cycle after
+                                   each of 4 entering pairs and then 100,000
+                                   random cycles (231,072 cycles)
+   ``icg_model-latch``             the proofs' latch model, the same cycles           equal                  1
+   ``icg_model-early_enable``      an enable change ahead of the edge in its time     differs, as it must    0
+                                   step
+   ``icg_model-late_sample``       a model that takes the enable after the edge       differs, as it must    1
+   ``icg_model-high_latch``        a latch open while CLK is high                     differs, as it must    1
+   ``clock_gate_flop-prove``       gated flop against enabled flop, GCLK against      proved (k-induction)   1
+                                   the Liberty latch
+   ``clock_gate_flop-high_latch``  the same with a latch open while CLK is high       fails, as it must      0
+   ``clock_gate_flop-ena_only``    the same with ENA alone as the enable              fails, as it must      1
+   ``gated_flops-cosim``           lane against its rewrite, 200,000 random cycles    equal                  1
+                                   with scan shift and resets
+   ``gated_flops-rotate``          each gate's flops on the next gate's enable        differs, as it must    0
+   ``gated_flops-drop``            one flop left without its gate                     count fails, as it     0
+                                                                                      must
+   ``miss_queue_depth-bound``      occupancy bound, multiclock as before              proved (PDR)           7
+   ``miss_queue_depth-tight``      the same with a bound of zero                      fails, as it must      5
+   ``store_read-prove``            store read mask survivor changes no output         proved (k-induction)   9
+   ``store_read-any_data``         the same without the read data rule                fails, as it must      6
+   ``lost_flag-prove``             lost flag survivor changes no output               proved (k-induction)   10
+   ``lost_flag-differ``            tree 11 waits in the lane and is in flight in      reached at step 17     11
+                                   the copy
+   ``lost_flag-stuck``             lost flag held high                                fails, as it must      4
+   ==============================  =================================================  =====================  ========
+
+On the multiclock model the store-read proof also passes, in 1,187 s on PDR,
+and its task without the data rule fails in 73 s. The lost-flag proof did
+not close there in 30 minutes (run R11).
+
+The co-simulation compares the lane's outputs only and is not a proof. The
+event-order check shows the models' behaviour under the bench's simulator,
+and its reference steps the statetable in the order of the stimulus. The
+lost-flag proof rests on the occupancy bound and on the top's load rule.
