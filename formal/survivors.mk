@@ -30,4 +30,33 @@ $(PROOF_OUT)/survivor_store-prove.done $(PROOF_OUT)/survivor_store-scan.done \
 $(PROOF_OUT)/survivor_store-low.done: \
   $(PROOF_OUT)/gbdt_feature_store_survivor.sv $(PROOF_OUT)/gbdt_feature_store_low.sv
 
-SURVIVOR_PROOFS := survivor_store-prove survivor_store-scan survivor_store-low
+# --------------------------------------------------------------------------
+# Survivor 31, slot 0's document-present flag
+# --------------------------------------------------------------------------
+
+# The edit sets slot 0's flag at every edge of its clock outside reset,
+# ahead of the release that may still clear it. That is the netlist's
+# mutant, the written mux's output held at 1 in g_slot[0].
+$(PROOF_OUT)/gbdt_walk_lane_present.sv: rtl/tile/gbdt_walk_lane.sv
+	@mkdir -p $(PROOF_OUT)
+	sed -e 's/^module gbdt_walk_lane #(/module gbdt_walk_lane_mutant #(/' \
+	    -e '/^        if (written) begin$$/i\        if (slot == 0) document_present[slot] <= 1'"'"'b1;' \
+	    $< > $@
+	@grep -q "^module gbdt_walk_lane_mutant #(" $@ && \
+	  test $$(grep -c "if (slot == 0) document_present\[slot\] <= 1'b1;" $@) -eq 1 || \
+	  { echo "proof: mutation not applied" >&2; rm -f $@; exit 1; }
+
+$(PROOF_OUT)/gbdt_walk_lane_absent.sv: rtl/tile/gbdt_walk_lane.sv
+	@mkdir -p $(PROOF_OUT)
+	sed -e 's/^module gbdt_walk_lane #(/module gbdt_walk_lane_mutant #(/' \
+	    -e 's/^          document_present\[slot\] <= 1'"'"'b1;$$/          document_present[slot] <= (slot != 0);/' \
+	    $< > $@
+	@grep -q "^module gbdt_walk_lane_mutant #(" $@ && \
+	  test $$(grep -c "document_present\[slot\] <= (slot != 0);" $@) -eq 1 || \
+	  { echo "proof: mutation not applied" >&2; rm -f $@; exit 1; }
+
+$(PROOF_OUT)/survivor_present-prove.done $(PROOF_OUT)/survivor_present-absent.done: \
+  $(PROOF_OUT)/gbdt_walk_lane_present.sv $(PROOF_OUT)/gbdt_walk_lane_absent.sv
+
+SURVIVOR_PROOFS := survivor_store-prove survivor_store-scan survivor_store-low \
+                   survivor_present-prove survivor_present-absent
