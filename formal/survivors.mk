@@ -31,6 +31,32 @@ $(PROOF_OUT)/survivor_store-low.done: \
   $(PROOF_OUT)/gbdt_feature_store_survivor.sv $(PROOF_OUT)/gbdt_feature_store_low.sv
 
 # --------------------------------------------------------------------------
+# Survivor 25, node 23's term in the fill's byte isolation
+# --------------------------------------------------------------------------
+
+$(PROOF_OUT)/gbdt_feature_input_survivor.sv: rtl/tile/gbdt_feature_input.sv
+	@mkdir -p $(PROOF_OUT)
+	sed -e 's/^module gbdt_feature_input #(/module gbdt_feature_input_mutant #(/' \
+	    -e 's/^      if (fill_enable\[node\]) begin$$/      if (fill_enable[node] || node == 23) begin/' \
+	    $< > $@
+	@grep -q "^module gbdt_feature_input_mutant #(" $@ && \
+	  test $$(grep -c "if (fill_enable\[node\] || node == 23) begin" $@) -eq 1 || \
+	  { echo "proof: mutation not applied" >&2; rm -f $@; exit 1; }
+
+$(PROOF_OUT)/gbdt_feature_input_dropped.sv: rtl/tile/gbdt_feature_input.sv
+	@mkdir -p $(PROOF_OUT)
+	sed -e 's/^module gbdt_feature_input #(/module gbdt_feature_input_mutant #(/' \
+	    -e 's/^      if (fill_enable\[node\]) begin$$/      if (fill_enable[node] \&\& node != 23) begin/' \
+	    $< > $@
+	@grep -q "^module gbdt_feature_input_mutant #(" $@ && \
+	  test $$(grep -c "if (fill_enable\[node\] && node != 23) begin" $@) -eq 1 || \
+	  { echo "proof: mutation not applied" >&2; rm -f $@; exit 1; }
+
+$(PROOF_OUT)/survivor_fill-prove.done $(PROOF_OUT)/survivor_fill-cache.done \
+$(PROOF_OUT)/survivor_fill-dropped.done $(PROOF_OUT)/survivor_fill-any_byte.done: \
+  $(PROOF_OUT)/gbdt_feature_input_survivor.sv $(PROOF_OUT)/gbdt_feature_input_dropped.sv
+
+# --------------------------------------------------------------------------
 # Survivor 31, slot 0's document-present flag
 # --------------------------------------------------------------------------
 
@@ -59,4 +85,5 @@ $(PROOF_OUT)/survivor_present-prove.done $(PROOF_OUT)/survivor_present-absent.do
   $(PROOF_OUT)/gbdt_walk_lane_present.sv $(PROOF_OUT)/gbdt_walk_lane_absent.sv
 
 SURVIVOR_PROOFS := survivor_store-prove survivor_store-scan survivor_store-low \
+                   survivor_fill-prove survivor_fill-cache survivor_fill-dropped survivor_fill-any_byte \
                    survivor_present-prove survivor_present-absent
