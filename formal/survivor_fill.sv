@@ -23,6 +23,9 @@ module survivor_fill #(
   // Both feature inputs on the same inputs
   // --------------------------------------------------------------------------
 
+  // The fill bytes go only to the cache, which takes a node's byte only
+  // with its fill enable. The cache is proved below on that relation.
+
   logic [1:0][1:0]              store_write_enable;
   logic [1:0][5:0]              store_write_address;
   logic [1:0][63:0]             store_write_data;

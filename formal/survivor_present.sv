@@ -27,6 +27,10 @@ module survivor_present #(
   // Lane B and the score output, once with each lane
   // --------------------------------------------------------------------------
 
+  // The flag leaves lane B only through its outputs, so with these equal
+  // the rest of the tile sees the same inputs in every cycle. The score
+  // output is included because it decides the lane's releases.
+
   logic [1:0][TREES-1:0]   tree_slot;
   logic [1:0]              node_request;
   logic [1:0][1:0]         node_bank;

@@ -18,6 +18,7 @@ module survivor_store (
   // Both stores on the same inputs
   // --------------------------------------------------------------------------
 
+  // The read data is the store's only output, and it comes from the macro
   logic [1:0][63:0] read_data;
 
   gbdt_feature_store u_store (
