@@ -8,6 +8,10 @@ PROOF_LIMIT := 1800
 
 .PHONY: proof
 
+# Proofs of the other surviving mutants
+include $(PROOF_DIR)survivors.mk
+include $(PROOF_DIR)queue_entry.mk
+
 # The lost-flag proof compares the walk lane with two copies of itself, made
 # here: tree 11's S1 loss taken out of its lost flag, and, to see the check
 # fail, tree 11's lost flag held high.
@@ -233,7 +237,8 @@ PROOFS := icg_model-simulation icg_model-latch icg_model-early_enable icg_model-
           icg_model-high_latch clock_gate_flop-prove clock_gate_flop-high_latch clock_gate_flop-ena_only \
           gated_flops-cosim gated_flops-rotate gated_flops-drop \
           miss_queue_depth-bound miss_queue_depth-tight miss_queue_reach-2 miss_queue_reach-1 \
-          store_read-prove store_read-any_data lost_flag-prove lost_flag-differ lost_flag-stuck
+          store_read-prove store_read-any_data lost_flag-prove lost_flag-differ lost_flag-stuck \
+          $(SURVIVOR_PROOFS) $(QUEUE_ENTRY_PROOFS)
 
 PROOF_LIMIT_icg_model-simulation       := 120
 PROOF_LIMIT_icg_model-latch            := 120
@@ -254,6 +259,9 @@ PROOF_LIMIT_store_read-any_data        := 300
 PROOF_LIMIT_lost_flag-prove            := 600
 PROOF_LIMIT_lost_flag-differ           := 300
 PROOF_LIMIT_lost_flag-stuck            := 300
+PROOF_LIMIT_survivor_fill-cache        := 600
+PROOF_LIMIT_queue_entry-prove          := 120
+PROOF_LIMIT_queue_entry-changed        := 120
 
 proof: $(addprefix $(PROOF_OUT)/,$(addsuffix .done,$(PROOFS)))
 	@cat $(wildcard $(addprefix $(PROOF_OUT)/,$(addsuffix .time,$(PROOFS))))
