@@ -127,7 +127,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k checks check-floorplan-tile flat-timing check-clock || status=1; \
+	$(MAKE) -k checks check-bench-monitors-faults check-floorplan-tile flat-timing check-clock || status=1; \
 	exit $$status
 
 # The levels are built first, in a make of their own, because the hand-off
