@@ -31,7 +31,10 @@ specification*) by a reader who had no part in it, before the RTL changed.
 Rows K1 to K9 come from a reading of the plan of release 1.4 (the miss
 queue at its proven depth and the cuts of logic power, *Runs T20 to R12:
 logic power recovery, release 1.4*, section 2) by a reader who had no part
-in it, before the RTL changed.
+in it, before the RTL changed. Rows L1 to L12 come from a reading of the
+test plan of release 1.5 (*Runs B10 to R14: verification closure on the
+design of release 1.4*, section 2) by a reader who had no part in it, before
+any case was written.
 
 The testbench runs named in the last column are those of the top-level
 testbench (``+test=NAME``). The reset simulation and the broadcast latency
@@ -184,7 +187,7 @@ The findings, their fixes and the checks that cover them are listed below.
                    access in reset' is not exact                               the gate stays shut in reset
    K1    major     The occupancy, store-read and lost-flag proofs have not     The proofs read the gate wrapper and the ICG cell's model     make proof: the occupancy and store-read
                    elaborated since release 1.3 put clock gates in the walk    with multiclock on, so the gates' own enables are proved,     proofs and every task that must fail (T20);
-                   lane and the miss queue (unknown module gbdt_clock_gate),   and the lanes' scan_en is tied low                            the lost-flag proof is undecided, listed
+                   lane and the miss queue (unknown module gbdt_clock_gate),   and the lanes' scan_en is tied low                            the lost-flag proof, on one clock (Q1)
                    so make proof fails and findings V1, V2 and V5 rest on no
                    proof
    K2    major     Nothing shows that a queue reaches two trees: a bounded     A simulation of the proof's harness with random legal lane    make proof: miss_queue_reach-2 and -1 (T20)
@@ -213,4 +216,33 @@ The findings, their fixes and the checks that cover them are listed below.
                                                                                builder's buffers behind each
    K9    minor     The plan's sum does not follow from its parts: 60% of 759   Estimate restated; the measured figures replace it            power table of run T20
                    uW is 455 uW, not 550
+   L1    critical  Top survivor 99 changes no output: it writes the S1 loser   Survivor 99 is proved instead of tested: the queue with the   ``make proof``: queue_entry-prove, and
+                   into entry 1 also when it belongs in entry 0, and the       mutation equals the design's under the occupancy bound, and   queue_entry-changed on survivor 93's change
+                   count then stays at one, so no case can kill it             the same harness fails on survivor 93's change                (Q1)
+   L2    major     The plan's argument for tile survivor 27 mislabels the      Restated from document n - 5 (lane B slot 0), whose pop       the monitored runs' F1R count, zero in every
+                   documents: the admission of document n needs the pop of n   comes before n's admission, and n - 3, complete before n - 2  tile (C4); the proof of run record B10,
+                   - 4, so n - 3 (lane B slot 1) can still be walking          is admitted. No case can kill 27, and a proof is attempted    section 5
+   L3    major     A new run in the top's run list alone is not run by the     Every new run goes into both levels' run lists, which stay    sign-off bench and mutants at both levels
+                   tile's mutant draw, where survivor 27 sits                  identical                                                     (B10)
+   L4    major     The 25 s asked counts every run, and two new runs at the    One new run of 0.7 s with a short model load, and every run   sign-off bench time at both levels (R13)
+                   eight runs' average would pass it                           timed
+   L5    major     The tile's draw mutates tile 0 alone, but F1L was to be     F1L must be reached in tile 0                                 monitored runs (C4)
+                   reached in any tile
+   L6    minor     A push into entry 1 is not lost visibly when entry 1        Point Q2N counts pushes into an entry 1 that holds another    monitored runs, Q2N 10 in tile 0 lane A
+                   already holds that tree, so Q2 alone does not show that     tree, and must be reached in tile 0 lane A; the sign-off      (C4); survivor 93 caught by ``queues`` (B10)
+                   survivor 93 can be killed                                   draw confirms the kill
+   L7    minor     A read of the same address is not hidden when the word was  SW and the store fault copy count only words not written      monitored runs (C4)
+                   written since the port's last read                          since the port's last read
+   L8    minor     A counter in a copied wrapper drops one access in every     The copy compares its own path with the one named, so one     ``check-bench-monitors-faults`` (C4)
+                   instance of the wrapper                                     instance loses one access
+   L9    minor     The cell model raises the SRAM clock in the edge's own      Rises are counted and compared at the next falling edge, and  monitored runs, 72 pins, no fault on the RTL
+                   time step, so a check at the rising edge sees the pin low   ``scan_en`` is taken before the edge                          and a fault on each copy (C4)
+   L10   minor     Survivor 13's reason for scan was wrong: a capture does     Restated: in shift the mutant's macro reads a word at every   survivor_store-scan fails, as it must (Q1)
+                   read the store's output                                     edge, where the design's model gives an unknown word
+   L11   minor     The proof of survivor 31 needs that a document is written   The score output is part of the proved unit. The free-slot    survivor_present-prove (Q1); slot rules in
+                   only into a free slot and a score released only when ready  rule of the interface is an assumption, asserted in every     the monitored runs, each seen to fail on a
+                                                                               lane by the monitored runs                                    copy that breaks it (C4)
+   L12   note      The single-clock method needs the unit's inputs, ``rst_n``  Stated in the walk lane document, section 6: the rewrite      ``make proof``: clock_gate_flop and
+                   among them, to change only after rising edges, and a reset  runs before a reset is merged into its flop, and the SRAM     gated_flops tasks (Q1)
+                   behind a gate to act only when the gate opens               macros stay outside the rewritten proofs
    ====  ========  ==========================================================  ============================================================  ============================================
