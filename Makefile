@@ -116,6 +116,7 @@ include flow/handoff.mk
 -include scripts/checks.mk
 -include formal/model.mk
 -include formal/proof.mk
+-include formal/slot_overlap.mk
 
 # --------------------------------------------------------------------------
 # Sign-off of every level and hand-off
