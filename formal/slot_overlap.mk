@@ -42,6 +42,18 @@ $(SLOT_OUT)/gbdt_stream_input_free.sv: rtl/top/gbdt_stream_input.sv
 	sed -e "s/& ~({3'd0, score_pop} << pop_index_q);/\& ~{4{score_pop}};/" $< > $@
 	@grep -q "~{4{score_pop}}" $@ || { echo "slot-proof: mutation not applied" >&2; rm -f $@; exit 1; }
 
+# Admission that never looks at the slots
+$(SLOT_OUT)/gbdt_stream_input_open.sv: rtl/top/gbdt_stream_input.sv
+	@mkdir -p $(SLOT_OUT)
+	sed -e "s/assign window    = enable_next \& !slot_busy_q\[doc_index_q\] \& !fill_q;/assign window    = enable_next \& !fill_q;/" $< > $@
+	@grep -q "assign window    = enable_next & !fill_q;" $@ || { echo "slot-proof: mutation not applied" >&2; rm -f $@; exit 1; }
+
+# Beat 0 of each document sent on the lane of the slot bit
+$(SLOT_OUT)/gbdt_stream_input_lane.sv: rtl/top/gbdt_stream_input.sv
+	@mkdir -p $(SLOT_OUT)
+	sed -e "s/feat_lane <= admit ? doc_index_q\[0\] : open_index_q\[0\];/feat_lane <= admit ? doc_index_q[1] : open_index_q[0];/" $< > $@
+	@grep -q "admit ? doc_index_q\[1\] : open_index_q\[0\]" $@ || { echo "slot-proof: mutation not applied" >&2; rm -f $@; exit 1; }
+
 # --------------------------------------------------------------------------
 # Tasks
 # --------------------------------------------------------------------------
@@ -63,10 +75,13 @@ $(SLOT_OUT)/slot_%.done:
 $(addprefix $(SLOT_OUT)/slot_lane-,prove.done either.done): $(SLOT_OUT)/gbdt_walk_lane_either.sv
 $(addprefix $(SLOT_OUT)/slot_overlap-,read.done open.done bytes.done stale.done slow.done): \
   $(SLOT_OUT)/gbdt_feature_cache_mutant.sv $(SLOT_OUT)/gbdt_feature_cache_stale.sv
-$(addprefix $(SLOT_OUT)/slot_admission-,prove.done free.done): $(SLOT_OUT)/gbdt_stream_input_free.sv
+$(addprefix $(SLOT_OUT)/slot_stream-,prove.done free.done): $(SLOT_OUT)/gbdt_stream_input_free.sv
+$(addprefix $(SLOT_OUT)/slot_admission-,prove.done open.done lane.done): \
+  $(SLOT_OUT)/gbdt_stream_input_open.sv $(SLOT_OUT)/gbdt_stream_input_lane.sv
 
 SLOT_PROOFS := slot_lane-prove slot_lane-either slot_entry-prove slot_entry-open \
-               slot_overlap-read slot_overlap-open slot_overlap-bytes slot_overlap-stale
+               slot_overlap-read slot_overlap-open slot_overlap-bytes slot_overlap-stale \
+               slot_stream-prove slot_stream-free slot_admission-prove slot_admission-open slot_admission-lane
 
 slot-proof: $(addprefix $(SLOT_OUT)/,$(addsuffix .done,$(SLOT_PROOFS)))
 	@echo "slot-proof: all tasks ended as expected"

@@ -241,6 +241,14 @@ module slot_overlap #(
     assign entering[tree] = ~walking[tree] & pending[tree_slot[tree]][tree];
   end
 
+  // A score leaves only for a document whose beat 31 the tile has taken,
+  // the rule that the admission proof takes for every tile
+`ifndef BYTES
+  always @(*) begin
+    if (started && score_valid) assert (owed >= 3'd1 + 3'(in_document));
+  end
+`endif
+
   // The byte check takes this result as proved by the read check
   always @(*) begin
     if (started && reset_n) begin
