@@ -140,8 +140,55 @@ module slot_entry #(
   // Invariants that make the proof inductive
   // --------------------------------------------------------------------------
 
-  // The copies hold the same state throughout, since both start from the
-  // same power-up values
+  // Both copies start from the same power-up values, and hold the same
+  // state throughout
+  always @(*) begin
+    if (!started) begin
+      assume (u_lane.tree_state == u_copy.tree_state);
+      assume (u_lane.tree_level == u_copy.tree_level);
+      assume (u_lane.tree_address == u_copy.tree_address);
+      assume (u_lane.tree_slot == u_copy.tree_slot);
+      assume (u_lane.pending == u_copy.pending);
+      assume (u_lane.document_present == u_copy.document_present);
+      assume (u_lane.accumulator == u_copy.accumulator);
+      assume (u_lane.round_robin == u_copy.round_robin);
+      assume (u_lane.s1_valid == u_copy.s1_valid);
+      assume (u_lane.s1_tree == u_copy.s1_tree);
+      assume (u_lane.s1_slot == u_copy.s1_slot);
+      assume (u_lane.s1_level == u_copy.s1_level);
+      assume (u_lane.s1_address == u_copy.s1_address);
+      assume (u_lane.s2_valid == u_copy.s2_valid);
+      assume (u_lane.s2_tree == u_copy.s2_tree);
+      assume (u_lane.s2_slot == u_copy.s2_slot);
+      assume (u_lane.s2_level == u_copy.s2_level);
+      assume (u_lane.s3_valid == u_copy.s3_valid);
+      assume (u_lane.s3_tree == u_copy.s3_tree);
+      assume (u_lane.s3_slot == u_copy.s3_slot);
+      assume (u_lane.s3_level == u_copy.s3_level);
+      assume (u_lane.s3_record == u_copy.s3_record);
+      assume (u_lane.s4_valid == u_copy.s4_valid);
+      assume (u_lane.s4_tree == u_copy.s4_tree);
+      assume (u_lane.s4_slot == u_copy.s4_slot);
+      assume (u_lane.s4_level == u_copy.s4_level);
+      assume (u_lane.s4_byte == u_copy.s4_byte);
+      assume (u_lane.s4_threshold == u_copy.s4_threshold);
+      assume (u_lane.s4_missing_right == u_copy.s4_missing_right);
+      assume (u_lane.s4_pointer == u_copy.s4_pointer);
+      assume (u_lane.s5_valid == u_copy.s5_valid);
+      assume (u_lane.s5_tree == u_copy.s5_tree);
+      assume (u_lane.s5_slot == u_copy.s5_slot);
+      assume (u_lane.s5_level == u_copy.s5_level);
+      assume (u_lane.s5_threshold == u_copy.s5_threshold);
+      assume (u_lane.s5_missing_right == u_copy.s5_missing_right);
+      assume (u_lane.s5_pointer == u_copy.s5_pointer);
+      assume (u_lane.s5_pair == u_copy.s5_pair);
+      assume (u_lane.u_miss_queue.count == u_copy.u_miss_queue.count);
+      assume (u_lane.u_miss_queue.entry == u_copy.u_miss_queue.entry);
+      assume (u_lane.s5_value == u_copy.s5_value);
+    end
+  end
+
+  // The copies hold the same state throughout
   always @(*) begin
     begin
       assert (u_lane.tree_state == u_copy.tree_state);

@@ -73,14 +73,14 @@ $(SLOT_OUT)/slot_%.done:
 
 # Every task of a file needs every copy that the file lists
 $(addprefix $(SLOT_OUT)/slot_lane-,prove.done either.done): $(SLOT_OUT)/gbdt_walk_lane_either.sv
-$(addprefix $(SLOT_OUT)/slot_overlap-,read.done open.done bytes.done stale.done slow.done): \
+$(addprefix $(SLOT_OUT)/slot_overlap-,read.done open.done admit.done bytes.done stale.done): \
   $(SLOT_OUT)/gbdt_feature_cache_mutant.sv $(SLOT_OUT)/gbdt_feature_cache_stale.sv
 $(addprefix $(SLOT_OUT)/slot_stream-,prove.done free.done): $(SLOT_OUT)/gbdt_stream_input_free.sv
 $(addprefix $(SLOT_OUT)/slot_admission-,prove.done open.done lane.done): \
   $(SLOT_OUT)/gbdt_stream_input_open.sv $(SLOT_OUT)/gbdt_stream_input_lane.sv
 
 SLOT_PROOFS := slot_lane-prove slot_lane-either slot_entry-prove slot_entry-open \
-               slot_overlap-read slot_overlap-open slot_overlap-bytes slot_overlap-stale \
+               slot_overlap-read slot_overlap-open slot_overlap-admit slot_overlap-bytes slot_overlap-stale \
                slot_stream-prove slot_stream-free slot_admission-prove slot_admission-open slot_admission-lane
 
 slot-proof: $(addprefix $(SLOT_OUT)/,$(addsuffix .done,$(SLOT_PROOFS)))

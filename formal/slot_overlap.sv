@@ -64,10 +64,10 @@ module slot_overlap #(
     .document_slot       (document_slot)
   );
 
-  // Lane B as the walk lane proof shows it, for trees 8 to 11. A tree
-  // leaves idle in the cycle after its slot's document is pending, walks
-  // for any time and, at its leaf, clears its pending bit and turns to the
-  // other slot. The other twelve trees only delay a score, so they are
+  // Lane B as its steps are proved on the walk lane, for trees 8 to 11. A
+  // tree leaves idle in the cycle after its slot's document is pending,
+  // walks for any time and, at its leaf, clears its pending bit and turns to
+  // the other slot. The other twelve trees only delay a score, so they are
   // left free.
   logic [3:0]                walking;
   logic [3:0]                tree_slot;
@@ -208,6 +208,13 @@ module slot_overlap #(
 
     // The model changes only between documents
     if (in_document || u_feature_input.port_valid) assume (fill_beat == beat_before);
+
+`ifdef STEADY
+    // One reset, then a beat in every cycle, to shorten the search for a
+    // failure
+    if (started) assume (reset_n);
+    if (started) assume (feat_valid);
+`endif
 
     if (lane_a_ready[0]) assume (lane_a_present[0]);
     if (lane_a_ready[1]) assume (lane_a_present[1]);

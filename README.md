@@ -182,6 +182,7 @@ Other targets:
 | `make signoff` | release 1.4: both levels from the RTL to GDS, whole sign-off of each, then the project's checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make handoff` | delivered constraint sets, abstracts, timing views, netlists, SPEF and GDS of both levels, flat timing reports and their checks, in `build/handoff/` (see *Rotala-GBDT scorer: integration notes*) |
 | `make proof` | the proofs beside the surviving mutants and the miss queue's occupancy bound with its witness, each with a task that must fail (needs sby and Verilator) |
+| `make slot-proof` | the proof that tile survivor 27 changes no output under the top's admission order, in parts at the lane, tile and top, each with a task that must fail (needs sby); one split-feature rule is still assumed (`formal/slot_overlap.rst`) |
 | `make flat-timing check-clock` | flat timing of both levels and the clock skew and insertion check |
 | `make -k checks` | broadcast latency, top outline, SLVT share, reset and scan simulations, spare groups and revision tie pairs, IR sum, decap, and the SRAM clock check on the gate-level workload run |
 | `make check-sram-clocks-faults` | the SRAM clock check on two copies of the tile netlist with one gate's enable tied open and shut, each of which must fail it |
@@ -202,7 +203,7 @@ versions in `tools/README.rst`. Build products go to `build/`.
 | `rtl/` | SystemVerilog, one module a file: `common/`, `tile/`, `top/` |
 | `macros/` | simulation models of the SRAM macros, the clock-gate cell and the tie cells |
 | `tb/`, `tests/cases/`, `model/` | testbench, generated cases, reference model and model compiler |
-| `formal/` | Murphi models of the miss queue and bank arbitration, the proofs beside the surviving mutants, and the miss queue's occupancy proof and witness |
+| `formal/` | Murphi models of the miss queue and bank arbitration, the proofs beside the surviving mutants, the miss queue's occupancy proof and witness, and the parts of tile survivor 27's proof |
 | `constraints/`, `flow/` | constraints by mode, layout scripts by level |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table and records |
