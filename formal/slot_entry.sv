@@ -108,15 +108,21 @@ module slot_entry #(
   always @(posedge clk) started <= 1'b1;
 
   // The lane takes a tree's entry only in TREE_HOT, so the entries may
-  // differ in every other state. NO_RULE drops that rule, to see the check
-  // fail.
-`ifndef NO_RULE
+  // differ in every other state. NO_RULE drops that rule once out of reset,
+  // to see the check fail.
+  logic rule;
+
+`ifdef NO_RULE
+  assign rule = !rst_n;
+`else
+  assign rule = 1'b1;
+`endif
+
   always @(*) begin
     for (int tree = 0; tree < TREES; tree++) begin
-      if (u_lane.tree_state[tree] == 3'd1) assume (entry_address[0][tree] == entry_address[1][tree]);
+      if (rule && u_lane.tree_state[tree] == 3'd1) assume (entry_address[0][tree] == entry_address[1][tree]);
     end
   end
-`endif
 
   always @(*) begin
     if (!started) begin
@@ -188,6 +194,7 @@ module slot_entry #(
     end
   end
 
+`ifndef NO_INVARIANTS
   // The copies hold the same state throughout
   always @(*) begin
     begin
@@ -234,5 +241,6 @@ module slot_entry #(
       if (u_lane.s5_valid) assert (u_lane.s5_value == u_copy.s5_value);
     end
   end
+`endif
 
 endmodule
