@@ -116,7 +116,6 @@ include flow/handoff.mk
 -include scripts/checks.mk
 -include formal/model.mk
 -include formal/proof.mk
--include formal/slot_overlap.mk
 
 # --------------------------------------------------------------------------
 # Sign-off of every level and hand-off

@@ -11,6 +11,7 @@ PROOF_LIMIT := 1800
 # Proofs of the other surviving mutants
 include $(PROOF_DIR)survivors.mk
 include $(PROOF_DIR)queue_entry.mk
+include $(PROOF_DIR)slot_overlap.mk
 
 # The lost-flag proof compares the walk lane with two copies of itself, made
 # here: tree 11's S1 loss taken out of its lost flag, and, to see the check
@@ -238,7 +239,7 @@ PROOFS := icg_model-simulation icg_model-latch icg_model-early_enable icg_model-
           gated_flops-cosim gated_flops-rotate gated_flops-drop \
           miss_queue_depth-bound miss_queue_depth-tight miss_queue_reach-2 miss_queue_reach-1 \
           store_read-prove store_read-any_data lost_flag-prove lost_flag-differ lost_flag-stuck \
-          $(SURVIVOR_PROOFS) $(QUEUE_ENTRY_PROOFS)
+          $(SURVIVOR_PROOFS) $(QUEUE_ENTRY_PROOFS) $(SLOT_PROOFS)
 
 PROOF_LIMIT_icg_model-simulation       := 120
 PROOF_LIMIT_icg_model-latch            := 120
