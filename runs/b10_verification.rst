@@ -228,3 +228,185 @@ Recorded beside release 1.4's: mutants caught in each draw with each
 survivor left and its reason, line and branch coverage at both levels, each
 coverage point's counts, bench time of the tile's and the top's runs, and
 each ``make proof`` task with its result and time.
+
+3 Double pushes (run B10)
+=========================
+
+The ``queues`` run loads a model in which every tree walks one of two
+record chains. Both chains hold their levels 2 to 4 in node bank 0. Chain
+0's level-5 record is in bank 0 and chain 1's in bank 3, and each tree's
+root picks the chain from the document, so 262 of the 1,024 walks of the 64
+pool documents take chain 1. All tiles share the placement and so run in
+step, and their level-5 splits and leaves differ. With both lanes on bank 0,
+a replayed step keeps meeting its lane's losing turn. When the other lane
+issues a chain 1 step at level 5 in bank 3, the waiting step wins bank 0,
+and two cycles later both lanes' level-5 steps ask for the leaf bank. Lane A
+then loses the leaf bank and bank 0 in one cycle, and both trees enter its
+queue, the S1 loser into entry 1.
+
+The run sends the 64 documents back to back and checks every score against
+the model. It also fails when no result comes for 2,000 cycles, so that a
+tree lost from a queue stops the run at once rather than at the watchdog.
+That limit is the bench's choice. The case generator keeps every earlier
+case file and ``params.hex`` byte for byte.
+
+In each tile, lane A pushes into entry 1 eleven times in the run, ten of
+them over another tree (Q2N), and lane B seven times. The first in tile 0
+lane A comes 715 cycles after the first document's beat 0. Every push into
+entry 1 is a double push (Q2 equals Q2D in every lane), so the case of a
+queue that holds two trees when a node loss arrives is not made. The run
+simulates 13.4 us, a 9.4 us model load and 64 documents, in 0.72 to 0.76 s.
+
+Top survivor 93 now fails the ``queues`` run on the stall check, and the
+same failure was seen with the mutation applied by hand. No mutant that
+release 1.4's draws caught escapes, and coverage is unchanged, as below
+(the sign-off command's mutant and coverage checks at both levels on this
+bench, on a machine loaded by other runs).
+
+.. table::
+
+   =========  ===============  ===================  ====================  ==================  ==================
+   Draw       All (of 30)      Control (of 20)      Survivors             Lines               Branches
+   =========  ===============  ===================  ====================  ==================  ==================
+   Top, R12   29               18                   0, 93, 99             99.53%              97.54%
+   Top, B10   29               19                   0, 99                 99.53% (634/637)    97.54% (238/244)
+   Tile, R12  26               20                   13, 25, 27, 31        98.91%              95.97%
+   Tile, B10  26               20                   13, 25, 27, 31        98.91% (272/275)    95.97% (119/124)
+   =========  ===============  ===================  ====================  ==================  ==================
+
+The nine runs took 24.0 to 26.3 s together in three passes on a machine
+with a load of about 5.5 from other runs, and the eight runs of release 1.4
+alone 23.3 to 25.5 s. The figure under the sign-off command comes from run
+R13 (section 7).
+
+4 Monitored runs (run C4)
+=========================
+
+The monitored runs (``make check-bench-monitors``) built the bench with
+``tb/gbdt_monitors.sv`` and ran its nine runs on four cores in 37.7 s. All
+passed, the SRAM clock monitor checked each of the 72 macro clock pins at
+566,576 ``clk`` edges with no fault, and every point that must be reached
+was. The totals over the runs are below.
+
+.. table::
+
+   ========  ================================================  =====================================
+   Point     Instances                                         Total over the nine runs
+   ========  ================================================  =====================================
+   Q2        each lane of each tile                            7 to 16; 11 in tile 0 lane A
+   Q2D       each lane of each tile                            7 to 16; 11 in tile 0 lane A
+   Q2N       each lane of each tile                            7 to 15; 10 in tile 0 lane A
+   F1L       each tile                                         1,488 to 7,715; 7,715 in tile 0
+   F1R       each tile                                         0 in every tile
+   SW        each feature store                                2,873 to 4,568
+   WRITES    each lane (documents written, slot rule held)     1,311 and 1,329
+   RELEASES  each lane (scores released, slot rule held)       1,270 to 1,317
+   ========  ================================================  =====================================
+
+Before the ``queues`` run, Q2 and Q2D were zero in seven lanes, tile 0 lane
+A among them, and the check failed on them. Run on ``workload`` alone it
+fails on Q2 in all 16 lanes, and with a limit of 1 s on a time-out.
+
+The two fault copies of ``make check-bench-monitors-faults`` each lose one
+read of one instance. The monitored runs fail on both, in all nine runs, on
+the SRAM clock monitor at the right pin. The sign-off bench's runs pass on
+the store copy, as expected, since the word returned is the right one. On
+the leaf bank copy they fail in seven of eight runs of release 1.4's list,
+and ``core_reset`` passes, because its lost read was of word 0. The slot
+rules were seen to fail on two more copies, one that keeps a slot's
+document after its release (a document written into a full slot) and one
+whose score output releases in every cycle (a score released before it is
+ready).
+
+The monitored runs take 37.7 s against about 6 s for the same runs in the
+sign-off command's build, since the simulator's build runs in four states.
+``framing`` alone takes 35 s of it. A clock fault stops its run at once, so
+that run prints no counts.
+
+5 Proofs (run Q1)
+=================
+
+``make proof`` at commit f8611fe, one task at a time from an empty build
+folder, took 5 min 42 s, and every task ended as expected. Survivor 27's
+parts joined it at commit aaf5d81 (section 6). The tasks and their wall
+times are below. A task that must fail is marked so.
+
+.. table::
+
+   ==============================  ==================================================  ======================  ========
+   Task                            Checks                                              Result                  Time (s)
+   ==============================  ==================================================  ======================  ========
+   ``icg_model-simulation``        bench models against the Liberty latch over every   equal                   0
+                                   order of enable and clock changes
+   ``icg_model-latch``             the proofs' latch model, the same orders            equal                   1
+   ``icg_model-early_enable``      an enable ahead of the edge in its time step        differs, as it must     0
+   ``icg_model-late_sample``       a model that takes the enable after the edge        differs, as it must     1
+   ``icg_model-high_latch``        a latch open while CLK is high                      differs, as it must     1
+   ``clock_gate_flop-prove``       gated flop equals enabled flop on one clock         proved                  0
+   ``clock_gate_flop-high_latch``  the same with a latch open while CLK is high        fails, as it must       1
+   ``clock_gate_flop-ena_only``    the same with ENA alone as the enable               fails, as it must       1
+   ``gated_flops-cosim``           lane against its rewrite, random cycles             equal                   1
+   ``gated_flops-rotate``          each gate's flops on the next gate's enable         differs, as it must     0
+   ``gated_flops-drop``            one flop left without its gate                      fails, as it must       0
+   ``miss_queue_depth-bound``      occupancy bound                                     proved (PDR)            6
+   ``miss_queue_depth-tight``      the same with a bound of zero                       fails, as it must       5
+   ``miss_queue_reach-2``          random legal traffic reaches two trees              reached                 0
+   ``miss_queue_reach-1``          the same with one entry                             fails, as it must       0
+   ``store_read-prove``            store read mask survivor of release 1.0             proved                  10
+   ``store_read-any_data``         the same without the read data rule                 fails, as it must       6
+   ``lost_flag-prove``             top survivor 0 changes no output of the lane        proved                  11
+   ``lost_flag-differ``            tree 11 waits in the lane, in flight in the copy    reached at step 17      10
+   ``lost_flag-stuck``             lost flag held high                                 fails, as it must       3
+   ``survivor_store-prove``        tile survivor 13, ``scan_en`` low                   proved (PDR)            1
+   ``survivor_store-scan``         the same with ``scan_en`` free                      fails, as it must       1
+   ``survivor_store-low``          read enable tied low                                fails, as it must       1
+   ``survivor_fill-prove``         tile survivor 25, feature input outputs             proved (PDR)            9
+   ``survivor_fill-cache``         caches fed bytes equal where they fill              proved                  97
+   ``survivor_fill-dropped``       node 23's byte dropped                              fails, as it must       4
+   ``survivor_fill-any_byte``      cache bytes free                                    fails, as it must       7
+   ``survivor_present-prove``      tile survivor 31, lane B and score output           proved                  22
+   ``survivor_present-absent``     slot 0's flag never set                             fails, as it must       5
+   ``queue_entry-prove``           top survivor 99, miss queue                         proved (PDR)            1
+   ``queue_entry-changed``         survivor 93's change of entry 1                     fails, as it must       2
+   ==============================  ==================================================  ======================  ========
+
+The proofs of the lane run on one clock, by the method of *Rotala-GBDT tile:
+walk lane and miss queue*, section 6: each clock gate with its flops is
+proved once equal to flops with a clock enable, and every harness is
+rewritten that way before it is proved. On the multiclock model the
+lost-flag proof did not close in 30 minutes (run R11) and the store-read
+proof took 1,187 s. The lost-flag harness now assumes that no push finds
+the queue full, which the occupancy proof shows under the top's load rule,
+since free grants overflow the queue and the earlier harness could not have
+closed.
+
+Each survivor proof covers the smallest unit whose equal outputs give equal
+outputs of the tile. Survivor 13 is proved for functional operation alone.
+In scan shift its macro reads a word at every edge, where the design's
+macro gives an unknown word, and the store's output is captured, so the
+survivor does differ there. Survivor 31's proof assumes that a document is
+written only into a free slot (*Rotala-GBDT scorer: interface*, section
+3.2), which the monitored runs assert in every lane, and takes the queue
+bound from the occupancy proof. Survivor 99's proof takes the same bound,
+and pops whenever the head is valid, as the lane's replay select does.
+Without the bound it fails.
+
+6 Survivor 27 (run Q2)
+======================
+
+No case can kill tile survivor 27 (section 2.4), so it was answered by a
+proof in parts, recorded in *Rotala-GBDT tile: proof of survivor 27 (slot
+1)*: the lane's steps, two lanes whose level-2 entries differ only outside
+``TREE_HOT``, no compare of a byte that lane A's fill wrote, equal entries
+from both caches, admission into free slots at the stream input, and the
+tiles' port order and admission with the tiles cut out. All 14 tasks ended
+as expected, in 321 s one at a time, and each task that must fail was seen
+to fail.
+
+The proof rests on an assumption that is not proved: the split features
+stay stable while a document is in progress at a tile. The top accepts a
+model access only while drained with ``CTRL.enable`` clear, and a new
+document needs a later ``CTRL`` write across both clocks, but no proof
+bounds that time against the 8 cycles of a model write. Survivor 27 is
+therefore listed as answered by a proof that rests on that rule, and not as
+proved outright.
