@@ -20,6 +20,21 @@ row flipped about the spine that holds the broadcast, reduction and result
 logic, the fabric port on the west edge, APB and scan on the south edge. The
 power grid is hidden.*
 
+**Release 1.5.** Release 1.5 closes the gaps that release 1.4 left in its
+testbench and its proofs, on release 1.4's design: the RTL, constraints,
+floorplans and flow are unchanged, `REVISION` still reads 1.4.0, and the
+netlists of both levels rebuilt from a clean clone equal release 1.4's by
+SHA-256, as do their DEFs and their GDS with the stream writer's time stamps
+cleared. A new run of the testbench (`queues`) makes each lane's miss queue
+take two trees in one cycle, which catches the top's survivor 93. Monitored
+runs of the same testbench count conditions inside the tiles and check
+every SRAM clock pin against its macro's access at every edge, which shows a
+read lost by a gate even where it returns the right word. The lost-flag
+proof is decided again, on one clock by a method proved once for the clock
+gates, and proofs show that the survivors 13, 25 and 31 of the tile and 0
+and 99 of the top change no output. Tile survivor 27 is answered by a proof
+that rests on one rule not proved. `make proof` passes every task.
+
 **Release 1.4.** Release 1.4 recovers logic power that idled on the
 sustained stream or that the design never used, and `REVISION` reads 1.4.0.
 Each miss queue keeps the two entries that its occupancy proof needs, where
