@@ -208,10 +208,20 @@ of the core was kept.
    R12   make signoff --release     both levels PASS,      +4.4    0      +4.1    0         0      \-
          and make handoff, clean    every check and the
          clone of 661903b           hand-off pass
+   C4    monitored bench runs on    pass; FAIL on both     \-      \-     \-      \-        \-     \-
+         the RTL, with two fault    copies
+         copies
+   Q1    make proof, single-clock   every task as          \-      \-     \-      \-        \-     \-
+         method, survivor proofs    expected, 5 min 42 s
+   Q2    survivor 27's proof in     every task as          \-      \-     \-      \-        \-     \-
+         parts                      expected, 5 min 7 s
+   R13   make signoff --record and  both levels PASS,      +4.4    0      +4.1    0         0      \-
+         make handoff, clean clone  every check and the
+         of 2963859                 hand-off pass
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
-sign-off command are listed below, with the simulation time of all eight
+sign-off command are listed below, with the simulation time of all its
 runs together.
 
 .. table::
@@ -244,6 +254,11 @@ runs together.
    B9    clock gate models of ``macros/`` in the     8 of 8      24.5,     36.99
          bench instead of the Liberty latch, tile                23.9,
          only, ``-j 4``                                          21.3
+   B10   ``queues`` run, nine runs, three passes     9 of 9      24.0,     36.99
+         on a machine loaded by other runs                       26.3,
+                                                                 25.4
+   B11   B10's bench alone on an idle machine,       9 of 9      20.8,     36.99
+         tile and top                                            25.0
    ====  ==========================================  ==========  ========  ==================
 
 Hold is not repaired before the clock tree, so the negative hold figures of
@@ -291,6 +306,7 @@ The runs that decided something have a record of their own.
    R10      ``r9_release.rst``: release 1.3 under the release bars
    B9       ``b9_bench_time.rst``: clock gate model for the bench
    T20-R12  ``r11_release.rst``: logic power recovery, release 1.4
+   B10-R14  ``b10_verification.rst``: bench and proofs, release 1.5
    =======  =========================================================
 
 3 Stopping a run

@@ -91,12 +91,14 @@ release 1.1 as its start.
 ## Targets
 
 The targets come from the specification (*Rotala-GBDT scorer:
-specification*). Every figure below is from run R11, a clean clone of
-commit b0edea4, unless a run is named. Runs are recorded in `runs/`;
-`runs/r11_release.rst` gives the power by group and the changed figures
-beside release 1.3's.
+specification*). Every figure below is from run R13, a clean clone of
+commit 2963859, unless a run is named. Its layouts equal those of run R11
+(release 1.4), so the layout figures are R11's too. Runs are recorded in
+`runs/`; `runs/b10_verification.rst` gives the bench, monitors and proofs
+of release 1.5, and `runs/r11_release.rst` the power by group beside
+release 1.3's.
 
-| Target | Specification | Measured (R11) |
+| Target | Specification | Measured (R13) |
 |---|---|---|
 | Power, tile | at most 40.0 mW at TT on the sustained workload | 39.48 mW (40.35 mW in release 1.3); 1.377 nJ a document |
 | Power, top | at most 330 mW at TT on the sustained workload | 321.0 mW (331.8 mW in release 1.3): eight tiles at 39.48 mW and 5.13 mW of its own (9.04 mW in 1.3); 11.20 nJ a document |
@@ -107,7 +109,7 @@ beside release 1.3's.
 | Sustained rate | 40 cycles a document or fewer | 36.99 cycles a document (workload run) |
 | Worst bank placement | scores correctly | 44.17 cycles a document, all scores correct |
 | Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at all eight tiles (netlist trace) |
-| Miss queue | entries as the occupancy proof bounds them | two entries a lane; proved that no push finds them full, and two trees reached with random legal traffic (`make proof`) |
+| Miss queue | entries as the occupancy proof bounds them | two entries a lane; proved that no push finds them full, and two trees reached with random legal traffic (`make proof`); every lane of every tile takes two trees in one cycle in the `queues` run (7 to 16 times, monitored runs C4) |
 | Tile size | about 23,000 cells planned, 12 to 16 trees | 21,538 cells after synthesis at 16 trees, 25,779 as placed (25,415 without spares and their ties) |
 | Top size | about 13,000 cells planned | 9,785 cells after synthesis, 14,573 as placed (14,237 without spares and their ties); 220,805 cells in all as placed |
 | Tile outline | 12,600 um2 at most | 115 x 109 um (12,535 um2), 53.5% of the core placed, decap not counted |
@@ -120,9 +122,9 @@ beside release 1.3's.
 | Revision | `REVISION` reads 1.4.0, each bit on a kept tie pair | 0x00010400 in every bench run and in gate simulation; 24 pairs whole, side by side beside the APB read data registers |
 | Scan | full scan, every chain shifts | 10 chains shift at their traced lengths (tiles 4,873 each, top 3,627 and 126); spare flops outside the chains; SRAM clocks toggle in shift through their gates |
 | Reset, four states | no control output unknown after reset | none unknown for 600 clk and 56 pclk cycles after both resets |
-| Coverage | 90% of lines and branches | top 99.5% of lines and 97.5% of branches, tile 98.9% and 96.0%, no exclusions |
-| Mutants | 85% of 30 and 70% of 20 caught | top 97% (29 of 30) and 90% (18 of 20), tile 87% (26 of 30) and 100% |
-| Bench time | eight runs under 40 s, under 25 s asked | 16.7 s at the tile and 20.9 s at the top in R12, with a CI run beside it part of the time; 32.7 s and 34.7 s in R11, before the clock gate models of run B9 |
+| Coverage | 90% of lines and branches | top 99.5% of lines and 97.5% of branches, tile 98.9% and 96.0%, no exclusions; every coverage point of the monitored runs reached where it must be (C4, R13) |
+| Mutants | 85% of 30 and 70% of 20 caught | top 97% (29 of 30) and 95% (19 of 20), tile 87% (26 of 30) and 100%; the survivors, top 0 and 99 and tile 13, 25 and 31, proved to change no output, and tile 27 by a proof that rests on one rule not proved (`make proof`) |
+| Bench time | all runs under 40 s, under 25 s asked | nine runs: 26.8 s at the tile and 24.4 s at the top in R13, beside the sign-off command's other checks; 20.8 s and 25.0 s on an idle machine (run B11); over 25 s in two of the four, listed in the open items |
 | Hand-off | delivered sets within 0.5 ps, scorer views within 1% of the period, no supply pin under an obstruction, pins those of 1.2 | 0.000 ps in all 12 sessions; views within 4.6 ps; 0 of 80 and 0 of 501 supply shapes covered; 255 and 258 pins and both sizes equal to release 1.2's abstracts |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; under the release bars in R12, SIGNOFF PASS with 29, the record matching |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; under the release bars in R12, SIGNOFF PASS with 30, the record matching |
@@ -139,18 +141,19 @@ both levels are drawn in `doc/figures/gbdt_tile_spares.png` and
 
 Closed: the specification and interface, the design review, the model check
 of the miss queue protocol, the full RTL of both levels, the self-checking
-testbench (eight runs, all passing), constraints for both modes at both
+testbench (nine runs, all passing), constraints for both modes at both
 levels with `scan_en` timed in shift, both levels to GDS through an ECO
 stage on the routed database, flat timing across both levels and the single
 revision of the tile port budgets, the proofs beside the surviving mutants,
 the hand-off files and their checks, release 1.0, release 1.1 with its
 spare groups, decap and `REVISION` register, release 1.2, the first fix
 in metal alone, release 1.3 with its SRAM clock gates, apart from its power
-targets, and release 1.4 with its power targets. Open: nothing in
-`signoff/pending`. The lost-flag proof has been undecided since the clock
-gates entered the proofs, so `make proof` fails on that task. The testbench
-is locked, so the mutant survivors and the gaps of the bench stand as listed
-weaknesses.
+targets, release 1.4 with its power targets, and release 1.5 with the
+testbench's new run, the monitored runs and a proof for every mutant
+survivor. Open: nothing in `signoff/pending`. Tile survivor 27's proof rests
+on the rule that the split features stay stable while a document is in
+progress at a tile, which is not proved, and the bench time is over the 25
+s asked in some measurements.
 
 RTL freeze: the RTL is frozen as of commit b7111f4 (specification, section
 9.4). Four changes were made since. For release 1.1 the APB slave gained the
@@ -196,10 +199,10 @@ Other targets:
 | `make check-floorplan-tile` | placed tile held to its floorplan and scan targets |
 | `make model` | the two Murphi models of the miss queue protocol (outside CI) |
 | `make eco-tile`, `make eco-top` | the ECO stage on a level's routed database (part of each level's flow) |
-| `make signoff` | release 1.4: both levels from the RTL to GDS, whole sign-off of each, then the project's checks; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | release 1.5: both levels from the RTL to GDS, whole sign-off of each, then the project's checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make handoff` | delivered constraint sets, abstracts, timing views, netlists, SPEF and GDS of both levels, flat timing reports and their checks, in `build/handoff/` (see *Rotala-GBDT scorer: integration notes*) |
-| `make proof` | the proofs beside the surviving mutants and the miss queue's occupancy bound with its witness, each with a task that must fail (needs sby and Verilator) |
-| `make slot-proof` | the proof that tile survivor 27 changes no output under the top's admission order, in parts at the lane, tile and top, each with a task that must fail (needs sby); one split-feature rule is still assumed (`formal/slot_overlap.rst`) |
+| `make proof` | the clock gate models against the Liberty latch and the single-clock method of the proofs, the proofs of every mutant survivor, and the miss queue's occupancy bound with its witness, each with a task that must fail (needs sby and Verilator; about 11 minutes) |
+| `make slot-proof` | tile survivor 27's proof alone, in parts at the lane, tile and top; one split-feature rule is still assumed (`formal/slot_overlap.rst`) |
 | `make flat-timing check-clock` | flat timing of both levels and the clock skew and insertion check |
 | `make -k checks` | broadcast latency, top outline, SLVT share, reset and scan simulations, spare groups and revision tie pairs, IR sum, decap, the SRAM clock check on the gate-level workload run, and the monitored bench runs |
 | `make check-bench-monitors` | every bench run on the RTL with coverage monitors and the SRAM clock monitor bound into the tiles, counts in `build/checks/bench_monitors/` |
