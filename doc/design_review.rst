@@ -219,9 +219,9 @@ The findings, their fixes and the checks that cover them are listed below.
    L1    critical  Top survivor 99 changes no output: it writes the S1 loser   Survivor 99 is proved instead of tested: the queue with the   ``make proof``: queue_entry-prove, and
                    into entry 1 also when it belongs in entry 0, and the       mutation equals the design's under the occupancy bound, and   queue_entry-changed on survivor 93's change
                    count then stays at one, so no case can kill it             the same harness fails on survivor 93's change                (Q1)
-   L2    major     The plan's argument for tile survivor 27 mislabels the      Restated from document n - 5 (lane B slot 0), whose pop       the monitored runs' F1R count, zero in every
-                   documents: the admission of document n needs the pop of n   comes before n's admission, and n - 3, complete before n - 2  tile (C4); the proof of run record B10,
-                   - 4, so n - 3 (lane B slot 1) can still be walking          is admitted. No case can kill 27, and a proof is attempted    section 5
+   L2    major     The plan's argument for tile survivor 27 mislabels the      Restated from document n - 5 (lane B slot 0), whose pop       F1R zero in every tile (C4); survivor 27's
+                   documents: the admission of document n needs the pop of n   comes before n's admission, and n - 3, complete before n - 2  proof in parts, resting on one rule not
+                   - 4, so n - 3 (lane B slot 1) can still be walking          is admitted. No case can kill 27, and a proof is attempted    proved (Q2)
    L3    major     A new run in the top's run list alone is not run by the     Every new run goes into both levels' run lists, which stay    sign-off bench and mutants at both levels
                    tile's mutant draw, where survivor 27 sits                  identical                                                     (B10)
    L4    major     The 25 s asked counts every run, and two new runs at the    One new run of 0.7 s with a short model load, and every run   sign-off bench time at both levels (R13)

@@ -355,8 +355,8 @@ timed again. Its scan pins stay tied, so a flop added this way is not
 scanned.
 
 ``REVISION`` read 0x00010100 in release 1.1, 0x00010101 in release 1.2
-and 0x00010300 in release 1.3, and reads 0x00010400 in release 1.4
-(*Rotala-GBDT scorer: interface*, section 5.5). Each of its bits 23:0 is
+and 0x00010300 in release 1.3, and reads 0x00010400 in releases 1.4 and
+1.5, whose design is the same (*Rotala-GBDT scorer: interface*, section 5.5). Each of its bits 23:0 is
 driven by one cell of a pair of tie cells, ``u_apb_slave.gen_revision[k].u_revision_bit.u_tie_high``
 and ``..._tie_low``, which stand side by side in a block beside the APB read
 data registers, six pairs to a row. A fix moves the net of each bit that

@@ -289,25 +289,27 @@ tier, and a write updates both.
 ``REVISION`` gives the design's revision in three fields, listed below. It
 read 0x00010100 in release 1.1 and 0x00010101 in release 1.2, the first fix
 in metal alone of release 1.1, 0x00010300 in release 1.3, and reads
-0x00010400 in release 1.4. Like
-``ID``, it is read-only, answered in ``pclk`` and readable while the core is
+0x00010400 in release 1.4 and in release 1.5, which changes the
+verification alone. Like ``ID``, it is read-only, answered in ``pclk`` and readable while the core is
 in reset. A write to it ends with ``apb_pslverr`` and changes nothing.
 
 .. table::
 
-   ======  =============  ===========  ===========  ===========  ===========  =====================================
-   Bits    Field          Release 1.1  Release 1.2  Release 1.3  Release 1.4  Changed by
-   ======  =============  ===========  ===========  ===========  ===========  =====================================
-   31:24   \-             0            0            0            0            reads zero
-   23:16   ``major``      1            1            1            1            a new design
-   15:8    ``minor``      1            1            3            4            a change of the base layers
-   7:0     ``metal_fix``  0            1            0            0            a change in metal alone
-   ======  =============  ===========  ===========  ===========  ===========  =====================================
+   ======  =============  ===========  ===========  ===========  ===========  ===========  =====================================
+   Bits    Field          Release 1.1  Release 1.2  Release 1.3  Release 1.4  Release 1.5  Changed by
+   ======  =============  ===========  ===========  ===========  ===========  ===========  =====================================
+   31:24   \-             0            0            0            0            0            reads zero
+   23:16   ``major``      1            1            1            1            1            a new design
+   15:8    ``minor``      1            1            3            4            4            a change of the base layers
+   7:0     ``metal_fix``  0            1            0            0            0            a change in metal alone
+   ======  =============  ===========  ===========  ===========  ===========  ===========  =====================================
 
 ``major`` and ``minor`` give the release that laid out the base layers, and
 ``metal_fix`` counts the fixes in metal alone on it. Release number 1.2 went
 to the first fix in metal of release 1.1, so ``minor`` steps from 1 to 3 with
-the new base layers of release 1.3 (design review finding G4).
+the new base layers of release 1.3 (design review finding G4). Release 1.5
+changes neither the base layers nor the metal, so it reads release 1.4's
+value.
 
 Each bit of bits 23:0 is driven by one cell of its own pair of tie-high and
 tie-low cells, which are placed side by side. A metal fix moves a bit to the

@@ -218,6 +218,10 @@ of the core was kept.
    R13   make signoff --record and  both levels PASS,      +4.4    0      +4.1    0         0      \-
          make handoff, clean clone  every check and the
          of 2963859                 hand-off pass
+   R14   make signoff --release,    both levels PASS,      +4.4    0      +4.1    0         0      \-
+         make handoff and make      every check, the
+         proof, clean clone of      hand-off and every
+         1ae1c30                    proof task pass
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the

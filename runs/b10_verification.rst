@@ -308,11 +308,12 @@ A among them, and the check failed on them. Run on ``workload`` alone it
 fails on Q2 in all 16 lanes, and with a limit of 1 s on a time-out.
 
 The two fault copies of ``make check-bench-monitors-faults`` each lose one
-read of one instance. The monitored runs fail on both, in all nine runs, on
+read of one instance. The monitored runs fail on both, in every run, on
 the SRAM clock monitor at the right pin. The sign-off bench's runs pass on
 the store copy, as expected, since the word returned is the right one. On
-the leaf bank copy they fail in seven of eight runs of release 1.4's list,
-and ``core_reset`` passes, because its lost read was of word 0. The slot
+the leaf bank copy they fail in seven of the eight runs of release 1.4's
+list, and ``core_reset`` passes, because its lost read was of word 0. In
+runs R13 and R14, with nine runs, ``queues`` passes on it too. The slot
 rules were seen to fail on two more copies, one that keeps a slot's
 document after its release (a document written into a full slot) and one
 whose score output releases in every cycle (a score released before it is
@@ -410,3 +411,117 @@ document needs a later ``CTRL`` write across both clocks, but no proof
 bounds that time against the 8 cycles of a model write. Survivor 27 is
 therefore listed as answered by a proof that rests on that rule, and not as
 proved outright.
+
+7 Release runs
+==============
+
+Run R13 is ``make signoff SIGNOFF_FLAGS=--record`` and then ``make
+handoff`` in a clean clone of 2963859, on 15 cores. ``make signoff`` ended
+with exit 0 in 60.3 minutes and ``make handoff`` with exit 0 in 1.1
+minutes. Both levels gave SIGNOFF PASS (28 and 29 checks, the record
+written), and every project check passed, the monitored runs and their two
+fault copies included. The record came out equal to release 1.4's
+``runs/signoff.csv``, since the figures it holds do not depend on the bench.
+The tile's draw left survivors 13, 25, 27 and 31, and the top's 0 and 99.
+The nine runs took 26.8 s at the tile and 24.4 s at the top, beside the
+sign-off command's other checks, and 20.8 s and 25.0 s when run alone on an
+idle machine (run B11).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 762 s
+   SIGNOFF PASS gbdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 861 s
+   SIGNOFF PASS gbdt_scorer: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   bench monitors pass
+   check-bench-monitors-faults: sign-off bench runs on store_a_same_word: bench runs without monitors pass
+   flat timing PASS
+   flat clock PASS
+
+The netlists and DEFs of both levels equal run R12's by SHA-256. The GDS
+files differ from R12's in 1,344 bytes of the tile's and 1,218 of the
+top's, all of them in the date words that the stream writer puts
+into the library header and into every structure. With those cleared
+(``scripts/gds_digest.py``, seen to give another digest for a copy with one
+bit changed and to fail on a cut file) both equal R12's. Run R14's files
+compare the same way. The sums are below, where a GDS marked as dates
+differs in its date words alone.
+
+.. table::
+
+   ========================  ================================================================  ========
+   File                      SHA-256 of run R12                                                R13, R14
+   ========================  ================================================================  ========
+   gbdt_tile/synth.v         fc49e0597487b57b0877a57aae421eb3c2e64f8ff0b6b5dc9f16da82deff0c16  equal
+   gbdt_tile/final.v         a3fbc9ba00b117f18cc8fdfee6df5a90aad980e4747fbb30d3a4dca74126251e  equal
+   gbdt_tile/final.def       414af08e6531998adc640029de1b9fe763a78961d32f674a3b983c01ce0956a9  equal
+   gbdt_scorer/synth.v       bb34099818d973693188098dc1cf8f1888a0b379e0e88eb5c7c53e4883f778c2  equal
+   gbdt_scorer/final.v       c11de6b329fc529135f03f41045220ff9cd6efc80170a2cb1350d86ad0fd41be  equal
+   gbdt_scorer/final.def     d76a0cc38518c39d40aff8df723cc774f88ec5eaa13b7bcb27f344e3a1c0b5ba  equal
+   gbdt_tile/final.gds       2bbf27220633f20b9caf5235313c13f9d1a8b608efd2dd0dee2587c4a10ae265  dates
+   gbdt_scorer/final.gds     5490282bedd5325b4900fd8eedc8a1b1fc9c43eb0036def790883735398ddde3  dates
+   ========================  ================================================================  ========
+
+.. table::
+
+   ========================  ================================================================  ========
+   GDS, time stamps cleared  Digest of run R12                                                 R13, R14
+   ========================  ================================================================  ========
+   gbdt_tile/final.gds       4f8986fdc2dabdd537ba20089b5ac5b1a1b292d84b38aa5b645cc8c0b2a40d93  equal
+   gbdt_scorer/final.gds     2d8ef7ed43760fac1977c66f7549bf59fd5d08a8c36e36923ce4bd8dff97b511  equal
+   ========================  ================================================================  ========
+
+Run R14 is ``make signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and
+``make proof``, in that order, in a clean clone of 1ae1c30, which adds the
+documents and ``scripts/gds_digest.py`` to R13's commit. ``make signoff``
+ended with exit 0 in 56.7 minutes and ``make handoff`` with exit 0 in 1.2
+minutes. Both levels gave SIGNOFF PASS under the release bars with the
+record matching, and every project check passed. The draws and coverage
+equal R13's. The nine runs took 26.3 s at the tile and 22.8 s at the top,
+with a CI run beside them for the first 17 minutes. ``make proof`` then
+ended with exit 0 in 9 min 22 s, all 45 tasks as expected, the times
+within a few seconds of runs Q1 and Q2 (the longest, ``slot_admission-open``,
+91 s, and ``survivor_fill-cache``, 72 s).
+
+.. code-block:: text
+
+   SIGNOFF PASS gbdt_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gbdt_scorer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   sram clocks pass
+   bench monitors pass
+   check-bench-monitors-faults: sign-off bench runs on store_a_same_word: bench runs without monitors pass
+   check-bench-monitors-faults: sign-off bench runs on leaf_read: bench runs without monitors FAIL: 7 of 9 runs failed
+   flat timing PASS
+   flat clock PASS
+
+CI (``.ci/run`` with an empty ``HOME``) passed on 1ae1c30 in 17.4 minutes.
+
+8 Left open
+===========
+
+- Tile survivor 27's proof rests on the rule that the split features stay
+  stable while a document is in progress at a tile, which no proof covers
+  (section 6).
+- The bench time is over the 25 s asked in three of the six measurements
+  (26.8 and 26.3 s at the tile in R13 and R14, 25.0 s at the top in B11),
+  and under the specification's 40 s in all. ``framing`` takes 6 to 9 s of
+  it, and the figures move by several seconds with the machine's load. The
+  ``queues`` run adds 0.7 s.
+- Tile survivor 13 is proved for functional operation only. In scan shift
+  its macro reads a word at every edge, which the design's does not.
+- The ``queues`` run makes only double pushes, so a queue that holds two
+  trees when a node loss arrives is not made, and survivor 93's kill rests
+  on the bench's stall limit of 2,000 cycles, not on a wrong score.
+- The proofs of survivors 31 and 99 and the lost-flag proof take the
+  occupancy bound, which holds under the top's rule that a model access
+  never meets a lane request. Survivor 31's also takes the free-slot rule,
+  which the monitored runs assert but no proof covers at the top.
+- The monitored runs take 38 s, six times the sign-off build's time for the
+  same runs, and a clock fault stops its run without counts.
+- The GDS files of a rebuild differ from release 1.4's in their date words,
+  so they are compared with those cleared.
+- Carried from release 1.4: the fabric inputs keep +4.4 ps of setup and
+  +4.1 ps of hold at the top and +0.9 ps of setup in flat timing, skew in a
+  tile is 47.5 ps against 50, and the fix-in-metal stages are out of the
+  tree and untried on a fix that needs a spare flop. This release moves
+  none of them.

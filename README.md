@@ -75,18 +75,18 @@ two feature stores.*
 Each release is listed below with the commit it was built from, the runs
 that sign it off and what was left open. Every release builds from its
 commit: `make signoff` in a checkout of that commit builds that release.
-On the current commit it builds release 1.4, with both levels laid out
-anew; release 1.2's fix in metal builds from its own commit, which rebuilds
+On the current commit it builds release 1.5, with both levels laid out
+as in release 1.4; release 1.2's fix in metal builds from its own commit, which rebuilds
 release 1.1 as its start.
 
-| Item | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
-|---|---|---|---|---|---|
-| Commit | 1941315 (RTL of b7111f4) | 47b0a45 | 9060ba4 (fix in metal on 47b0a45) | b0bf999 (both levels laid out anew, with the SRAM clock buffers balanced to the tile's flops since 68ce1ed) | 661903b (both levels laid out anew) |
-| Change | first release | spare cell groups at both levels, decap sized by the supply's target impedance, the `REVISION` register on 24 kept tie pairs, abstracts cut clear of their supply pins | `STATUS.empty` (drained and no result waiting on `m_axis_`) and `REVISION` 1.1.1, in metal alone on the top of 1.1: five cells of spare group 03 and the bit 0 tie pair, 14 nets on M1 to M4, every cell, pin and upper layer kept | a clock gate (ICGx4, behind its own BUFx4 on the register tree) on each of the tile's nine SRAM clock pins, opened only in a cycle that accesses the pin and by `scan_en` in shift; gates on 17 groups of tile registers that idle on the sustained stream; `REVISION` 1.3.0; power taken over the sustained stream at both levels | each miss queue at the two entries that its occupancy proof needs; the cache fill isolated by byte; cache gates for each four trees; gates on the lanes' document and tree slot registers and on the top's score FIFOs, return stations and load stations; the fabric inputs' delay cells stepped down along whole paths; clock gate models for the bench; `REVISION` 1.4.0 |
-| Runs that sign it off | R3: `make signoff SIGNOFF_FLAGS=--release` (38 minutes) and `make handoff` (1 minute) from a clean clone on 15 cores, `runs/r3_release.rst` | R4: the same two commands from a clean clone on 15 cores (42 minutes and 1 minute), `runs/r4_release.rst` | R5: the same two commands from a clean clone on 15 cores, which also rebuild release 1.1 from its commit as the start, `runs/r5_release.rst`; the stage's trials M1 to M6, `runs/m1_metal_fix.rst`; bench B8 | R9: `make signoff SIGNOFF_FLAGS=--record` (53 minutes) and `make handoff` (1 minute) from a clean clone of c33d3f0 on 15 cores; R10: `make signoff SIGNOFF_FLAGS=--release` (48 minutes) and `make handoff` from a clean clone of b0bf999, which fail only on the power goals; both in `runs/r9_release.rst`; R6 and R8 before the tile's SRAM clock buffers were balanced, `runs/r8_release.rst`; the attempts P1 to T17 and the SRAM clock checks C2 and C3, `runs/p1_sram_gating.rst` | R11: `make signoff SIGNOFF_FLAGS=--record` (48 minutes) and `make handoff` (1 minute) from a clean clone of b0edea4 on 15 cores, both levels SIGNOFF PASS, the SRAM clock check failing on its file list (fixed in 7d30a92, passing on R11's build); R12: `make signoff SIGNOFF_FLAGS=--release` (47 minutes) and `make handoff` (1 minute) from a clean clone of 661903b, both levels SIGNOFF PASS and every project check and the hand-off passing; both in `runs/r11_release.rst`, with the attempts T20 to S17 and bench B9 |
-| Signed off | both levels under the release bars (function, logic, layout, decks, timing in both modes at SS and FF with extracted wires and 5% OCV, power, IR drop, project checks), flat timing in both modes, the scan shift of all ten chains, the hand-off files | the same, and the spare groups and decap of both levels and the revision tie pairs of the top | the same, with the start's SHA-256 sums, the changed cones, and the `frozen` check of base layers, pins, outline and M5 to M9 with their vias against release 1.1 | the same as 1.1, with the SRAM clock check, but not the power goals of either level (tile 40.35 mW against 40.0, top 331.8 mW against 330) | the same as 1.3, and the power goals of both levels (tile 39.48 mW, top 321.0 mW) |
-| Resting on estimates | SRAM timing and power (typical views, 10% derate), IR drop (typical SRAM power, each tile's current on its middle line), per-level extraction, DRC on the windows that sign-off samples, scan shift without delays | the same, and the decap rule's cell power, which leaves out the SRAMs | the same as 1.1 | the same as 1.1, and the power saving of the SRAM gates, which rests on SRAM views that charge every clock edge | the same as 1.3 |
-| Open | none in `signoff/pending`; listed weaknesses: tile mutant survivor 3 that the two-state simulator cannot see, bench time near 25 s on a loaded machine, miss queue entries 2 to 15 that never fill (design review V2) | none in `signoff/pending`; listed weaknesses: thin hold margins in shift (+3.4 ps in the tile, `scan_en` into an SRAM write enable at FF) and thin setup at the fabric inputs (+11.3 ps), bench time of 24.8 s at the tile under the release run's load, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, top pin positions on the west edge moved by up to 5.4 um from release 1.0 (run H3) | none in `signoff/pending`; listed weaknesses: those of 1.1, with the top's fabric input setup at +9.8 ps (+11.3 in 1.1, a move of the port budgets' reference register), and a bench that cannot tell `empty` from one that lags `m_axis_tvalid` by one `clk` cycle | in `signoff/pending`: the power of both levels and, with it, the top's check of the tile's report; listed weaknesses: bench time of 33.4 s at the tile (R10), new mutant survivors (the tile's store read mask stuck at 1, seen only in scan shift; the top's draw 27 of 30), a read lost by a gate that the bench misses when two steps read one store word, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop; the top's fabric input setup is now +17.9 ps | none in `signoff/pending`; listed weaknesses: fabric input margins of +4.4 ps setup and +4.1 ps hold at the top and +0.9 ps setup in flat timing, skew in a tile of 47.5 ps against 50, the lost-flag proof undecided since the clock gates, tile mutant survivors 13, 25, 27 (a bench gap) and 31, top survivors 0, 93 and 99, a read lost by a gate that the bench misses when two steps read one store word, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop |
+| Item | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 |
+|---|---|---|---|---|---|---|
+| Commit | 1941315 (RTL of b7111f4) | 47b0a45 | 9060ba4 (fix in metal on 47b0a45) | b0bf999 (both levels laid out anew, with the SRAM clock buffers balanced to the tile's flops since 68ce1ed) | 661903b (both levels laid out anew) | 1ae1c30 (the design of 661903b) |
+| Change | first release | spare cell groups at both levels, decap sized by the supply's target impedance, the `REVISION` register on 24 kept tie pairs, abstracts cut clear of their supply pins | `STATUS.empty` (drained and no result waiting on `m_axis_`) and `REVISION` 1.1.1, in metal alone on the top of 1.1: five cells of spare group 03 and the bit 0 tie pair, 14 nets on M1 to M4, every cell, pin and upper layer kept | a clock gate (ICGx4, behind its own BUFx4 on the register tree) on each of the tile's nine SRAM clock pins, opened only in a cycle that accesses the pin and by `scan_en` in shift; gates on 17 groups of tile registers that idle on the sustained stream; `REVISION` 1.3.0; power taken over the sustained stream at both levels | each miss queue at the two entries that its occupancy proof needs; the cache fill isolated by byte; cache gates for each four trees; gates on the lanes' document and tree slot registers and on the top's score FIFOs, return stations and load stations; the fabric inputs' delay cells stepped down along whole paths; clock gate models for the bench; `REVISION` 1.4.0 | the testbench's `queues` run, which makes every lane's miss queue take two trees in one cycle; monitored runs of the testbench with coverage points and an SRAM clock monitor inside the tiles, and two RTL copies that each lose one SRAM read; the proofs on one clock by a method proved once for the clock gates; the clock gate models checked against the Liberty latch; a proof for every mutant survivor; RTL, constraints and layouts of release 1.4, `REVISION` 1.4.0 |
+| Runs that sign it off | R3: `make signoff SIGNOFF_FLAGS=--release` (38 minutes) and `make handoff` (1 minute) from a clean clone on 15 cores, `runs/r3_release.rst` | R4: the same two commands from a clean clone on 15 cores (42 minutes and 1 minute), `runs/r4_release.rst` | R5: the same two commands from a clean clone on 15 cores, which also rebuild release 1.1 from its commit as the start, `runs/r5_release.rst`; the stage's trials M1 to M6, `runs/m1_metal_fix.rst`; bench B8 | R9: `make signoff SIGNOFF_FLAGS=--record` (53 minutes) and `make handoff` (1 minute) from a clean clone of c33d3f0 on 15 cores; R10: `make signoff SIGNOFF_FLAGS=--release` (48 minutes) and `make handoff` from a clean clone of b0bf999, which fail only on the power goals; both in `runs/r9_release.rst`; R6 and R8 before the tile's SRAM clock buffers were balanced, `runs/r8_release.rst`; the attempts P1 to T17 and the SRAM clock checks C2 and C3, `runs/p1_sram_gating.rst` | R11: `make signoff SIGNOFF_FLAGS=--record` (48 minutes) and `make handoff` (1 minute) from a clean clone of b0edea4 on 15 cores, both levels SIGNOFF PASS, the SRAM clock check failing on its file list (fixed in 7d30a92, passing on R11's build); R12: `make signoff SIGNOFF_FLAGS=--release` (47 minutes) and `make handoff` (1 minute) from a clean clone of 661903b, both levels SIGNOFF PASS and every project check and the hand-off passing; both in `runs/r11_release.rst`, with the attempts T20 to S17 and bench B9 | R13: `make signoff SIGNOFF_FLAGS=--record` (60 minutes) and `make handoff` (1 minute) from a clean clone of 2963859; R14: `make signoff SIGNOFF_FLAGS=--release` (57 minutes), `make handoff` (1 minute) and `make proof` from a clean clone of 1ae1c30; both in *Runs B10 to R14: verification closure on the design of release 1.4*, with the bench runs B10 and B11, the monitored runs C4 and the proof runs Q1 and Q2 |
+| Signed off | both levels under the release bars (function, logic, layout, decks, timing in both modes at SS and FF with extracted wires and 5% OCV, power, IR drop, project checks), flat timing in both modes, the scan shift of all ten chains, the hand-off files | the same, and the spare groups and decap of both levels and the revision tie pairs of the top | the same, with the start's SHA-256 sums, the changed cones, and the `frozen` check of base layers, pins, outline and M5 to M9 with their vias against release 1.1 | the same as 1.1, with the SRAM clock check, but not the power goals of either level (tile 40.35 mW against 40.0, top 331.8 mW against 330) | the same as 1.3, and the power goals of both levels (tile 39.48 mW, top 321.0 mW) | the same as 1.4, with netlists and DEFs equal to release 1.4's by SHA-256 and GDS equal with their time stamps cleared, the monitored runs and their fault copies, and `make proof` with every task as expected |
+| Resting on estimates | SRAM timing and power (typical views, 10% derate), IR drop (typical SRAM power, each tile's current on its middle line), per-level extraction, DRC on the windows that sign-off samples, scan shift without delays | the same, and the decap rule's cell power, which leaves out the SRAMs | the same as 1.1 | the same as 1.1, and the power saving of the SRAM gates, which rests on SRAM views that charge every clock edge | the same as 1.3 | the same as 1.4 |
+| Open | none in `signoff/pending`; listed weaknesses: tile mutant survivor 3 that the two-state simulator cannot see, bench time near 25 s on a loaded machine, miss queue entries 2 to 15 that never fill (design review V2) | none in `signoff/pending`; listed weaknesses: thin hold margins in shift (+3.4 ps in the tile, `scan_en` into an SRAM write enable at FF) and thin setup at the fabric inputs (+11.3 ps), bench time of 24.8 s at the tile under the release run's load, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, top pin positions on the west edge moved by up to 5.4 um from release 1.0 (run H3) | none in `signoff/pending`; listed weaknesses: those of 1.1, with the top's fabric input setup at +9.8 ps (+11.3 in 1.1, a move of the port budgets' reference register), and a bench that cannot tell `empty` from one that lags `m_axis_tvalid` by one `clk` cycle | in `signoff/pending`: the power of both levels and, with it, the top's check of the tile's report; listed weaknesses: bench time of 33.4 s at the tile (R10), new mutant survivors (the tile's store read mask stuck at 1, seen only in scan shift; the top's draw 27 of 30), a read lost by a gate that the bench misses when two steps read one store word, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop; the top's fabric input setup is now +17.9 ps | none in `signoff/pending`; listed weaknesses: fabric input margins of +4.4 ps setup and +4.1 ps hold at the top and +0.9 ps setup in flat timing, skew in a tile of 47.5 ps against 50, the lost-flag proof undecided since the clock gates, tile mutant survivors 13, 25, 27 (a bench gap) and 31, top survivors 0, 93 and 99, a read lost by a gate that the bench misses when two steps read one store word, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop | none in `signoff/pending`; listed weaknesses: tile survivor 27's proof resting on the unproved rule that the split features stay stable during a document, bench time over the 25 s asked in three of six measurements, tile survivor 13 proved for functional operation only, the `queues` run making double pushes only, the fabric input margins, skew in a tile of 47.5 ps against 50, the fix-in-metal stages out of the tree |
 
 ## Targets
 
@@ -94,9 +94,9 @@ The targets come from the specification (*Rotala-GBDT scorer:
 specification*). Every figure below is from run R13, a clean clone of
 commit 2963859, unless a run is named. Its layouts equal those of run R11
 (release 1.4), so the layout figures are R11's too. Runs are recorded in
-`runs/`; `runs/b10_verification.rst` gives the bench, monitors and proofs
-of release 1.5, and `runs/r11_release.rst` the power by group beside
-release 1.3's.
+`runs/`; *Runs B10 to R14: verification closure on the design of release 1.4* gives the bench, monitors and
+proofs of release 1.5, and `runs/r11_release.rst` the power by group
+beside release 1.3's.
 
 | Target | Specification | Measured (R13) |
 |---|---|---|
@@ -126,9 +126,9 @@ release 1.3's.
 | Mutants | 85% of 30 and 70% of 20 caught | top 97% (29 of 30) and 95% (19 of 20), tile 87% (26 of 30) and 100%; the survivors, top 0 and 99 and tile 13, 25 and 31, proved to change no output, and tile 27 by a proof that rests on one rule not proved (`make proof`) |
 | Bench time | all runs under 40 s, under 25 s asked | nine runs: 26.8 s at the tile and 24.4 s at the top in R13, beside the sign-off command's other checks; 20.8 s and 25.0 s on an idle machine (run B11); over 25 s in two of the four, listed in the open items |
 | Hand-off | delivered sets within 0.5 ps, scorer views within 1% of the period, no supply pin under an obstruction, pins those of 1.2 | 0.000 ps in all 12 sessions; views within 4.6 ps; 0 of 80 and 0 of 501 supply shapes covered; 255 and 258 pins and both sizes equal to release 1.2's abstracts |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; under the release bars in R12, SIGNOFF PASS with 29, the record matching |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; under the release bars in R12, SIGNOFF PASS with 30, the record matching |
-| `make signoff` from a clean checkout | SIGNOFF PASS at every level, project checks pass | R11: 48 minutes, both levels pass and every project check but the SRAM clock check's build, fixed in 7d30a92. R12 under the release bars: 47 minutes, exit 0, every check passes |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; under the release bars in R14, SIGNOFF PASS with 29, the record matching |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; under the release bars in R14, SIGNOFF PASS with 30, the record matching |
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, project checks pass | R13: 60 minutes, exit 0, both levels pass and every project check passes. R14 under the release bars: 57 minutes, exit 0, every check passes |
 
 The tile
 port budgets were revised once, from flat run F1
@@ -172,8 +172,8 @@ fill was isolated by byte, and the cache, the lanes' document and tree slot
 registers and the top's score FIFOs, return stations and load stations
 gained gates, because the power report by group showed them clocked or
 toggling far more often than their values changed; `REVISION` moved to
-1.4.0. An RTL change needs a reason from a report, a review or a failing
-test, and CI measures coverage.
+1.4.0. Release 1.5 changes no RTL. An RTL change needs a reason from a
+report, a review or a failing test, and CI measures coverage.
 
 ## Use
 
@@ -186,9 +186,8 @@ levels and its mutant check at the top, synthesis and placement of the tile with
 its stage checks in both modes, the floorplan and scan check, equivalence of
 the placed tile netlist with the RTL, early sign-off at both levels, the
 broadcast latency trace, the four-state reset simulation and the monitored
-bench runs of the RTL. It took 14.9 minutes on 15 cores at commit 661903b,
-beside a sign-off run, before the monitored runs (about 40 s on four cores)
-were added.
+bench runs of the RTL. It took 17.4 minutes on 15 cores at commit 1ae1c30,
+beside the release run R14.
 
 Other targets:
 
@@ -202,7 +201,7 @@ Other targets:
 | `make signoff` | release 1.5: both levels from the RTL to GDS, whole sign-off of each, then the project's checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make handoff` | delivered constraint sets, abstracts, timing views, netlists, SPEF and GDS of both levels, flat timing reports and their checks, in `build/handoff/` (see *Rotala-GBDT scorer: integration notes*) |
 | `make proof` | the clock gate models against the Liberty latch and the single-clock method of the proofs, the proofs of every mutant survivor, and the miss queue's occupancy bound with its witness, each with a task that must fail (needs sby and Verilator; about 11 minutes) |
-| `make slot-proof` | tile survivor 27's proof alone, in parts at the lane, tile and top; one split-feature rule is still assumed (`formal/slot_overlap.rst`) |
+| `make slot-proof` | tile survivor 27's proof alone, in parts at the lane, tile and top; one split-feature rule is still assumed (*Rotala-GBDT tile: proof of survivor 27 (slot 1)*) |
 | `make flat-timing check-clock` | flat timing of both levels and the clock skew and insertion check |
 | `make -k checks` | broadcast latency, top outline, SLVT share, reset and scan simulations, spare groups and revision tie pairs, IR sum, decap, the SRAM clock check on the gate-level workload run, and the monitored bench runs |
 | `make check-bench-monitors` | every bench run on the RTL with coverage monitors and the SRAM clock monitor bound into the tiles, counts in `build/checks/bench_monitors/` |
