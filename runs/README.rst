@@ -13,7 +13,8 @@ Each run is named by level and number (T for the tile, S for the scorer top, I
 for an IR check of the top alone, F for a flat run across both levels, C for
 the project's own checks, R for make signoff from a clean clone, B for the
 testbench under the sign-off command, E for the routed ECO stage, H for make
-handoff, M for the fix in metal, P for a power check alone). Slack is at SS for setup and at FF for hold, in ps, with clocks
+handoff, M for the fix in metal, P for a power check alone, Q for a run of
+the proofs). Slack is at SS for setup and at FF for hold, in ps, with clocks
 still ideal before the clock tree. Area is the placed cell and macro area. A
 dash means the stage did not produce the figure. For T1 only the utilization
 of the core was kept.
