@@ -8,6 +8,14 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # --------------------------------------------------------------------------
+# Speed grade
+# --------------------------------------------------------------------------
+# The layout closes at the 1200 MHz grade. Sign-off reads the same build at
+# 1060 and 1200 MHz, each grade by its own configuration.
+SPEED_GRADE ?= 1200
+export SPEED_GRADE
+
+# --------------------------------------------------------------------------
 # Tile sources and settings
 # --------------------------------------------------------------------------
 TILE_DIR       := build/gbdt_tile
@@ -120,14 +128,16 @@ include flow/handoff.mk
 # --------------------------------------------------------------------------
 # Sign-off of every level and hand-off
 # --------------------------------------------------------------------------
-# The tile goes first, because the top reads its report. Every step runs
-# even when one before it fails, and the target fails if any did.
+# The tile goes first at each grade, because the top reads its report. Every
+# step runs even when one before it fails, and the target fails if any did.
 .PHONY: signoff handoff
 signoff:
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-tile-1200 || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k checks check-bench-monitors-faults check-floorplan-tile flat-timing check-clock || status=1; \
+	$(MAKE) signoff-top-1200 || status=1; \
+	$(MAKE) -k checks check-bench-monitors-faults check-floorplan-tile flat-timing-grades check-clock-grades || status=1; \
 	exit $$status
 
 # The levels are built first, in a make of their own, because the hand-off
@@ -137,7 +147,7 @@ handoff:
 	$(MAKE) $(TILE_DIR)/final.gds $(SCORER_DIR)/final.gds views-tile
 	$(MAKE) spef-flat
 	status=0; \
-	$(MAKE) -k flat-timing check-clock || status=1; \
+	$(MAKE) -k flat-timing-grades check-clock-grades || status=1; \
 	$(MAKE) -k handoff-checks || status=1; \
 	$(MAKE) handoff-files || status=1; \
 	exit $$status
@@ -168,10 +178,13 @@ ci-function:
 ci-checks: $(TILE_DIR)/synth.v $(SCORER_DIR)/synth.v
 	$(MAKE) check-broadcast check-reset check-bench-monitors
 
-# Constraints and taps of each level, on the placed tile and the top's netlist
+# Constraints and taps of each level at both speed grades, on the placed
+# tile and the top's netlist
 ci-early: $(TILE_DIR)/global_place.odb $(SCORER_DIR)/synth.v views-tile
 	$(SIGNOFF) run signoff/gbdt_tile.toml --early $(TILE_DIR)/global_place.def --out build/signoff/ci_early_tile
+	$(SIGNOFF) run signoff/gbdt_tile_1200.toml --early $(TILE_DIR)/global_place.def --out build/signoff/ci_early_tile_1200
 	$(SIGNOFF) run signoff/gbdt_scorer.toml --early $(SCORER_DIR)/synth.v --out build/signoff/ci_early_scorer
+	$(SIGNOFF) run signoff/gbdt_scorer_1200.toml --early $(SCORER_DIR)/synth.v --out build/signoff/ci_early_scorer_1200
 
 ci-flow: $(TILE_DIR)/global_place.odb
 	$(call layout_check,$(TILE_DIR),global_place,$(TILE_FUNC_SDC),$(TILE_FLOW)/setup.tcl)

@@ -4,9 +4,21 @@
 # Units are ps and fF.
 
 # --------------------------------------------------------------------------
+# Speed grade
+# --------------------------------------------------------------------------
+# One layout is signed off at two speed grades, 1060 and 1200 MHz. The
+# grade comes from the environment and sets the core clock's period and the
+# fabric budgets, which are 65% of it.
+set speed_grade $::env(SPEED_GRADE)
+if {$speed_grade ni {1060 1200}} { error "speed grade $speed_grade is neither 1060 nor 1200" }
+set clock_period  [dict get {1060 943 1200 833} $speed_grade]
+set fabric_budget [dict get {1060 613 1200 542} $speed_grade]
+set scan_budget   [dict get {1060 377 1200 333} $speed_grade]
+
+# --------------------------------------------------------------------------
 # Clocks
 # --------------------------------------------------------------------------
-create_clock -name clk  -period 943   [get_ports clk]
+create_clock -name clk  -period $clock_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -55,13 +67,13 @@ set_load 10 [all_outputs]
 # --------------------------------------------------------------------------
 # Fabric stream (clk)
 # --------------------------------------------------------------------------
-# The router's crossbar stage takes 613 ps of each cycle on either side.
+# The router's crossbar stage takes 65% of each cycle on either side.
 source /opt/signoff/sdc.tcl
 set fabric_clock [at_mean_arrival clk]
-set_input_delay  {*}$fabric_clock -max 613 $fabric_inputs
-set_input_delay  {*}$fabric_clock -min 0   $fabric_inputs
-set_output_delay {*}$fabric_clock -max 613 $fabric_outputs
-set_output_delay {*}$fabric_clock -min 0   $fabric_outputs
+set_input_delay  {*}$fabric_clock -max $fabric_budget $fabric_inputs
+set_input_delay  {*}$fabric_clock -min 0              $fabric_inputs
+set_output_delay {*}$fabric_clock -max $fabric_budget $fabric_outputs
+set_output_delay {*}$fabric_clock -min 0              $fabric_outputs
 
 # --------------------------------------------------------------------------
 # APB (pclk)
@@ -77,10 +89,10 @@ set_output_delay {*}$apb_clock -min 0    $apb_outputs
 # --------------------------------------------------------------------------
 # The chains carry nothing in functional mode, but their ports keep the
 # shift mode's share, 40% of their clock's period, so that each is timed.
-set_input_delay  {*}$fabric_clock -max 377  $clk_scan_inputs
-set_input_delay  {*}$fabric_clock -min 0    $clk_scan_inputs
-set_output_delay {*}$fabric_clock -max 377  $clk_scan_outputs
-set_output_delay {*}$fabric_clock -min 0    $clk_scan_outputs
+set_input_delay  {*}$fabric_clock -max $scan_budget $clk_scan_inputs
+set_input_delay  {*}$fabric_clock -min 0            $clk_scan_inputs
+set_output_delay {*}$fabric_clock -max $scan_budget $clk_scan_outputs
+set_output_delay {*}$fabric_clock -min 0            $clk_scan_outputs
 set_input_delay  {*}$apb_clock    -max 4000 $pclk_scan_inputs
 set_input_delay  {*}$apb_clock    -min 0    $pclk_scan_inputs
 set_output_delay {*}$apb_clock    -max 4000 $pclk_scan_outputs
@@ -96,13 +108,13 @@ set_input_delay -clock pclk 0 [get_ports presetn]
 # synchronizers. Only the assertion reaches further (s_axis_tready falls
 # through the synchronizer's clear), so each reset is bounded by one clk
 # period and has no hold check.
-set_max_delay 943 -from [get_ports {rst_n presetn}]
+set_max_delay $clock_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk are asynchronous. Every crossing goes through a request and
 # acknowledge handshake whose data is held stable, so each crossing path is
 # bounded by one clk period regardless of clock latency and has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clock_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $clock_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

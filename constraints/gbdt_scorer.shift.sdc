@@ -4,6 +4,15 @@
 # Units are ps and fF.
 
 # --------------------------------------------------------------------------
+# Speed grade
+# --------------------------------------------------------------------------
+# The crossings keep the bound of one core clock period of the grade that
+# the environment gives, 1060 or 1200 MHz.
+set speed_grade $::env(SPEED_GRADE)
+if {$speed_grade ni {1060 1200}} { error "speed grade $speed_grade is neither 1060 nor 1200" }
+set core_period [dict get {1060 943 1200 833} $speed_grade]
+
+# --------------------------------------------------------------------------
 # Shift clocks
 # --------------------------------------------------------------------------
 # The tester shifts both domains at 10 ns. Chains never cross between them.
@@ -91,14 +100,14 @@ set_input_delay -clock pclk 0 [get_ports presetn]
 
 # Both resets assert asynchronously and release through two-flop
 # synchronizers, so each is bounded by one clk period and has no hold check.
-set_max_delay 943 -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # The synchronizers between clk and pclk still sample in shift mode. Their
 # crossings keep the functional bound of one clk period and no hold check.
 # The bound starts at the registers, so that scan_en into chain 9 is timed
 # as a shift path against pclk.
-set_max_delay 943 -ignore_clock_latency -from [all_registers -clock clk]  -to [get_clocks pclk]
-set_max_delay 943 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk]  -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 set_false_path -hold -from [all_registers -clock clk]  -to [get_clocks pclk]
 set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]

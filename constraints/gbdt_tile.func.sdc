@@ -4,9 +4,18 @@
 # Units are ps and fF.
 
 # --------------------------------------------------------------------------
+# Speed grade
+# --------------------------------------------------------------------------
+# One layout is signed off at two speed grades, 1060 and 1200 MHz. The
+# grade comes from the environment and sets the period and port budgets.
+set speed_grade $::env(SPEED_GRADE)
+if {$speed_grade ni {1060 1200}} { error "speed grade $speed_grade is neither 1060 nor 1200" }
+
+# --------------------------------------------------------------------------
 # Core clock
 # --------------------------------------------------------------------------
-create_clock -name clk -period 943 [get_ports clk]
+set clock_period [dict get {1060 943 1200 833} $speed_grade]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -45,24 +54,31 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in}
 # Port budgets
 # --------------------------------------------------------------------------
 # Every tile port faces the spine in both rows, so one set of budgets holds
-# for all eight placements. The budgets were revised once, from the first
-# flat run across both levels (run F1), and are not revised again. The
-# outside delay that a port sees is its old budget of 377 ps plus its slack
-# with the tile alone less its flat slack. Each interface takes the worst
-# outside delay of its ports in any placement, plus 40 ps for the change of
-# the tiles' clock offset between top layouts, rounded up to 10 ps.
+# for all eight placements. At 1060 MHz the budgets were revised once, from
+# the first flat run across both levels (run F1), and are not revised again.
+# The outside delay that a port sees is its old budget of 377 ps plus its
+# slack with the tile alone less its flat slack. Each interface takes the
+# worst outside delay of its ports in any placement, plus 40 ps for the
+# change of the tiles' clock offset between top layouts, rounded up to 10 ps.
+# At 1200 MHz the budgets start at 40% of the period, as at 1060 MHz before
+# run F1.
 #
-#   interface        worst outside    budget
-#   feature inputs       494 ps       540 ps
-#   load inputs          456 ps       500 ps
-#   reset                475 ps       520 ps
-#   scan inputs          546 ps       590 ps
-#   load outputs         472 ps       520 ps
-#   score outputs        187 ps       230 ps
-#   scan output          461 ps       510 ps
+#   interface        1060 MHz seen   1060 MHz   1200 MHz
+#   feature inputs       494 ps       540 ps     333 ps
+#   load inputs          456 ps       500 ps     333 ps
+#   reset                475 ps       520 ps     333 ps
+#   scan inputs          546 ps       590 ps     333 ps
+#   load outputs         472 ps       520 ps     333 ps
+#   score outputs        187 ps       230 ps     333 ps
+#   scan output          461 ps       510 ps     333 ps
 #
 # The minimum delays stay 0, so the tile holds hold on its own against any
 # station.
+set port_budgets [dict get {
+    1060 {feature_in 540 load_in 500 reset_in 520 scan_in 590 load_out 520 score_out 230 scan_out 510}
+    1200 {feature_in 333 load_in 333 reset_in 333 scan_in 333 load_out 333 score_out 333 scan_out 333}
+} $speed_grade]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -71,13 +87,13 @@ set load_inputs    [get_ports {load_valid load_write load_space* load_addr* load
 set load_outputs   [get_ports {load_rvalid load_rdata*}]
 set score_outputs  [get_ports score_*]
 
-set_input_delay  {*}$outside -max 540 $feature_inputs
-set_input_delay  {*}$outside -max 500 $load_inputs
-set_input_delay  {*}$outside -max 520 [get_ports rst_n]
-set_input_delay  {*}$outside -max 590 [get_ports {scan_en scan_in}]
-set_input_delay  {*}$outside -min 0   $port_inputs
+set_input_delay  {*}$outside -max [dict get $port_budgets feature_in] $feature_inputs
+set_input_delay  {*}$outside -max [dict get $port_budgets load_in]    $load_inputs
+set_input_delay  {*}$outside -max [dict get $port_budgets reset_in]   [get_ports rst_n]
+set_input_delay  {*}$outside -max [dict get $port_budgets scan_in]    [get_ports {scan_en scan_in}]
+set_input_delay  {*}$outside -min 0                                   $port_inputs
 
-set_output_delay {*}$outside -max 520 $load_outputs
-set_output_delay {*}$outside -max 230 $score_outputs
-set_output_delay {*}$outside -max 510 [get_ports scan_out]
-set_output_delay {*}$outside -min 0   $port_outputs
+set_output_delay {*}$outside -max [dict get $port_budgets load_out]   $load_outputs
+set_output_delay {*}$outside -max [dict get $port_budgets score_out]  $score_outputs
+set_output_delay {*}$outside -max [dict get $port_budgets scan_out]   [get_ports scan_out]
+set_output_delay {*}$outside -min 0                                   $port_outputs

@@ -8,7 +8,7 @@
 # --------------------------------------------------------------------------
 FLAT_TILE_DIR   ?= build/gbdt_tile
 FLAT_SCORER_DIR ?= build/gbdt_scorer
-FLAT_OUT        ?= build/flat
+FLAT_OUT        ?= build/flat/grade_$(SPEED_GRADE)
 
 FLAT_MODES      := func shift
 FLAT_CORNERS    := ss ff
@@ -63,8 +63,19 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 # Checks
 # --------------------------------------------------------------------------
 # The sessions run in a make of their own, which holds them to FLAT_JOBS
-# at a time whatever -j the caller gave.
-.PHONY: flat-timing check-clock
+# at a time whatever -j the caller gave. The targets ending in -grades run
+# them at both speed grades, each into its own folder.
+.PHONY: flat-timing check-clock flat-timing-grades check-clock-grades
+flat-timing-grades:
+	status=0; \
+	for grade in 1060 1200; do $(MAKE) flat-timing SPEED_GRADE=$$grade || status=1; done; \
+	exit $$status
+
+check-clock-grades:
+	status=0; \
+	for grade in 1060 1200; do $(MAKE) check-clock SPEED_GRADE=$$grade || status=1; done; \
+	exit $$status
+
 flat-timing:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(FLAT_JOBS) $(FLAT_REPORTS)
 	$(PYTHON) scripts/flat_timing.py timing --out $(FLAT_OUT) --min-slack $(FLAT_MIN_SLACK_PS) \
@@ -84,7 +95,7 @@ check-clock:
 # The tile alone at SS in func, against the flat slack of each port, gives
 # the outside delay that each port sees in its worst placement.
 FLAT_BUDGET_MARGIN_PS ?= 40
-FLAT_BUDGET_BEFORE_PS ?= 377
+FLAT_BUDGET_BEFORE_PS ?= $(if $(filter 1060,$(SPEED_GRADE)),377,333)
 
 $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: NUM_CORES := $(FLAT_THREADS)
 $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: export CORNERS   := ss
@@ -121,3 +132,32 @@ sram-slack: $(SRAM_SLACK_TILE)/final.spef flow/sram_slack.tcl
 .PHONY: sram-slack-session
 sram-slack-session:
 	$(call layout,flow/sram_slack.tcl,$(SRAM_SLACK_OUT),sram_slack,$(SRAM_SLACK_TILE)/final.v,$(SESSION_SDC))
+
+# --------------------------------------------------------------------------
+# Path table
+# --------------------------------------------------------------------------
+# The worst setup paths of each level alone at SS in func, the tile by its
+# netlist and the top with the tile's timing view, and of the flat run.
+# PATH_TABLE_TILE and PATH_TABLE_TOP name the builds to read, so that an
+# earlier release can be read at this grade alike.
+PATH_TABLE_TILE ?= $(FLAT_TILE_DIR)
+PATH_TABLE_TOP  ?= $(FLAT_SCORER_DIR)
+PATH_TABLE_FLAT ?= $(FLAT_OUT)
+PATH_TABLE_OUT  ?= $(FLAT_OUT)/path_table
+
+.PHONY: path-table
+path-table:
+	CORNERS=ss PATH_LEVEL=tile LEVEL_SPEF=$(abspath $(PATH_TABLE_TILE)/final.spef) \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) NUM_CORES=$(FLAT_THREADS) path-table-session \
+	  SESSION_DIR=$(PATH_TABLE_OUT)/tile SESSION_NETLIST=$(PATH_TABLE_TILE)/final.v SESSION_SDC=$(TILE_FUNC_SDC)
+	CORNERS=ss PATH_LEVEL=top LEVEL_SPEF=$(abspath $(PATH_TABLE_TOP)/final.spef) \
+	  TILE_LIB=$(abspath $(PATH_TABLE_TILE)/views/gbdt_tile_ss.lib) \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) NUM_CORES=$(FLAT_THREADS) path-table-session \
+	  SESSION_DIR=$(PATH_TABLE_OUT)/top SESSION_NETLIST=$(PATH_TABLE_TOP)/final.v SESSION_SDC=$(SCORER_FUNC_SDC)
+	$(PYTHON) scripts/path_table.py --level tile $(PATH_TABLE_OUT)/tile/reports/paths_table.rpt \
+	  --level top $(PATH_TABLE_OUT)/top/reports/paths_table.rpt \
+	  --level flat $(PATH_TABLE_FLAT)/func_ss/reports/paths_table.rpt --out $(PATH_TABLE_OUT)/table.txt
+
+.PHONY: path-table-session
+path-table-session:
+	$(call layout,flow/path_table.tcl,$(SESSION_DIR),path_table,$(SESSION_NETLIST),$(SESSION_SDC))

@@ -149,6 +149,10 @@ close $channel
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $reports/paths_setup.rpt
 report_checks -path_delay min -group_path_count 10 > $reports/paths_hold.rpt
 
+# The worst paths again with input pins, for the path table
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {input_pins fanout} -digits 4 > $reports/paths_table.rpt
+
 # --------------------------------------------------------------------------
 # Tile port slack
 # --------------------------------------------------------------------------

@@ -10,6 +10,7 @@
 # --------------------------------------------------------------------------
 HANDOFF_DIR     := build/handoff
 HANDOFF_WORK    := build/handoff_work
+HANDOFF_GRADES  := 1060 1200
 HANDOFF_LEVELS  := gbdt_tile gbdt_scorer
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss tt ff
@@ -18,13 +19,20 @@ HANDOFF_THREADS ?= 4
 SCORER_VIEWS    := $(SCORER_DIR)/views
 
 # Limits in ps: the delivered constraints against the committed ones, and
-# a timing view against its routed netlist (1% of the core clock period).
+# a timing view against its routed netlist (1% of the core clock period of
+# the faster grade).
 HANDOFF_SDC_TOLERANCE_PS  ?= 0.5
-HANDOFF_VIEW_TOLERANCE_PS ?= 9.43
+HANDOFF_VIEW_TOLERANCE_PS ?= 8.33
 
-HANDOFF_SESSIONS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-                      $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
-HANDOFF_SCORER_SESSIONS := $(filter gbdt_scorer.%,$(HANDOFF_SESSIONS))
+# Constraints and timing sessions are made at each speed grade, into a
+# folder of the grade. The views hold arcs and no period, so one set serves
+# both grades.
+HANDOFF_SESSIONS := $(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+                      $(foreach corner,$(HANDOFF_CORNERS),grade_$(grade)/$(level).$(mode).$(corner)))))
+HANDOFF_SCORER_SESSIONS := $(foreach session,$(HANDOFF_SESSIONS),$(if $(findstring /gbdt_scorer.,$(session)),$(session)))
+
+# Grade of a session name such as grade_1200/gbdt_tile.func.ss
+session_grade = $(patsubst grade_%,%,$(firstword $(subst /, ,$(1))))
 
 # --------------------------------------------------------------------------
 # Scorer abstract and timing views
@@ -87,41 +95,43 @@ HANDOFF_TITLE_ff          := FF corner
 # The tiles under the top are read by their timing views, as in sign-off.
 handoff_block_libs = $(if $(filter gbdt_scorer,$(1)),$(abspath $(TILE_VIEWS)/gbdt_tile_$(2).lib))
 
-# $(call handoff_constraints,level,mode,corner)
+# $(call handoff_constraints,grade,level,mode,corner)
 define handoff_constraints
-$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: NUM_CORES := $(HANDOFF_THREADS)
-$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export CORNERS    := $(3)
-$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export ODB_FILE   := $(abspath build/$(1)/final.odb)
-$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export SPEF_FILE  := $(abspath build/$(1)/final.spef)
-$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export BLOCK_LIBS := $(call handoff_block_libs,$(1),$(3))
-$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export OUT_FILE   := $(abspath $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc)
-$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: export TITLE      := $(HANDOFF_TITLE_$(1)), $(HANDOFF_TITLE_$(2)), $(HANDOFF_TITLE_$(3))
-$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: $(abspath build/$(1)/final.odb) build/$(1)/final.spef \
-    constraints/$(1).$(2).sdc flow/handoff/constraints.tcl $(call handoff_block_libs,$(1),$(3))
-	$$(call layout,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/sdc,$(1).$(2).$(3),,constraints/$(1).$(2).sdc)
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: NUM_CORES := $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export SPEED_GRADE := $(1)
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export CORNERS     := $(4)
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export ODB_FILE    := $(abspath build/$(2)/final.odb)
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export SPEF_FILE   := $(abspath build/$(2)/final.spef)
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export BLOCK_LIBS  := $(call handoff_block_libs,$(2),$(4))
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export OUT_FILE    := $(abspath $(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc)
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export TITLE       := $(HANDOFF_TITLE_$(2)), $(HANDOFF_TITLE_$(3)), $(HANDOFF_TITLE_$(4)), $(1) MHz
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: $(abspath build/$(2)/final.odb) build/$(2)/final.spef \
+    constraints/$(2).$(3).sdc flow/handoff/constraints.tcl $(call handoff_block_libs,$(2),$(4))
+	$$(call layout,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/sdc/grade_$(1),$(2).$(3).$(4),,constraints/$(2).$(3).sdc)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints,$(grade),$(level),$(mode),$(corner)))))))
 
 # --------------------------------------------------------------------------
 # Timing sessions
 # --------------------------------------------------------------------------
 # Each session times one level, mode and corner on the delivered netlist
 # and SPEF, under the committed constraints or the delivered ones.
-# $(call handoff_session,level,mode,corner,form,sdc)
+# $(call handoff_session,grade,level,mode,corner,form,sdc)
 define handoff_session
-$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: NUM_CORES := $(HANDOFF_THREADS)
-$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: export CORNERS    := $(3)
-$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: export DESIGN     := $(1)
-$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: export SPEF_FILE  := $(abspath build/$(1)/final.spef)
-$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: export BLOCK_LIBS := $(call handoff_block_libs,$(1),$(3))
-$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4)/reports/slack.rpt: $(abspath build/$(1)/final.v) build/$(1)/final.spef \
-    $(5) flow/handoff/timing.tcl $(call handoff_block_libs,$(1),$(3))
-	$$(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing/$(1).$(2).$(3).$(4),timing,build/$(1)/final.v,$(5))
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: NUM_CORES := $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export SPEED_GRADE := $(1)
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export CORNERS     := $(4)
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export DESIGN      := $(2)
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export SPEF_FILE   := $(abspath build/$(2)/final.spef)
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export BLOCK_LIBS  := $(call handoff_block_libs,$(2),$(4))
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: $(abspath build/$(2)/final.v) build/$(2)/final.spef \
+    $(6) flow/handoff/timing.tcl $(call handoff_block_libs,$(2),$(4))
+	$$(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5),timing,build/$(2)/final.v,$(6))
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_session,$(level),$(mode),$(corner),committed,constraints/$(level).$(mode).sdc)) \
-  $(eval $(call handoff_session,$(level),$(mode),$(corner),delivered,$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc)))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_session,$(grade),$(level),$(mode),$(corner),committed,constraints/$(level).$(mode).sdc)) \
+  $(eval $(call handoff_session,$(grade),$(level),$(mode),$(corner),delivered,$(HANDOFF_WORK)/sdc/grade_$(grade)/$(level).$(mode).$(corner).sdc))))))
 
 # --------------------------------------------------------------------------
 # Scorer view against its netlist
@@ -135,26 +145,28 @@ $(HANDOFF_HARNESS): $(abspath $(SCORER_DIR)/final.v) scripts/handoff_harness.py
 	mkdir -p $(dir $@)
 	$(PYTHON) scripts/handoff_harness.py netlist --netlist $< --top gbdt_scorer --out $@
 
-# $(call handoff_view,mode,corner)
+# $(call handoff_view,grade,mode,corner)
 define handoff_view
-$(HANDOFF_WORK)/harness/gbdt_scorer.$(1).$(2).%.sdc: $(HANDOFF_WORK)/sdc/gbdt_scorer.$(1).$(2).sdc \
-    $(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).delivered/reports/slack.rpt scripts/handoff_harness.py
+$(HANDOFF_WORK)/harness/grade_$(1)/gbdt_scorer.$(2).$(3).%.sdc: $(HANDOFF_WORK)/sdc/grade_$(1)/gbdt_scorer.$(2).$(3).sdc \
+    $(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).delivered/reports/slack.rpt scripts/handoff_harness.py
 	mkdir -p $$(dir $$@)
 	$(PYTHON) scripts/handoff_harness.py constraints --form $$* --top gbdt_scorer --sdc $$< \
-	  --report $(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).delivered/reports/slack.rpt --out $$@
+	  --report $(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).delivered/reports/slack.rpt --out $$@
 
-$(eval $(call handoff_session,gbdt_scorer,$(1),$(2),numeric,$(HANDOFF_WORK)/harness/gbdt_scorer.$(1).$(2).netlist.sdc))
+$(eval $(call handoff_session,$(1),gbdt_scorer,$(2),$(3),numeric,$(HANDOFF_WORK)/harness/grade_$(1)/gbdt_scorer.$(2).$(3).netlist.sdc))
 
-$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: NUM_CORES := $(HANDOFF_THREADS)
-$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: export CORNERS    := $(2)
-$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: export DESIGN     := gbdt_scorer_harness
-$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: export SPEF_FILE  :=
-$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: export BLOCK_LIBS := $(abspath $(SCORER_VIEWS)/gbdt_scorer_$(2).lib)
-$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view/reports/slack.rpt: $(HANDOFF_HARNESS) $(SCORER_VIEWS)/gbdt_scorer_$(2).lib \
-    $(HANDOFF_WORK)/harness/gbdt_scorer.$(1).$(2).view.sdc flow/handoff/timing.tcl
-	$$(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing/gbdt_scorer.$(1).$(2).view,timing,$(HANDOFF_HARNESS),$(HANDOFF_WORK)/harness/gbdt_scorer.$(1).$(2).view.sdc)
+$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: NUM_CORES := $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: export SPEED_GRADE := $(1)
+$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: export CORNERS     := $(3)
+$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: export DESIGN      := gbdt_scorer_harness
+$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: export SPEF_FILE   :=
+$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: export BLOCK_LIBS  := $(abspath $(SCORER_VIEWS)/gbdt_scorer_$(3).lib)
+$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: $(HANDOFF_HARNESS) $(SCORER_VIEWS)/gbdt_scorer_$(3).lib \
+    $(HANDOFF_WORK)/harness/grade_$(1)/gbdt_scorer.$(2).$(3).view.sdc flow/handoff/timing.tcl
+	$$(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view,timing,$(HANDOFF_HARNESS),$(HANDOFF_WORK)/harness/grade_$(1)/gbdt_scorer.$(2).$(3).view.sdc)
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_view,$(grade),$(mode),$(corner))))))
 
 # --------------------------------------------------------------------------
 # Abstracts read with the kit's technology LEF
@@ -184,13 +196,13 @@ handoff-checks: check-handoff-constraints check-handoff-views check-handoff-lef 
 check-handoff-constraints: $(foreach session,$(HANDOFF_SESSIONS),\
     $(HANDOFF_WORK)/timing/$(session).committed/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).delivered/reports/slack.rpt)
 	$(PYTHON) scripts/handoff_compare.py constraints --tolerance $(HANDOFF_SDC_TOLERANCE_PS) --out $(HANDOFF_WORK)/constraints.txt \
-	  $(foreach session,$(HANDOFF_SESSIONS),--pair $(session) \
+	  $(foreach session,$(HANDOFF_SESSIONS),--pair $(subst /,.,$(session)) \
 	    $(HANDOFF_WORK)/timing/$(session).committed/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).delivered/reports/slack.rpt)
 
 check-handoff-views: $(foreach session,$(HANDOFF_SCORER_SESSIONS),\
     $(HANDOFF_WORK)/timing/$(session).numeric/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).view/reports/slack.rpt)
 	$(PYTHON) scripts/handoff_compare.py views --tolerance $(HANDOFF_VIEW_TOLERANCE_PS) --out $(HANDOFF_WORK)/views.txt \
-	  $(foreach session,$(HANDOFF_SCORER_SESSIONS),--pair $(session:gbdt_scorer.%=%) \
+	  $(foreach session,$(HANDOFF_SCORER_SESSIONS),--pair $(subst /gbdt_scorer.,.,$(session)) \
 	    $(HANDOFF_WORK)/timing/$(session).numeric/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).view/reports/slack.rpt)
 
 # The top's supply pins must hold every bump feed point of its rail, and no
@@ -218,27 +230,34 @@ check-handoff-pins: $(TILE_VIEWS)/gbdt_tile.lef $(SCORER_VIEWS)/gbdt_scorer.lef
 # --------------------------------------------------------------------------
 # Delivered files
 # --------------------------------------------------------------------------
-# Rebuilt whole each time, with a checksum of every file.
+# Rebuilt whole each time, with a checksum of every file. Constraints,
+# flat timing reports and checks go in a folder for each speed grade.
 .PHONY: handoff-files
 handoff-files: views-top $(HANDOFF_SDC)
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/gbdt_tile $(HANDOFF_DIR)/gbdt_scorer $(HANDOFF_DIR)/flat $(HANDOFF_DIR)/checks
+	mkdir -p $(HANDOFF_DIR)/gbdt_tile $(HANDOFF_DIR)/gbdt_scorer $(HANDOFF_DIR)/checks
 	for level in $(HANDOFF_LEVELS); do \
 	  for file in final.gds final.v final.spef; do \
 	    cp build/$$level/$$file $(HANDOFF_DIR)/$$level/$$level.$${file#final.}; \
 	  done; \
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
-	  cp $(HANDOFF_WORK)/sdc/$$level.*.sdc $(HANDOFF_DIR)/$$level/; \
 	done
 	cp $(TILE_DIR)/scan_chain.txt $(HANDOFF_DIR)/gbdt_tile/gbdt_tile.scan_chain.txt
 	cp $(SCORER_DIR)/final.def $(HANDOFF_DIR)/gbdt_scorer/gbdt_scorer.def
 	for chain in 8 9; do \
 	  cp $(SCORER_DIR)/scan_chain_$$chain.txt $(HANDOFF_DIR)/gbdt_scorer/gbdt_scorer.scan_chain_$$chain.txt; \
 	done
-	cp $(FLAT_OUT)/summary.txt $(FLAT_OUT)/ports.txt $(FLAT_OUT)/clock.txt $(HANDOFF_DIR)/flat/
-	for session in $(FLAT_SESSIONS); do \
-	  cp $(FLAT_OUT)/$$session/reports/paths_setup.rpt $(HANDOFF_DIR)/flat/$${session}_setup.rpt; \
-	  cp $(FLAT_OUT)/$$session/reports/paths_hold.rpt $(HANDOFF_DIR)/flat/$${session}_hold.rpt; \
+	for grade in $(HANDOFF_GRADES); do \
+	  out=$(HANDOFF_DIR)/grade_$$grade; flat=build/flat/grade_$$grade; \
+	  mkdir -p $$out/gbdt_tile $$out/gbdt_scorer $$out/flat; \
+	  for level in $(HANDOFF_LEVELS); do \
+	    cp $(HANDOFF_WORK)/sdc/grade_$$grade/$$level.*.sdc $$out/$$level/; \
+	  done; \
+	  cp $$flat/summary.txt $$flat/ports.txt $$flat/clock.txt $$out/flat/; \
+	  for session in $(FLAT_SESSIONS); do \
+	    cp $$flat/$$session/reports/paths_setup.rpt $$out/flat/$${session}_setup.rpt; \
+	    cp $$flat/$$session/reports/paths_hold.rpt $$out/flat/$${session}_hold.rpt; \
+	  done; \
 	done
 	cp $(HANDOFF_WORK)/constraints.txt $(HANDOFF_WORK)/views.txt $(HANDOFF_WORK)/lef_*.txt $(HANDOFF_DIR)/checks/
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

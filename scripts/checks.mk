@@ -133,11 +133,17 @@ check-bench-monitors-faults:
 # --------------------------------------------------------------------------
 # IR drop of both levels, from their whole sign-off runs
 # --------------------------------------------------------------------------
-CHECKS_TILE_REPORT   ?= build/signoff/gbdt_tile/report.json
-CHECKS_SCORER_REPORT ?= build/signoff/top_full/report.json
+# At each speed grade, from that grade's runs
+CHECKS_TILE_REPORT        ?= build/signoff/gbdt_tile/report.json
+CHECKS_SCORER_REPORT      ?= build/signoff/top_full/report.json
+CHECKS_TILE_REPORT_1200   ?= build/signoff/gbdt_tile_1200/report.json
+CHECKS_SCORER_REPORT_1200 ?= build/signoff/top_1200/report.json
 
 check-ir-sum:
-	$(PYTHON) scripts/ir_sum.py --report $(CHECKS_TILE_REPORT) --report $(CHECKS_SCORER_REPORT)
+	status=0; \
+	$(PYTHON) scripts/ir_sum.py --report $(CHECKS_TILE_REPORT) --report $(CHECKS_SCORER_REPORT) || status=1; \
+	$(PYTHON) scripts/ir_sum.py --report $(CHECKS_TILE_REPORT_1200) --report $(CHECKS_SCORER_REPORT_1200) || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Decap of both levels against their targets

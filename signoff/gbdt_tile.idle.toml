@@ -6,7 +6,8 @@
 # is loaded from 288 ns on, and the first document's beats reach the feature
 # stores at 69,096 ns.
 
-include = "signoff/gbdt_tile.common.toml"
+include = ["signoff/gbdt_tile.limits.toml", "signoff/gbdt_tile.common.toml",
+           "signoff/gbdt_tile.grade_1060.toml"]
 
 [power]
 from_ns = 1000

@@ -2,7 +2,8 @@
 # gbdt_tile.toml  Sign-off configuration of the scoring tile
 # ==========================================================================
 
-include = "signoff/gbdt_tile.common.toml"
+include = ["signoff/gbdt_tile.limits.toml", "signoff/gbdt_tile.common.toml",
+           "signoff/gbdt_tile.grade_1060.toml"]
 
 # --------------------------------------------------------------------------
 # Power

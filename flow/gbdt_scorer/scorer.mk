@@ -154,5 +154,10 @@ bump-map: $(SCORER_DIR)/final.def
 	$(PYTHON) scripts/bump_map.py --def $(SCORER_DIR)/final.def --out signoff/gbdt_scorer.bumps.toml
 
 # Sign-off times the tiles at TT too, whose view no layout step needs.
+# One build, signed off at each speed grade by its own configuration.
+.PHONY: signoff-top-1200
 signoff-top: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds bump-map views-tile
 	$(SIGNOFF) run signoff/gbdt_scorer.toml $(SIGNOFF_FLAGS) --out build/signoff/top_full
+
+signoff-top-1200: $(SCORER_DIR)/final.def $(SCORER_DIR)/final.gds bump-map views-tile
+	$(SIGNOFF) run signoff/gbdt_scorer_1200.toml $(SIGNOFF_FLAGS) --out build/signoff/top_1200

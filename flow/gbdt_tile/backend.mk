@@ -61,5 +61,10 @@ $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/gbdt_tile_$(corner).lib): $(TILE_
 # --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
+# One build, signed off at each speed grade by its own configuration
+.PHONY: signoff-tile-1200
 signoff-tile: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
 	$(SIGNOFF) run signoff/gbdt_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/gbdt_tile
+
+signoff-tile-1200: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
+	$(SIGNOFF) run signoff/gbdt_tile_1200.toml $(SIGNOFF_FLAGS) --out build/signoff/gbdt_tile_1200
