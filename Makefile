@@ -114,6 +114,7 @@ picture-tile-gates: $(TILE_DIR)/final.def flow/picture.tcl
 -include flow/flat.mk
 include flow/handoff.mk
 -include scripts/checks.mk
+-include scripts/fabric.mk
 -include formal/model.mk
 -include formal/proof.mk
 
