@@ -124,7 +124,7 @@ def main():
     parser.add_argument("--run", action="append", required=True, metavar="NAME", help="a run of the bench (repeatable)")
     parser.add_argument("--plusarg", action="append", default=[], help="plusarg given to every run (repeatable)")
     parser.add_argument("--design", type=pathlib.Path, default=ROOT / "designs/gbdt_scorer.json")
-    parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff/gbdt_scorer.toml",
+    parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff/gbdt_scorer.common.toml",
                         help="sign-off configuration that names the models")
     parser.add_argument("--ties", nargs="*", default=["macros/TIEHIx1_ASAP7_75t_R.sv", "macros/TIELOx1_ASAP7_75t_R.sv"])
     parser.add_argument("--replace", type=replacement, action="append", default=[], metavar="ORIGINAL=COPY",
