@@ -20,7 +20,7 @@ module gbdt_apb_bridge #(
   input  logic        reduction_busy,
   input  logic        frame_error,
   input  logic        result_taken,
-  input  logic        result_waiting,   // m_axis_tvalid
+  input  logic        result_waiting,   // a result in the output slice
   input  logic        loader_ready,
   output logic        loader_start,
   output logic        loader_write,

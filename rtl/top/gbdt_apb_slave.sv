@@ -28,7 +28,7 @@ module gbdt_apb_slave (
   localparam logic [9:0]  REVISION_ADDRESS = 10'h006;
 
   // Major, minor and metal fix: release 1.3, new base layers
-  localparam logic [23:0] REVISION_VALUE = {8'd1, 8'd4, 8'd0};
+  localparam logic [23:0] REVISION_VALUE = {8'd2, 8'd0, 8'd0};
 
   typedef enum logic [1:0] {
     IDLE,

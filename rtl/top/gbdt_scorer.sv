@@ -57,6 +57,7 @@ module gbdt_scorer #(
   logic [48:0]      result_data;
   logic             reduction_busy;
   logic             result_taken;
+  logic             result_held;
 
   logic             request;
   logic [9:0]       request_addr;
@@ -395,6 +396,7 @@ module gbdt_scorer #(
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tlast  (m_axis_tlast),
+    .result_held   (result_held),
     .result_taken  (result_taken)
   );
 
@@ -441,7 +443,7 @@ module gbdt_scorer #(
     .reduction_busy   (reduction_busy),
     .frame_error      (frame_error),
     .result_taken     (result_taken),
-    .result_waiting   (m_axis_tvalid),
+    .result_waiting   (result_held),
     .loader_ready     (loader_ready),
     .loader_start     (loader_start),
     .loader_write     (loader_write),

@@ -147,38 +147,69 @@ module gbdt_stream_input (
   // --------------------------------------------------------------------------
 
   // ready_q is decided a cycle ahead, so a beat taken with tlast closes it
-  // unless the next document can be admitted at once. tvalid and tlast pass
-  // one AND and one mux before these registers, to fit the 330 ps left of
-  // the cycle at the fabric inputs. They are read inside the always_ff, as
-  // in the port register, because a bench that drives them on the clock
-  // edge raced through an always_comb in simulation.
+  // unless the next document can be admitted at once. tvalid and tlast are
+  // the only late selects of its next state, whose inputs all come from
+  // registers, to fit the 263 ps left of the cycle at the fabric inputs at
+  // 1200 MHz. They are read inside the always_ff, as in the port register,
+  // because a bench that drives them on the clock edge raced through an
+  // always_comb in simulation.
+  //
+  // The document state behind the decision is kept one beat behind, from
+  // the port register, and brought up to date with the beat that the port
+  // register holds. The values below are those of the cycle itself, as if
+  // the state had taken the beat at the port.
   logic       in_doc_q;
   logic       fill_q;
+  logic       fill_done_q;
   logic [4:0] count_q;
+  logic       in_doc;
+  logic       fill;
+  logic [4:0] count;
   logic       at_end;
   logic       fill_done;
   logic       window;
+  logic       last_ready;
+  logic       idle_ready;
+
+  assign in_doc = port_taken ? !port_last : in_doc_q;
+  assign fill   = port_taken ? port_last & (count_q != 5'd31) : fill_q & !fill_done_q;
+
+  always_comb begin
+    count = count_q;
+    if (port_taken) begin
+      count = port_last ? 5'd0 : count_q + {4'd0, count_q != 5'd31};
+    end
+  end
 
   // The slot of the next document is read before the last one is counted,
   // which is safe because the two never share a slot.
-  assign at_end    = count_q == 5'd31;
-  assign fill_done = pad_q & (beat_q == 5'd31);
-  assign window    = enable_next & !slot_busy_q[doc_index_q] & !fill_q;
+  assign at_end     = count == 5'd31;
+  assign fill_done  = pad_q & (beat_q == 5'd31);
+  assign window     = enable_next & !slot_busy_q[doc_index_q] & !fill;
+  assign last_ready = at_end & window;
+  assign idle_ready = in_doc | window;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q  <= 1'b0;
-      in_doc_q <= 1'b0;
-      fill_q   <= 1'b0;
-      count_q  <= 5'd0;
-    end else if (s_axis_tvalid & ready_q & reset_released) begin
-      ready_q  <= !s_axis_tlast | (at_end & window);
-      in_doc_q <= !s_axis_tlast;
-      fill_q   <= s_axis_tlast & !at_end;
-      count_q  <= s_axis_tlast ? 5'd0 : count_q + {4'd0, !at_end};
+      in_doc_q    <= 1'b0;
+      fill_q      <= 1'b0;
+      fill_done_q <= 1'b0;
+      count_q     <= 5'd0;
     end else begin
-      ready_q  <= in_doc_q | window;
-      fill_q   <= fill_q & !fill_done;
+      in_doc_q    <= in_doc;
+      fill_q      <= fill;
+      fill_done_q <= fill_done;
+      count_q     <= count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else if (s_axis_tvalid & ready_q & reset_released) begin
+      ready_q <= !s_axis_tlast | last_ready;
+    end else begin
+      ready_q <= idle_ready;
     end
   end
 
@@ -228,7 +259,7 @@ module gbdt_stream_input (
   // --------------------------------------------------------------------------
 
   // A document counts from the cycle after its beat 0 is taken, first in
-  // in_doc_q or fill_q and then in its slot.
-  assign idle = !in_doc_q & !fill_q & (slot_busy_q == 4'd0);
+  // in_doc or fill and then in its slot.
+  assign idle = !in_doc & !fill & (slot_busy_q == 4'd0);
 
 endmodule
