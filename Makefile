@@ -138,7 +138,8 @@ signoff:
 	$(MAKE) signoff-tile-1200 || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-top-1200 || status=1; \
-	$(MAKE) -k checks check-bench-monitors-faults check-floorplan-tile flat-timing-grades check-clock-grades || status=1; \
+	$(MAKE) -k checks check-bench-monitors-faults check-fabric-faults check-floorplan-tile flat-timing-grades check-clock-grades \
+	  || status=1; \
 	exit $$status
 
 # The levels are built first, in a make of their own, because the hand-off
@@ -173,11 +174,11 @@ ci-function:
 	$(SIGNOFF) run signoff/gbdt_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_function_tile
 	$(SIGNOFF) run signoff/gbdt_scorer.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_scorer
 
-# Broadcast latency on both netlists, the four-state reset simulation and
-# the monitored bench runs of the RTL
+# Broadcast latency on both netlists, the four-state reset simulation, the
+# monitored bench runs and the fabric port bench on the RTL
 .PHONY: ci-checks
 ci-checks: $(TILE_DIR)/synth.v $(SCORER_DIR)/synth.v
-	$(MAKE) check-broadcast check-reset check-bench-monitors
+	$(MAKE) check-broadcast check-reset check-bench-monitors check-fabric
 
 # Constraints and taps of each level at both speed grades, on the placed
 # tile and the top's netlist

@@ -15,7 +15,7 @@ PYTHON            ?= python3
 
 # Run with make -k to see every figure when one check fails
 checks: check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum check-spares check-decap check-sram-clocks \
-  check-bench-monitors
+  check-bench-monitors check-fabric
 
 # --------------------------------------------------------------------------
 # Broadcast latency on the synthesized netlists
