@@ -54,46 +54,54 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in}
 # Port budgets
 # --------------------------------------------------------------------------
 # Every tile port faces the spine in both rows, so one set of budgets holds
-# for all eight placements. At 1060 MHz the budgets were revised once, from
-# the first flat run across both levels (run F1), and are not revised again.
-# The outside delay that a port sees is its old budget of 377 ps plus its
-# slack with the tile alone less its flat slack. Each interface takes the
-# worst outside delay of its ports in any placement, plus 40 ps for the
-# change of the tiles' clock offset between top layouts, rounded up to 10 ps.
-# At 1200 MHz the budgets start at 40% of the period, as at 1060 MHz before
-# run F1.
+# for all eight placements. At each grade the budgets were revised once,
+# from the first flat run across both levels at that grade (runs F1 and F6),
+# and are not revised again. The outside delay that a port sees is its old
+# budget (40% of the period) plus its slack with the tile alone less its
+# flat slack. Each interface takes the worst outside delay of its ports in
+# any placement, plus 40 ps for the change of the tiles' clock offset
+# between top layouts, rounded up to 10 ps. At 1200 MHz the load ports are
+# budgeted apart as control and data, whose paths inside the tile differ.
 #
-#   interface        1060 MHz seen   1060 MHz   1200 MHz
-#   feature inputs       494 ps       540 ps     333 ps
-#   load inputs          456 ps       500 ps     333 ps
-#   reset                475 ps       520 ps     333 ps
-#   scan inputs          546 ps       590 ps     333 ps
-#   load outputs         472 ps       520 ps     333 ps
-#   score outputs        187 ps       230 ps     333 ps
-#   scan output          461 ps       510 ps     333 ps
+#   interface            1060 MHz   1200 MHz
+#   feature inputs         540 ps     470 ps
+#   load control inputs    500 ps     350 ps
+#   load data inputs       500 ps     440 ps
+#   reset                  520 ps     350 ps
+#   scan inputs            590 ps     550 ps
+#   load valid output      520 ps     510 ps
+#   load data outputs      520 ps     240 ps
+#   score outputs          230 ps     400 ps
+#   scan output            510 ps     510 ps
 #
 # The minimum delays stay 0, so the tile holds hold on its own against any
 # station.
 set port_budgets [dict get {
-    1060 {feature_in 540 load_in 500 reset_in 520 scan_in 590 load_out 520 score_out 230 scan_out 510}
-    1200 {feature_in 333 load_in 333 reset_in 333 scan_in 333 load_out 333 score_out 333 scan_out 333}
+    1060 {feature_in 540 load_control_in 500 load_data_in 500 reset_in 520 scan_in 590
+          load_valid_out 520 load_data_out 520 score_out 230 scan_out 510}
+    1200 {feature_in 470 load_control_in 350 load_data_in 440 reset_in 350 scan_in 550
+          load_valid_out 510 load_data_out 240 score_out 400 scan_out 510}
 } $speed_grade]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set feature_inputs [get_ports feat_*]
-set load_inputs    [get_ports {load_valid load_write load_space* load_addr* load_wdata*}]
-set load_outputs   [get_ports {load_rvalid load_rdata*}]
-set score_outputs  [get_ports score_*]
+set feature_inputs      [get_ports feat_*]
+set load_control_inputs [get_ports {load_valid load_write}]
+set load_data_inputs    [get_ports {load_space* load_addr* load_wdata*}]
+set load_valid_output   [get_ports load_rvalid]
+set load_data_outputs   [get_ports load_rdata*]
+set score_outputs       [get_ports score_*]
 
-set_input_delay  {*}$outside -max [dict get $port_budgets feature_in] $feature_inputs
-set_input_delay  {*}$outside -max [dict get $port_budgets load_in]    $load_inputs
-set_input_delay  {*}$outside -max [dict get $port_budgets reset_in]   [get_ports rst_n]
-set_input_delay  {*}$outside -max [dict get $port_budgets scan_in]    [get_ports {scan_en scan_in}]
-set_input_delay  {*}$outside -min 0                                   $port_inputs
+set_input_delay  {*}$outside -max [dict get $port_budgets feature_in]      $feature_inputs
+set_input_delay  {*}$outside -max [dict get $port_budgets load_control_in] $load_control_inputs
+set_input_delay  {*}$outside -max [dict get $port_budgets load_data_in]    $load_data_inputs
+set_input_delay  {*}$outside -max [dict get $port_budgets reset_in]        [get_ports rst_n]
+set_input_delay  {*}$outside -max [dict get $port_budgets scan_in]         [get_ports {scan_en scan_in}]
+set_input_delay  {*}$outside -min 0                                        $port_inputs
 
-set_output_delay {*}$outside -max [dict get $port_budgets load_out]   $load_outputs
-set_output_delay {*}$outside -max [dict get $port_budgets score_out]  $score_outputs
-set_output_delay {*}$outside -max [dict get $port_budgets scan_out]   [get_ports scan_out]
-set_output_delay {*}$outside -min 0                                   $port_outputs
+set_output_delay {*}$outside -max [dict get $port_budgets load_valid_out]  $load_valid_output
+set_output_delay {*}$outside -max [dict get $port_budgets load_data_out]   $load_data_outputs
+set_output_delay {*}$outside -max [dict get $port_budgets score_out]       $score_outputs
+set_output_delay {*}$outside -max [dict get $port_budgets scan_out]        [get_ports scan_out]
+set_output_delay {*}$outside -min 0                                        $port_outputs

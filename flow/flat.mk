@@ -96,6 +96,7 @@ check-clock:
 # the outside delay that each port sees in its worst placement.
 FLAT_BUDGET_MARGIN_PS ?= 40
 FLAT_BUDGET_BEFORE_PS ?= $(if $(filter 1060,$(SPEED_GRADE)),377,333)
+FLAT_BUDGET_SPLIT     ?= $(if $(filter 1060,$(SPEED_GRADE)),,--split-load)
 
 $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: NUM_CORES := $(FLAT_THREADS)
 $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: export CORNERS   := ss
@@ -107,7 +108,7 @@ $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: $(FLAT_TILE_DIR)/final.spef $(a
 .PHONY: budget-revision
 budget-revision: flat-timing $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt
 	$(PYTHON) scripts/budget_revision.py --tile $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt \
-	  --flat $(FLAT_OUT)/ports.txt --budget-before $(FLAT_BUDGET_BEFORE_PS) --margin $(FLAT_BUDGET_MARGIN_PS) \
+	  --flat $(FLAT_OUT)/ports.txt --budget-before $(FLAT_BUDGET_BEFORE_PS) --margin $(FLAT_BUDGET_MARGIN_PS) $(FLAT_BUDGET_SPLIT) \
 	  --out $(FLAT_OUT)/budget.txt
 
 # --------------------------------------------------------------------------
