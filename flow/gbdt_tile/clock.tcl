@@ -45,7 +45,9 @@ puts "clock: [llength $gate_pins] SRAM clock gates held off the tree, [llength $
 # about 760 flops stay on the ungated tree, beside 32 gates; leaf clusters
 # of up to 24 sinks within 40 um gave 59 ps of setup and 12 ps of hold at
 # sign-off, where clusters of 16 within 30 um left 0.1 ps of shift hold at
-# FF.
+# FF. Unbounded, the builder spends skew on timing: on the first layouts at
+# 833 ps the tile's registers spread over 52 ps flat at SS, against the 50
+# ps allowed, so the tree is held to 35 ps, which leaves room for routing.
 set_wire_rc -clock -layer M5
 set_max_transition -clock_path 75 [get_clocks clk]
 
@@ -56,7 +58,8 @@ clock_tree_synthesis \
     -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 \
     -balance_levels \
-    -repair_clock_nets
+    -repair_clock_nets \
+    -max_skew 35
 
 # --------------------------------------------------------------------------
 # SRAMs on the register tree
