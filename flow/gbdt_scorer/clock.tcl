@@ -9,18 +9,62 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # --------------------------------------------------------------------------
+# Fabric input registers
+# --------------------------------------------------------------------------
+# Every register that a fabric input reaches through logic takes the LVT
+# cell of its function, whose setup time at SS is about 10 ps shorter than
+# the RVT one's at the same hold time. The walk stops at registers.
+set block [ord::get_db_block]
+set nets {}
+foreach bterm [$block getBTerms] {
+    if {[string match {s_axis_t[vdul]*} [$bterm getName]] || [$bterm getName] eq "m_axis_tready"} {
+        if {[$bterm getIoType] eq "INPUT"} { lappend nets [$bterm getNet] }
+    }
+}
+set lvt_flops 0
+set seen [dict create]
+for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            set master [$inst getMaster]
+            if {[$master isSequential]} {
+                if {[regsub {_ASAP7_75t_R$} [$master getName] {_ASAP7_75t_L} lvt]} {
+                    $inst swapMaster [[ord::get_db] findMaster $lvt]
+                    incr lvt_flops
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+        }
+    }
+    set nets $next
+}
+puts "clock: $lvt_flops fabric input registers made LVT"
+
+# --------------------------------------------------------------------------
 # Trees
 # --------------------------------------------------------------------------
 # The tiles are sinks whose timing views carry their own insertion delay,
 # and the builder balances the top's flops against the tiles' internal
 # registers, not against the tile pins. Clock wires are estimated on M5, as
-# in the tile, and the slew aim of 75 ps at SS is the tile's.
+# in the tile, and the slew aim of 75 ps at SS is the tile's. The tree is
+# built of LVT buffers, a fifth faster than RVT at SS: the 5% derates act on
+# the whole insertion delay of the registers behind the fabric ports and of
+# the reference register of their budgets, and at 833 ps they left those
+# ports a window of some 20 ps between setup at SS and hold at FF.
 set_wire_rc -clock -layer M5
 set_max_transition -clock_path 75 [get_clocks {clk pclk}]
 
 clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_size 16 \
     -sink_clustering_max_diameter 30
 global_connect
@@ -48,13 +92,13 @@ report_worst_slack -min >> $reports/cts_before_repair.rpt
 # covers the tile's own hold, a few ps worse in flat timing.
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 15
+repair_hold -hold_margin 15
 
 # The fabric inputs are timed from the flops' mean arrival, and the derates
 # on some 540 ps of tree (SS) leave them a narrow window between setup and
 # hold. Hold there is mended with 5 ps in hand at the cost of setup, which
 # the last pass wins back.
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_hold -hold_margin 5 -allow_setup_violations
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 
 global_connect

@@ -61,16 +61,26 @@ if {[eco_count $before {slew cap fanout}] > 0} {
 if {[eco_count $before setup_wns] > 0} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap
 }
+# Hold is repaired only where it is missed, since a margin here takes
+# setup from the fabric inputs, and a delay cell goes before each register
+# that hold repair leaves short.
 if {[eco_count $before hold_wns] > 0} {
-    repair_timing -hold -hold_margin 5 -skip_pin_swap
+    repair_hold -hold_margin 0 -skip_pin_swap
+    puts "eco: [pad_short_hold 25] delay cells before registers left short of hold"
 }
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-detailed_route -output_drc $reports/eco_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -verbose 1}
+detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
 check_antennas
+
+# The repair's delay cells on the fabric inputs are stepped down again on
+# the routed wires, and the changed nets routed once more.
+if {[step_down_fabric_delays $extract_args] > 0} {
+    detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+}
 
 # --------------------------------------------------------------------------
 # Fill

@@ -34,7 +34,7 @@ report_worst_slack -min >> $reports/groute_summary.rpt
 # that cost 190 ps of setup. The fabric inputs keep the hold they got after
 # the tree, and the routed repair below judges them on extracted wires.
 global_route -start_incremental
-repair_timing -hold -hold_margin 0
+repair_hold -hold_margin 0
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 
 detailed_placement
@@ -80,7 +80,7 @@ set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 extract_parasitics -for_timing {*}$extract_args
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -skip_pin_swap
+repair_hold -hold_margin 5 -skip_pin_swap
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_routed.rpt

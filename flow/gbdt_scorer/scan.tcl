@@ -199,8 +199,9 @@ foreach {clock chain} {clk 8 pclk 9} {
 # Every switching port must meet a buffer of its own. Repair has taken out
 # some that synthesis put in, and the reset inputs never had one, so each
 # signal port whose net still reaches logic gets a buffer at the pin, which
-# repair is told to keep.
-set port_master [$db findMaster BUFx4_ASAP7_75t_R]
+# repair is told to keep. The buffers are LVT, which leave more of the
+# fabric window at SS than RVT for each ps of hold at FF.
+set port_master [$db findMaster BUFx4_ASAP7_75t_L]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]

@@ -38,9 +38,19 @@ foreach {corner tag} {ss SS ff FF} {
 
 # Same cells barred as in synthesis, with the RVT XOR2 and XNOR2 whose FF
 # view lacks arcs. The asynchronous-reset flop stays free for the reset
-# synchronizers, and the HB delay cells for hold repair.
+# synchronizers, and the LVT HB delay cells for hold repair. An LVT delay
+# cell costs 1.77 ps at SS for each ps at FF, an RVT one 1.95 ps, which
+# counts in the fabric inputs' window of 263 ps at 1200 MHz.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R}
-unset_dont_use {HB*_ASAP7*}
+unset_dont_use {HB*_ASAP7_75t_L}
+
+# Hold repair inserts LVT buffers and delay cells only. RVT buffers stay
+# free for the clock tree and setup repair.
+proc repair_hold {args} {
+    set_dont_use {BUF*_ASAP7_75t_R}
+    repair_timing -hold {*}$args
+    unset_dont_use {BUF*_ASAP7_75t_R}
+}
 
 # --------------------------------------------------------------------------
 # Floorplan
