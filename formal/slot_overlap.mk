@@ -42,11 +42,13 @@ $(SLOT_OUT)/gbdt_stream_input_free.sv: rtl/top/gbdt_stream_input.sv
 	sed -e "s/& ~({3'd0, score_pop} << pop_index_q);/\& ~{4{score_pop}};/" $< > $@
 	@grep -q "~{4{score_pop}}" $@ || { echo "slot-proof: mutation not applied" >&2; rm -f $@; exit 1; }
 
-# Admission that never looks at the slots
+# Admission that never looks at the slots. The window keeps its wait for
+# the padding of a short document (fill, brought up to date with the beat
+# in the port register).
 $(SLOT_OUT)/gbdt_stream_input_open.sv: rtl/top/gbdt_stream_input.sv
 	@mkdir -p $(SLOT_OUT)
-	sed -e "s/assign window    = enable_next \& !slot_busy_q\[doc_index_q\] \& !fill_q;/assign window    = enable_next \& !fill_q;/" $< > $@
-	@grep -q "assign window    = enable_next & !fill_q;" $@ || { echo "slot-proof: mutation not applied" >&2; rm -f $@; exit 1; }
+	sed -e "s/\(assign window *= enable_next\) \& !slot_busy_q\[doc_index_q\] \& !fill;/\1 \& !fill;/" $< > $@
+	@grep -q "assign window *= enable_next & !fill;" $@ || { echo "slot-proof: mutation not applied" >&2; rm -f $@; exit 1; }
 
 # Beat 0 of each document sent on the lane of the slot bit
 $(SLOT_OUT)/gbdt_stream_input_lane.sv: rtl/top/gbdt_stream_input.sv
