@@ -263,6 +263,8 @@ PROOF_LIMIT_lost_flag-stuck            := 300
 PROOF_LIMIT_survivor_fill-cache        := 600
 PROOF_LIMIT_queue_entry-prove          := 120
 PROOF_LIMIT_queue_entry-changed        := 120
+PROOF_LIMIT_queue_entry-stuck          := 120
+PROOF_LIMIT_queue_entry-head           := 120
 
 proof: $(addprefix $(PROOF_OUT)/,$(addsuffix .done,$(PROOFS)))
 	@cat $(wildcard $(addprefix $(PROOF_OUT)/,$(addsuffix .time,$(PROOFS))))

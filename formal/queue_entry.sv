@@ -1,5 +1,5 @@
 // ==========================================================================
-// queue_entry.sv  Miss queue against a copy with entry 1 mutated
+// queue_entry.sv  Miss queue against a copy with one entry mutated
 // ==========================================================================
 
 module queue_entry #(
