@@ -218,6 +218,19 @@ does not reach that depth, so this witness is a simulation. Until release
 1.4 each queue had 16 entries, of which entries 2 to 15 never held a tree
 (design review finding V2).
 
+Under this bound the S1 loser can also be written into entry 1 when it
+belongs in entry 0 without changing any output, because entry 1 then lies
+beyond the count and is written again before it is read. Top survivors 99
+(``|| index == 1`` in entry 1's write select) and 98 (entry 1's compare of
+``second_index`` held at 1) make this change. A harness of the queue
+beside a copy with the change, popping each on its own head as the lane
+does, proves that both heads stay equal from reset while the bound holds
+and ``scan_en`` is low (``queue_entry-prove``, ``queue_entry-stuck``). The same harness fails when
+the S1 loser's write into entry 1 is lost (``queue_entry-changed``) and when
+entry 0's compare is held at 1 instead (``queue_entry-head``). In the second
+case a queue holding two trees pops its head while the S1 loser is pushed
+alone, and the loser overwrites the new head.
+
 A load request meets a lane request if admission opens while a model access
 is still in flight. The tile relies on the top's rule that model accesses
 happen only while the lanes are idle, and on the 32 beats of a document
