@@ -129,15 +129,14 @@ include flow/handoff.mk
 # --------------------------------------------------------------------------
 # Sign-off of every level and hand-off
 # --------------------------------------------------------------------------
-# The tile goes first at each grade, because the top reads its report. Every
-# step runs even when one before it fails, and the target fails if any did.
+# The tile goes first, because the top reads its report. The two grades of
+# a level run side by side on the same build. Every step runs even when one
+# before it fails, and the target fails if any did.
 .PHONY: signoff handoff
 signoff:
 	status=0; \
-	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-tile-1200 || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-top-1200 || status=1; \
+	$(MAKE) -j2 -k signoff-tile signoff-tile-1200 || status=1; \
+	$(MAKE) -j2 -k signoff-top signoff-top-1200 || status=1; \
 	$(MAKE) -k checks check-bench-monitors-faults check-fabric-faults check-floorplan-tile flat-timing-grades check-clock-grades \
 	  || status=1; \
 	exit $$status
