@@ -34,7 +34,10 @@ logic power recovery, release 1.4*, section 2) by a reader who had no part
 in it, before the RTL changed. Rows L1 to L12 come from a reading of the
 test plan of release 1.5 (*Runs B10 to R14: verification closure on the
 design of release 1.4*, section 2) by a reader who had no part in it, before
-any case was written.
+any case was written. Rows N1 to N11 come from a reading of the path table
+and the plan of release 2.0 (the 1200 MHz grade, *Runs F4 to R16: the 1200
+MHz speed grade*, sections 2 to 4) by a reader who had no part in it, before
+the RTL changed.
 
 The testbench runs named in the last column are those of the top-level
 testbench (``+test=NAME``). The reset simulation and the broadcast latency
@@ -245,4 +248,32 @@ The findings, their fixes and the checks that cover them are listed below.
    L12   note      The single-clock method needs the unit's inputs, ``rst_n``  Stated in the walk lane document, section 6: the rewrite      ``make proof``: clock_gate_flop and
                    among them, to change only after rising edges, and a reset  runs before a reset is merged into its flop, and the SRAM     gated_flops tasks (Q1)
                    behind a gate to act only when the gate opens               macros stay outside the rewritten proofs
+   N1    critical  With ready decided a cycle later from the port register,    No skid: tvalid and tlast stay the only late selects of       locked bench (B12), ``make check-fabric``
+                   beat 0 of the next document is taken after a tlast while    ready, whose other inputs are register terms; the document    (C5)
+                   its slot is busy, and its beat 1 is then stalled, which     state follows the port register and is brought up to date
+                   the interface forbids                                       with the beat it holds, so the ports behave cycle for cycle
+                                                                               as before
+   N2    critical  A short document followed at once by the next needs up to   As N1: ready falls in the cycle after an early tlast, as      locked bench ``framing`` (B12), fabric bench
+                   30 skid entries while it is padded                          before                                                        ``framing`` (C5)
+   N3    major     enable falling in the cycle of beat 0 stalls beat 1 and     As N1, and idle reads the brought-up state                    locked bench (B12), ``make check-fabric``
+                   pulses drained for a cycle                                                                                                (C5)
+   N4    critical  With out_data loaded only while out_valid is clear, a       empty reads the whole output slice (out_valid or skid_valid)  locked bench ``load`` and reset runs (B12);
+                   result waits in the skid entry with tvalid low, and                                                                       fabric bench ``output`` (C5)
+                   STATUS.empty reads 1 with it inside
+   N5    minor     The plan gave no flag equations; today's lose a result      out_valid and skid_valid follow the equations of the          fabric bench ``output``, ``mixed`` (C5)
+                   that arrives in the cycle of a handshake                    finding, and m_axis_tready reaches out_valid alone
+   N6    major     One gate after m_axis_tready is not shown to close in the   m_axis_tready has a plain port register for the taken count,  flat timing at 833 ps (F7), sign-off slack
+                   263 ps window                                               so out_valid is its one gated endpoint                        at 1200 MHz
+   N7    major     The revision rule gives the load outputs one budget of      Slacks after the revision computed before it; the load ports  budget revision at 1200 MHz (F6, F7)
+                   about 520 ps, which would fail 55 load outputs with the     are budgeted apart as control and data, and the revision
+                   tile alone                                                  script fails where a budget breaks the tile alone
+   N8    major     Power at 943 ps of a netlist closed at 833 ps is not        Measured on each kept layout at both grades                   power of T21 (P2) and of the release (R15,
+                   estimated, against 0.52 mW of margin                                                                                      R16)
+   N9    minor     Before the revision the flow sees only the 1200 MHz tile    Every kept layout is signed off at both grades, timing        sign-off slack of ``gbdt_tile`` on each kept
+                   budgets, which allow more inside than the locked 943 ps     included                                                      layout
+                   ones
+   N10   minor     Interface 3.3 would be wrong for a beat held in a skid      No skid (N1), so the broadcast latency and its wording stand  ``check-broadcast``, five edges at every
+                                                                                                                                             tile
+   N11   note      REVISION 0x00020000 breaks the field rule of the interface  The rule is restated: major and minor name the release that   locked bench reset-value check with the new
+                   for the same design with new base layers                    laid out the base layers                                      ``params.hex`` (B12)
    ====  ========  ==========================================================  ============================================================  ============================================

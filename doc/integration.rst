@@ -27,7 +27,13 @@ connect, and what the delivered views rest on.
 
 ``make handoff`` builds the files below into ``build/handoff/`` from the
 routed databases of both levels, with a SHA-256 sum of each in
-``SHA256SUMS``. Every file is generated, and none is committed.
+``SHA256SUMS``. Every file is generated, and none is committed. From release
+2.0 one layout serves two speed grades, 1060 MHz (943 ps) and 1200 MHz (833
+ps), signed off at each (section 3). Layout, abstracts, netlists, parasitics
+and timing views do not depend on the grade, since a view holds arcs and no
+period. The constraints and the flat timing reports do, and stand in a
+folder for each grade, ``grade_1060/`` and ``grade_1200/``, with the level
+folders below them.
 
 .. table::
 
@@ -44,8 +50,8 @@ routed databases of both levels, with a SHA-256 sum of each in
    ``gbdt_scorer/gbdt_scorer.v``              routed netlist of the top, tiles as instances of ``gbdt_tile``
    ``gbdt_scorer/gbdt_scorer.def``            routed layout of the top
    ``gbdt_scorer/gbdt_scorer.spef``           parasitics extracted from the routed top alone
-   ``gbdt_scorer/gbdt_scorer.MODE.CORNER``    constraints in plain SDC, one file for each of ``func`` and
-   ``.sdc``                                   ``shift`` at ``ss``, ``tt`` and ``ff``
+   ``grade_G/gbdt_scorer/gbdt_scorer``        constraints at grade G in plain SDC, one file for each of
+   ``.MODE.CORNER.sdc``                       ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
    ``gbdt_scorer/gbdt_scorer.scan_chain_8``   flops of chain 8 in shift order, with the inversion parity
    ``.txt``                                   at each SI pin
    ``gbdt_scorer/gbdt_scorer.scan_chain_9``   flops of chain 9, likewise
@@ -57,16 +63,18 @@ routed databases of both levels, with a SHA-256 sum of each in
    ``_tt.lib``, ``_ff.lib``
    ``gbdt_tile/gbdt_tile.v``                  routed netlist of the tile
    ``gbdt_tile/gbdt_tile.spef``               parasitics extracted from the routed tile alone
-   ``gbdt_tile/gbdt_tile.MODE.CORNER.sdc``    the tile's constraints in plain SDC, one set for all eight
-                                              placements, for each mode and corner
+   ``grade_G/gbdt_tile/gbdt_tile.MODE``       the tile's constraints at grade G in plain SDC, one set for
+   ``.CORNER.sdc``                            all eight placements, for each mode and corner
    ``gbdt_tile/gbdt_tile.scan_chain.txt``     flops of a tile chain in shift order
-   ``flat/summary.txt``                       flat timing of both levels by mode, corner and tile
-   ``flat/ports.txt``                         flat slack at every port of every tile
-   ``flat/clock.txt``                         clock arrival, skew and offset of each tile in the flat run
-   ``flat/MODE_CORNER_setup.rpt``,            worst setup and hold paths of each flat session
+   ``grade_G/flat/summary.txt``               flat timing of both levels at grade G by mode, corner and
+                                              tile
+   ``grade_G/flat/ports.txt``                 flat slack at every port of every tile
+   ``grade_G/flat/clock.txt``                 clock arrival, skew and offset of each tile in the flat run
+   ``grade_G/flat/MODE_CORNER_setup.rpt``,    worst setup and hold paths of each flat session
    ``_hold.rpt``
-   ``checks/constraints.txt``                 delivered constraints against the committed ones
-   ``checks/views.txt``                       each timing view of the top against its routed netlist
+   ``checks/constraints.txt``                 delivered constraints against the committed ones, both grades
+   ``checks/views.txt``                       each timing view of the top against its routed netlist, both
+                                              grades
    ``checks/lef_gbdt_scorer.txt``,            each abstract read with the kit's technology LEF, with no
    ``lef_gbdt_tile.txt``                      supply pin under an obstruction
    =========================================  ==============================================================
@@ -93,13 +101,19 @@ The integrator must provide the clocks below.
    ==========  =================  ====================================================
    Clock       Frequency          Notes
    ==========  =================  ====================================================
-   ``clk``     1.06 GHz (943 ps)  core clock, west edge
+   ``clk``     1.06 GHz (943 ps)  core clock, west edge; 1.2 GHz (833 ps) at the faster
+                                  grade
    ``pclk``    100 MHz            APB clock, asynchronous to ``clk``, south edge
    both        100 MHz            in scan shift, driven in phase by the tester
    ==========  =================  ====================================================
 
 The block's constraints carry 28 ps of setup and 8 ps of hold uncertainty on
 every clock, which must cover the jitter of the clocks delivered to the pins.
+At 1200 MHz the fabric ports keep 65% of the period outside the block, 542
+ps, and the constraints of that grade must be used. The constraint files of
+the repository take the grade from the environment variable ``SPEED_GRADE``
+(1060 or 1200); the delivered sets are written out for each grade and need
+no variable.
 
 Both resets are active low and may be asserted and released without regard
 to the clocks, because each is synchronized inside the block. Each must be
@@ -354,9 +368,10 @@ to the nearest leaf net of ``clk``, which gains one sink, and that leaf is
 timed again. Its scan pins stay tied, so a flop added this way is not
 scanned.
 
-``REVISION`` read 0x00010100 in release 1.1, 0x00010101 in release 1.2
-and 0x00010300 in release 1.3, and reads 0x00010400 in releases 1.4 and
-1.5, whose design is the same (*Rotala-GBDT scorer: interface*, section 5.5). Each of its bits 23:0 is
+``REVISION`` read 0x00010100 in release 1.1, 0x00010101 in release 1.2,
+0x00010300 in release 1.3 and 0x00010400 in releases 1.4 and 1.5, whose
+design is the same, and reads 0x00020000 in release 2.0 (*Rotala-GBDT
+scorer: interface*, section 5.5). Each of its bits 23:0 is
 driven by one cell of a pair of tie cells, ``u_apb_slave.gen_revision[k].u_revision_bit.u_tie_high``
 and ``..._tie_low``, which stand side by side in a block beside the APB read
 data registers, six pairs to a row. A fix moves the net of each bit that

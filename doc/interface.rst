@@ -161,9 +161,11 @@ out as below.
    63:49     Zero
    ========  ===========================================
 
-``m_axis_tvalid`` stays high with the word unchanged until it is taken. Back
-pressure on ``m_axis_`` closes admission once the result path is full, and
-never stalls a document that has been admitted.
+``m_axis_tvalid`` stays high with the word unchanged until it is taken. From
+release 2.0 it is low for one cycle after each word is taken, so results
+leave at one in two cycles at most, against one in 40 on the sustained
+stream. Back pressure on ``m_axis_`` closes admission once the result path
+is full, and never stalls a document that has been admitted.
 
 5 APB registers
 ===============
@@ -196,7 +198,7 @@ that a register does not name read zero.
    0x00C   ``FRAME_ERRORS``  RO    0           Documents with a framing error, wraps at 2^32
    0x010   ``DOC_COUNT``     RO    0           Results sent on ``m_axis_``, wraps at 2^32
    0x014   ``TREES``         RO    ``TREES``   Trees in each tile
-   0x018   ``REVISION``      RO    0x00010400  Revision, read in ``pclk`` only (section 5.5)
+   0x018   ``REVISION``      RO    0x00020000  Revision, read in ``pclk`` only (section 5.5)
    0x020   ``LOAD_ADDR``     RW    0           bits 9:0 ``address``, 13:12 ``space``, 18:16 ``tile``
    0x024   ``LOAD_DATA_HI``  RW    0           Bits 63:32 of model data
    0x028   ``LOAD_DATA``     RW    \-          Model access window (section 5.4)
@@ -226,7 +228,10 @@ document's result has left the scorer, which software reads before it stops
 ``clk`` or resets the core. Like ``drained`` it is computed in ``clk`` and
 read with the values of the cycle in which the access arrives: a ``STATUS``
 read that arrives in cycle *n* returns in bit 1 the AND of ``drained`` of
-cycle *n* and the inverse of ``m_axis_tvalid`` of cycle *n*. The cycle in
+cycle *n* and the absence in cycle *n* of any result in the output register
+slice, offered or held behind (in release 1.5 and before, the inverse of
+``m_axis_tvalid``, which the slice of release 2.0 can hold low for a cycle
+while a result waits behind it). The cycle in
 which an access arrives is set by the request synchronizer and is not fixed
 against ``pclk``. A result taken on ``m_axis_`` in
 cycle *n* (``m_axis_tvalid`` and ``m_axis_tready`` both 1) no longer counts
@@ -288,28 +293,30 @@ tier, and a write updates both.
 
 ``REVISION`` gives the design's revision in three fields, listed below. It
 read 0x00010100 in release 1.1 and 0x00010101 in release 1.2, the first fix
-in metal alone of release 1.1, 0x00010300 in release 1.3, and reads
-0x00010400 in release 1.4 and in release 1.5, which changes the
-verification alone. Like ``ID``, it is read-only, answered in ``pclk`` and readable while the core is
-in reset. A write to it ends with ``apb_pslverr`` and changes nothing.
+in metal alone of release 1.1, 0x00010300 in release 1.3, 0x00010400 in
+release 1.4 and in release 1.5, which changes the verification alone, and
+reads 0x00020000 in release 2.0, the 1200 MHz speed grade. Like ``ID``, it
+is read-only, answered in ``pclk`` and readable while the core is in reset.
+A write to it ends with ``apb_pslverr`` and changes nothing.
 
 .. table::
 
-   ======  =============  ===========  ===========  ===========  ===========  ===========  =====================================
-   Bits    Field          Release 1.1  Release 1.2  Release 1.3  Release 1.4  Release 1.5  Changed by
-   ======  =============  ===========  ===========  ===========  ===========  ===========  =====================================
-   31:24   \-             0            0            0            0            0            reads zero
-   23:16   ``major``      1            1            1            1            1            a new design
-   15:8    ``minor``      1            1            3            4            4            a change of the base layers
-   7:0     ``metal_fix``  0            1            0            0            0            a change in metal alone
-   ======  =============  ===========  ===========  ===========  ===========  ===========  =====================================
+   ======  =============  ===========  ===========  ===========  ===========  ===========  ===========  ==========================================
+   Bits    Field          Release 1.1  Release 1.2  Release 1.3  Release 1.4  Release 1.5  Release 2.0  Changed by
+   ======  =============  ===========  ===========  ===========  ===========  ===========  ===========  ==========================================
+   31:24   \-             0            0            0            0            0            0            reads zero
+   23:16   ``major``      1            1            1            1            1            2            new base layers, the release's major number
+   15:8    ``minor``      1            1            3            4            4            0            new base layers, the release's minor number
+   7:0     ``metal_fix``  0            1            0            0            0            0            a change in metal alone
+   ======  =============  ===========  ===========  ===========  ===========  ===========  ===========  ==========================================
 
-``major`` and ``minor`` give the release that laid out the base layers, and
-``metal_fix`` counts the fixes in metal alone on it. Release number 1.2 went
-to the first fix in metal of release 1.1, so ``minor`` steps from 1 to 3 with
-the new base layers of release 1.3 (design review finding G4). Release 1.5
-changes neither the base layers nor the metal, so it reads release 1.4's
-value.
+``major`` and ``minor`` give the number of the release that laid out the base
+layers, and ``metal_fix`` counts the fixes in metal alone on it. Release
+number 1.2 went to the first fix in metal of release 1.1, so ``minor`` steps
+from 1 to 3 with the new base layers of release 1.3 (design review finding
+G4). Release 1.5 changes neither the base layers nor the metal, so it reads
+release 1.4's value. Release 2.0 lays out new base layers for a faster speed
+grade of the same scorer and reads 2.0.0 (design review finding N11).
 
 Each bit of bits 23:0 is driven by one cell of its own pair of tie-high and
 tie-low cells, which are placed side by side. A metal fix moves a bit to the
