@@ -223,6 +223,40 @@ of the core was kept.
          make handoff and make      every check, the
          proof, clean clone of      hand-off and every
          1ae1c30                    proof task pass
+   F4    release 1.5's layouts      path table; flat       -78.2   \-     +20.8   \-        \-     \-
+         (R14) re-timed at 833 ps   -78.2 in each tile
+                                    (TNS -406 ns), -58.6
+                                    top
+   T21   release 1.5's tile RTL     flat +26.9; power      +26.9   0      +12.5   0         0      \-
+         synthesized at 833 ps      39.58 mW at 943 ps,
+                                    41.92 at 833
+   S18   release 1.5's top RTL      flat -27.1 at the      -27.1   -800   +1.9    0         0      \-
+         synthesized at 833 ps      fabric inputs
+   S19   2.0 RTL: fabric port       flat -24.3             -24.3   -605   +2.4    0         0      \-
+         register paths
+   S20   LVT port buffers and hold  flat -2.7              -2.7    -4     +0.7    0         0      \-
+         cells
+   S21   LVT fabric registers,      flat +22.7; F6         +22.7   0      +1.4    0         0      \-
+         hold repair without RVT
+         buffers
+   F6    T21 and S21 at 833 ps      budgets revised at     +22.7   0      +1.4    \-        \-     \-
+                                    1200 MHz
+   T22   revised tile budgets, S22  flat +4.5; skew 52.2   +4.5    0      +0.1    0         0      \-
+         on its views               ps, FAIL
+   T23   register clock gates       skew 63.0 ps, not      +5.0    0      +2.5    0         0      \-
+         moved up the tree          kept
+   T24   tile tree held to 35 ps    flat +0.6; sign-off    +0.6    0      +1.0    0         0      \-
+         of skew, S23               top hold -0.7
+   S24   ECO repairs hold where     top alone +0.9, hold   +0.9    0      +0.2    0         0      \-
+         missed and pads            +0.2
+   S25   LVT clock tree at the      flat +19.9, skew 47.8  +19.9   0      +6.4    0         0      \-
+         top; F7                    ps; sign-off slack
+                                    passes at both grades
+   C5    fabric port bench on the   pass; FAIL on every    \-      \-     \-      \-        \-     \-
+         2.0 RTL, eight fault       copy
+         copies
+   Q3    make proof on the 2.0      46 tasks as expected,  \-      \-     \-      \-        \-     \-
+         RTL, survivor 98           8 min 9 s
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -264,6 +298,9 @@ runs together.
                                                                  25.4
    B11   B10's bench alone on an idle machine,       9 of 9      20.8,     36.99
          tile and top                                            25.0
+   B12   2.0 RTL, bench locked; mutants 29 of 30     9 of 9      \-        36.99
+         and 19 of 20 at the top, 26 of 30 and 20
+         of 20 in the tile
    ====  ==========================================  ==========  ========  ==================
 
 Hold is not repaired before the clock tree, so the negative hold figures of
@@ -312,6 +349,7 @@ The runs that decided something have a record of their own.
    B9       ``b9_bench_time.rst``: clock gate model for the bench
    T20-R12  ``r11_release.rst``: logic power recovery, release 1.4
    B10-R14  ``b10_verification.rst``: bench and proofs, release 1.5
+   F4-R16   ``f4_speed_grade.rst``: the 1200 MHz grade, release 2.0
    =======  =========================================================
 
 3 Stopping a run
