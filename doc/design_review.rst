@@ -267,7 +267,7 @@ The findings, their fixes and the checks that cover them are listed below.
    N7    major     The revision rule gives the load outputs one budget of      Slacks after the revision computed before it; the load ports  budget revision at 1200 MHz (F6, F7)
                    about 520 ps, which would fail 55 load outputs with the     are budgeted apart as control and data, and the revision
                    tile alone                                                  script fails where a budget breaks the tile alone
-   N8    major     Power at 943 ps of a netlist closed at 833 ps is not        Measured on each kept layout at both grades                   power of T21 (P2) and of the release (R15,
+   N8    major     Power at 943 ps of a netlist closed at 833 ps is not        Measured on each kept layout at both grades                   power of T21 and of the release (R15,
                    estimated, against 0.52 mW of margin                                                                                      R16)
    N9    minor     Before the revision the flow sees only the 1200 MHz tile    Every kept layout is signed off at both grades, timing        sign-off slack of ``gbdt_tile`` on each kept
                    budgets, which allow more inside than the locked 943 ps     included                                                      layout

@@ -223,8 +223,10 @@ admission once the result path is full.
 =======
 
 The block has one supply, ``VDD``, with ground ``VSS``. Its power on the
-sustained workload at TT, taken over the stream of documents, is 321.0 mW,
-about 2.3 W/mm2, of which each tile draws 39.48 mW (run R11). With the clock
+sustained workload at TT, taken over the stream of documents, is 322.3 mW
+at 1060 MHz, about 2.3 W/mm2, of which each tile draws 39.56 mW, and 341.7
+mW at 1200 MHz, 41.89 mW a tile (release 2.0, run R15). Release 1.5 drew
+321.0 mW, 39.48 mW a tile (run R11). With the clock
 running and no document in flight, as while the model loads, a tile of
 release 1.3 drew 23.5 mW (run T16). Release 1.3 drew 331.8 mW, 40.35 mW a
 tile. Release 1.2's figure of 416 mW took each tile's power over a run that
@@ -254,17 +256,21 @@ routed over the block.
 Static IR drop is held to 2.5% of the supply on each rail, counted from the
 bumps inward. It is shared as 2.0% in the top, measured from the bumps to the
 tiles' M6 supply pins, and 0.5% in the tile, measured from those pins to the
-cells. The measured drops are listed below.
+cells. The drops measured at each grade's power on release 2.0's layout are
+listed below.
 
 .. table::
 
-   ============  ========  =========  ========
-   Level         ``VDD``   ``VSS``    Run
-   ============  ========  =========  ========
-   Top           1.01%     0.95%      R11
-   Tile          0.34%     0.32%      R11
-   Sum, worst    1.35%                R11
-   ============  ========  =========  ========
+   ============  =================  =================  ========
+   Level         ``VDD`` 1060 MHz   ``VDD`` 1200 MHz   Run
+   ============  =================  =================  ========
+   Top           1.01%              1.07%              R15
+   Tile          0.34%              0.36%              R15
+   Sum           1.35%              1.43%              R15
+   ============  =================  =================  ========
+
+``VSS`` drops 0.32% in the tile and 0.96% in the top at 1060 MHz, and 0.34%
+and 1.01% at 1200 MHz.
 
 Decap cells stand in the standard-cell whitespace of both levels, 20.3 pF in
 each tile and 53.1 pF in the top, sized by the supply's target impedance at

@@ -517,3 +517,179 @@ interface before it (F6) and after the tile and top were rebuilt with it
    ===================  ======  ========  ======  =================  ===============
 
 The 1060 MHz budgets stay those of run F1.
+
+8 Release runs (R15 and R16)
+============================
+
+8.1 Run R15
+-----------
+
+Run R15 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 0fcff55 on 15 cores. It exited 0 in 91.9 minutes, and wrote the
+figures of all four configurations to ``runs/signoff.csv``, which commit
+7a7f94d carries. The two grades of a level ran side by side, so the top's
+DRC, the longest check, took 56 minutes in each. Its netlists and DEFs are
+those of the attempts T24 and S25 by SHA-256, so the attempts' flat and
+path figures are R15's.
+
+.. code-block:: text
+
+   SIGNOFF PASS gbdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gbdt_tile_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gbdt_scorer: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS gbdt_scorer_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   broadcast latency pass: 5 edges from the fabric input register to the feature stores, equal at all 8 tiles, limit 6
+   SLVT share pass: gbdt_tile 0.00%, gbdt_scorer 0.00%, limit 25% at each level
+   VDD           0.340%        1.010%    1.349%    2.5%  pass      (1060 MHz)
+   VDD           0.364%        1.069%    1.433%    2.5%  pass      (1200 MHz)
+   flat timing PASS                                               (each grade)
+   flat clock PASS                                                (each grade)
+
+Every project check passed: the broadcast latency, outline, SLVT share,
+reset and scan simulations, spare groups and revision pairs, the IR sums of
+both grades, decap, the SRAM clock check, the monitored runs and the fabric
+bench, with the fault copies of both benches failing as they must.
+
+8.2 Figures beside release 1.5
+------------------------------
+
+The figures of release 2.0 (run R15) are listed below beside release 1.5's
+(runs R13 and R14). Setup is at SS and hold at FF, in func, from the
+sign-off command unless flat.
+
+.. table::
+
+   ==============================  ==================  ==================  ==================
+   Figure                          Release 1.5         2.0 at 943 ps       2.0 at 833 ps
+   ==============================  ==================  ==================  ==================
+   tile cells, synthesis / placed  21,538 / 25,779     21,274 / 25,413     same layout
+   top cells, synthesis / placed   9,785 / 14,573      9,802 / 17,384      same layout
+   cells in all as placed          220,805             220,688             same layout
+   SLVT share, tile / top          0% / 0%             0% / 0%             same layout
+   tile setup / hold               +45.7 / +8.0 ps     +61.0 / +2.4 ps     +38.3 / +2.4 ps
+   top setup / hold                +4.4 / +4.1 ps      +61.3 / +6.2 ps     +22.3 / +6.2 ps
+   flat setup / hold               +0.9 / +4.4 ps      +58.9 / +6.4 ps     +19.9 / +6.4 ps
+   tile power                      39.48 mW            39.56 mW            41.89 mW
+   top power                       321.0 mW            322.3 mW            341.7 mW
+   top's own power                 5.13 mW             5.81 mW             6.58 mW
+   energy a document, top          11.20 nJ            11.24 nJ            10.53 nJ
+   skew in a tile (limit 50)       47.5 ps             47.8 ps             same tree
+   tile offset (limit 60)          18.1 ps             35.9 ps             same tree
+   insertion at SS (limit 700)     590 ps              488 ps              same tree
+   fabric inputs, flat setup       +0.9 ps             +58.9 ps            +19.9 ps
+   bench time, tile / top          26.8 / 24.4 s       23.0 / 23.2 s       23.7 / 22.9 s
+   mutants, top                    29/30, 19/20        29/30, 19/20        same RTL
+   mutants, tile                   26/30, 20/20        26/30, 20/20        same RTL
+   coverage, top lines / branches  99.5% / 97.5%       99.5% / 97.6%       same RTL
+   coverage, tile                  98.9% / 96.0%       98.9% / 96.0%       same RTL
+   ==============================  ==================  ==================  ==================
+
+The top holds 2,811 more cells than in release 1.5. Synthesis adds 17 of
+them, and the layout's repair stages the rest, 842 of which are hold
+buffers (2,303 against 1,461). The tile's hold of +2.4 ps is the shift path from ``scan_en`` into
+the leaf bank and node bank 1 at FF; in func it keeps +9.6 ps. The shortest
+period signed off is 833 ps. By their slack at 833 ps, the tile's own paths
+would reach about 795 ps and the flat design about 813 ps, where the
+fabric window, 35% of the period less 28 ps, and the top's own paths
+would have to be met again.
+
+The worst setup paths of the final layouts at each grade, written by
+``make path-table`` with ``SPEED_GRADE`` 1200 and 1060, are listed below,
+five of each level.
+
+.. code-block:: text
+
+   1200 MHz, 833 ps
+   level  #    slack depth   delay  wire  vt             start -> end
+   tile   1     30.1    19   730.6    2%  L18 R2        u_lane_a.s5_value[3] -> u_lane_a.accumulator[31]
+   tile   2     30.3    19   731.3    2%  L18 R2        u_lane_a.s5_value[3] -> u_lane_a.accumulator[63]
+   tile   3     30.8    12   727.8    2%  L7 R6         u_load_port.port_address[0] -> u_load_port.read_hot[1]
+   tile   4     31.2    20   709.4    2%  L21           u_lane_b.s5_threshold[5] -> u_lane_b.accumulator[23]
+   tile   5     31.8    14   740.8    3%  L13 R2        u_lane_a.tree_state[20] -> u_lane_a.s1_address[4]
+   top    1     19.9     4   155.2    2%  L4            m_axis_tready -> u_stream_output.out_valid
+   top    2     33.8     4   141.4    1%  L4            s_axis_tdata[57] -> u_stream_input.port_data[57]
+   top    3     33.8     3   138.7    1%  L3            s_axis_tvalid -> u_stream_input.port_valid
+   top    4     34.6     4   139.5    0%  L4            s_axis_tdata[15] -> u_stream_input.port_data[15]
+   top    5     34.6     4   139.1    0%  L4            s_axis_tdata[35] -> u_stream_input.port_data[35]
+   flat   1     19.9     4   155.2    2%  L4            m_axis_tready -> u_stream_output.out_valid
+   flat   2     23.4    19   738.7    2%  L19 R1        u_tile_1/u_lane_a.s5_value[3] -> u_tile_1/u_lane_a.accumulator[54]
+   flat   3     23.4    19   738.7    2%  L19 R1        u_tile_0/u_lane_a.s5_value[3] -> u_tile_0/u_lane_a.accumulator[54]
+   flat   4     23.9    19   737.4    2%  L19 R1        u_tile_1/u_lane_a.s5_value[3] -> u_tile_1/u_lane_a.accumulator[22]
+   flat   5     23.9    19   737.4    2%  L19 R1        u_tile_0/u_lane_a.s5_value[3] -> u_tile_0/u_lane_a.accumulator[22]
+
+   1060 MHz, 943 ps
+   level  #    slack depth   delay  wire  vt             start -> end
+   tile   1     57.0     5   299.0    1%  L3 R2         load_valid -> u_load_port.port_data[45]
+   tile   2     73.1     5   265.1    3%  L3 R2         load_valid -> u_load_port.port_data[17]
+   tile   3     74.3     5   263.8    3%  L3 R2         load_valid -> u_load_port.port_data[24]
+   tile   4     75.8     5   262.5    3%  L3 R2         load_valid -> u_load_port.port_data[19]
+   tile   5     76.0     5   262.1    3%  L2 R3         load_valid -> u_load_port.port_data[0]
+   top    1     58.9     4   155.2    2%  L4            m_axis_tready -> u_stream_output.out_valid
+   top    2     72.8     4   141.4    1%  L4            s_axis_tdata[57] -> u_stream_input.port_data[57]
+   top    3     72.8     3   138.7    1%  L3            s_axis_tvalid -> u_stream_input.port_valid
+   top    4     73.6     4   139.5    0%  L4            s_axis_tdata[15] -> u_stream_input.port_data[15]
+   top    5     73.6     4   139.1    0%  L4            s_axis_tdata[35] -> u_stream_input.port_data[35]
+   flat   1     58.9     4   155.2    2%  L4            m_axis_tready -> u_stream_output.out_valid
+   flat   2     72.8     4   141.4    1%  L4            s_axis_tdata[57] -> u_stream_input.port_data[57]
+   flat   3     72.8     3   138.7    1%  L3            s_axis_tvalid -> u_stream_input.port_valid
+   flat   4     73.6     4   139.5    0%  L4            s_axis_tdata[15] -> u_stream_input.port_data[15]
+   flat   5     73.6     4   139.1    0%  L4            s_axis_tdata[35] -> u_stream_input.port_data[35]
+
+8.3 Run R16
+-----------
+
+Run R16 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+the release commit 7a7f94d, which adds R15's record to 0fcff55's design and
+flow. It exited 0 in 94.7 minutes, with SIGNOFF PASS in all four
+configurations under the release bars (tile 29 checks, top 30, the record
+matching) and every project check passing as in R15. Its netlists and DEFs
+equal R15's by SHA-256, and its GDS too once the stream writer's time
+stamps are cleared (``scripts/gds_digest.py``: tile 0c83c6f0, top
+297e9fac). ``make handoff`` on R16's build exited 0, as on R15's (5.0
+minutes): the delivered constraints time within 0.000 ps of the committed
+ones in all 24 sessions, 12 at each grade, the scorer's views within 4.1 ps
+of its netlist, no supply pin lies under an obstruction, and both
+abstracts keep release 1.2's pins and sizes. ``make proof`` from another
+clean clone of 7a7f94d exited 0 in 21.0 minutes beside R16, with all 47
+tasks as expected (8 minutes alone, run Q3).
+
+.. code-block:: text
+
+   SIGNOFF PASS gbdt_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gbdt_tile_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gbdt_scorer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS gbdt_scorer_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   proof: all proofs ended as expected
+
+CI (``.ci/run`` with an empty ``HOME``) passed on commit 1912b5a in 15.7
+minutes and on the release commit in 26.0 minutes beside R16 and the proof
+run. Both include the early checks of the 1200 MHz configurations.
+
+9 Open and weak
+===============
+
+Nothing stands in ``signoff/pending``. The weaknesses below are listed.
+
+* The tile's shift hold from ``scan_en`` into the leaf bank and node bank 1
+  keeps +2.4 ps at FF (+8.0 ps in release 1.5). It is met, but thin.
+* Skew in a tile is 47.8 ps against 50, with the tree builder bounded to 35
+  ps of its own. Moving the register clock gates up the tree by placement
+  estimates (T23) made it worse and was not kept.
+* The fabric inputs keep +19.9 ps of setup flat at 833 ps, all of it won
+  by faster cells and a shorter tree. The derates on the whole clock
+  insertion, with the port registers' skew, still take 69 ps of the 263 ps
+  window at SS (465.9 ps late at the reference register against 396.8 ps
+  early at ``port_data[57]``), since the timer credits no common path to a
+  port's reference register.
+* The project's own path timing reads up to 14 ps worse than the sign-off
+  command on the same tile paths, so its tables order paths a little
+  differently near the top.
+* The 1200 MHz configurations include no locked limits file, so the
+  sign-off command notes that their limits are their own; they are copies
+  of the locked ones with the changes of section 1 alone.
+* Carried, not moved by this job: tile survivor 27's proof rests on the
+  rule that the split features stay stable during a document; tile survivor
+  13 and top survivor 98 are proved for functional operation only; the
+  ``queues`` run makes double pushes only; the fix-in-metal stages stay out
+  of the tree. Bench time is now under the 25 s asked in every measurement
+  of R15 (23.0 and 23.7 s at the tile, 23.2 and 22.9 s at the top).

@@ -5,7 +5,8 @@
 # Rotala-GBDT scorer
 
 Rotala-GBDT is a quantized-leaf tree-ensemble scorer for a ranking
-accelerator, in ASAP7 at 1.06 GHz. It scores a stream of documents (256
+accelerator, in ASAP7 at 1.06 GHz, with a 1.2 GHz speed grade on the same
+layout. It scores a stream of documents (256
 features of 8 bits and a 16-bit tag, 32 beats of a 64-bit AXI4-Stream) against
 up to 128 trees of depth 6 and returns one int32 score for each document, in
 arrival order, on a second AXI4-Stream. One scoring tile (`gbdt_tile`, 16
@@ -13,12 +14,29 @@ trees, two walk lanes, seven SRAM macros) is hardened once and placed eight
 times under the top (`gbdt_scorer`), which broadcasts the features, sums the
 eight partial scores and loads the model over APB on its own clock.
 
-![Routed top, run R11](doc/figures/gbdt_scorer_routed.png)
+![Routed top, run R15](doc/figures/gbdt_scorer_routed.png)
 
-*The routed top of release 1.4 (run R11): eight tiles in two rows, the lower
+*The routed top of release 2.0 (run R15): eight tiles in two rows, the lower
 row flipped about the spine that holds the broadcast, reduction and result
 logic, the fabric port on the west edge, APB and scan on the south edge. The
 power grid is hidden.*
+
+**Release 2.0.** Release 2.0 is a faster speed grade of the same scorer.
+One layout of each level is closed at 833 ps (1.2 GHz) and signed off twice:
+at the specification's 943 ps under the locked limits, and at 833 ps under
+the configurations `gbdt_tile_1200` and `gbdt_scorer_1200`, whose limits are
+the locked ones with the core clock at 833 ps, the fabric budgets at 542 ps
+and the power goals scaled by 1200/1060. A path table of release 1.5's
+layouts at 833 ps showed deep logic that synthesis had built for 943 ps,
+which synthesis at 833 ps closes unchanged, and the top's fabric inputs.
+There the RTL changed: `s_axis_tvalid` and `s_axis_tlast` are the only late
+selects of ready, and `m_axis_tready` reaches one register, with the ports
+behaving as before but for one idle cycle between results. The top's clock
+tree, port buffers, fabric registers and hold cells are LVT, the tile's tree
+is held to 35 ps of skew, and `REVISION` reads 2.0.0. Runs R15 and R16 from
+clean clones gave SIGNOFF PASS in all four configurations. At 943 ps a tile
+draws 39.56 mW and the top 322.3 mW against 40.0 and 330 mW; at
+833 ps 41.89 and 341.7 mW against 45.3 and 373.6 mW.
 
 **Release 1.5.** Release 1.5 closes the gaps that release 1.4 left in its
 testbench and its proofs, on release 1.4's design: the RTL, constraints,
@@ -63,9 +81,9 @@ and their clock pins at the access duty that the workload needs (13.8 mW)
 come to 35.6 mW with their leakage, and the logic and its clock tree take
 3.8 mW.
 
-![SRAM clock gates of the tile, run R11](doc/figures/gbdt_tile_sram_gates.png)
+![SRAM clock gates of the tile, run R15](doc/figures/gbdt_tile_sram_gates.png)
 
-*The routed tile of release 1.4 (run R11) with its signal wires hidden: the
+*The routed tile of release 2.0 (run R15) with its signal wires hidden: the
 nine SRAM clock gates and their nets to the macros' clock pins in yellow,
 at the top edge beside the five banks' pins and on the inner edges of the
 two feature stores.*
@@ -75,64 +93,63 @@ two feature stores.*
 Each release is listed below with the commit it was built from, the runs
 that sign it off and what was left open. Every release builds from its
 commit: `make signoff` in a checkout of that commit builds that release.
-On the current commit it builds release 1.5, with both levels laid out
-as in release 1.4; release 1.2's fix in metal builds from its own commit, which rebuilds
+On the current commit it builds release 2.0, both levels laid out at 833
+ps and signed off at both grades; release 1.2's fix in metal builds from its own commit, which rebuilds
 release 1.1 as its start.
 
-| Item | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 |
-|---|---|---|---|---|---|---|
-| Commit | 1941315 (RTL of b7111f4) | 47b0a45 | 9060ba4 (fix in metal on 47b0a45) | b0bf999 (both levels laid out anew, with the SRAM clock buffers balanced to the tile's flops since 68ce1ed) | 661903b (both levels laid out anew) | 1ae1c30 (the design of 661903b) |
-| Change | first release | spare cell groups at both levels, decap sized by the supply's target impedance, the `REVISION` register on 24 kept tie pairs, abstracts cut clear of their supply pins | `STATUS.empty` (drained and no result waiting on `m_axis_`) and `REVISION` 1.1.1, in metal alone on the top of 1.1: five cells of spare group 03 and the bit 0 tie pair, 14 nets on M1 to M4, every cell, pin and upper layer kept | a clock gate (ICGx4, behind its own BUFx4 on the register tree) on each of the tile's nine SRAM clock pins, opened only in a cycle that accesses the pin and by `scan_en` in shift; gates on 17 groups of tile registers that idle on the sustained stream; `REVISION` 1.3.0; power taken over the sustained stream at both levels | each miss queue at the two entries that its occupancy proof needs; the cache fill isolated by byte; cache gates for each four trees; gates on the lanes' document and tree slot registers and on the top's score FIFOs, return stations and load stations; the fabric inputs' delay cells stepped down along whole paths; clock gate models for the bench; `REVISION` 1.4.0 | the testbench's `queues` run, which makes every lane's miss queue take two trees in one cycle; monitored runs of the testbench with coverage points and an SRAM clock monitor inside the tiles, and two RTL copies that each lose one SRAM read; the proofs on one clock by a method proved once for the clock gates; the clock gate models checked against the Liberty latch; a proof for every mutant survivor; RTL, constraints and layouts of release 1.4, `REVISION` 1.4.0 |
-| Runs that sign it off | R3: `make signoff SIGNOFF_FLAGS=--release` (38 minutes) and `make handoff` (1 minute) from a clean clone on 15 cores, `runs/r3_release.rst` | R4: the same two commands from a clean clone on 15 cores (42 minutes and 1 minute), `runs/r4_release.rst` | R5: the same two commands from a clean clone on 15 cores, which also rebuild release 1.1 from its commit as the start, `runs/r5_release.rst`; the stage's trials M1 to M6, `runs/m1_metal_fix.rst`; bench B8 | R9: `make signoff SIGNOFF_FLAGS=--record` (53 minutes) and `make handoff` (1 minute) from a clean clone of c33d3f0 on 15 cores; R10: `make signoff SIGNOFF_FLAGS=--release` (48 minutes) and `make handoff` from a clean clone of b0bf999, which fail only on the power goals; both in `runs/r9_release.rst`; R6 and R8 before the tile's SRAM clock buffers were balanced, `runs/r8_release.rst`; the attempts P1 to T17 and the SRAM clock checks C2 and C3, `runs/p1_sram_gating.rst` | R11: `make signoff SIGNOFF_FLAGS=--record` (48 minutes) and `make handoff` (1 minute) from a clean clone of b0edea4 on 15 cores, both levels SIGNOFF PASS, the SRAM clock check failing on its file list (fixed in 7d30a92, passing on R11's build); R12: `make signoff SIGNOFF_FLAGS=--release` (47 minutes) and `make handoff` (1 minute) from a clean clone of 661903b, both levels SIGNOFF PASS and every project check and the hand-off passing; both in `runs/r11_release.rst`, with the attempts T20 to S17 and bench B9 | R13: `make signoff SIGNOFF_FLAGS=--record` (60 minutes) and `make handoff` (1 minute) from a clean clone of 2963859; R14: `make signoff SIGNOFF_FLAGS=--release` (57 minutes), `make handoff` (1 minute) and `make proof` from a clean clone of 1ae1c30; both in *Runs B10 to R14: verification closure on the design of release 1.4*, with the bench runs B10 and B11, the monitored runs C4 and the proof runs Q1 and Q2 |
-| Signed off | both levels under the release bars (function, logic, layout, decks, timing in both modes at SS and FF with extracted wires and 5% OCV, power, IR drop, project checks), flat timing in both modes, the scan shift of all ten chains, the hand-off files | the same, and the spare groups and decap of both levels and the revision tie pairs of the top | the same, with the start's SHA-256 sums, the changed cones, and the `frozen` check of base layers, pins, outline and M5 to M9 with their vias against release 1.1 | the same as 1.1, with the SRAM clock check, but not the power goals of either level (tile 40.35 mW against 40.0, top 331.8 mW against 330) | the same as 1.3, and the power goals of both levels (tile 39.48 mW, top 321.0 mW) | the same as 1.4, with netlists and DEFs equal to release 1.4's by SHA-256 and GDS equal with their time stamps cleared, the monitored runs and their fault copies, and `make proof` with every task as expected |
-| Resting on estimates | SRAM timing and power (typical views, 10% derate), IR drop (typical SRAM power, each tile's current on its middle line), per-level extraction, DRC on the windows that sign-off samples, scan shift without delays | the same, and the decap rule's cell power, which leaves out the SRAMs | the same as 1.1 | the same as 1.1, and the power saving of the SRAM gates, which rests on SRAM views that charge every clock edge | the same as 1.3 | the same as 1.4 |
-| Open | none in `signoff/pending`; listed weaknesses: tile mutant survivor 3 that the two-state simulator cannot see, bench time near 25 s on a loaded machine, miss queue entries 2 to 15 that never fill (design review V2) | none in `signoff/pending`; listed weaknesses: thin hold margins in shift (+3.4 ps in the tile, `scan_en` into an SRAM write enable at FF) and thin setup at the fabric inputs (+11.3 ps), bench time of 24.8 s at the tile under the release run's load, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, top pin positions on the west edge moved by up to 5.4 um from release 1.0 (run H3) | none in `signoff/pending`; listed weaknesses: those of 1.1, with the top's fabric input setup at +9.8 ps (+11.3 in 1.1, a move of the port budgets' reference register), and a bench that cannot tell `empty` from one that lags `m_axis_tvalid` by one `clk` cycle | in `signoff/pending`: the power of both levels and, with it, the top's check of the tile's report; listed weaknesses: bench time of 33.4 s at the tile (R10), new mutant survivors (the tile's store read mask stuck at 1, seen only in scan shift; the top's draw 27 of 30), a read lost by a gate that the bench misses when two steps read one store word, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop; the top's fabric input setup is now +17.9 ps | none in `signoff/pending`; listed weaknesses: fabric input margins of +4.4 ps setup and +4.1 ps hold at the top and +0.9 ps setup in flat timing, skew in a tile of 47.5 ps against 50, the lost-flag proof undecided since the clock gates, tile mutant survivors 13, 25, 27 (a bench gap) and 31, top survivors 0, 93 and 99, a read lost by a gate that the bench misses when two steps read one store word, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop | none in `signoff/pending`; listed weaknesses: tile survivor 27's proof resting on the unproved rule that the split features stay stable during a document, bench time over the 25 s asked in three of six measurements, tile survivor 13 proved for functional operation only, the `queues` run making double pushes only, the fabric input margins, skew in a tile of 47.5 ps against 50, the fix-in-metal stages out of the tree |
+| Item | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | Release 2.0 |
+|---|---|---|---|---|---|---|---|
+| Commit | 1941315 (RTL of b7111f4) | 47b0a45 | 9060ba4 (fix in metal on 47b0a45) | b0bf999 (both levels laid out anew, with the SRAM clock buffers balanced to the tile's flops since 68ce1ed) | 661903b (both levels laid out anew) | 1ae1c30 (the design of 661903b) | 7a7f94d (both levels laid out anew at 833 ps) |
+| Change | first release | spare cell groups at both levels, decap sized by the supply's target impedance, the `REVISION` register on 24 kept tie pairs, abstracts cut clear of their supply pins | `STATUS.empty` (drained and no result waiting on `m_axis_`) and `REVISION` 1.1.1, in metal alone on the top of 1.1: five cells of spare group 03 and the bit 0 tie pair, 14 nets on M1 to M4, every cell, pin and upper layer kept | a clock gate (ICGx4, behind its own BUFx4 on the register tree) on each of the tile's nine SRAM clock pins, opened only in a cycle that accesses the pin and by `scan_en` in shift; gates on 17 groups of tile registers that idle on the sustained stream; `REVISION` 1.3.0; power taken over the sustained stream at both levels | each miss queue at the two entries that its occupancy proof needs; the cache fill isolated by byte; cache gates for each four trees; gates on the lanes' document and tree slot registers and on the top's score FIFOs, return stations and load stations; the fabric inputs' delay cells stepped down along whole paths; clock gate models for the bench; `REVISION` 1.4.0 | the testbench's `queues` run, which makes every lane's miss queue take two trees in one cycle; monitored runs of the testbench with coverage points and an SRAM clock monitor inside the tiles, and two RTL copies that each lose one SRAM read; the proofs on one clock by a method proved once for the clock gates; the clock gate models checked against the Liberty latch; a proof for every mutant survivor; RTL, constraints and layouts of release 1.4, `REVISION` 1.4.0 | a 1200 MHz grade on one layout: constraints by `SPEED_GRADE`, configurations `gbdt_tile_1200` and `gbdt_scorer_1200`; the stream input's document state behind its port register, so that `s_axis_tvalid` and `s_axis_tlast` are the only late selects of ready; the output slice loading its word only while none is offered, `m_axis_tready` on one register, `STATUS.empty` over the whole slice; LVT clock tree, port buffers, fabric registers and hold cells at the top; the tile tree held to 35 ps of skew; tile port budgets at 1200 MHz revised once, the load ports as control and data; a fabric port testbench; `REVISION` 2.0.0 |
+| Runs that sign it off | R3: `make signoff SIGNOFF_FLAGS=--release` (38 minutes) and `make handoff` (1 minute) from a clean clone on 15 cores, `runs/r3_release.rst` | R4: the same two commands from a clean clone on 15 cores (42 minutes and 1 minute), `runs/r4_release.rst` | R5: the same two commands from a clean clone on 15 cores, which also rebuild release 1.1 from its commit as the start, `runs/r5_release.rst`; the stage's trials M1 to M6, `runs/m1_metal_fix.rst`; bench B8 | R9: `make signoff SIGNOFF_FLAGS=--record` (53 minutes) and `make handoff` (1 minute) from a clean clone of c33d3f0 on 15 cores; R10: `make signoff SIGNOFF_FLAGS=--release` (48 minutes) and `make handoff` from a clean clone of b0bf999, which fail only on the power goals; both in `runs/r9_release.rst`; R6 and R8 before the tile's SRAM clock buffers were balanced, `runs/r8_release.rst`; the attempts P1 to T17 and the SRAM clock checks C2 and C3, `runs/p1_sram_gating.rst` | R11: `make signoff SIGNOFF_FLAGS=--record` (48 minutes) and `make handoff` (1 minute) from a clean clone of b0edea4 on 15 cores, both levels SIGNOFF PASS, the SRAM clock check failing on its file list (fixed in 7d30a92, passing on R11's build); R12: `make signoff SIGNOFF_FLAGS=--release` (47 minutes) and `make handoff` (1 minute) from a clean clone of 661903b, both levels SIGNOFF PASS and every project check and the hand-off passing; both in `runs/r11_release.rst`, with the attempts T20 to S17 and bench B9 | R13: `make signoff SIGNOFF_FLAGS=--record` (60 minutes) and `make handoff` (1 minute) from a clean clone of 2963859; R14: `make signoff SIGNOFF_FLAGS=--release` (57 minutes), `make handoff` (1 minute) and `make proof` from a clean clone of 1ae1c30; both in *Runs B10 to R14: verification closure on the design of release 1.4*, with the bench runs B10 and B11, the monitored runs C4 and the proof runs Q1 and Q2 | R15: `make signoff SIGNOFF_FLAGS=--record` (92 minutes) and `make handoff` (5 minutes) from a clean clone of 0fcff55 on 15 cores; R16: `make signoff SIGNOFF_FLAGS=--release` (95 minutes) and `make handoff` from a clean clone of 7a7f94d, and `make proof` from another (21 minutes, 47 tasks as expected); both in *Runs F4 to R16: the 1200 MHz speed grade*, with the path table F4, the attempts T21 to S25, the flat runs F6 and F7, the bench B12, the fabric bench C5 and the proof run Q3 |
+| Signed off | both levels under the release bars (function, logic, layout, decks, timing in both modes at SS and FF with extracted wires and 5% OCV, power, IR drop, project checks), flat timing in both modes, the scan shift of all ten chains, the hand-off files | the same, and the spare groups and decap of both levels and the revision tie pairs of the top | the same, with the start's SHA-256 sums, the changed cones, and the `frozen` check of base layers, pins, outline and M5 to M9 with their vias against release 1.1 | the same as 1.1, with the SRAM clock check, but not the power goals of either level (tile 40.35 mW against 40.0, top 331.8 mW against 330) | the same as 1.3, and the power goals of both levels (tile 39.48 mW, top 321.0 mW) | the same as 1.4, with netlists and DEFs equal to release 1.4's by SHA-256 and GDS equal with their time stamps cleared, the monitored runs and their fault copies, and `make proof` with every task as expected | the same as 1.5 at both grades, four configurations, with flat timing, the clock check and the IR sum at both, the fabric bench and its fault copies, and `make proof` with every task as expected |
+| Resting on estimates | SRAM timing and power (typical views, 10% derate), IR drop (typical SRAM power, each tile's current on its middle line), per-level extraction, DRC on the windows that sign-off samples, scan shift without delays | the same, and the decap rule's cell power, which leaves out the SRAMs | the same as 1.1 | the same as 1.1, and the power saving of the SRAM gates, which rests on SRAM views that charge every clock edge | the same as 1.3 | the same as 1.4 | the same as 1.4 |
+| Open | none in `signoff/pending`; listed weaknesses: tile mutant survivor 3 that the two-state simulator cannot see, bench time near 25 s on a loaded machine, miss queue entries 2 to 15 that never fill (design review V2) | none in `signoff/pending`; listed weaknesses: thin hold margins in shift (+3.4 ps in the tile, `scan_en` into an SRAM write enable at FF) and thin setup at the fabric inputs (+11.3 ps), bench time of 24.8 s at the tile under the release run's load, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, top pin positions on the west edge moved by up to 5.4 um from release 1.0 (run H3) | none in `signoff/pending`; listed weaknesses: those of 1.1, with the top's fabric input setup at +9.8 ps (+11.3 in 1.1, a move of the port budgets' reference register), and a bench that cannot tell `empty` from one that lags `m_axis_tvalid` by one `clk` cycle | in `signoff/pending`: the power of both levels and, with it, the top's check of the tile's report; listed weaknesses: bench time of 33.4 s at the tile (R10), new mutant survivors (the tile's store read mask stuck at 1, seen only in scan shift; the top's draw 27 of 30), a read lost by a gate that the bench misses when two steps read one store word, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop; the top's fabric input setup is now +17.9 ps | none in `signoff/pending`; listed weaknesses: fabric input margins of +4.4 ps setup and +4.1 ps hold at the top and +0.9 ps setup in flat timing, skew in a tile of 47.5 ps against 50, the lost-flag proof undecided since the clock gates, tile mutant survivors 13, 25, 27 (a bench gap) and 31, top survivors 0, 93 and 99, a read lost by a gate that the bench misses when two steps read one store word, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop | none in `signoff/pending`; listed weaknesses: tile survivor 27's proof resting on the unproved rule that the split features stay stable during a document, bench time over the 25 s asked in three of six measurements, tile survivor 13 proved for functional operation only, the `queues` run making double pushes only, the fabric input margins, skew in a tile of 47.5 ps against 50, the fix-in-metal stages out of the tree | none in `signoff/pending`; listed weaknesses: thin shift hold from `scan_en` into the SRAMs in the tile (+2.4 ps at FF), skew in a tile of 47.8 ps against 50, the fabric inputs' window at 833 ps (+19.9 ps setup flat), tile survivor 27's proof resting on the unproved split-feature rule, tile survivor 13 and top survivor 98 proved for functional operation only, the `queues` run making double pushes only, the fix-in-metal stages out of the tree |
 
 ## Targets
 
 The targets come from the specification (*Rotala-GBDT scorer:
-specification*). Every figure below is from run R13, a clean clone of
-commit 2963859, unless a run is named. Its layouts equal those of run R11
-(release 1.4), so the layout figures are R11's too. Runs are recorded in
-`runs/`; *Runs B10 to R14: verification closure on the design of release 1.4* gives the bench, monitors and
-proofs of release 1.5, and `runs/r11_release.rst` the power by group
-beside release 1.3's.
+specification*) and, for the 1200 MHz grade, from its configurations'
+limits. Every figure below is from run R15, a clean clone of commit
+0fcff55, unless a run is named; run R16 rebuilt the same layouts.
+Runs are recorded in `runs/`, and *Runs F4 to R16: the 1200 MHz speed
+grade* gives the path tables, attempts and figures beside release 1.5's.
+Where a row has one figure it holds at both grades.
 
-| Target | Specification | Measured (R13) |
-|---|---|---|
-| Power, tile | at most 40.0 mW at TT on the sustained workload | 39.48 mW (40.35 mW in release 1.3); 1.377 nJ a document |
-| Power, top | at most 330 mW at TT on the sustained workload | 321.0 mW (331.8 mW in release 1.3): eight tiles at 39.48 mW and 5.13 mW of its own (9.04 mW in 1.3); 11.20 nJ a document |
-| SRAM clock gating | each SRAM clock pin rises only in its access cycles | all nine pins: rising edges equal access cycles in every cycle of the gate-level workload run (R11's build, with the check's file list of commit 7d30a92); fails with one enable tied open or shut |
-| Core clock, tile | 943 ps at SS, 0.63 V, 100 C; hold at FF | +45.7 ps setup at SS, +10.7 ps hold at FF in func; +5,608.6 ps and +8.0 ps in shift, with `scan_en` timed |
-| Core clock, top | as above | +4.4 ps setup at SS (fabric inputs), +4.1 ps hold at FF in func; +227.5 ps and +4.1 ps in shift; +31.6 ps of minimum period at the tiles' clock pins |
-| Flat timing, both levels | setup and hold met in both modes, all eight tiles | func: +0.9 ps setup at SS, +4.4 ps hold at FF; shift: +216.4 ps and +4.4 ps |
-| Sustained rate | 40 cycles a document or fewer | 36.99 cycles a document (workload run) |
-| Worst bank placement | scores correctly | 44.17 cycles a document, all scores correct |
-| Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at all eight tiles (netlist trace) |
-| Miss queue | entries as the occupancy proof bounds them | two entries a lane; proved that no push finds them full, and two trees reached with random legal traffic (`make proof`); every lane of every tile takes two trees in one cycle in the `queues` run (7 to 16 times, monitored runs C4) |
-| Tile size | about 23,000 cells planned, 12 to 16 trees | 21,538 cells after synthesis at 16 trees, 25,779 as placed (25,415 without spares and their ties) |
-| Top size | about 13,000 cells planned | 9,785 cells after synthesis, 14,573 as placed (14,237 without spares and their ties); 220,805 cells in all as placed |
-| Tile outline | 12,600 um2 at most | 115 x 109 um (12,535 um2), 53.5% of the core placed, decap not counted |
-| Top outline | 138,000 um2 at most, about 2.2:1, channels at most 12 um | 544.32 x 252.45 um (137,414 um2, 2.16:1), channels 8.1 um, lower row MX |
-| SLVT share | at most 25% of cells at each level | 0% (LVT and RVT only) |
-| Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.34%, top 1.01% from the bumps, sum 1.35% (estimates on typical SRAM views) |
-| Clock skew and insertion | skew in a tile 50 ps, tile offset 60 ps, insertion 700 ps | 47.5 ps, 18.1 ps, 590 ps at SS |
-| Spare cells | groups at both levels, 1% of placed cells at least, every placed cell within 40 um of a group | tile 26 groups, 312 spare and 52 tie cells, 1.23%, 26.5 um; top 24 groups, 288 spare cells, 2.02%, 37.5 um; none used |
-| Decap | target impedance at the core clock: 20.3 pF in the tile, 53.1 pF in the top | 20.30 pF and 53.10 pF |
-| Revision | `REVISION` reads 1.4.0, each bit on a kept tie pair | 0x00010400 in every bench run and in gate simulation; 24 pairs whole, side by side beside the APB read data registers |
-| Scan | full scan, every chain shifts | 10 chains shift at their traced lengths (tiles 4,873 each, top 3,627 and 126); spare flops outside the chains; SRAM clocks toggle in shift through their gates |
-| Reset, four states | no control output unknown after reset | none unknown for 600 clk and 56 pclk cycles after both resets |
-| Coverage | 90% of lines and branches | top 99.5% of lines and 97.5% of branches, tile 98.9% and 96.0%, no exclusions; every coverage point of the monitored runs reached where it must be (C4, R13) |
-| Mutants | 85% of 30 and 70% of 20 caught | top 97% (29 of 30) and 95% (19 of 20), tile 87% (26 of 30) and 100%; the survivors, top 0 and 99 and tile 13, 25 and 31, proved to change no output, and tile 27 by a proof that rests on one rule not proved (`make proof`) |
-| Bench time | all runs under 40 s, under 25 s asked | nine runs: 26.8 s at the tile and 24.4 s at the top in R13, beside the sign-off command's other checks; 20.8 s and 25.0 s on an idle machine (run B11); over 25 s in two of the four, listed in the open items |
-| Hand-off | delivered sets within 0.5 ps, scorer views within 1% of the period, no supply pin under an obstruction, pins those of 1.2 | 0.000 ps in all 12 sessions; views within 4.6 ps; 0 of 80 and 0 of 501 supply shapes covered; 255 and 258 pins and both sizes equal to release 1.2's abstracts |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; under the release bars in R14, SIGNOFF PASS with 29, the record matching |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; under the release bars in R14, SIGNOFF PASS with 30, the record matching |
-| `make signoff` from a clean checkout | SIGNOFF PASS at every level, project checks pass | R13: 60 minutes, exit 0, both levels pass and every project check passes. R14 under the release bars: 57 minutes, exit 0, every check passes |
+| Target | Specification | 1060 MHz, 943 ps | 1200 MHz, 833 ps |
+|---|---|---|---|
+| Power, tile | at most 40.0 mW at 943 ps, 45.3 mW at 833 ps, at TT on the sustained workload | 39.56 mW (39.48 in release 1.5); 1.380 nJ a document | 41.89 mW; 1.291 nJ a document |
+| Power, top | at most 330 mW at 943 ps, 373.6 mW at 833 ps | 322.3 mW: eight tiles and 5.81 mW of its own (321.0 and 5.13 in 1.5); 11.24 nJ a document | 341.7 mW, 6.58 mW of its own; 10.53 nJ a document |
+| SRAM clock gating | each SRAM clock pin rises only in its access cycles | all nine pins: rising edges equal access cycles in every cycle of the gate-level workload run; fails with one enable tied open or shut | |
+| Core clock, tile | setup at SS, 0.63 V, 100 C; hold at FF | +61.0 ps setup, +9.6 ps hold in func; +5601.7 ps and +2.4 ps in shift | +38.3 ps setup; hold as at 943 ps |
+| Core clock, top | as above | +61.3 ps setup, +6.2 ps hold in func; +257.1 ps and +6.2 ps in shift | +22.3 ps setup (fabric inputs); +147.1 ps in shift |
+| Flat timing, both levels | setup and hold met in both modes, all eight tiles | func: +58.9 ps setup at SS, +6.4 ps hold at FF; shift: +247.9 ps and +6.4 ps | func: +19.9 ps and +6.4 ps; shift: +137.9 ps and +6.4 ps |
+| Sustained rate | 40 cycles a document or fewer | 36.99 cycles a document (workload run) | |
+| Worst bank placement | scores correctly | all scores correct (`worst` run) | |
+| Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at all eight tiles (netlist trace) | |
+| Tile size | about 23,000 cells planned, 12 to 16 trees | 21,274 cells after synthesis at 16 trees, 25,413 as placed | |
+| Top size | about 13,000 cells planned | 9,802 cells after synthesis, 17,384 as placed; 220,688 cells in all as placed | |
+| Tile outline | 12,600 um2 at most | 115 x 109 um (12,535 um2) | |
+| Top outline | 138,000 um2 at most, about 2.2:1, channels at most 12 um | 544.32 x 252.45 um (137,414 um2, 2.16:1), channels 8.1 um, lower row MX | |
+| SLVT share | at most 25% of cells at each level | 0% (LVT and RVT only) | |
+| Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.34%, top 1.01% from the bumps, sum 1.35% (estimates on typical SRAM views) | tile 0.36%, top 1.07%, sum 1.43% |
+| Clock skew and insertion | skew in a tile 50 ps, tile offset 60 ps, insertion 700 ps | 47.8 ps, 35.9 ps, 488 ps at SS (590 ps in 1.5) | |
+| Fabric ports | 613 ps outside at 943 ps, 542 ps at 833 ps | +58.9 ps setup flat; +6.4 ps hold | +19.9 ps setup flat (+4.4 ps at 943 ps in 1.5) |
+| Spare cells | groups at both levels, 1% of placed cells at least, every placed cell within 40 um of a group | tile 25 groups, 300 spare and 50 tie cells, 1.20%, 26.8 um; top 24 groups, 288 spare cells, 1.69%, 31.2 um; none used | |
+| Decap | target impedance at the core clock: 20.3 pF in the tile, 53.1 pF in the top | 20.30 pF and 53.10 pF | |
+| Revision | `REVISION` reads 2.0.0, each bit on a kept tie pair | 0x00020000 in every bench run and in gate simulation; 24 pairs whole | |
+| Scan | full scan, every chain shifts | 10 chains shift at their traced lengths (tiles 4,873 each, top 3,629 and 126) | |
+| Reset, four states | no control output unknown after reset | none unknown for 600 clk and 56 pclk cycles after both resets | |
+| Coverage | 90% of lines and branches, at least release 1.5's | top 99.5% of lines and 97.6% of branches, tile 98.9% and 96.0%, no exclusions | |
+| Mutants | 85% of 30 and 70% of 20 caught | top 97% (29 of 30) and 95% (19 of 20), tile 87% (26 of 30) and 100%; the survivors, top 0 and 98 and tile 13, 25 and 31, proved to change no output, and tile 27 by a proof that rests on one rule not proved (`make proof`) | |
+| Bench time | all runs under 40 s, under 25 s asked | nine runs: 23.0 s at the tile and 23.2 s at the top, beside the sign-off command's other checks | |
+| Hand-off | delivered sets within 0.5 ps, scorer views within 1% of the period, pins those of 1.2 | 0.000 ps in all 24 sessions, 12 at each grade; views within 4.1 ps; 0 of 80 and 0 of 501 supply shapes covered; 255 and 258 pins and both sizes equal to release 1.2's abstracts (R15 and R16) | |
+| Sign-off | SIGNOFF PASS in every configuration | tile and top SIGNOFF PASS, 28 and 29 checks; under the release bars in R16 SIGNOFF PASS, the record matching | tile and top SIGNOFF PASS, the same |
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, project checks pass | R15: 92 minutes, exit 0. R16 under the release bars: 95 minutes, exit 0 | |
 
 The tile
-port budgets were revised once, from flat run F1
-(`runs/budget_revision_ports.txt`), and every run is listed with its change
+port budgets were revised once at each grade, from flat runs F1 and F6
+(`runs/budget_revision_ports.txt` and `runs/budget_revision_ports_1200.txt`), and every run is listed with its change
 in `runs/README.rst`. The spare groups, decap cells and revision tie pairs of
 both levels are drawn in `doc/figures/gbdt_tile_spares.png` and
 `doc/figures/gbdt_scorer_spares.png` (release 1.1's layouts).
@@ -148,12 +165,13 @@ revision of the tile port budgets, the proofs beside the surviving mutants,
 the hand-off files and their checks, release 1.0, release 1.1 with its
 spare groups, decap and `REVISION` register, release 1.2, the first fix
 in metal alone, release 1.3 with its SRAM clock gates, apart from its power
-targets, release 1.4 with its power targets, and release 1.5 with the
+targets, release 1.4 with its power targets, release 1.5 with the
 testbench's new run, the monitored runs and a proof for every mutant
-survivor. Open: nothing in `signoff/pending`. Tile survivor 27's proof rests
-on the rule that the split features stay stable while a document is in
-progress at a tile, which is not proved, and the bench time is over the 25
-s asked in some measurements.
+survivor, and release 2.0 with its 1200 MHz grade on one layout. Open:
+nothing in `signoff/pending`. Tile survivor 27's proof rests on the rule
+that the split features stay stable while a document is in progress at a
+tile, which is not proved. The tile's shift hold from `scan_en` into the
+SRAMs keeps +2.4 ps at FF and its skew 47.8 ps against 50, both thin.
 
 RTL freeze: the RTL is frozen as of commit b7111f4 (specification, section
 9.4). Four changes were made since. For release 1.1 the APB slave gained the
@@ -172,8 +190,13 @@ fill was isolated by byte, and the cache, the lanes' document and tree slot
 registers and the top's score FIFOs, return stations and load stations
 gained gates, because the power report by group showed them clocked or
 toggling far more often than their values changed; `REVISION` moved to
-1.4.0. Release 1.5 changes no RTL. An RTL change needs a reason from a
-report, a review or a failing test, and CI measures coverage.
+1.4.0. Release 1.5 changes no RTL. For release 2.0 the stream input's
+document state moved behind its port register and the output slice loads
+its word only while none is offered, because at 833 ps the fabric inputs'
+paths through them missed the 263 ps left inside the block (path table F4,
+run S18); `STATUS.empty` reads the whole slice, and `REVISION` moved to
+2.0.0. An RTL change needs a reason from a report, a review or a failing
+test, and CI measures coverage.
 
 ## Use
 
@@ -184,10 +207,10 @@ The test command, which CI runs from a clean checkout:
 It runs the sign-off command's lock, design, bench and coverage checks at both
 levels and its mutant check at the top, synthesis and placement of the tile with
 its stage checks in both modes, the floorplan and scan check, equivalence of
-the placed tile netlist with the RTL, early sign-off at both levels, the
-broadcast latency trace, the four-state reset simulation and the monitored
-bench runs of the RTL. It took 17.4 minutes on 15 cores at commit 1ae1c30,
-beside the release run R14.
+the placed tile netlist with the RTL, early sign-off at both levels and both
+grades, the broadcast latency trace, the four-state reset simulation, the
+monitored bench runs and the fabric port bench of the RTL. It took 15.7
+minutes on 15 cores at commit 1912b5a, and 26.0 minutes at the release commit 7a7f94d beside release run R16 and a proof run.
 
 Other targets:
 
@@ -198,12 +221,15 @@ Other targets:
 | `make check-floorplan-tile` | placed tile held to its floorplan and scan targets |
 | `make model` | the two Murphi models of the miss queue protocol (outside CI) |
 | `make eco-tile`, `make eco-top` | the ECO stage on a level's routed database (part of each level's flow) |
-| `make signoff` | release 1.5: both levels from the RTL to GDS, whole sign-off of each, then the project's checks; `SIGNOFF_FLAGS=--release` for the release bars |
-| `make handoff` | delivered constraint sets, abstracts, timing views, netlists, SPEF and GDS of both levels, flat timing reports and their checks, in `build/handoff/` (see *Rotala-GBDT scorer: integration notes*) |
-| `make proof` | the clock gate models against the Liberty latch and the single-clock method of the proofs, the proofs of every mutant survivor, and the miss queue's occupancy bound with its witness, each with a task that must fail (needs sby and Verilator; about 11 minutes) |
+| `make signoff` | release 2.0: both levels from the RTL to GDS at 833 ps, whole sign-off of each at 943 and 833 ps, then the project's checks at both grades; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make handoff` | delivered constraint sets of each grade, abstracts, timing views, netlists, SPEF and GDS of both levels, flat timing reports of each grade and their checks, in `build/handoff/` (see *Rotala-GBDT scorer: integration notes*) |
+| `make proof` | the clock gate models against the Liberty latch and the single-clock method of the proofs, the proofs of every mutant survivor, and the miss queue's occupancy bound with its witness, each with a task that must fail (needs sby and Verilator; about 8 alone, 21 beside a release run minutes) |
 | `make slot-proof` | tile survivor 27's proof alone, in parts at the lane, tile and top; one split-feature rule is still assumed (*Rotala-GBDT tile: proof of survivor 27 (slot 1)*) |
-| `make flat-timing check-clock` | flat timing of both levels and the clock skew and insertion check |
-| `make -k checks` | broadcast latency, top outline, SLVT share, reset and scan simulations, spare groups and revision tie pairs, IR sum, decap, the SRAM clock check on the gate-level workload run, and the monitored bench runs |
+| `make flat-timing check-clock` | flat timing of both levels and the clock skew and insertion check at the grade of `SPEED_GRADE` (1200 unless given); `flat-timing-grades` and `check-clock-grades` run both |
+| `make path-table` | the 20 worst setup paths of each level alone and flat, with depth, wire share and threshold voltages (after `flat-timing`) |
+| `make budget-revision` | the tile port budgets that the flat run at the grade implies (run once at each grade) |
+| `make check-fabric`, `make check-fabric-faults` | the fabric port testbench on the RTL in two and four states, and on eight copies with one port fault each, every one of which must fail |
+| `make -k checks` | broadcast latency, top outline, SLVT share, reset and scan simulations, spare groups and revision tie pairs, IR sum, decap, the SRAM clock check on the gate-level workload run, and the monitored bench runs and the fabric bench |
 | `make check-bench-monitors` | every bench run on the RTL with coverage monitors and the SRAM clock monitor bound into the tiles, counts in `build/checks/bench_monitors/` |
 | `make check-bench-monitors-faults` | the monitored runs on two RTL copies whose SRAM gate loses one read, each of which must fail on the SRAM clock monitor; the sign-off bench's runs on them are recorded |
 | `make check-sram-clocks-faults` | the SRAM clock check on two copies of the tile netlist with one gate's enable tied open and shut, each of which must fail it |
