@@ -255,8 +255,16 @@ of the core was kept.
    C5    fabric port bench on the   pass; FAIL on every    \-      \-     \-      \-        \-     \-
          2.0 RTL, eight fault       copy
          copies
-   Q3    make proof on the 2.0      46 tasks as expected,  \-      \-     \-      \-        \-     \-
+   Q3    make proof on the 2.0      47 tasks as expected,  \-      \-     \-      \-        \-     \-
          RTL, survivor 98           8 min 9 s
+   R15   make signoff --record and  all four               +19.9   0      +6.4    0         0      \-
+         make handoff, clean clone  configurations PASS,
+         of 0fcff55                 every check and the
+                                    hand-off pass
+   R16   make signoff --release     all four PASS, record  +19.9   0      +6.4    0         0      \-
+         and make handoff, clean    matching; checks,
+         clone of 7a7f94d; make     hand-off and 47 proof
+         proof                      tasks pass
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
