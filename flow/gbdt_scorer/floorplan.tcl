@@ -45,21 +45,33 @@ set tile_master [[$block findInst u_tile_0] getMaster]
 set tile_width  [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 
-# Column c holds u_tile_c in the upper row (R0, pins down) and u_tile_c+4 in
-# the lower row (MX, pins up), so both tiles of a column share one column
-# station on the spine.
+# Pair p holds station columns p * tile_columns and on. Column c holds
+# u_tile_c in the pair's upper row (R0, pins down) and u_tile_c+4 in its
+# lower row (MX, pins up), so both tiles of a column share one column
+# station on the pair's spine.
 set column_pitch [snap [expr {$tile_width + $tile_channel}] $tile_grid_x]
 set first_column [snap [expr {$edge_margin + $west_width}] $tile_grid_x]
-set lower_bottom [snap $edge_margin $row_height]
-set lower_top    [expr {$lower_bottom + $tile_height}]
-set upper_bottom [snap [expr {$lower_top + $spine_height}] $row_height]
-set upper_top    [expr {$upper_bottom + $tile_height}]
+set lower_bottom {}
+set upper_bottom {}
+set spine_bottom {}
+set spine_top    {}
+set next_bottom  [snap $edge_margin $row_height]
+for {set pair 0} {$pair < $tile_pairs} {incr pair} {
+    set lower_top [expr {$next_bottom + $tile_height}]
+    set upper     [snap [expr {$lower_top + $spine_height}] $row_height]
+    lappend lower_bottom $next_bottom
+    lappend upper_bottom $upper
+    lappend spine_bottom [expr {$lower_top + $tile_halo}]
+    lappend spine_top    [expr {$upper - $tile_halo}]
+    set upper_top   [expr {$upper + $tile_height}]
+    set next_bottom [snap [expr {$upper_top + $band_height}] $row_height]
+}
 
 # The core ends on whole sites and rows past the last tile, and the die on
 # the tile grid past the edge margin.
 set core_left   [snap $edge_margin $tile_grid_x]
-set core_bottom $lower_bottom
-set core_right  [expr {$core_left + [snap_up [expr {$first_column + 3 * $column_pitch + $tile_width - $core_left}] $site_width]}]
+set core_bottom [lindex $lower_bottom 0]
+set core_right  [expr {$core_left + [snap_up [expr {$first_column + ($tile_columns - 1) * $column_pitch + $tile_width - $core_left}] $site_width]}]
 set core_top    [expr {$core_bottom + [snap_up [expr {$upper_top - $core_bottom}] $row_height]}]
 set die_width   [snap_up [expr {$core_right + $edge_margin}] $tile_grid_x]
 set die_height  [snap_up [expr {$core_top + $edge_margin}] $row_height]
@@ -73,18 +85,30 @@ initialize_floorplan -site $site \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
-# Cells live only in the west column and on the spine. Rows beside the tile
-# rows are cut back to the west column, and those under or over the tiles
-# are removed, so the channels and edges stay free for routing.
-set west_right   [expr {$first_column - $tile_halo}]
-set spine_bottom [expr {$lower_top + $tile_halo}]
-set spine_top    [expr {$upper_bottom - $tile_halo}]
+# Cells live only in the west column, on the spines and in the bands
+# between pairs. Rows beside the tile rows are cut back to the west column,
+# or removed where there is none, and those under or over the tiles are
+# removed, so the channels and edges stay free for routing.
+set west_right [expr {$first_column - $tile_halo}]
+set strips {}
+for {set pair 0} {$pair < $tile_pairs} {incr pair} {
+    lappend strips [list [lindex $spine_bottom $pair] [lindex $spine_top $pair]]
+    if {$pair > 0} {
+        set band_bottom [expr {[lindex $upper_bottom [expr {$pair - 1}]] + $tile_height + $tile_halo}]
+        set band_top    [expr {[lindex $lower_bottom $pair] - $tile_halo}]
+        lappend strips [list $band_bottom $band_top]
+    }
+}
 
 foreach row [$block getRows] {
     set box    [$row getBBox]
     set bottom [microns [$box yMin]]
     set top    [microns [$box yMax]]
-    if {$bottom >= $spine_bottom && $top <= $spine_top} continue
+    set kept   0
+    foreach strip $strips {
+        if {$bottom >= [lindex $strip 0] && $top <= [lindex $strip 1]} { set kept 1 }
+    }
+    if {$kept} continue
 
     set name   [$row getName]
     set origin [$row getOrigin]
@@ -92,18 +116,23 @@ foreach row [$block getRows] {
     set sites  [expr {int(floor(($west_right - [microns [lindex $origin 0]]) / $site_width))}]
     set row_site [$row getSite]
     odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites [$row_site getWidth]
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites [$row_site getWidth]
+    }
 }
 
 # --------------------------------------------------------------------------
 # Tiles
 # --------------------------------------------------------------------------
-for {set column 0} {$column < 4} {incr column} {
-    set left [expr {$first_column + $column * $column_pitch}]
-    place_macro -macro_name u_tile_$column \
-        -location [list $left $upper_bottom] -orientation R0
-    place_macro -macro_name u_tile_[expr {$column + 4}] \
-        -location [list $left $lower_bottom] -orientation MX
+for {set pair 0} {$pair < $tile_pairs} {incr pair} {
+    for {set x 0} {$x < $tile_columns} {incr x} {
+        set column [expr {$pair * $tile_columns + $x}]
+        set left [expr {$first_column + $x * $column_pitch}]
+        place_macro -macro_name u_tile_$column \
+            -location [list $left [lindex $upper_bottom $pair]] -orientation R0
+        place_macro -macro_name u_tile_[expr {$column + 4}] \
+            -location [list $left [lindex $lower_bottom $pair]] -orientation MX
+    }
 }
 foreach name $tiles {
     [$block findInst $name] setPlacementStatus FIRM
@@ -167,14 +196,21 @@ pdngen
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
-# The fabric stream meets the west edge at the spine, inputs above the clock
-# and outputs below. APB, scan_en and the top's own chains leave by the
-# south edge under the west column. The chains of column c (tiles c and c+4)
-# leave by the south edge at the channel west of that column, the side of
-# the tiles' scan pins, and reach the spine up the channel.
+# The fabric stream meets the west edge, inputs above the clock and outputs
+# below. APB, scan_en and the top's own chains leave by the south edge. The
+# chains of each tile column leave by the south edge west of that column,
+# the side of the tiles' scan pins.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set spine_middle [expr {($lower_top + $upper_bottom) / 2}]
+# The fabric pins face the strip that holds the fabric interface: the
+# first spine, or the band above the first pair.
+set lower_top [expr {[lindex $lower_bottom 0] + $tile_height}]
+set upper_top [expr {[lindex $upper_bottom 0] + $tile_height}]
+if {$fabric_pin_strip eq "spine"} {
+    set fabric_middle [expr {($lower_top + [lindex $upper_bottom 0]) / 2}]
+} else {
+    set fabric_middle [expr {($upper_top + [lindex $lower_bottom 1]) / 2}]
+}
 proc edge_span {middle low high} {
     format %.2f-%.2f [expr {$middle + $low}] [expr {$middle + $high}]
 }
@@ -183,18 +219,29 @@ proc edge_span {middle low high} {
 if {[info exists ::env(PIN_TABLE)]} {
     place_pins_from_table $::env(PIN_TABLE)
 } else {
-    set_io_pin_constraint -region left:[edge_span $spine_middle -0.5 0.5] -pin_names [get_ports {clk rst_n}]
-    set_io_pin_constraint -region left:[edge_span $spine_middle 1 14]     -pin_names [get_ports s_axis_*]
-    set_io_pin_constraint -region left:[edge_span $spine_middle -14 -1]   -pin_names [get_ports m_axis_*]
+    set_io_pin_constraint -region left:[edge_span $fabric_middle -0.5 0.5] -pin_names [get_ports {clk rst_n}]
+    set_io_pin_constraint -region left:[edge_span $fabric_middle 1 14]     -pin_names [get_ports s_axis_*]
+    set_io_pin_constraint -region left:[edge_span $fabric_middle -14 -1]   -pin_names [get_ports m_axis_*]
 
-    set_io_pin_constraint -region bottom:[edge_span $core_left 2 26] -pin_names [get_ports {pclk presetn apb_*}]
-    set_io_pin_constraint -region bottom:[edge_span $core_left 30 42] \
+    set_io_pin_constraint -region bottom:[edge_span $core_left {*}$apb_pin_span] -pin_names [get_ports {pclk presetn apb_*}]
+    set_io_pin_constraint -region bottom:[edge_span $core_left {*}$scan_pin_span] \
         -pin_names [get_ports {scan_en scan_in[8] scan_in[9] scan_out[8] scan_out[9]}]
-    for {set column 0} {$column < 4} {incr column} {
-        set lower [expr {$column + 4}]
-        set channel_middle [expr {$first_column + $column * $column_pitch - $tile_channel / 2}]
-        set_io_pin_constraint -region bottom:[edge_span $channel_middle -2 2] \
-            -pin_names [get_ports "scan_in\[$column\] scan_out\[$column\] scan_in\[$lower\] scan_out\[$lower\]"]
+
+    # The chains of a tile column leave by the south edge at the channel
+    # west of it, the side of the tiles' scan pins, or at the middle of the
+    # edge margin for the first column where it has no channel.
+    for {set x 0} {$x < $tile_columns} {incr x} {
+        set channel_middle [expr {$first_column + $x * $column_pitch - $tile_channel / 2}]
+        if {$channel_middle < 2.5} {
+            set channel_middle [expr {$first_column / 2}]
+        }
+        set ports {}
+        for {set pair 0} {$pair < $tile_pairs} {incr pair} {
+            set upper [expr {$pair * $tile_columns + $x}]
+            set lower [expr {$upper + 4}]
+            lappend ports "scan_in\[$upper\]" "scan_out\[$upper\]" "scan_in\[$lower\]" "scan_out\[$lower\]"
+        }
+        set_io_pin_constraint -region bottom:[edge_span $channel_middle -2 2] -pin_names [get_ports $ports]
     }
     place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 2 -min_distance_in_tracks
 }
@@ -259,40 +306,42 @@ foreach term [$tile_master getMTerms] {
 set pin_first [tcl::mathfunc::min {*}$pin_offsets]
 set pin_last  [tcl::mathfunc::max {*}$pin_offsets]
 
-# Spine station s feeds columns 2s and 2s+1 from the spine across the
-# channel between them. Column and return stations of column c lie under
-# the pins of its tiles, clear of the spine stations.
+# Spine station s feeds columns 2s and 2s+1 from its pair's spine across
+# the channel between them. Column and return stations of column c lie
+# under the pins of its tiles, clear of the spine stations.
+proc pair_of {column} {
+    expr {$column / $::tile_columns}
+}
+proc column_left {column} {
+    expr {$::first_column + $column % $::tile_columns * $::column_pitch}
+}
+
 set spine_boxes {}
 for {set spine 0} {$spine < 2} {incr spine} {
-    set middle [expr {$first_column + (2 * $spine + 1) * $column_pitch - $tile_channel / 2}]
-    lappend spine_boxes [list [expr {$middle - $spine_station_width / 2}] $spine_bottom \
-                              [expr {$middle + $spine_station_width / 2}] $spine_top]
+    set pair   [pair_of [expr {2 * $spine}]]
+    set middle [expr {[column_left [expr {2 * $spine + 1}]] - $tile_channel / 2}]
+    lappend spine_boxes [list [expr {$middle - $spine_station_width / 2}] [lindex $spine_bottom $pair] \
+                              [expr {$middle + $spine_station_width / 2}] [lindex $spine_top $pair]]
 }
 
 set stages [station_stages]
 for {set column 0} {$column < 4} {incr column} {
     set spine [expr {$column / 2}]
-    set left  [expr {$first_column + $column * $column_pitch + $pin_first - 2}]
-    set right [expr {$first_column + $column * $column_pitch + $pin_last + 2}]
+    set pair  [pair_of $column]
+    set left  [expr {[column_left $column] + $pin_first - 2}]
+    set right [expr {[column_left $column] + $pin_last + 2}]
     if {$column % 2 == 0} {
         set right [expr {min($right, [lindex $spine_boxes $spine 0])}]
     } else {
         set left [expr {max($left, [lindex $spine_boxes $spine 2])}]
     }
-    confine column_$column [list $left $spine_bottom $right $spine_top] \
+    confine column_$column [list $left [lindex $spine_bottom $pair] $right [lindex $spine_top $pair]] \
         [concat [dict get $stages column_$column] [dict get $stages return_$column]]
 }
 for {set spine 0} {$spine < 2} {incr spine} {
     confine spine_$spine [lindex $spine_boxes $spine] [dict get $stages spine_$spine]
 }
 
-# The root station stands where the west column meets the spine.
-confine root [list [expr {$west_right - 20}] [expr {$spine_bottom - 8}] $west_right [expr {$spine_top + 8}]] \
-    [dict get $stages root]
-
-# Score collection and reduction stay together in the west column, north of
-# the spine, so that the pop of all eight FIFOs and the adder tree are short.
-# The APB slave takes the south end of the column, at its pins.
 proc unit_registers {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -303,10 +352,13 @@ proc unit_registers {pattern} {
     return $found
 }
 
-confine collect [list $core_left [expr {$spine_top + 10}] $west_right [expr {$spine_top + 60}]] \
-    [unit_registers {^u_score_collect\.|^u_reduction\.}]
-confine apb [list $core_left $core_bottom $west_right [expr {$core_bottom + 30}]] \
-    [unit_registers {^u_apb_slave\.}]
+# The root station, score collection with reduction, and the APB slave
+# take the outline's places for them.
+set channel_middle [expr {[column_left 1] - $tile_channel / 2}]
+set boxes [unit_boxes]
+confine root    [dict get $boxes root] [dict get $stages root]
+confine collect [dict get $boxes collect] [unit_registers {^u_score_collect\.|^u_reduction\.}]
+confine apb     [dict get $boxes apb] [unit_registers {^u_apb_slave\.}]
 
 # --------------------------------------------------------------------------
 # Report and save
@@ -317,8 +369,8 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
 set cell_area [std_cell_area]
-puts [format "floorplan: die %.3f x %.3f um, columns at %.3f pitch %.3f, rows %.3f and %.3f" \
-    $die_width $die_height $first_column $column_pitch $lower_bottom $upper_bottom]
+puts [format "floorplan: die %.3f x %.3f um, columns at %.3f pitch %.3f, rows %s" \
+    $die_width $die_height $first_column $column_pitch [lmap bottom [lsort -real [concat $lower_bottom $upper_bottom]] { format %.3f $bottom }]]
 puts [format "floorplan: row area %.1f um2, cells %.1f um2, utilization %.1f%%" \
     $row_area $cell_area [expr {100.0 * $cell_area / $row_area}]]
 foreach name $tiles {

@@ -55,11 +55,11 @@ proc repair_hold {args} {
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
-# Tiles stand in two rows of four about the spine, with the west column for
-# the fabric interface, reduction, reset control and APB slave.
+# Tiles stand in pairs of rows, each pair about its own spine. The outline
+# (OUTLINE, wide by default) sets the rows, columns and the places of the
+# top's own logic.
 set site            asap7sc7p5t
 set edge_margin     5.0
-set west_width      50.0
 set tile_channel    8.0
 set spine_height    24.0
 
@@ -78,6 +78,9 @@ set row_height      0.27
 # Tiles go on this grid, common to the cell sites and the M5 tracks (0.048),
 # so that mirrored and plain tiles see their pins on track.
 set tile_grid_x     0.432
+
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "wide"}]
+source [file join [file dirname [info script]] outline_$outline.tcl]
 
 # --------------------------------------------------------------------------
 # Routing and pins
