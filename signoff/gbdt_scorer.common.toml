@@ -1,16 +1,12 @@
 # ==========================================================================
 # gbdt_scorer.common.toml  Sign-off settings of the scorer top
 # ==========================================================================
-# Shared by the top's configurations at both speed grades, which differ in
-# their limits, modes, the tile's run that they read and the power run.
+# Shared by the configurations of both tops at both speed grades, which
+# differ in their limits, layout files, modes, the tile's run that they
+# read and the power run.
 
 design   = "designs/gbdt_scorer.json"
 patience = 4
-
-[files]
-synth = "build/gbdt_scorer/synth.v"
-def   = "build/gbdt_scorer/final.def"
-gds   = "build/gbdt_scorer/final.gds"
 
 # --------------------------------------------------------------------------
 # Memories

@@ -6,6 +6,14 @@ include = ["signoff/gbdt_scorer_1200.limits.toml", "signoff/gbdt_scorer.bumps.to
            "signoff/gbdt_scorer.common.toml"]
 
 # --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+[files]
+synth = "build/gbdt_scorer/synth.v"
+def   = "build/gbdt_scorer/final.def"
+gds   = "build/gbdt_scorer/final.gds"
+
+# --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
 [[mode]]
