@@ -220,8 +220,8 @@ if {[info exists ::env(PIN_TABLE)]} {
     place_pins_from_table $::env(PIN_TABLE)
 } else {
     set_io_pin_constraint -region left:[edge_span $fabric_middle -0.5 0.5] -pin_names [get_ports {clk rst_n}]
-    set_io_pin_constraint -region left:[edge_span $fabric_middle 1 14]     -pin_names [get_ports s_axis_*]
-    set_io_pin_constraint -region left:[edge_span $fabric_middle -14 -1]   -pin_names [get_ports m_axis_*]
+    set_io_pin_constraint -region left:[edge_span $fabric_middle 1 $fabric_pin_reach] -pin_names [get_ports s_axis_*]
+    set_io_pin_constraint -region left:[edge_span $fabric_middle -$fabric_pin_reach -1] -pin_names [get_ports m_axis_*]
 
     set_io_pin_constraint -region bottom:[edge_span $core_left {*}$apb_pin_span] -pin_names [get_ports {pclk presetn apb_*}]
     set_io_pin_constraint -region bottom:[edge_span $core_left {*}$scan_pin_span] \

@@ -22,15 +22,16 @@ proc unit_boxes {} {
     global band_bottom band_top core_left core_right channel_middle
     dict create \
         root    [list [expr {$channel_middle - 15}] $band_bottom [expr {$channel_middle + 15}] $band_top] \
-        collect [list [expr {$core_left + 40}] $band_bottom [expr {$core_left + 110}] $band_top] \
+        collect [list [expr {$core_left + 40}] $band_bottom [expr {$core_left + 103}] $band_top] \
         apb     [list [expr {$core_right - 40}] $band_bottom $core_right $band_top]
 }
 
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
-# The fabric meets the west edge at the band. APB and the top's chains
-# leave by the south edge under the east column.
+# The fabric meets the west edge within the band's height. APB and the
+# top's chains leave by the south edge under the east column.
 set fabric_pin_strip band
+set fabric_pin_reach 11
 set apb_pin_span     {178 234}
 set scan_pin_span    {125 137}

@@ -33,5 +33,6 @@ proc unit_boxes {} {
 # The fabric meets the west edge at the spine. Spans along the south edge
 # count from the core's west edge.
 set fabric_pin_strip spine
+set fabric_pin_reach 14
 set apb_pin_span     {2 26}
 set scan_pin_span    {30 42}
