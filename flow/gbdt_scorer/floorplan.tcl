@@ -71,6 +71,9 @@ for {set pair 0} {$pair < $tile_pairs} {incr pair} {
 # the tile grid past the edge margin.
 set core_left   [snap $edge_margin $tile_grid_x]
 set core_bottom [lindex $lower_bottom 0]
+if {$south_strip} {
+    set core_bottom $row_height
+}
 set core_right  [expr {$core_left + [snap_up [expr {$first_column + ($tile_columns - 1) * $column_pitch + $tile_width - $core_left}] $site_width]}]
 set core_top    [expr {$core_bottom + [snap_up [expr {$upper_top - $core_bottom}] $row_height]}]
 set die_width   [snap_up [expr {$core_right + $edge_margin}] $tile_grid_x]
@@ -85,12 +88,15 @@ initialize_floorplan -site $site \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
-# Cells live only in the west column, on the spines and in the bands
-# between pairs. Rows beside the tile rows are cut back to the west column,
+# Cells live only in the west column, on the spines, in the bands between
+# pairs and in the south strip where the outline has one. Rows beside the tile rows are cut back to the west column,
 # or removed where there is none, and those under or over the tiles are
 # removed, so the channels and edges stay free for routing.
 set west_right [expr {$first_column - $tile_halo}]
 set strips {}
+if {$south_strip} {
+    lappend strips [list $core_bottom [expr {[lindex $lower_bottom 0] - $tile_halo}]]
+}
 for {set pair 0} {$pair < $tile_pairs} {incr pair} {
     lappend strips [list [lindex $spine_bottom $pair] [lindex $spine_top $pair]]
     if {$pair > 0} {

@@ -12,6 +12,11 @@ set tile_pairs      2
 set west_width      0.0
 set band_height     24.0
 
+# The edge margin under the lowest row holds a strip of rows for the port
+# buffers of the south pins and the pclk tree's root, which would otherwise
+# drive 111 um of wire up to the first spine.
+set south_strip     1
+
 # --------------------------------------------------------------------------
 # Top logic
 # --------------------------------------------------------------------------

@@ -11,6 +11,7 @@ set tile_columns    4
 set tile_pairs      1
 set west_width      50.0
 set band_height     0.0
+set south_strip     0
 
 # --------------------------------------------------------------------------
 # Top logic

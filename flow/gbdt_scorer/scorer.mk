@@ -150,7 +150,7 @@ $(2)/final.gds: $(2)/final.def $(2)/final.odb
 # stripes, and committed, because sign-off reads them before any layout.
 .PHONY: $(7)
 $(7): $(2)/final.def
-	$$(PYTHON) scripts/bump_map.py --def $(2)/final.def --out signoff/$(5).bumps.toml
+	$$(PYTHON) scripts/bump_map.py --def $(2)/final.def --out signoff/$(5).bumps.toml --target $(7)
 
 # Sign-off times the tiles at TT too, whose view no layout step needs.
 # One build, signed off at each speed grade by its own configuration.
