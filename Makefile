@@ -98,16 +98,21 @@ check-floorplan-tile: $(TILE_DIR)/place.odb
 # --------------------------------------------------------------------------
 # Layout pictures
 # --------------------------------------------------------------------------
-# The routed top for the README, and the routed tile with the signal wires
+# The routed tops for the README, and the routed tile with the signal wires
 # hidden and each SRAM clock gate (ICGx4) and its net to the macro's clock
 # pin highlighted.
-.PHONY: pictures picture-top picture-tile-gates
-pictures: picture-top picture-tile-gates
+.PHONY: pictures picture-top picture-tall picture-tile-gates
+pictures: picture-top picture-tall picture-tile-gates
 
 picture-top: build/gbdt_scorer/final.def $(TILE_VIEWS)/gbdt_tile.lef flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=build/gbdt_scorer/final.def PICTURE_RESOLUTION=0.5 \
 	EXTRA_LEFS=$(abspath $(TILE_VIEWS)/gbdt_tile.lef) PICTURE_PNG=doc/figures/gbdt_scorer_routed.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/gbdt_scorer/logs/picture.log 2>&1
+
+picture-tall: build/gbdt_scorer_tall/final.def $(TILE_VIEWS)/gbdt_tile.lef flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=build/gbdt_scorer_tall/final.def PICTURE_RESOLUTION=0.5 \
+	EXTRA_LEFS=$(abspath $(TILE_VIEWS)/gbdt_tile.lef) PICTURE_PNG=doc/figures/gbdt_scorer_tall_routed.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/gbdt_scorer_tall/logs/picture.log 2>&1
 
 picture-tile-gates: $(TILE_DIR)/final.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(TILE_DIR)/final.def PICTURE_RESOLUTION=0.1 \
