@@ -34,6 +34,10 @@ EDGE_LIMIT      = 6
 # A search deeper than this many registers means a loop on the path
 SEARCH_DEPTH    = 16
 
+# Scan is held off in function mode. A stitched netlist would otherwise
+# lead the search along the chains through every register.
+SCAN_PINS       = ("SI", "SE")
+
 LIB_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 
 
@@ -80,10 +84,10 @@ class Graph:
 
     def data_inputs(self, instance, cell):
         """Input bits that a cell's output follows. A register's data pins
-        only, so clocks, scan enables and asynchronous controls are left out."""
+        only, so clocks, scan pins and asynchronous controls are left out."""
         pins = instance["pins"]
         if cell["sequential"]:
-            names = [pin for pin in pins if pin in cell["next_state"]]
+            names = [pin for pin in pins if pin in cell["next_state"] and pin not in SCAN_PINS]
         else:
             names = [pin for pin in pins if cell["pins"].get(pin) == "input"]
         return [bit for pin in names for bit in pins[pin]]
