@@ -63,12 +63,13 @@ def main():
         return 1
 
     failed = False
-    print(f"{'rail':<6}" + "".join(f"{name:>14}" for name, _ in levels) + f"{'sum':>10}{'limit':>8}")
+    column = max([14] + [len(name) + 2 for name, _ in levels])
+    print(f"{'rail':<6}" + "".join(f"{name:>{column}}" for name, _ in levels) + f"{'sum':>10}{'limit':>8}")
     for rail in RAILS:
         total = sum(found[rail] for _, found in levels)
         verdict = "pass" if total <= args.limit else "FAIL"
         failed |= total > args.limit
-        figures = "".join(f"{found[rail]:>13.3f}%" for _, found in levels)
+        figures = "".join(f"{found[rail]:>{column - 1}.3f}%" for _, found in levels)
         print(f"{rail:<6}{figures}{total:>9.3f}%{args.limit:>7.1f}%  {verdict}")
 
     print("ir_sum: FAIL" if failed else "ir_sum: pass")
