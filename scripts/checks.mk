@@ -6,9 +6,46 @@
 
 CHECKS_TILE_DIR   ?= build/gbdt_tile
 CHECKS_SCORER_DIR ?= build/gbdt_scorer
+CHECKS_TALL_DIR   ?= build/gbdt_scorer_tall
 CHECKS_OUT        ?= build/checks
 CHECKS_LIB_DIR    ?= $(LIB_DIR)
 PYTHON            ?= python3
+
+# --------------------------------------------------------------------------
+# Commands shared by the released top and its tall derivative
+# --------------------------------------------------------------------------
+# $(call broadcast,top netlist,tile netlist)
+define broadcast
+$(PYTHON) scripts/broadcast_latency.py --top-netlist $(1) \
+	  --tile-netlist $(2) --lib-dir $(CHECKS_LIB_DIR)
+endef
+
+# $(call outline,wide or tall,top DEF)
+define outline
+$(PYTHON) scripts/top_outline.py --outline $(1) --def $(2) \
+	  --tile-lef $(CHECKS_TILE_DIR)/views/gbdt_tile.lef
+endef
+
+# $(call top_spares,top folder)
+define top_spares
+$(PYTHON) scripts/check_spares.py --def $(1)/final.def $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef)) \
+	  --chain $(1)/scan_chain_8.txt --chain $(1)/scan_chain_9.txt \
+	  --revision-pairs $(CHECKS_REVISION_BITS)
+endef
+
+# $(call top_scan,top folder,output folder)
+define top_scan
+$(PYTHON) tools/scan_shift.py --netlist $(1)/final.v \
+	  --chain 8=$(1)/scan_chain_8.txt --chain 9=$(1)/scan_chain_9.txt \
+	  --tile-netlist $(CHECKS_TILE_DIR)/final.v --tile-chain $(CHECKS_TILE_DIR)/scan_chain.txt \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --threads 4 --out $(2)
+endef
+
+# $(call decap,final DEF,settings)
+define decap
+$(PYTHON) scripts/check_decap.py --def $(1) --settings $(2) \
+	  $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef))
+endef
 
 .PHONY: checks check-broadcast check-outline-top check-slvt check-reset check-scan check-ir-sum check-spares check-decap check-sram-clocks \
   check-bench-monitors
@@ -21,15 +58,13 @@ checks: check-broadcast check-outline-top check-slvt check-reset check-scan chec
 # Broadcast latency on the synthesized netlists
 # --------------------------------------------------------------------------
 check-broadcast:
-	$(PYTHON) scripts/broadcast_latency.py --top-netlist $(CHECKS_SCORER_DIR)/synth.v \
-	  --tile-netlist $(CHECKS_TILE_DIR)/synth.v --lib-dir $(CHECKS_LIB_DIR)
+	$(call broadcast,$(CHECKS_SCORER_DIR)/synth.v,$(CHECKS_TILE_DIR)/synth.v)
 
 # --------------------------------------------------------------------------
 # Placed top and threshold mix
 # --------------------------------------------------------------------------
 check-outline-top:
-	$(PYTHON) scripts/top_outline.py --def $(CHECKS_SCORER_DIR)/final.def \
-	  --tile-lef $(CHECKS_TILE_DIR)/views/gbdt_tile.lef
+	$(call outline,wide,$(CHECKS_SCORER_DIR)/final.def)
 
 check-slvt:
 	$(PYTHON) scripts/slvt_share.py --def $(CHECKS_TILE_DIR)/final.def --def $(CHECKS_SCORER_DIR)/final.def
@@ -45,9 +80,7 @@ check-spares:
 	status=0; \
 	$(PYTHON) scripts/check_spares.py --def $(CHECKS_TILE_DIR)/final.def $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef)) \
 	  --chain $(CHECKS_TILE_DIR)/scan_chain.txt || status=1; \
-	$(PYTHON) scripts/check_spares.py --def $(CHECKS_SCORER_DIR)/final.def $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef)) \
-	  --chain $(CHECKS_SCORER_DIR)/scan_chain_8.txt --chain $(CHECKS_SCORER_DIR)/scan_chain_9.txt \
-	  --revision-pairs $(CHECKS_REVISION_BITS) || status=1; \
+	$(call top_spares,$(CHECKS_SCORER_DIR)) || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -63,10 +96,7 @@ check-reset:
 check-scan:
 	$(PYTHON) tools/scan_shift.py --netlist $(CHECKS_TILE_DIR)/final.v --chain $(CHECKS_TILE_DIR)/scan_chain.txt \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --threads 4 --out $(CHECKS_OUT)/scan_shift/tile
-	$(PYTHON) tools/scan_shift.py --netlist $(CHECKS_SCORER_DIR)/final.v \
-	  --chain 8=$(CHECKS_SCORER_DIR)/scan_chain_8.txt --chain 9=$(CHECKS_SCORER_DIR)/scan_chain_9.txt \
-	  --tile-netlist $(CHECKS_TILE_DIR)/final.v --tile-chain $(CHECKS_TILE_DIR)/scan_chain.txt \
-	  --cells $(PLATFORM_DIR)/verilog/stdcell --threads 4 --out $(CHECKS_OUT)/scan_shift/top
+	$(call top_scan,$(CHECKS_SCORER_DIR),$(CHECKS_OUT)/scan_shift/top)
 
 # --------------------------------------------------------------------------
 # SRAM clock edges of one tile over the workload run
@@ -139,19 +169,103 @@ CHECKS_SCORER_REPORT      ?= build/signoff/top_full/report.json
 CHECKS_TILE_REPORT_1200   ?= build/signoff/gbdt_tile_1200/report.json
 CHECKS_SCORER_REPORT_1200 ?= build/signoff/top_1200/report.json
 
-check-ir-sum:
+# $(call ir_sum_rule,target,top report at 943 ps,top report at 833 ps)
+define ir_sum_rule
+.PHONY: $(1)
+$(1):
 	status=0; \
-	$(PYTHON) scripts/ir_sum.py --report $(CHECKS_TILE_REPORT) --report $(CHECKS_SCORER_REPORT) || status=1; \
-	$(PYTHON) scripts/ir_sum.py --report $(CHECKS_TILE_REPORT_1200) --report $(CHECKS_SCORER_REPORT_1200) || status=1; \
-	exit $$status
+	$$(PYTHON) scripts/ir_sum.py --report $$(CHECKS_TILE_REPORT) --report $(2) || status=1; \
+	$$(PYTHON) scripts/ir_sum.py --report $$(CHECKS_TILE_REPORT_1200) --report $(3) || status=1; \
+	exit $$$$status
+endef
+
+$(eval $(call ir_sum_rule,check-ir-sum,$$(CHECKS_SCORER_REPORT),$$(CHECKS_SCORER_REPORT_1200)))
 
 # --------------------------------------------------------------------------
 # Decap of both levels against their targets
 # --------------------------------------------------------------------------
 check-decap:
 	status=0; \
-	$(PYTHON) scripts/check_decap.py --def $(CHECKS_TILE_DIR)/final.def --settings flow/gbdt_tile/setup.tcl \
-	  $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef)) || status=1; \
-	$(PYTHON) scripts/check_decap.py --def $(CHECKS_SCORER_DIR)/final.def --settings flow/gbdt_scorer/setup.tcl \
-	  $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef)) || status=1; \
+	$(call decap,$(CHECKS_TILE_DIR)/final.def,flow/gbdt_tile/setup.tcl) || status=1; \
+	$(call decap,$(CHECKS_SCORER_DIR)/final.def,flow/gbdt_scorer/setup.tcl) || status=1; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Tall derivative of the top
+# --------------------------------------------------------------------------
+# The derivative places the released tile in four rows of two under the
+# same top netlist. Its checks read its own build and the released tile's.
+CHECKS_TALL_REPORT      ?= build/signoff/tall_full/report.json
+CHECKS_TALL_REPORT_1200 ?= build/signoff/tall_1200/report.json
+
+CHECKS_TALL := check-netlist-tall check-broadcast-tall check-outline-tall check-slvt-tall check-reset-tall \
+  check-scan-tall check-ir-sum-tall check-spares-tall check-decap-tall
+
+.PHONY: checks-tall $(CHECKS_TALL)
+
+# Run with make -k to see every figure when one check fails
+checks-tall: $(CHECKS_TALL)
+
+# The derivative is synthesized from the released RTL with the same
+# settings, so its netlist must be the released one byte for byte.
+check-netlist-tall:
+	released=$$(sha256sum < $(CHECKS_SCORER_DIR)/synth.v) && tall=$$(sha256sum < $(CHECKS_TALL_DIR)/synth.v) \
+	  || { echo "netlist FAIL: cannot read both netlists"; exit 1; }; \
+	echo "  $${released%% *}  $(CHECKS_SCORER_DIR)/synth.v"; \
+	echo "  $${tall%% *}  $(CHECKS_TALL_DIR)/synth.v"; \
+	if [ "$$released" = "$$tall" ]; then echo "netlist pass: SHA-256 equal"; \
+	else echo "netlist FAIL: SHA-256 differs"; exit 1; fi
+
+# The routed netlist shows whether the layout kept the stations.
+check-broadcast-tall:
+	status=0; \
+	$(foreach stage,synth final,\
+	  $(call broadcast,$(CHECKS_TALL_DIR)/$(stage).v,$(CHECKS_TILE_DIR)/$(stage).v) || status=1;) \
+	exit $$status
+
+check-outline-tall:
+	$(call outline,tall,$(CHECKS_TALL_DIR)/final.def)
+
+check-slvt-tall:
+	$(PYTHON) scripts/slvt_share.py --def $(CHECKS_TALL_DIR)/final.def
+
+# The four-state reset simulation runs on the RTL, which the derivative
+# shares with the released top, so the released run stands for both.
+check-reset-tall: check-reset
+
+check-scan-tall:
+	$(call top_scan,$(CHECKS_TALL_DIR),$(CHECKS_OUT)/scan_shift/tall)
+
+$(eval $(call ir_sum_rule,check-ir-sum-tall,$$(CHECKS_TALL_REPORT),$$(CHECKS_TALL_REPORT_1200)))
+
+check-spares-tall:
+	$(call top_spares,$(CHECKS_TALL_DIR))
+
+# The released top's decap target holds, because it rests on the top's
+# cell power and not on its outline.
+check-decap-tall:
+	$(call decap,$(CHECKS_TALL_DIR)/final.def,flow/gbdt_scorer/setup.tcl)
+
+# The outline check on a copy of the derivative's final DEF with one tile
+# moved a site east, and on the released top's, each of which must fail
+# it. Run by hand.
+CHECKS_MOVED_TILE ?= u_tile_5
+
+.PHONY: check-outline-faults-tall
+check-outline-faults-tall:
+	mkdir -p $(CHECKS_OUT)
+	awk '$$2 == "$(CHECKS_MOVED_TILE)" && $$3 == "gbdt_tile" && $$6 == "(" { $$7 += 54 } 1' \
+	  $(CHECKS_TALL_DIR)/final.def > $(CHECKS_OUT)/outline_moved_tile.def
+	status=0; \
+	if cmp -s $(CHECKS_TALL_DIR)/final.def $(CHECKS_OUT)/outline_moved_tile.def; then \
+	  echo "check-outline-faults-tall: $(CHECKS_MOVED_TILE) was not found to move"; status=1; \
+	fi; \
+	for copy in $(CHECKS_OUT)/outline_moved_tile.def $(CHECKS_SCORER_DIR)/final.def; do \
+	  if $(call outline,tall,$$copy) > $(CHECKS_OUT)/outline_fault.log; then \
+	    echo "check-outline-faults-tall: the check passed on $$copy"; status=1; \
+	  else \
+	    echo "check-outline-faults-tall: $$copy fails as it must, $$(grep -c "^  FAIL" $(CHECKS_OUT)/outline_fault.log) checks failed"; \
+	    grep "^  FAIL" $(CHECKS_OUT)/outline_fault.log | head -3; \
+	  fi; \
+	done; \
 	exit $$status
