@@ -8,7 +8,8 @@
 # --------------------------------------------------------------------------
 FLAT_TILE_DIR   ?= build/gbdt_tile
 FLAT_SCORER_DIR ?= build/gbdt_scorer
-FLAT_OUT        ?= build/flat/grade_$(SPEED_GRADE)
+FLAT_ROOT       ?= build/flat
+FLAT_OUT        ?= $(FLAT_ROOT)/grade_$(SPEED_GRADE)
 
 FLAT_MODES      := func shift
 FLAT_CORNERS    := ss ff
@@ -76,18 +77,49 @@ check-clock-grades:
 	for grade in 1060 1200; do $(MAKE) check-clock SPEED_GRADE=$$grade || status=1; done; \
 	exit $$status
 
+# The interface table is written even when a slack fails, since it shows
+# where.
 flat-timing:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(FLAT_JOBS) $(FLAT_REPORTS)
+	status=0; \
 	$(PYTHON) scripts/flat_timing.py timing --out $(FLAT_OUT) --min-slack $(FLAT_MIN_SLACK_PS) \
 	  --parasitics gbdt_scorer $(FLAT_SCORER_DIR)/final.v $(FLAT_SCORER_DIR)/final.spef \
 	  --parasitics gbdt_tile $(FLAT_TILE_DIR)/final.v $(FLAT_TILE_DIR)/final.spef \
-	  $(foreach session,$(FLAT_SESSIONS),--session $(FLAT_OUT)/$(session))
+	  $(foreach session,$(FLAT_SESSIONS),--session $(FLAT_OUT)/$(session)) || status=1; \
+	$(PYTHON) scripts/flat_timing.py interfaces --ports $(notdir $(FLAT_SCORER_DIR))=$(FLAT_OUT)/ports.txt \
+	  --out $(FLAT_OUT)/interfaces.txt || status=1; \
+	exit $$status
 
 check-clock:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(FLAT_JOBS) $(FLAT_OUT)/func_ss/reports/clock.rpt $(FLAT_OUT)/func_ff/reports/clock.rpt
 	$(PYTHON) scripts/flat_timing.py clock --out $(FLAT_OUT)/clock.txt \
 	  --tile-skew $(FLAT_TILE_SKEW_PS) --tile-offset $(FLAT_TILE_OFFSET_PS) --insertion ss:$(FLAT_INSERTION_PS) \
 	  --session $(FLAT_OUT)/func_ss --session $(FLAT_OUT)/func_ff
+
+# --------------------------------------------------------------------------
+# Tall derivative
+# --------------------------------------------------------------------------
+# The same parasitics, sessions, checks and path table for the derivative
+# top over the released tile, each in a make whose overrides reach every
+# make below it. Its folders are those of the released top under tall/.
+FLAT_TALL_ROOT  ?= build/flat/tall
+FLAT_TALL       := spef-flat-tall flat-timing-tall check-clock-tall flat-timing-tall-grades check-clock-tall-grades \
+                   path-table-tall
+
+.PHONY: $(FLAT_TALL) flat-interfaces-tall
+$(FLAT_TALL):
+	$(MAKE) $(subst -tall,,$@) FLAT_SCORER_DIR=$(SCORER_TALL_DIR) FLAT_ROOT=$(FLAT_TALL_ROOT)
+
+# Each tile interface's worst flat slack in the derivative beside the
+# released top's, at both grades, after both tops' flat runs
+flat-interfaces-tall:
+	status=0; \
+	for grade in 1060 1200; do \
+	  $(PYTHON) scripts/flat_timing.py interfaces --out $(FLAT_TALL_ROOT)/grade_$$grade/interfaces_both.txt \
+	    --ports $(notdir $(FLAT_SCORER_DIR))=$(FLAT_ROOT)/grade_$$grade/ports.txt \
+	    --ports $(notdir $(SCORER_TALL_DIR))=$(FLAT_TALL_ROOT)/grade_$$grade/ports.txt || status=1; \
+	done; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Tile port budgets

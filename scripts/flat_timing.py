@@ -313,6 +313,90 @@ def run_timing(args):
 
 
 # --------------------------------------------------------------------------
+# Tile interfaces
+# --------------------------------------------------------------------------
+# Every tile port belongs to exactly one interface.
+INTERFACES = [
+    ("feature inputs",         "input",  re.compile(r"^feat_")),
+    ("load control inputs",    "input",  re.compile(r"^load_(valid|write)$")),
+    ("load data inputs",       "input",  re.compile(r"^load_(space|addr|wdata)\[\d+\]$")),
+    ("load read-back outputs", "output", re.compile(r"^load_(rvalid|rdata\[\d+\])$")),
+    ("score outputs",          "output", re.compile(r"^score_")),
+    ("reset",                  "input",  re.compile(r"^rst_n$")),
+    ("scan inputs",            "input",  re.compile(r"^scan_(in|en)$")),
+    ("scan output",            "output", re.compile(r"^scan_out$")),
+]
+
+
+def read_port_table(path):
+    """Rows of a ports.txt written by the timing command."""
+    rows = []
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header[:3] != ["port", "direction", "setup"]:
+            raise Fail("%s is not a port table" % path)
+        for number, line in enumerate(handle, start=2):
+            fields = line.split(None, 8)
+            if len(fields) != 9:
+                raise Fail("%s:%d: unparsed line: %s" % (path, number, line.strip()))
+            figures = [math.inf if text == "none" else float(text) for text in (fields[2], fields[5])]
+            rows.append({"port": fields[0], "direction": fields[1],
+                         "setup": (figures[0], fields[3], fields[4]), "hold": (figures[1], fields[6], fields[7])})
+    if not rows:
+        raise Fail("%s lists no ports" % path)
+    return rows
+
+
+def worst_interfaces(rows, path):
+    """Worst setup and hold of each interface, with the port's tile and
+    session, and the number of its ports."""
+    worst = dict((name, {"ports": 0, "setup": (math.inf, "-", "-"), "hold": (math.inf, "-", "-")})
+                 for name, direction, pattern in INTERFACES)
+    for row in rows:
+        found = [name for name, direction, pattern in INTERFACES
+                 if direction == row["direction"] and pattern.match(row["port"])]
+        if len(found) != 1:
+            raise Fail("%s: port %s (%s) is in %d interfaces" % (path, row["port"], row["direction"], len(found)))
+        entry = worst[found[0]]
+        entry["ports"] += 1
+        for check in CHECKS:
+            if row[check][0] < entry[check][0]:
+                entry[check] = row[check]
+    for name, entry in worst.items():
+        if not entry["ports"]:
+            raise Fail("%s: no port of the %s" % (path, name))
+    return worst
+
+
+def run_interfaces(args):
+    tops = []
+    for item in args.ports:
+        label, _, path = item.partition("=")
+        if not label or not path:
+            raise Fail("--ports %s is not LABEL=PATH" % item)
+        tops.append((label, worst_interfaces(read_port_table(path), path)))
+
+    failures = []
+    form = "%-22s %-18s %5s %9s %-9s %-9s %9s %-9s %-9s"
+    lines = [(form % ("interface", "top", "ports", "setup", "tile", "session", "hold", "tile", "session")).rstrip()]
+    for name, direction, pattern in INTERFACES:
+        for label, worst in tops:
+            entry = worst[name]
+            setup, hold = entry["setup"], entry["hold"]
+            lines.append((form % (name, label, entry["ports"], show(setup[0]), setup[1], setup[2],
+                                  show(hold[0]), hold[1], hold[2])).rstrip())
+            if entry["ports"] != tops[0][1][name]["ports"]:
+                failures.append("%s has %d ports in %s and %d in %s" % (
+                    name, entry["ports"], label, tops[0][1][name]["ports"], tops[0][0]))
+
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return failures
+
+
+# --------------------------------------------------------------------------
 # Clock arrival
 # --------------------------------------------------------------------------
 def spread(values):
@@ -427,10 +511,16 @@ def main():
                        help="distance allowed between a tile's mean arrival and the top's, in ps")
     clock.add_argument("--insertion", action="append", default=[], metavar="CORNER:PS",
                        help="latest arrival allowed at a clk register at that corner")
+
+    interfaces = commands.add_parser("interfaces", help="worst slack of each tile interface, one or more tops")
+    interfaces.add_argument("--ports", action="append", required=True, metavar="LABEL=PATH",
+                            help="port table of one top's flat run, shown under LABEL")
+    interfaces.add_argument("--out", required=True, help="table file")
     args = parser.parse_args()
 
+    run = {"timing": run_timing, "clock": run_clock, "interfaces": run_interfaces}[args.command]
     try:
-        failures = run_timing(args) if args.command == "timing" else run_clock(args)
+        failures = run(args)
     except (Fail, OSError, ValueError) as error:
         print("flat %s FAIL: %s" % (args.command, error))
         return 1
