@@ -58,12 +58,20 @@ def write_table(path, source, note, size, pins):
     print("lef_pins: %d pins and the size of %s written to %s" % (len(pins), source, path))
 
 
+# The part of a pin's text before its first PORT: direction, use and shape
+# class
+def kind(text):
+    return text.split(" PORT", 1)[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the pins and size of two abstracts.")
     parser.add_argument("--old", help="abstract or pin table of the earlier release")
     parser.add_argument("--new", required=True, help="abstract of this build")
     parser.add_argument("--write", help="write the pin table of --new to this file, and compare nothing")
     parser.add_argument("--note", default="", help="what the table was written from, for its header")
+    parser.add_argument("--names-only", action="store_true",
+                        help="compare each pin's name, direction and use, not its shapes or the size")
     args = parser.parse_args()
 
     if args.write:
@@ -75,8 +83,11 @@ def main():
 
     old_size, old_pins = read_pins(args.old)
     new_size, new_pins = read_pins(args.new)
+    if args.names_only:
+        old_pins = dict((name, kind(text)) for name, text in old_pins.items())
+        new_pins = dict((name, kind(text)) for name, text in new_pins.items())
     faults = []
-    if old_size != new_size:
+    if old_size != new_size and not args.names_only:
         faults.append("size %s by %s, was %s by %s" % (new_size + old_size))
     for name in sorted(set(old_pins) | set(new_pins)):
         if name not in new_pins:
@@ -90,7 +101,8 @@ def main():
     if faults:
         print("lef_pins FAIL: %d differences between %s and %s" % (len(faults), args.new, args.old))
         return 1
-    print("lef_pins pass: %d pins and the size of %s equal those of %s" % (len(new_pins), args.new, args.old))
+    what = "pin names, directions and uses" if args.names_only else "pins and the size"
+    print("lef_pins pass: %d %s of %s equal those of %s" % (len(new_pins), what, args.new, args.old))
     return 0
 
 
