@@ -18,6 +18,23 @@ HANDOFF_THREADS ?= 4
 
 SCORER_VIEWS    := $(SCORER_DIR)/views
 
+# The tall derivative is one more level, the released design over the
+# same tile, whose set goes into a folder of its own.
+SCORER_TALL_VIEWS  := $(SCORER_TALL_DIR)/views
+HANDOFF_TALL       := gbdt_scorer_tall
+HANDOFF_TALL_DIR   := $(HANDOFF_DIR)/$(HANDOFF_TALL)
+HANDOFF_TALL_BUMPS ?= signoff/gbdt_scorer_tall.bumps.toml
+
+# Build folder, design and views of each level
+HANDOFF_FOLDER_gbdt_tile        := $(TILE_DIR)
+HANDOFF_FOLDER_gbdt_scorer      := $(SCORER_DIR)
+HANDOFF_FOLDER_gbdt_scorer_tall := $(SCORER_TALL_DIR)
+HANDOFF_DESIGN_gbdt_tile        := gbdt_tile
+HANDOFF_DESIGN_gbdt_scorer      := gbdt_scorer
+HANDOFF_DESIGN_gbdt_scorer_tall := gbdt_scorer
+HANDOFF_VIEWS_gbdt_scorer       := $(SCORER_VIEWS)
+HANDOFF_VIEWS_gbdt_scorer_tall  := $(SCORER_TALL_VIEWS)
+
 # Limits in ps: the delivered constraints against the committed ones, and
 # a timing view against its routed netlist (1% of the core clock period of
 # the faster grade).
@@ -30,6 +47,8 @@ HANDOFF_VIEW_TOLERANCE_PS ?= 8.33
 HANDOFF_SESSIONS := $(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
                       $(foreach corner,$(HANDOFF_CORNERS),grade_$(grade)/$(level).$(mode).$(corner)))))
 HANDOFF_SCORER_SESSIONS := $(foreach session,$(HANDOFF_SESSIONS),$(if $(findstring /gbdt_scorer.,$(session)),$(session)))
+HANDOFF_TALL_SESSIONS   := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+                             $(foreach corner,$(HANDOFF_CORNERS),grade_$(grade)/$(HANDOFF_TALL).$(mode).$(corner))))
 
 # Grade of a session name such as grade_1200/gbdt_tile.func.ss
 session_grade = $(patsubst grade_%,%,$(firstword $(subst /, ,$(1))))
@@ -39,11 +58,12 @@ session_grade = $(patsubst grade_%,%,$(firstword $(subst /, ,$(1))))
 # --------------------------------------------------------------------------
 # One session for each corner, from an SDC without driving cells, as for
 # the tile. The views read the delivered SPEF, so that they time like it.
-.PHONY: views-top
+.PHONY: views-top views-tall
 views-top: $(SCORER_VIEWS)/gbdt_scorer.lef $(foreach corner,$(HANDOFF_CORNERS),$(SCORER_VIEWS)/gbdt_scorer_$(corner).lib)
+views-tall: $(SCORER_TALL_VIEWS)/gbdt_scorer.lef $(foreach corner,$(HANDOFF_CORNERS),$(SCORER_TALL_VIEWS)/gbdt_scorer_$(corner).lib)
 
-$(SCORER_VIEWS)/gbdt_scorer.views.sdc: $(SCORER_FUNC_SDC)
-	mkdir -p $(SCORER_VIEWS)
+$(SCORER_VIEWS)/gbdt_scorer.views.sdc $(SCORER_TALL_VIEWS)/gbdt_scorer.views.sdc: $(SCORER_FUNC_SDC)
+	mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
 # A view carries no derate in its delay arcs, and the chip can give the
@@ -58,23 +78,26 @@ $(HANDOFF_WORK)/views/gbdt_tile_%.lib: $(abspath $(TILE_VIEWS))/gbdt_tile_%.lib 
 	$(PYTHON) scripts/handoff_derate.py --lib $< --out $@ \
 	  --block-derate $(HANDOFF_TILE_DERATE) --global-derate $(HANDOFF_GLOBAL_DERATE)
 
-# $(call scorer_view,corner)
+# $(call scorer_view,corner,folder)
 define scorer_view
-$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: NUM_CORES := $(HANDOFF_THREADS)
-$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: export TILE_LEF  := $(abspath $(TILE_VIEWS)/gbdt_tile.lef)
-$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: export TILE_LIB  := $(abspath $(HANDOFF_WORK)/views/gbdt_tile_$(1).lib)
-$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: export SPEF_FILE := $(abspath $(SCORER_DIR)/final.spef)
-$(SCORER_VIEWS)/gbdt_scorer_$(1).lib: $(abspath $(SCORER_DIR)/final.odb) $(SCORER_DIR)/final.spef \
-    $(SCORER_VIEWS)/gbdt_scorer.views.sdc $(SCORER_FLOW)/views.tcl flow/lib.tcl \
+$(2)/views/gbdt_scorer_$(1).lib: NUM_CORES := $(HANDOFF_THREADS)
+$(2)/views/gbdt_scorer_$(1).lib: export TILE_LEF  := $(abspath $(TILE_VIEWS)/gbdt_tile.lef)
+$(2)/views/gbdt_scorer_$(1).lib: export TILE_LIB  := $(abspath $(HANDOFF_WORK)/views/gbdt_tile_$(1).lib)
+$(2)/views/gbdt_scorer_$(1).lib: export SPEF_FILE := $(abspath $(2)/final.spef)
+$(2)/views/gbdt_scorer_$(1).lib: $(abspath $(2)/final.odb) $(2)/final.spef \
+    $(2)/views/gbdt_scorer.views.sdc $(SCORER_FLOW)/views.tcl flow/lib.tcl \
     $(abspath $(TILE_VIEWS)/gbdt_tile.lef) $(HANDOFF_WORK)/views/gbdt_tile_$(1).lib
-	$$(call layout_view,$(SCORER_FLOW)/views.tcl,$(SCORER_DIR),$(1),$(SCORER_VIEWS)/gbdt_scorer.views.sdc)
+	$$(call layout_view,$(SCORER_FLOW)/views.tcl,$(2),$(1),$(2)/views/gbdt_scorer.views.sdc)
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call scorer_view,$(corner))))
+$(foreach folder,$(SCORER_DIR) $(SCORER_TALL_DIR),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call scorer_view,$(corner),$(folder)))))
 
 $(SCORER_VIEWS)/gbdt_scorer.uncut.lef: $(SCORER_VIEWS)/gbdt_scorer_ss.lib
+$(SCORER_TALL_VIEWS)/gbdt_scorer.uncut.lef: $(SCORER_TALL_VIEWS)/gbdt_scorer_ss.lib
 
 # The M9 obstruction is cut clear of the supply pins, as for the tile on M6.
-$(SCORER_VIEWS)/gbdt_scorer.lef: $(SCORER_VIEWS)/gbdt_scorer.uncut.lef $(SCORER_VIEWS)/gbdt_scorer_ss.lib scripts/cut_obstruction.py
+$(SCORER_VIEWS)/gbdt_scorer.lef $(SCORER_TALL_VIEWS)/gbdt_scorer.lef: %/gbdt_scorer.lef: \
+    %/gbdt_scorer.uncut.lef %/gbdt_scorer_ss.lib scripts/cut_obstruction.py
 	$(PYTHON) scripts/cut_obstruction.py --lef $< --tech $(TECH_LEF) --layer M9 --out $@
 
 # --------------------------------------------------------------------------
@@ -84,32 +107,33 @@ $(SCORER_VIEWS)/gbdt_scorer.lef: $(SCORER_VIEWS)/gbdt_scorer.uncut.lef $(SCORER_
 # routed database with the committed constraints, whose reference pins are
 # then named outright.
 HANDOFF_SDC := $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/sdc/$(session).sdc)
-HANDOFF_TITLE_gbdt_tile   := Scoring tile
-HANDOFF_TITLE_gbdt_scorer := Scorer top
-HANDOFF_TITLE_func        := functional mode
-HANDOFF_TITLE_shift       := scan shift mode
-HANDOFF_TITLE_ss          := SS corner
-HANDOFF_TITLE_tt          := TT corner
-HANDOFF_TITLE_ff          := FF corner
+HANDOFF_TITLE_gbdt_tile        := Scoring tile
+HANDOFF_TITLE_gbdt_scorer      := Scorer top
+HANDOFF_TITLE_gbdt_scorer_tall := Tall scorer top
+HANDOFF_TITLE_func             := functional mode
+HANDOFF_TITLE_shift            := scan shift mode
+HANDOFF_TITLE_ss               := SS corner
+HANDOFF_TITLE_tt               := TT corner
+HANDOFF_TITLE_ff               := FF corner
 
 # The tiles under the top are read by their timing views, as in sign-off.
-handoff_block_libs = $(if $(filter gbdt_scorer,$(1)),$(abspath $(TILE_VIEWS)/gbdt_tile_$(2).lib))
+handoff_block_libs = $(if $(filter gbdt_scorer,$(HANDOFF_DESIGN_$(1))),$(abspath $(TILE_VIEWS)/gbdt_tile_$(2).lib))
 
 # $(call handoff_constraints,grade,level,mode,corner)
 define handoff_constraints
 $(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: NUM_CORES := $(HANDOFF_THREADS)
 $(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export SPEED_GRADE := $(1)
 $(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export CORNERS     := $(4)
-$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export ODB_FILE    := $(abspath build/$(2)/final.odb)
-$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export SPEF_FILE   := $(abspath build/$(2)/final.spef)
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export ODB_FILE    := $(abspath $(HANDOFF_FOLDER_$(2))/final.odb)
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export SPEF_FILE   := $(abspath $(HANDOFF_FOLDER_$(2))/final.spef)
 $(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export BLOCK_LIBS  := $(call handoff_block_libs,$(2),$(4))
 $(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export OUT_FILE    := $(abspath $(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc)
 $(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: export TITLE       := $(HANDOFF_TITLE_$(2)), $(HANDOFF_TITLE_$(3)), $(HANDOFF_TITLE_$(4)), $(1) MHz
-$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: $(abspath build/$(2)/final.odb) build/$(2)/final.spef \
-    constraints/$(2).$(3).sdc flow/handoff/constraints.tcl $(call handoff_block_libs,$(2),$(4))
-	$$(call layout,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/sdc/grade_$(1),$(2).$(3).$(4),,constraints/$(2).$(3).sdc)
+$(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc: $(abspath $(HANDOFF_FOLDER_$(2))/final.odb) $(HANDOFF_FOLDER_$(2))/final.spef \
+    constraints/$(HANDOFF_DESIGN_$(2)).$(3).sdc flow/handoff/constraints.tcl $(call handoff_block_libs,$(2),$(4))
+	$$(call layout,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/sdc/grade_$(1),$(2).$(3).$(4),,constraints/$(HANDOFF_DESIGN_$(2)).$(3).sdc)
 endef
-$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_TALL),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_constraints,$(grade),$(level),$(mode),$(corner)))))))
 
 # --------------------------------------------------------------------------
@@ -122,15 +146,15 @@ define handoff_session
 $(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: NUM_CORES := $(HANDOFF_THREADS)
 $(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export SPEED_GRADE := $(1)
 $(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export CORNERS     := $(4)
-$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export DESIGN      := $(2)
-$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export SPEF_FILE   := $(abspath build/$(2)/final.spef)
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export DESIGN      := $(HANDOFF_DESIGN_$(2))
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export SPEF_FILE   := $(abspath $(HANDOFF_FOLDER_$(2))/final.spef)
 $(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: export BLOCK_LIBS  := $(call handoff_block_libs,$(2),$(4))
-$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: $(abspath build/$(2)/final.v) build/$(2)/final.spef \
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5)/reports/slack.rpt: $(abspath $(HANDOFF_FOLDER_$(2))/final.v) $(HANDOFF_FOLDER_$(2))/final.spef \
     $(6) flow/handoff/timing.tcl $(call handoff_block_libs,$(2),$(4))
-	$$(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5),timing,build/$(2)/final.v,$(6))
+	$$(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).$(5),timing,$(HANDOFF_FOLDER_$(2))/final.v,$(6))
 endef
-$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_session,$(grade),$(level),$(mode),$(corner),committed,constraints/$(level).$(mode).sdc)) \
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_TALL),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_session,$(grade),$(level),$(mode),$(corner),committed,constraints/$(HANDOFF_DESIGN_$(level)).$(mode).sdc)) \
   $(eval $(call handoff_session,$(grade),$(level),$(mode),$(corner),delivered,$(HANDOFF_WORK)/sdc/grade_$(grade)/$(level).$(mode).$(corner).sdc))))))
 
 # --------------------------------------------------------------------------
@@ -139,52 +163,59 @@ $(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(foreach mo
 # The view is timed in a harness that has the scorer's ports. Both it and
 # the routed netlist take the delivered budgets with each reference arrival
 # as a number.
-HANDOFF_HARNESS := $(HANDOFF_WORK)/harness/gbdt_scorer_harness.v
+# The tall derivative has a harness of its own, of the same ports.
+handoff_harness = $(HANDOFF_WORK)/harness/$(1)_harness.v
 
-$(HANDOFF_HARNESS): $(abspath $(SCORER_DIR)/final.v) scripts/handoff_harness.py
-	mkdir -p $(dir $@)
-	$(PYTHON) scripts/handoff_harness.py netlist --netlist $< --top gbdt_scorer --out $@
-
-# $(call handoff_view,grade,mode,corner)
-define handoff_view
-$(HANDOFF_WORK)/harness/grade_$(1)/gbdt_scorer.$(2).$(3).%.sdc: $(HANDOFF_WORK)/sdc/grade_$(1)/gbdt_scorer.$(2).$(3).sdc \
-    $(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).delivered/reports/slack.rpt scripts/handoff_harness.py
+# $(call handoff_netlist_harness,level)
+define handoff_netlist_harness
+$(call handoff_harness,$(1)): $(abspath $(HANDOFF_FOLDER_$(1))/final.v) scripts/handoff_harness.py
 	mkdir -p $$(dir $$@)
-	$(PYTHON) scripts/handoff_harness.py constraints --form $$* --top gbdt_scorer --sdc $$< \
-	  --report $(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).delivered/reports/slack.rpt --out $$@
-
-$(eval $(call handoff_session,$(1),gbdt_scorer,$(2),$(3),numeric,$(HANDOFF_WORK)/harness/grade_$(1)/gbdt_scorer.$(2).$(3).netlist.sdc))
-
-$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: NUM_CORES := $(HANDOFF_THREADS)
-$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: export SPEED_GRADE := $(1)
-$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: export CORNERS     := $(3)
-$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: export DESIGN      := gbdt_scorer_harness
-$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: export SPEF_FILE   :=
-$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: export BLOCK_LIBS  := $(abspath $(SCORER_VIEWS)/gbdt_scorer_$(3).lib)
-$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view/reports/slack.rpt: $(HANDOFF_HARNESS) $(SCORER_VIEWS)/gbdt_scorer_$(3).lib \
-    $(HANDOFF_WORK)/harness/grade_$(1)/gbdt_scorer.$(2).$(3).view.sdc flow/handoff/timing.tcl
-	$$(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing/grade_$(1)/gbdt_scorer.$(2).$(3).view,timing,$(HANDOFF_HARNESS),$(HANDOFF_WORK)/harness/grade_$(1)/gbdt_scorer.$(2).$(3).view.sdc)
+	$(PYTHON) scripts/handoff_harness.py netlist --netlist $$< --top $(HANDOFF_DESIGN_$(1)) --out $$@
 endef
-$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_view,$(grade),$(mode),$(corner))))))
+$(foreach level,gbdt_scorer $(HANDOFF_TALL),$(eval $(call handoff_netlist_harness,$(level))))
+
+# $(call handoff_view,grade,level,mode,corner)
+define handoff_view
+$(HANDOFF_WORK)/harness/grade_$(1)/$(2).$(3).$(4).%.sdc: $(HANDOFF_WORK)/sdc/grade_$(1)/$(2).$(3).$(4).sdc \
+    $(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).delivered/reports/slack.rpt scripts/handoff_harness.py
+	mkdir -p $$(dir $$@)
+	$(PYTHON) scripts/handoff_harness.py constraints --form $$* --top $(HANDOFF_DESIGN_$(2)) --sdc $$< \
+	  --report $(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).delivered/reports/slack.rpt --out $$@
+
+$(eval $(call handoff_session,$(1),$(2),$(3),$(4),numeric,$(HANDOFF_WORK)/harness/grade_$(1)/$(2).$(3).$(4).netlist.sdc))
+
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).view/reports/slack.rpt: NUM_CORES := $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).view/reports/slack.rpt: export SPEED_GRADE := $(1)
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).view/reports/slack.rpt: export CORNERS     := $(4)
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).view/reports/slack.rpt: export DESIGN      := $(HANDOFF_DESIGN_$(2))_harness
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).view/reports/slack.rpt: export SPEF_FILE   :=
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).view/reports/slack.rpt: export BLOCK_LIBS  := $(abspath $(HANDOFF_VIEWS_$(2))/gbdt_scorer_$(4).lib)
+$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).view/reports/slack.rpt: $(call handoff_harness,$(2)) $(HANDOFF_VIEWS_$(2))/gbdt_scorer_$(4).lib \
+    $(HANDOFF_WORK)/harness/grade_$(1)/$(2).$(3).$(4).view.sdc flow/handoff/timing.tcl
+	$$(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing/grade_$(1)/$(2).$(3).$(4).view,timing,$(call handoff_harness,$(2)),$(HANDOFF_WORK)/harness/grade_$(1)/$(2).$(3).$(4).view.sdc)
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,gbdt_scorer $(HANDOFF_TALL),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_view,$(grade),$(level),$(mode),$(corner)))))))
 
 # --------------------------------------------------------------------------
 # Abstracts read with the kit's technology LEF
 # --------------------------------------------------------------------------
 # $(call handoff_lef,level,abstract)
 define handoff_lef
-$(HANDOFF_WORK)/lef/$(1).rpt: export DESIGN      := $(1)
+$(HANDOFF_WORK)/lef/$(1).rpt: export DESIGN      := $(HANDOFF_DESIGN_$(1))
 $(HANDOFF_WORK)/lef/$(1).rpt: export LEF_FILE    := $(abspath $(2))
 $(HANDOFF_WORK)/lef/$(1).rpt: export REPORT_FILE := $(abspath $(HANDOFF_WORK)/lef/$(1).rpt)
 $(HANDOFF_WORK)/lef/$(1).rpt: $(2) flow/handoff/read_lef.tcl
 	$$(call layout,flow/handoff/read_lef.tcl,$(HANDOFF_WORK)/lef,read_$(1),,)
 endef
-# Either abstract can be replaced, given by full path, to try the check on a
+# Any abstract can be replaced, given by full path, to try the check on a
 # bad case.
 HANDOFF_TILE_LEF   ?= $(abspath $(TILE_VIEWS)/gbdt_tile.lef)
 HANDOFF_SCORER_LEF ?= $(SCORER_VIEWS)/gbdt_scorer.lef
+HANDOFF_TALL_LEF   ?= $(SCORER_TALL_VIEWS)/gbdt_scorer.lef
 $(eval $(call handoff_lef,gbdt_tile,$(HANDOFF_TILE_LEF)))
 $(eval $(call handoff_lef,gbdt_scorer,$(HANDOFF_SCORER_LEF)))
+$(eval $(call handoff_lef,$(HANDOFF_TALL),$(HANDOFF_TALL_LEF)))
 
 # --------------------------------------------------------------------------
 # Checks
@@ -228,6 +259,43 @@ check-handoff-pins: $(TILE_VIEWS)/gbdt_tile.lef $(SCORER_VIEWS)/gbdt_scorer.lef
 	exit $$status
 
 # --------------------------------------------------------------------------
+# Checks of the tall derivative
+# --------------------------------------------------------------------------
+# The released checks on the derivative's sessions and abstract, with their
+# results in a folder of their own, so that the released set's checks stay
+# as they are. Its abstract has the pins of the released top's, placed anew
+# on another outline, so only their names, directions and uses are held to
+# release 1.2's.
+HANDOFF_TALL_WORK := $(HANDOFF_WORK)/$(HANDOFF_TALL)
+
+.PHONY: handoff-checks-tall check-handoff-constraints-tall check-handoff-views-tall check-handoff-lef-tall \
+  check-handoff-pins-tall
+handoff-checks-tall: check-handoff-constraints-tall check-handoff-views-tall check-handoff-lef-tall check-handoff-pins-tall
+
+check-handoff-constraints-tall: $(foreach session,$(HANDOFF_TALL_SESSIONS),\
+    $(HANDOFF_WORK)/timing/$(session).committed/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).delivered/reports/slack.rpt)
+	mkdir -p $(HANDOFF_TALL_WORK)
+	$(PYTHON) scripts/handoff_compare.py constraints --tolerance $(HANDOFF_SDC_TOLERANCE_PS) --out $(HANDOFF_TALL_WORK)/constraints.txt \
+	  $(foreach session,$(HANDOFF_TALL_SESSIONS),--pair $(subst /,.,$(session)) \
+	    $(HANDOFF_WORK)/timing/$(session).committed/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).delivered/reports/slack.rpt)
+
+check-handoff-views-tall: $(foreach session,$(HANDOFF_TALL_SESSIONS),\
+    $(HANDOFF_WORK)/timing/$(session).numeric/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).view/reports/slack.rpt)
+	mkdir -p $(HANDOFF_TALL_WORK)
+	$(PYTHON) scripts/handoff_compare.py views --tolerance $(HANDOFF_VIEW_TOLERANCE_PS) --out $(HANDOFF_TALL_WORK)/views.txt \
+	  $(foreach session,$(HANDOFF_TALL_SESSIONS),--pair $(subst /$(HANDOFF_TALL).,.,$(session)) \
+	    $(HANDOFF_WORK)/timing/$(session).numeric/reports/slack.rpt $(HANDOFF_WORK)/timing/$(session).view/reports/slack.rpt)
+
+check-handoff-lef-tall: $(HANDOFF_WORK)/lef/$(HANDOFF_TALL).rpt
+	mkdir -p $(HANDOFF_TALL_WORK)
+	$(PYTHON) scripts/handoff_compare.py lef --report $< --def $(SCORER_TALL_DIR)/final.def \
+	  --supply-layers M9 --obstruction-layers M1,M2,M3,M4,M5,M6,M7,M8,M9 --bumps $(HANDOFF_TALL_BUMPS) \
+	  --out $(HANDOFF_TALL_WORK)/lef_$(HANDOFF_TALL).txt
+
+check-handoff-pins-tall: $(SCORER_TALL_VIEWS)/gbdt_scorer.lef
+	$(PYTHON) scripts/lef_pins.py --names-only --old $(PINS_SCORER_1_2) --new $<
+
+# --------------------------------------------------------------------------
 # Delivered files
 # --------------------------------------------------------------------------
 # Rebuilt whole each time, with a checksum of every file. Constraints,
@@ -262,3 +330,39 @@ handoff-files: views-top $(HANDOFF_SDC)
 	cp $(HANDOFF_WORK)/constraints.txt $(HANDOFF_WORK)/views.txt $(HANDOFF_WORK)/lef_*.txt $(HANDOFF_DIR)/checks/
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF_DIR) && find . -type f | sort
+
+# The derivative's set, in its own folder and rebuilt after the released
+# one, which removes it. Its files are named after its configuration, but
+# the block in each is gbdt_scorer. The tile is delivered in the released
+# set alone.
+HANDOFF_TALL_SDC := $(foreach session,$(HANDOFF_TALL_SESSIONS),$(HANDOFF_WORK)/sdc/$(session).sdc)
+
+.PHONY: handoff-files-tall
+handoff-files-tall: views-tall $(HANDOFF_TALL_SDC)
+	rm -rf $(HANDOFF_TALL_DIR)
+	mkdir -p $(HANDOFF_TALL_DIR)/checks
+	for file in final.gds final.v final.spef final.def; do \
+	  cp $(SCORER_TALL_DIR)/$$file $(HANDOFF_TALL_DIR)/$(HANDOFF_TALL).$${file#final.}; \
+	done
+	cp $(SCORER_TALL_VIEWS)/gbdt_scorer.lef $(HANDOFF_TALL_DIR)/$(HANDOFF_TALL).lef
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(SCORER_TALL_VIEWS)/gbdt_scorer_$$corner.lib $(HANDOFF_TALL_DIR)/$(HANDOFF_TALL)_$$corner.lib; \
+	done
+	for chain in 8 9; do \
+	  cp $(SCORER_TALL_DIR)/scan_chain_$$chain.txt $(HANDOFF_TALL_DIR)/$(HANDOFF_TALL).scan_chain_$$chain.txt; \
+	done
+	$(PYTHON) scripts/pin_map.py --def $(SCORER_TALL_DIR)/final.def > $(HANDOFF_TALL_DIR)/$(HANDOFF_TALL).pins.txt
+	for grade in $(HANDOFF_GRADES); do \
+	  out=$(HANDOFF_TALL_DIR)/grade_$$grade; flat=$(FLAT_TALL_ROOT)/grade_$$grade; \
+	  mkdir -p $$out/flat; \
+	  cp $(HANDOFF_WORK)/sdc/grade_$$grade/$(HANDOFF_TALL).*.sdc $$out/; \
+	  cp $$flat/summary.txt $$flat/ports.txt $$flat/interfaces.txt $$flat/interfaces_both.txt $$flat/clock.txt $$out/flat/; \
+	  for session in $(FLAT_SESSIONS); do \
+	    cp $$flat/$$session/reports/paths_setup.rpt $$out/flat/$${session}_setup.rpt; \
+	    cp $$flat/$$session/reports/paths_hold.rpt $$out/flat/$${session}_hold.rpt; \
+	  done; \
+	done
+	cp $(HANDOFF_TALL_WORK)/constraints.txt $(HANDOFF_TALL_WORK)/views.txt $(HANDOFF_TALL_WORK)/lef_$(HANDOFF_TALL).txt \
+	  $(HANDOFF_TALL_DIR)/checks/
+	cd $(HANDOFF_TALL_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF_TALL_DIR) && find . -type f | sort
