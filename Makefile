@@ -134,28 +134,35 @@ include flow/handoff.mk
 # --------------------------------------------------------------------------
 # Sign-off of every level and hand-off
 # --------------------------------------------------------------------------
-# The tile goes first, because the top reads its report. The two grades of
-# a level run side by side on the same build. Every step runs even when one
-# before it fails, and the target fails if any did.
+# The tile goes first, because both tops read its reports. The released
+# top and the tall derivative are laid out one after the other, each at its
+# own thread count, and their four runs then go side by side (each takes
+# about three cores). Every step runs even when one before it fails, and
+# the target fails if any did.
 .PHONY: signoff handoff
 signoff:
 	status=0; \
 	$(MAKE) -j2 -k signoff-tile signoff-tile-1200 || status=1; \
-	$(MAKE) -j2 -k signoff-top signoff-top-1200 || status=1; \
-	$(MAKE) -k checks check-bench-monitors-faults check-fabric-faults check-floorplan-tile flat-timing-grades check-clock-grades \
+	$(MAKE) -k gds-top gds-tall || status=1; \
+	$(MAKE) -j4 -k signoff-top signoff-top-1200 signoff-tall signoff-tall-1200 || status=1; \
+	$(MAKE) -k checks checks-tall check-bench-monitors-faults check-fabric-faults check-floorplan-tile \
+	  flat-timing-grades check-clock-grades flat-timing-tall-grades check-clock-tall-grades flat-interfaces-tall \
 	  || status=1; \
 	exit $$status
 
 # The levels are built first, in a make of their own, because the hand-off
 # rules name their databases by full path. The delivered files are written
-# even when a check fails, and the target then fails.
+# even when a check fails, and the target then fails. The derivative's set
+# is written after the released one, whose rule empties the hand-off folder.
 handoff:
-	$(MAKE) $(TILE_DIR)/final.gds $(SCORER_DIR)/final.gds views-tile
-	$(MAKE) spef-flat
+	$(MAKE) $(TILE_DIR)/final.gds $(SCORER_DIR)/final.gds $(SCORER_TALL_DIR)/final.gds views-tile
+	$(MAKE) spef-flat spef-flat-tall
 	status=0; \
-	$(MAKE) -k flat-timing-grades check-clock-grades || status=1; \
-	$(MAKE) -k handoff-checks || status=1; \
+	$(MAKE) -k flat-timing-grades check-clock-grades flat-timing-tall-grades check-clock-tall-grades || status=1; \
+	$(MAKE) flat-interfaces-tall || status=1; \
+	$(MAKE) -k handoff-checks handoff-checks-tall || status=1; \
 	$(MAKE) handoff-files || status=1; \
+	$(MAKE) handoff-files-tall || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
