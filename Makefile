@@ -171,7 +171,7 @@ handoff:
 # The tile through global placement, held to its constraints in both modes,
 # its supplies and its floorplan; then its netlist against the RTL.
 .PHONY: ci ci-flow ci-equivalence
-ci: ci-function ci-flow ci-equivalence ci-early ci-checks
+ci: ci-function ci-flow ci-equivalence ci-early ci-checks ci-floorplan-tall
 
 SIGNOFF ?= signoff
 
@@ -192,12 +192,21 @@ ci-checks: $(TILE_DIR)/synth.v $(SCORER_DIR)/synth.v
 	$(MAKE) check-broadcast check-reset check-bench-monitors check-fabric
 
 # Constraints and taps of each level at both speed grades, on the placed
-# tile and the top's netlist
-ci-early: $(TILE_DIR)/global_place.odb $(SCORER_DIR)/synth.v views-tile
+# tile and the netlists of both tops
+ci-early: $(TILE_DIR)/global_place.odb $(SCORER_DIR)/synth.v views-tile synth-tall
 	$(SIGNOFF) run signoff/gbdt_tile.toml --early $(TILE_DIR)/global_place.def --out build/signoff/ci_early_tile
 	$(SIGNOFF) run signoff/gbdt_tile_1200.toml --early $(TILE_DIR)/global_place.def --out build/signoff/ci_early_tile_1200
 	$(SIGNOFF) run signoff/gbdt_scorer.toml --early $(SCORER_DIR)/synth.v --out build/signoff/ci_early_scorer
 	$(SIGNOFF) run signoff/gbdt_scorer_1200.toml --early $(SCORER_DIR)/synth.v --out build/signoff/ci_early_scorer_1200
+	$(SIGNOFF) run signoff/gbdt_scorer_tall.toml --early $(SCORER_TALL_DIR)/synth.v --out build/signoff/ci_early_tall
+	$(SIGNOFF) run signoff/gbdt_scorer_tall_1200.toml --early $(SCORER_TALL_DIR)/synth.v --out build/signoff/ci_early_tall_1200
+
+# The derivative's floorplan held to its planned die, tile places and pin
+# edges
+.PHONY: ci-floorplan-tall
+ci-floorplan-tall: floorplan-tall views-tile
+	$(PYTHON) scripts/top_outline.py --outline tall --def $(SCORER_TALL_DIR)/floorplan.def \
+	  --tile-lef $(TILE_VIEWS)/gbdt_tile.lef
 
 ci-flow: $(TILE_DIR)/global_place.odb
 	$(call layout_check,$(TILE_DIR),global_place,$(TILE_FUNC_SDC),$(TILE_FLOW)/setup.tcl)
