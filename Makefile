@@ -134,28 +134,35 @@ include flow/handoff.mk
 # --------------------------------------------------------------------------
 # Sign-off of every level and hand-off
 # --------------------------------------------------------------------------
-# The tile goes first, because the top reads its report. The two grades of
-# a level run side by side on the same build. Every step runs even when one
-# before it fails, and the target fails if any did.
+# The tile goes first, because both tops read its reports. The released
+# top and the tall derivative are laid out one after the other, each at its
+# own thread count, and their four runs then go side by side (each takes
+# about three cores). Every step runs even when one before it fails, and
+# the target fails if any did.
 .PHONY: signoff handoff
 signoff:
 	status=0; \
 	$(MAKE) -j2 -k signoff-tile signoff-tile-1200 || status=1; \
-	$(MAKE) -j2 -k signoff-top signoff-top-1200 || status=1; \
-	$(MAKE) -k checks check-bench-monitors-faults check-fabric-faults check-floorplan-tile flat-timing-grades check-clock-grades \
+	$(MAKE) -k gds-top gds-tall || status=1; \
+	$(MAKE) -j4 -k signoff-top signoff-top-1200 signoff-tall signoff-tall-1200 || status=1; \
+	$(MAKE) -k checks checks-tall check-bench-monitors-faults check-fabric-faults check-floorplan-tile \
+	  flat-timing-grades check-clock-grades flat-timing-tall-grades check-clock-tall-grades flat-interfaces-tall \
 	  || status=1; \
 	exit $$status
 
 # The levels are built first, in a make of their own, because the hand-off
 # rules name their databases by full path. The delivered files are written
-# even when a check fails, and the target then fails.
+# even when a check fails, and the target then fails. The derivative's set
+# is written after the released one, whose rule empties the hand-off folder.
 handoff:
-	$(MAKE) $(TILE_DIR)/final.gds $(SCORER_DIR)/final.gds views-tile
-	$(MAKE) spef-flat
+	$(MAKE) $(TILE_DIR)/final.gds $(SCORER_DIR)/final.gds $(SCORER_TALL_DIR)/final.gds views-tile
+	$(MAKE) spef-flat spef-flat-tall
 	status=0; \
-	$(MAKE) -k flat-timing-grades check-clock-grades || status=1; \
-	$(MAKE) -k handoff-checks || status=1; \
+	$(MAKE) -k flat-timing-grades check-clock-grades flat-timing-tall-grades check-clock-tall-grades || status=1; \
+	$(MAKE) flat-interfaces-tall || status=1; \
+	$(MAKE) -k handoff-checks handoff-checks-tall || status=1; \
 	$(MAKE) handoff-files || status=1; \
+	$(MAKE) handoff-files-tall || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -164,7 +171,7 @@ handoff:
 # The tile through global placement, held to its constraints in both modes,
 # its supplies and its floorplan; then its netlist against the RTL.
 .PHONY: ci ci-flow ci-equivalence
-ci: ci-function ci-flow ci-equivalence ci-early ci-checks
+ci: ci-function ci-flow ci-equivalence ci-early ci-checks ci-floorplan-tall
 
 SIGNOFF ?= signoff
 
@@ -185,12 +192,21 @@ ci-checks: $(TILE_DIR)/synth.v $(SCORER_DIR)/synth.v
 	$(MAKE) check-broadcast check-reset check-bench-monitors check-fabric
 
 # Constraints and taps of each level at both speed grades, on the placed
-# tile and the top's netlist
-ci-early: $(TILE_DIR)/global_place.odb $(SCORER_DIR)/synth.v views-tile
+# tile and the netlists of both tops
+ci-early: $(TILE_DIR)/global_place.odb $(SCORER_DIR)/synth.v views-tile synth-tall
 	$(SIGNOFF) run signoff/gbdt_tile.toml --early $(TILE_DIR)/global_place.def --out build/signoff/ci_early_tile
 	$(SIGNOFF) run signoff/gbdt_tile_1200.toml --early $(TILE_DIR)/global_place.def --out build/signoff/ci_early_tile_1200
 	$(SIGNOFF) run signoff/gbdt_scorer.toml --early $(SCORER_DIR)/synth.v --out build/signoff/ci_early_scorer
 	$(SIGNOFF) run signoff/gbdt_scorer_1200.toml --early $(SCORER_DIR)/synth.v --out build/signoff/ci_early_scorer_1200
+	$(SIGNOFF) run signoff/gbdt_scorer_tall.toml --early $(SCORER_TALL_DIR)/synth.v --out build/signoff/ci_early_tall
+	$(SIGNOFF) run signoff/gbdt_scorer_tall_1200.toml --early $(SCORER_TALL_DIR)/synth.v --out build/signoff/ci_early_tall_1200
+
+# The derivative's floorplan held to its planned die, tile places and pin
+# edges
+.PHONY: ci-floorplan-tall
+ci-floorplan-tall: floorplan-tall views-tile
+	$(PYTHON) scripts/top_outline.py --outline tall --def $(SCORER_TALL_DIR)/floorplan.def \
+	  --tile-lef $(TILE_VIEWS)/gbdt_tile.lef
 
 ci-flow: $(TILE_DIR)/global_place.odb
 	$(call layout_check,$(TILE_DIR),global_place,$(TILE_FUNC_SDC),$(TILE_FLOW)/setup.tcl)
