@@ -1,0 +1,135 @@
+.. ==========================================================================
+.. d1_tall_derivative.rst  The tall derivative top, from plan to release
+.. ==========================================================================
+
+==========================================
+Runs D1 to R18: the tall derivative top
+==========================================
+
+1 Scope
+=======
+
+Release 2.1 adds a derivative of the scorer top for a tall slot, about 1:2
+in width to height, beside the router of the accelerator's second chip. The
+derivative has the RTL and the synthesized netlist of release 2.0, places
+the released tile as it was signed off, in four rows of two, and is the
+only part laid out anew. Its plan is *Rotala-GBDT scorer: specification*,
+section 4.5, and its review rows P1 to P12 are in *Rotala-GBDT scorer:
+design review record*. It is closed at 833 ps, as the released top is, and
+signed off at 943 ps by ``gbdt_scorer_tall`` under its locked limits and at
+833 ps by ``gbdt_scorer_tall_1200``, whose limits are the locked ones with
+exactly the changes that the released top's 1200 MHz file makes. Release
+2.0's four configurations and layouts stay as they are.
+
+One set of top scripts builds both tops. The floorplan takes its rows,
+columns, band, south strip, unit regions and pin rules from an outline file
+(``flow/gbdt_scorer/outline_wide.tcl`` and ``outline_tall.tcl``), chosen by
+the variable ``OUTLINE``. After the change the released top was rebuilt from
+the same netlist: its floorplan, placed and routed DEFs and its routed
+netlist equal run R16's by SHA-256. The derivative's synthesized netlist
+equals the released one by SHA-256 (``make check-netlist-tall``), since the
+RTL, constraints and synthesis are the same.
+
+2 Attempts
+==========
+
+2.1 D1: the plan as written
+---------------------------
+
+The floorplan met the plan's table exactly (die 248.400 x 518.670 um, tile
+origins as planned, rows 5.130, 138.240, 271.350 and 404.460). The tap cells
+cut the rows within about 2 um of a tile, which left 14,108 um2 of rows
+against the 15,624 um2 of the plan. At the clock tree the top missed by
+103 ps at SS at 833 ps on the scan inputs of the four tiles of pair 1, and
+``pclk`` had 176 ps of slew at its pin and 188 ps at its root buffer against
+the limit of 75 ps:
+
+::
+
+   clkbuf_0_pclk/A                        75.00  188.33 -113.33 (VIOLATED)
+   pclk                                   75.00  176.09 -101.09 (VIOLATED)
+
+The scan misses rest on the placement estimate, which takes 32 ohm/um for
+every signal wire where the crossings of the tile rows can only be on M7 at
+12.5 ohm/um, and were judged at global route in D2. The ``pclk`` slew was
+real. The pin is on the south edge, the APB slave in the band, and no row
+lies within 111 um of the pin, so ``pclk`` drove 250 um of wire with the
+pin's modelled BUFx2 before its first buffer.
+
+2.2 D2: a strip of rows in the south margin
+-------------------------------------------
+
+Thirteen rows in the south edge margin (y 0.27 to 3.78, 1.08 um from the
+lowest tile row) now hold the port buffers of the south pins and the root of
+the ``pclk`` tree. Nothing else in the plan changed. The layout routed with
+no DRC violation after an overflow of 4 tracks on 3 gcell edges at the
+first global route. At 833 ps the routed top alone missed setup by 2.4 ps,
+and the ECO stage mended it by resizing two cells:
+
+::
+
+   scene       setup_wns  setup_tns   hold_wns   hold_tns   slew    cap fanout
+   ss                8.2        0.0       24.0        0.0      0      0      0
+   ff              134.2        0.0        7.5        0.0      0      0      0
+   shift_ss        152.6        0.0       24.0        0.0      0      0      0
+   shift_ff        483.9        0.0        1.7        0.0      0      0      0
+
+Flat timing across both levels (run F8) met setup and hold at both grades in
+both modes at all eight tiles, and the clock check passed. Every tile
+interface but scan keeps more setup slack flat than in release 2.0 at
+833 ps. The scan ports of pair 1 keep less, since their wire crosses three
+tile rows:
+
+.. table::
+
+   ========================  ===============  ===============  ===============  ===============
+   Tile interface            2.0 setup (ps)   D2 setup (ps)    2.0 hold (ps)    D2 hold (ps)
+   ========================  ===============  ===============  ===============  ===============
+   feature inputs            169.6            190.1            98.3             87.3
+   load control inputs       157.6            176.7            86.6             84.3
+   load data inputs          162.5            253.0            83.7             80.3
+   load read-back outputs    149.7            158.7            61.4             60.2
+   score outputs             97.4             235.5            75.4             61.5
+   reset                     217.2            283.1            127.0            102.2
+   scan inputs               115.3            13.5             53.1             69.2
+   scan output               90.3             37.2             67.5             79.7
+   ========================  ===============  ===============  ===============  ===============
+
+The figures are the worst over the eight tiles at 833 ps, setup at SS and
+hold at FF in ``func``. At 943 ps every setup figure is 110 ps larger, and
+hold is the same.
+
+Set against the tile alone under its own budgets, the derivative's
+functional ports at 833 ps take at least 32.8 ps less outside the tile than
+their budgets allow. The scan ports take more: ``scan_in`` of ``u_tile_7``
+53.8 ps and ``scan_out`` of ``u_tile_6`` 16.6 ps more at 833 ps, and about
+58 and 61 ps more at 943 ps, where the top's port keeps a larger share. The
+released top read the same way takes more than the budget at ``score_valid``
+(63.3 ps), ``load_write``, ``rst_n``, ``load_rdata`` and ``load_wdata`` at
+833 ps, and at ``score_valid``, ``score_data`` and ``scan_out`` at 943 ps,
+while flat timing passes. Flat slack at every tile port in every place is
+therefore the test of the budgets, as in release 2.0, and the outside delay
+is listed as a weakness for the derivative's scan ports. The scan ports carry
+nothing in ``func`` (*Rotala-GBDT scorer: integration notes*, section 4).
+
+The clock tree met the plan. Insertion was 469.1 ps at SS (488.3 in release
+2.0), the tile offset 28.3 ps (35.9) and skew in a tile the tile's own 47.8
+ps. The fabric inputs kept +24.9 ps of setup flat at 833 ps against release
+2.0's +19.9 ps, and their hold is no worse than the top's worst flat hold of
++7.5 ps, a reduction path.
+
+2.3 D3: one buffer a strip on the far scan chains (not kept)
+------------------------------------------------------------
+
+To bring the scan ports of pair 1 within their budgets, each scan net of
+tiles 2, 3, 6 and 7 got one LVT BUFx12f in every strip of rows that it
+crosses, under the tile's scan pin, and was kept from repair, which had
+buffered each strip at both of its edges (seven buffers on ``scan_in[7]``,
+224 ps from port to tile pin). Flat at 833 ps the scan inputs gained 40 ps
+(+53.5) and the scan output 19.5 ps (+56.7). The new cells moved the
+placement and the clock tree, though, and the fabric inputs' window moved
+with them: setup at the tree fell from +7.1 to -29.3 ps top alone, and flat
+hold at FF from ``s_axis_tlast`` into ``u_stream_input.ready_q`` missed by
+1.3 ps. The routed top alone kept +5.7 ps of hold there, so the ECO stage,
+which repairs only misses, left it. D2 was kept, and the scan ports' outside
+delay stays a listed weakness.
