@@ -37,7 +37,7 @@ design of release 1.4*, section 2) by a reader who had no part in it, before
 any case was written. Rows N1 to N11 come from a reading of the path table
 and the plan of release 2.0 (the 1200 MHz grade, *Runs F4 to R16: the 1200
 MHz speed grade*, sections 2 to 4) by a reader who had no part in it, before
-the RTL changed. Rows P1 to P12 come from a reading of the plan of the tall
+the RTL changed. Rows T1 to T12 come from a reading of the plan of the tall
 derivative top (*Rotala-GBDT scorer: specification*, section 4.5) against
 its requirements by a reader who had no part in it, before any layout of
 the derivative.
@@ -279,32 +279,32 @@ The findings, their fixes and the checks that cover them are listed below.
                                                                                                                                              tile
    N11   note      REVISION 0x00020000 breaks the field rule of the interface  The rule is restated: major and minor name the release that   locked bench reset-value check with the new
                    for the same design with new base layers                    laid out the base layers                                      ``params.hex`` (B12)
-   P1    major     A tile of pair 1 sees 390 to 413 um of scan wire each way   The plan gives the wire's share for both scan pins at both    budget check from flat timing and the tile
-                   in three stretches with no row; scan_out at 943 ps is       grades; LVT buffers at both ends of each stretch; each tile   alone (``make check-budgets-tall``), flat
-                   about 176 ps by estimate against the 133 ps that the        port's outside delay in all eight places is measured against  timing of the derivative at both grades
-                   tile's budget leaves beside the top's port budget           its budget
-   P2    minor     The tree builder estimates the clock's two crossings of     Tile offset and the fabric window judged on the routed        clock check of the derivative at both grades
+   T1    major     A tile of pair 1 sees 390 to 413 um of scan wire each way   The plan gives the wire's share for both scan pins at both    flat slack by tile interface at both grades
+                   in three stretches with no row; scan_out at 943 ps is       grades; LVT buffers at both ends of each stretch; each tile   (``flat-interfaces-tall``, runs F8 and
+                   about 176 ps by estimate against the 133 ps that the        port's outside delay in all eight places is measured against  R17); outside delay against the tile alone
+                   tile's budget leaves beside the top's port budget           its budget                                                    in run F8, scan over budget (a weakness)
+   T2    minor     The tree builder estimates the clock's two crossings of     Tile offset and the fabric window judged on the routed        clock check of the derivative at both grades
                    tile rows on M5, and routed on M7 they clock the tiles and  clock; a crossing that breaks either gets buffers at both     (``check-clock-tall-grades``),
                    stations about 9 ps earlier against the band                ends                                                          ``cts_ports.rpt``
-   P3    minor     The fabric window at 833 ps was not derived; a shorter      Derivation in the plan from run R16's paths; the input        flat timing of the derivative at 833 ps,
+   T3    minor     The fabric window at 833 ps was not derived; a shorter      Derivation in the plan from run R16's paths; the input        flat timing of the derivative at 833 ps,
                    tree buys only a tenth of its saving                        registers' latency within 30 ps of their reference's mean,    fabric inputs
                                                                                routed setup at least +19.9 ps with hold met
-   P4    minor     The band's section east of the root carries the load bus    Every band section recounted from the unit places, a west     global route congestion of the derivative
+   T4    minor     The band's section east of the root carries the load bus    Every band section recounted from the unit places, a west     global route congestion of the derivative
                    and read-back to the loader, 425 wires or 52%, not 44%;     section added
                    APB has 83 wires
-   P5    minor     The released hops quoted were not those of the placement    Figures copied from run R16's station report                  ``place_stations.rpt`` of the derivative
+   T5    minor     The released hops quoted were not those of the placement    Figures copied from run R16's station report                  ``place_stations.rpt`` of the derivative
                    report
-   P6    note      Clock wire lengths from the pin were misquoted (184 to 331  Corrected                                                     clock check of the derivative
+   T6    note      Clock wire lengths from the pin were misquoted (184 to 331  Corrected                                                     clock check of the derivative
                    um, released 493 um)
-   P7    note      The row count read as 81 rows in all                        Reworded as 81 rows a strip, 243 in all                       floorplan log row area
-   P8    note      The channel was said to carry no signals, though the east   The channel carries no cells, and the plan says what wires    outline check of the derivative
+   T7    note      The row count read as 81 rows in all                        Reworded as 81 rows a strip, 243 in all                       floorplan log row area
+   T8    note      The channel was said to carry no signals, though the east   The channel carries no cells, and the plan says what wires    outline check of the derivative
                    column's chains and trunk wires use it                      it takes
-   P9    note      Fabric pins 14 um from the band's middle would face a tile  Pins within 11 um of the middle, inside the band              outline check of the derivative (pin sides),
+   T9    note      Fabric pins 14 um from the band's middle would face a tile  Pins within 11 um of the middle, inside the band              outline check of the derivative (pin sides),
                    row across the west margin                                                                                                pin table
-   P10   note      About 60, not 64, M7 tracks are free in each 5.4 um beside  Corrected to about 2,670 over the tile rows                   global route M7 usage
+   T10   note      About 60, not 64, M7 tracks are free in each 5.4 um beside  Corrected to about 2,670 over the tile rows                   global route M7 usage
                    the wide straps
-   P11   note      The collection and root regions overlapped by 6 um          Collection at x 45 to 108                                     floorplan region log
-   P12   note      The spare group count over three 24 um strips was not       At least five groups on each strip's lattice                  spare check of the derivative (``check-
+   T11   note      The collection and root regions overlapped by 6 um          Collection at x 45 to 108                                     floorplan region log
+   T12   note      The spare group count over three 24 um strips was not       At least five groups on each strip's lattice                  spare check of the derivative (``check-
                    stated; three groups a strip would leave cells beyond 40                                                                  spares-tall``)
                    um
    ====  ========  ==========================================================  ============================================================  ============================================

@@ -15,7 +15,9 @@ the ``s_axis_`` stream from the fabric router, returns one int32 score for
 each document on ``m_axis_`` in arrival order, and has its model loaded over
 APB. It contains eight placed copies of the tile ``gbdt_tile``, each with
 seven SRAM macros of the ASAP7 kit, 56 in all. The die is 544.32 x 252.45 um
-and each tile 115.0 x 109.0 um.
+and each tile 115.0 x 109.0 um. From release 2.1 a tall derivative of the
+same block, 248.40 x 518.67 um, serves a slot about 1:2 in width to height
+(section 11).
 
 The ports, registers and resets are specified in *Rotala-GBDT scorer:
 interface*, and the floorplan, clocking and budgets in *Rotala-GBDT scorer:
@@ -428,6 +430,73 @@ are estimates.
 10 Sign-off status
 ==================
 
-The README holds the sign-off status, the release and the table of targets
-against measured results, and ``signoff/pending`` lists each open item with
-its figure.
+The README holds the sign-off status, the release and the tables of targets
+against measured results for both tops, and ``signoff/pending`` lists each
+open item with its figure.
+
+11 Tall derivative
+==================
+
+The tall derivative is the same scorer for a slot about 1:2 in width to
+height. It has the released top's RTL, synthesized netlist, ports, budgets,
+registers and behaviour, and eight copies of the released tile, with that
+tile's layout, abstract and timing views. Only the top's floorplan and
+layout differ (*Rotala-GBDT scorer: specification*, section 4.5). The die
+is 248.40 x 518.67 um (128,838 um2), with the tiles in four rows of two.
+The cell in every file of its set is ``gbdt_scorer``, as in the released
+set, and only the file names carry ``_tall``. A chip takes one of the two
+tops for each slot, never both under one name.
+
+``make handoff`` writes the derivative's set into
+``build/handoff/gbdt_scorer_tall/`` beside the released one, with its own
+``SHA256SUMS``. The files are those of section 2 for the top, named
+``gbdt_scorer_tall``: layout with the tiles merged in, abstract, timing
+views at SS, TT and FF, routed netlist, DEF, SPEF, the chains 8 and 9, the
+constraints of each grade in ``grade_G/``, and the flat timing reports of
+each grade in ``grade_G/flat/``, which also hold each tile interface's
+worst slack (``interfaces.txt``) and the same figures beside the released
+top's (``interfaces_both.txt``). The pin table ``gbdt_scorer_tall.pins.txt``
+is written from the routed layout. The tile's files are those of the
+released set. The checks of section 2 are made on the derivative's set too
+(``checks/``): constraints and views against the routed netlist at both
+grades, the abstract against the kit's technology LEF with no supply pin
+covered, and the abstract's pin names, directions and uses against release
+1.2's.
+
+The derivative's pins are listed below (positions along the edge from the
+die's lower left corner, from run R17). The fabric port and the clock stay
+within the band of top logic between the second and third tile rows, and
+APB and scan leave by the south edge.
+
+.. table::
+
+   ======================================  ======  =====  ======  ================
+   Pins                                    Edge    Layer  Count   Position (um)
+   ======================================  ======  =====  ======  ================
+   ``m_axis_tdata``                        west    M4     64      248.41 to 257.24
+   ``m_axis_tvalid``, ``_tready``,         west    M4     3       250.24 to 251.77
+   ``_tlast``
+   ``rst_n``                               west    M4     1       258.88
+   ``clk``                                 west    M4     1       258.97
+   ``s_axis_tready``, ``_tuser``,          west    M4     19      260.32 to 262.52
+   ``_tlast``, ``_tvalid``
+   ``s_axis_tdata``                        west    M4     64      261.85 to 268.57
+   ``scan_in``, ``scan_out``               south   M5     20      3.90 to 142.14
+   ``scan_en``                             south   M5     1       130.43
+   ``apb_prdata``, ``apb_penable``,        south   M5     37      184.28 to 191.10
+   ``apb_pready``, ``apb_psel``,
+   ``apb_pslverr``, ``apb_pwdata``,
+   ``apb_pwrite``, ``pclk``, ``presetn``
+   ``apb_paddr``                           south   M5     12      183.23 to 239.10
+   ======================================  ======  =====  ======  ================
+
+The chains of the tiles in the west column (0, 2, 4 and 6) leave the die at
+x 3.9 to 4.6, those of the east column at the channel between the columns,
+and chains 8 and 9 and ``scan_en`` beside them. The port budgets, modelled
+drivers and loads are those of section 4, and the resets, scan, model load
+and metal-only fixes are those of sections 3 and 6 to 8. The supply is fed
+as in section 5 from 78 VDD and 72 VSS bumps on the same 40 um grid,
+staggered by 20 um, over the new outline (``signoff/gbdt_scorer_tall.bumps.toml``).
+The figures of the derivative at both grades stand in the README, and the
+estimates of section 9 hold for it as for the released top.
+

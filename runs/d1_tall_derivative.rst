@@ -14,7 +14,7 @@ in width to height, beside the router of the accelerator's second chip. The
 derivative has the RTL and the synthesized netlist of release 2.0, places
 the released tile as it was signed off, in four rows of two, and is the
 only part laid out anew. Its plan is *Rotala-GBDT scorer: specification*,
-section 4.5, and its review rows P1 to P12 are in *Rotala-GBDT scorer:
+section 4.5, and its review rows T1 to T12 are in *Rotala-GBDT scorer:
 design review record*. It is closed at 833 ps, as the released top is, and
 signed off at 943 ps by ``gbdt_scorer_tall`` under its locked limits and at
 833 ps by ``gbdt_scorer_tall_1200``, whose limits are the locked ones with
@@ -133,3 +133,38 @@ hold at FF from ``s_axis_tlast`` into ``u_stream_input.ready_q`` missed by
 1.3 ps. The routed top alone kept +5.7 ps of hold there, so the ECO stage,
 which repairs only misses, left it. D2 was kept, and the scan ports' outside
 delay stays a listed weakness.
+
+2.4 D4: margins in the routed top's repair (not kept)
+-----------------------------------------------------
+
+Sign-off of D2 at 833 ps read the far scan input 5 ps thinner than the
+routed stage and the scan enable's hold in shift 1.2 ps thinner:
+
+::
+
+   0.0030 scan_in[7] u_tile_7                                    (setup, func, SS)
+   0.0197 s_axis_tdata[52] u_stream_input.port_data[52]$_DFF_P_
+   0.0005 scan_en u_broadcast.spine_load_valid[1]$_DFF_P_        (hold, shift, FF)
+
+The ECO stage on D2's routed database was given margins of 12 ps of setup
+and 5 ps of hold for the derivative alone. It added 63 cells and resized 6,
+and the top alone then kept +12.8 ps of setup and +7.5 ps of hold in every
+mode. Flat at 833 ps, though, the fabric inputs fell from +24.9 to +11.4 ps
+of setup and the far scan input from +13.5 to +11.7 ps, because hold repair
+at the 5 ps margin in ``shift`` also padded fabric input paths, whose hold
+in ``shift`` counts from the shift clock's mean arrival. D2 was kept, with
+its sign-off margins listed as thin.
+
+2.5 Sign-off of D2
+------------------
+
+At 833 ps ``gbdt_scorer_tall_1200`` passed 28 checks, with power, IR, DRC
+and LVS among them. It failed only ``levels``, because this work build took
+the tile's reports from run R16's folder, which judged another copy of the
+tile's GDS, and ``record``, which has no row before the first recorded run.
+Both pass in a clean clone (run R17). The tiles' power did not count there,
+for the same reason. The run at 943 ps was killed by the kernel's
+out-of-memory handler 36 minutes in, while both top runs, two tile runs of
+R17 and a CI run shared the machine's 47 GB. A 16 GB swap file was added
+to the machine before R17 reached its top runs, which the make target runs
+four at a time.
