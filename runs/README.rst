@@ -14,7 +14,7 @@ for an IR check of the top alone, F for a flat run across both levels, C for
 the project's own checks, R for make signoff from a clean clone, B for the
 testbench under the sign-off command, E for the routed ECO stage, H for make
 handoff, M for the fix in metal, P for a power check alone, Q for a run of
-the proofs). Slack is at SS for setup and at FF for hold, in ps, with clocks
+the proofs, D for a layout of the tall derivative top). Slack is at SS for setup and at FF for hold, in ps, with clocks
 still ideal before the clock tree. Area is the placed cell and macro area. A
 dash means the stage did not produce the figure. For T1 only the utilization
 of the core was kept.
@@ -265,6 +265,21 @@ of the core was kept.
          and make handoff, clean    matching; checks,
          clone of 7a7f94d; make     hand-off and 47 proof
          proof                      tasks pass
+   D1    tall derivative as         clock tree             -103.2  -835   +6.7    \-        \-     102,770
+         planned, four rows of two
+   D2    south strip of rows for    sign-off at 833 ps,    +3.0    0      +0.5    0         0      102,930
+         the south pins and the     PASS but levels and
+         pclk root                  record (work build);
+                                    943 ps killed
+                                    (memory)
+   F8    flat timing of D2 at both  pass, clock check      +13.5   0      +6.1    \-        \-     \-
+         grades                     pass
+   D3    one buffer a strip on the  flat, FAIL (fabric     +19.0   0      -1.3    \-        \-     \-
+         far scan chains            hold -1.3 ps), not
+                                    kept
+   D4    ECO margins of 12 ps       flat, pass, not kept   +11.4   0      +7.5    \-        \-     \-
+         setup and 5 ps hold on D2  (fabric setup +11.4
+                                    ps)
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -358,6 +373,7 @@ The runs that decided something have a record of their own.
    T20-R12  ``r11_release.rst``: logic power recovery, release 1.4
    B10-R14  ``b10_verification.rst``: bench and proofs, release 1.5
    F4-R16   ``f4_speed_grade.rst``: the 1200 MHz grade, release 2.0
+   D1-R18   ``d1_tall_derivative.rst``: the tall derivative, release 2.1
    =======  =========================================================
 
 3 Stopping a run
