@@ -136,15 +136,16 @@ include flow/handoff.mk
 # --------------------------------------------------------------------------
 # The tile goes first, because both tops read its reports. The released
 # top and the tall derivative are laid out one after the other, each at its
-# own thread count, and their four runs then go side by side (each takes
-# about three cores). Every step runs even when one before it fails, and
-# the target fails if any did.
+# own thread count, and their four runs then go two at a time: four at once
+# took the machine's 47 GB and 16 GB of swap, and the kernel stopped one
+# (run R17). Every step runs even when one before it fails, and the target
+# fails if any did.
 .PHONY: signoff handoff
 signoff:
 	status=0; \
 	$(MAKE) -j2 -k signoff-tile signoff-tile-1200 || status=1; \
 	$(MAKE) -k gds-top gds-tall || status=1; \
-	$(MAKE) -j4 -k signoff-top signoff-top-1200 signoff-tall signoff-tall-1200 || status=1; \
+	$(MAKE) -j2 -k signoff-top signoff-top-1200 signoff-tall signoff-tall-1200 || status=1; \
 	$(MAKE) -k checks checks-tall check-bench-monitors-faults check-fabric-faults check-floorplan-tile \
 	  flat-timing-grades check-clock-grades flat-timing-tall-grades check-clock-tall-grades flat-interfaces-tall \
 	  || status=1; \
