@@ -2,9 +2,9 @@
 .. c1_project_checks.rst  Project checks on the signed-off build
 .. ==========================================================================
 
-===============================================
+=================================================
 Run C1: the project's own checks and their faults
-===============================================
+=================================================
 
 The project's own checks ran on the build of runs T8 and S5 (commit 1ea7e5a).
 Each was also run once on a bad input, to see it fail. The figures and the

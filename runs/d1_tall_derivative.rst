@@ -168,3 +168,64 @@ out-of-memory handler 36 minutes in, while both top runs, two tile runs of
 R17 and a CI run shared the machine's 47 GB. A 16 GB swap file was added
 to the machine before R17 reached its top runs, which the make target runs
 four at a time.
+
+3 Release runs
+==============
+
+3.1 R17: the record
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+8abec2e on 15 cores. It rebuilt the tile and both tops from the RTL. The
+tile's and the released top's netlists and DEFs equal run R16's by
+SHA-256, and their GDS equal R16's once the stream writer's time stamps are
+cleared (tile 0c83c6f0, top 297e9fac). The derivative's DEF and routed
+netlist equal D2's. The make target then ran the four top sign-offs at
+once. They took the machine's 47 GB and its 16 GB of swap, and the kernel
+stopped the released top's run at 943 ps 20 minutes in:
+
+::
+
+   Out of memory: Killed process 5235 (python3) total-vm:9496576kB, anon-rss:3883252kB
+   make[1]: *** [flow/gbdt_scorer/scorer.mk:174: signoff-top] Killed
+
+The other three ran to the end, and the stopped one was run again alone in
+the same clone (``make signoff-top SIGNOFF_FLAGS=--record``, 54 minutes).
+All six configurations gave SIGNOFF PASS, the tiles with 28 checks and the
+tops with 29, and the record's rows of the derivative were committed as
+ea3a7e0. ``make signoff`` now runs the four top sign-offs two at a time.
+
+::
+
+   SIGNOFF PASS gbdt_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gbdt_tile_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gbdt_scorer: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS gbdt_scorer_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS gbdt_scorer_tall: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS gbdt_scorer_tall_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The derivative's figures are listed below beside the released top's from
+the same run.
+
+.. table::
+
+   ==========================  ==================  ==================  ==================  ==================
+   Figure                      Derivative, 943 ps  Derivative, 833 ps  Released, 943 ps    Released, 833 ps
+   ==========================  ==================  ==================  ==================  ==================
+   Die (um2)                   128,838             128,838             137,414             137,414
+   Cells as placed             15,720              15,720              17,384              17,384
+   Setup, top alone (ps)       +58.7               +3.0                +61.3               +22.3
+   Hold, func, top alone (ps)  +7.3                +7.3                +6.2                +6.2
+   Hold, shift, top alone      +0.5                +0.5                +6.2                +6.2
+   Power (mW)                  321.9               341.2               322.3               341.7
+   Own power (mW)              5.44                6.16                5.81                6.58
+   Energy a document (nJ)      11.23               10.51               11.24               10.53
+   IR drop, top (%)            0.90                0.95                1.01                1.07
+   IR drop, with tile (%)      1.24                1.31                1.35                1.43
+   Bench time (s)              22.9                24.1                21.5                25.4
+   ==========================  ==================  ==================  ==================  ==================
+
+The worst setup path of the derivative at 833 ps runs from ``scan_in[7]``
+into ``u_tile_7``, the far scan input of section 2.2, and at 943 ps from
+the fabric inputs (+19.7 ps at 833 ps). The worst hold in ``shift`` is
+``scan_en`` into the spine stations' load registers at FF.

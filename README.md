@@ -6,7 +6,7 @@
 
 Rotala-GBDT is a quantized-leaf tree-ensemble scorer for a ranking
 accelerator, in ASAP7 at 1.06 GHz, with a 1.2 GHz speed grade on the same
-layout. It scores a stream of documents (256
+layout and a tall derivative of its top for a slot of about 1:2. It scores a stream of documents (256
 features of 8 bits and a 16-bit tag, 32 beats of a 64-bit AXI4-Stream) against
 up to 128 trees of depth 6 and returns one int32 score for each document, in
 arrival order, on a second AXI4-Stream. One scoring tile (`gbdt_tile`, 16
@@ -14,12 +14,31 @@ trees, two walk lanes, seven SRAM macros) is hardened once and placed eight
 times under the top (`gbdt_scorer`), which broadcasts the features, sums the
 eight partial scores and loads the model over APB on its own clock.
 
-![Routed top, run R15](doc/figures/gbdt_scorer_routed.png)
+| Released top | Tall derivative |
+|---|---|
+| ![Routed top, run R15](doc/figures/gbdt_scorer_routed.png) | ![Routed tall derivative, run R17](doc/figures/gbdt_scorer_tall_routed.png) |
 
-*The routed top of release 2.0 (run R15): eight tiles in two rows, the lower
-row flipped about the spine that holds the broadcast, reduction and result
-logic, the fabric port on the west edge, APB and scan on the south edge. The
-power grid is hidden.*
+*Left, the routed top of release 2.0 (run R15): eight tiles in two rows, the
+lower row flipped about the spine that holds the broadcast, reduction and
+result logic, the fabric port on the west edge, APB and scan on the south
+edge. Right, the tall derivative of release 2.1 at the same scale (run R17):
+the same tiles in four rows of two, each pair flipped about a spine of its
+own, the band of top logic between the pairs with the fabric port at its
+west end, and the trunks to both spines on M7 over the tiles. The power grid
+is hidden in both.*
+
+**Release 2.1.** Release 2.1 adds a tall derivative of the top for a slot
+of about 1:2 in width to height. It has release 2.0's RTL and synthesized
+netlist (equal by SHA-256) and places the released tile as signed off, in
+four rows of two, each pair facing an east-west spine of its own, with the
+top's own logic in a band between the pairs. Only the top is laid out anew,
+by the same scripts as the released top with an outline file of its own.
+The die is 248.40 x 518.67 um (128,838 um2, 2.09:1) against the released
+top's 544.32 x 252.45 um (137,414 um2). The derivative is signed off at
+943 ps by `gbdt_scorer_tall` under its locked limits and at 833 ps by
+`gbdt_scorer_tall_1200`. Release 2.0's four configurations are signed off
+again on layouts equal to run R16's by SHA-256. `REVISION` still reads
+2.0.0.
 
 **Release 2.0.** Release 2.0 is a faster speed grade of the same scorer.
 One layout of each level is closed at 833 ps (1.2 GHz) and signed off twice:
@@ -93,18 +112,32 @@ two feature stores.*
 Each release is listed below with the commit it was built from, the runs
 that sign it off and what was left open. Every release builds from its
 commit: `make signoff` in a checkout of that commit builds that release.
-On the current commit it builds release 2.0, both levels laid out at 833
-ps and signed off at both grades; release 1.2's fix in metal builds from its own commit, which rebuilds
+On the current commit it builds release 2.1, the tile and both tops laid
+out at 833 ps and signed off at both grades; release 1.2's fix in metal builds from its own commit, which rebuilds
 release 1.1 as its start.
 
-| Item | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | Release 2.0 |
-|---|---|---|---|---|---|---|---|
-| Commit | 1941315 (RTL of b7111f4) | 47b0a45 | 9060ba4 (fix in metal on 47b0a45) | b0bf999 (both levels laid out anew, with the SRAM clock buffers balanced to the tile's flops since 68ce1ed) | 661903b (both levels laid out anew) | 1ae1c30 (the design of 661903b) | 7a7f94d (both levels laid out anew at 833 ps) |
-| Change | first release | spare cell groups at both levels, decap sized by the supply's target impedance, the `REVISION` register on 24 kept tie pairs, abstracts cut clear of their supply pins | `STATUS.empty` (drained and no result waiting on `m_axis_`) and `REVISION` 1.1.1, in metal alone on the top of 1.1: five cells of spare group 03 and the bit 0 tie pair, 14 nets on M1 to M4, every cell, pin and upper layer kept | a clock gate (ICGx4, behind its own BUFx4 on the register tree) on each of the tile's nine SRAM clock pins, opened only in a cycle that accesses the pin and by `scan_en` in shift; gates on 17 groups of tile registers that idle on the sustained stream; `REVISION` 1.3.0; power taken over the sustained stream at both levels | each miss queue at the two entries that its occupancy proof needs; the cache fill isolated by byte; cache gates for each four trees; gates on the lanes' document and tree slot registers and on the top's score FIFOs, return stations and load stations; the fabric inputs' delay cells stepped down along whole paths; clock gate models for the bench; `REVISION` 1.4.0 | the testbench's `queues` run, which makes every lane's miss queue take two trees in one cycle; monitored runs of the testbench with coverage points and an SRAM clock monitor inside the tiles, and two RTL copies that each lose one SRAM read; the proofs on one clock by a method proved once for the clock gates; the clock gate models checked against the Liberty latch; a proof for every mutant survivor; RTL, constraints and layouts of release 1.4, `REVISION` 1.4.0 | a 1200 MHz grade on one layout: constraints by `SPEED_GRADE`, configurations `gbdt_tile_1200` and `gbdt_scorer_1200`; the stream input's document state behind its port register, so that `s_axis_tvalid` and `s_axis_tlast` are the only late selects of ready; the output slice loading its word only while none is offered, `m_axis_tready` on one register, `STATUS.empty` over the whole slice; LVT clock tree, port buffers, fabric registers and hold cells at the top; the tile tree held to 35 ps of skew; tile port budgets at 1200 MHz revised once, the load ports as control and data; a fabric port testbench; `REVISION` 2.0.0 |
-| Runs that sign it off | R3: `make signoff SIGNOFF_FLAGS=--release` (38 minutes) and `make handoff` (1 minute) from a clean clone on 15 cores, `runs/r3_release.rst` | R4: the same two commands from a clean clone on 15 cores (42 minutes and 1 minute), `runs/r4_release.rst` | R5: the same two commands from a clean clone on 15 cores, which also rebuild release 1.1 from its commit as the start, `runs/r5_release.rst`; the stage's trials M1 to M6, `runs/m1_metal_fix.rst`; bench B8 | R9: `make signoff SIGNOFF_FLAGS=--record` (53 minutes) and `make handoff` (1 minute) from a clean clone of c33d3f0 on 15 cores; R10: `make signoff SIGNOFF_FLAGS=--release` (48 minutes) and `make handoff` from a clean clone of b0bf999, which fail only on the power goals; both in `runs/r9_release.rst`; R6 and R8 before the tile's SRAM clock buffers were balanced, `runs/r8_release.rst`; the attempts P1 to T17 and the SRAM clock checks C2 and C3, `runs/p1_sram_gating.rst` | R11: `make signoff SIGNOFF_FLAGS=--record` (48 minutes) and `make handoff` (1 minute) from a clean clone of b0edea4 on 15 cores, both levels SIGNOFF PASS, the SRAM clock check failing on its file list (fixed in 7d30a92, passing on R11's build); R12: `make signoff SIGNOFF_FLAGS=--release` (47 minutes) and `make handoff` (1 minute) from a clean clone of 661903b, both levels SIGNOFF PASS and every project check and the hand-off passing; both in `runs/r11_release.rst`, with the attempts T20 to S17 and bench B9 | R13: `make signoff SIGNOFF_FLAGS=--record` (60 minutes) and `make handoff` (1 minute) from a clean clone of 2963859; R14: `make signoff SIGNOFF_FLAGS=--release` (57 minutes), `make handoff` (1 minute) and `make proof` from a clean clone of 1ae1c30; both in *Runs B10 to R14: verification closure on the design of release 1.4*, with the bench runs B10 and B11, the monitored runs C4 and the proof runs Q1 and Q2 | R15: `make signoff SIGNOFF_FLAGS=--record` (92 minutes) and `make handoff` (5 minutes) from a clean clone of 0fcff55 on 15 cores; R16: `make signoff SIGNOFF_FLAGS=--release` (95 minutes) and `make handoff` from a clean clone of 7a7f94d, and `make proof` from another (21 minutes, 47 tasks as expected); both in *Runs F4 to R16: the 1200 MHz speed grade*, with the path table F4, the attempts T21 to S25, the flat runs F6 and F7, the bench B12, the fabric bench C5 and the proof run Q3 |
-| Signed off | both levels under the release bars (function, logic, layout, decks, timing in both modes at SS and FF with extracted wires and 5% OCV, power, IR drop, project checks), flat timing in both modes, the scan shift of all ten chains, the hand-off files | the same, and the spare groups and decap of both levels and the revision tie pairs of the top | the same, with the start's SHA-256 sums, the changed cones, and the `frozen` check of base layers, pins, outline and M5 to M9 with their vias against release 1.1 | the same as 1.1, with the SRAM clock check, but not the power goals of either level (tile 40.35 mW against 40.0, top 331.8 mW against 330) | the same as 1.3, and the power goals of both levels (tile 39.48 mW, top 321.0 mW) | the same as 1.4, with netlists and DEFs equal to release 1.4's by SHA-256 and GDS equal with their time stamps cleared, the monitored runs and their fault copies, and `make proof` with every task as expected | the same as 1.5 at both grades, four configurations, with flat timing, the clock check and the IR sum at both, the fabric bench and its fault copies, and `make proof` with every task as expected |
-| Resting on estimates | SRAM timing and power (typical views, 10% derate), IR drop (typical SRAM power, each tile's current on its middle line), per-level extraction, DRC on the windows that sign-off samples, scan shift without delays | the same, and the decap rule's cell power, which leaves out the SRAMs | the same as 1.1 | the same as 1.1, and the power saving of the SRAM gates, which rests on SRAM views that charge every clock edge | the same as 1.3 | the same as 1.4 | the same as 1.4 |
-| Open | none in `signoff/pending`; listed weaknesses: tile mutant survivor 3 that the two-state simulator cannot see, bench time near 25 s on a loaded machine, miss queue entries 2 to 15 that never fill (design review V2) | none in `signoff/pending`; listed weaknesses: thin hold margins in shift (+3.4 ps in the tile, `scan_en` into an SRAM write enable at FF) and thin setup at the fabric inputs (+11.3 ps), bench time of 24.8 s at the tile under the release run's load, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, top pin positions on the west edge moved by up to 5.4 um from release 1.0 (run H3) | none in `signoff/pending`; listed weaknesses: those of 1.1, with the top's fabric input setup at +9.8 ps (+11.3 in 1.1, a move of the port budgets' reference register), and a bench that cannot tell `empty` from one that lags `m_axis_tvalid` by one `clk` cycle | in `signoff/pending`: the power of both levels and, with it, the top's check of the tile's report; listed weaknesses: bench time of 33.4 s at the tile (R10), new mutant survivors (the tile's store read mask stuck at 1, seen only in scan shift; the top's draw 27 of 30), a read lost by a gate that the bench misses when two steps read one store word, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop; the top's fabric input setup is now +17.9 ps | none in `signoff/pending`; listed weaknesses: fabric input margins of +4.4 ps setup and +4.1 ps hold at the top and +0.9 ps setup in flat timing, skew in a tile of 47.5 ps against 50, the lost-flag proof undecided since the clock gates, tile mutant survivors 13, 25, 27 (a bench gap) and 31, top survivors 0, 93 and 99, a read lost by a gate that the bench misses when two steps read one store word, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop | none in `signoff/pending`; listed weaknesses: tile survivor 27's proof resting on the unproved rule that the split features stay stable during a document, bench time over the 25 s asked in three of six measurements, tile survivor 13 proved for functional operation only, the `queues` run making double pushes only, the fabric input margins, skew in a tile of 47.5 ps against 50, the fix-in-metal stages out of the tree | none in `signoff/pending`; listed weaknesses: thin shift hold from `scan_en` into the SRAMs in the tile (+2.4 ps at FF), skew in a tile of 47.8 ps against 50, the fabric inputs' window at 833 ps (+19.9 ps setup flat), tile survivor 27's proof resting on the unproved split-feature rule, tile survivor 13 and top survivor 98 proved for functional operation only, the `queues` run making double pushes only, the fix-in-metal stages out of the tree |
+| Item | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | Release 2.0 | Release 2.1 |
+|---|---|---|---|---|---|---|---|---|
+| Commit | 1941315 (RTL of b7111f4) | 47b0a45 | 9060ba4 (fix in metal on 47b0a45) | b0bf999 (both levels laid out anew, with the SRAM clock buffers balanced to the tile's flops since 68ce1ed) | 661903b (both levels laid out anew) | 1ae1c30 (the design of 661903b) | 7a7f94d (both levels laid out anew at 833 ps) | ea3a7e0 (release 2.0's design and layouts, the tall derivative top laid out anew) |
+| Change | first release | spare cell groups at both levels, decap sized by the supply's target impedance, the `REVISION` register on 24 kept tie pairs, abstracts cut clear of their supply pins | `STATUS.empty` (drained and no result waiting on `m_axis_`) and `REVISION` 1.1.1, in metal alone on the top of 1.1: five cells of spare group 03 and the bit 0 tie pair, 14 nets on M1 to M4, every cell, pin and upper layer kept | a clock gate (ICGx4, behind its own BUFx4 on the register tree) on each of the tile's nine SRAM clock pins, opened only in a cycle that accesses the pin and by `scan_en` in shift; gates on 17 groups of tile registers that idle on the sustained stream; `REVISION` 1.3.0; power taken over the sustained stream at both levels | each miss queue at the two entries that its occupancy proof needs; the cache fill isolated by byte; cache gates for each four trees; gates on the lanes' document and tree slot registers and on the top's score FIFOs, return stations and load stations; the fabric inputs' delay cells stepped down along whole paths; clock gate models for the bench; `REVISION` 1.4.0 | the testbench's `queues` run, which makes every lane's miss queue take two trees in one cycle; monitored runs of the testbench with coverage points and an SRAM clock monitor inside the tiles, and two RTL copies that each lose one SRAM read; the proofs on one clock by a method proved once for the clock gates; the clock gate models checked against the Liberty latch; a proof for every mutant survivor; RTL, constraints and layouts of release 1.4, `REVISION` 1.4.0 | a 1200 MHz grade on one layout: constraints by `SPEED_GRADE`, configurations `gbdt_tile_1200` and `gbdt_scorer_1200`; the stream input's document state behind its port register, so that `s_axis_tvalid` and `s_axis_tlast` are the only late selects of ready; the output slice loading its word only while none is offered, `m_axis_tready` on one register, `STATUS.empty` over the whole slice; LVT clock tree, port buffers, fabric registers and hold cells at the top; the tile tree held to 35 ps of skew; tile port budgets at 1200 MHz revised once, the load ports as control and data; a fabric port testbench; `REVISION` 2.0.0 | a tall derivative of the top for a slot of about 1:2: the released tile in four rows of two, two spines and a band of top logic between the pairs, a strip of rows in the south margin, trunks on M7 over the tiles; configurations `gbdt_scorer_tall` and `gbdt_scorer_tall_1200`; one set of top scripts with an outline file for each top; the derivative's checks, flat timing, tile interface table and hand-off set; `REVISION` 2.0.0 |
+| Runs that sign it off | R3: `make signoff SIGNOFF_FLAGS=--release` (38 minutes) and `make handoff` (1 minute) from a clean clone on 15 cores, `runs/r3_release.rst` | R4: the same two commands from a clean clone on 15 cores (42 minutes and 1 minute), `runs/r4_release.rst` | R5: the same two commands from a clean clone on 15 cores, which also rebuild release 1.1 from its commit as the start, `runs/r5_release.rst`; the stage's trials M1 to M6, `runs/m1_metal_fix.rst`; bench B8 | R9: `make signoff SIGNOFF_FLAGS=--record` (53 minutes) and `make handoff` (1 minute) from a clean clone of c33d3f0 on 15 cores; R10: `make signoff SIGNOFF_FLAGS=--release` (48 minutes) and `make handoff` from a clean clone of b0bf999, which fail only on the power goals; both in `runs/r9_release.rst`; R6 and R8 before the tile's SRAM clock buffers were balanced, `runs/r8_release.rst`; the attempts P1 to T17 and the SRAM clock checks C2 and C3, `runs/p1_sram_gating.rst` | R11: `make signoff SIGNOFF_FLAGS=--record` (48 minutes) and `make handoff` (1 minute) from a clean clone of b0edea4 on 15 cores, both levels SIGNOFF PASS, the SRAM clock check failing on its file list (fixed in 7d30a92, passing on R11's build); R12: `make signoff SIGNOFF_FLAGS=--release` (47 minutes) and `make handoff` (1 minute) from a clean clone of 661903b, both levels SIGNOFF PASS and every project check and the hand-off passing; both in `runs/r11_release.rst`, with the attempts T20 to S17 and bench B9 | R13: `make signoff SIGNOFF_FLAGS=--record` (60 minutes) and `make handoff` (1 minute) from a clean clone of 2963859; R14: `make signoff SIGNOFF_FLAGS=--release` (57 minutes), `make handoff` (1 minute) and `make proof` from a clean clone of 1ae1c30; both in *Runs B10 to R14: verification closure on the design of release 1.4*, with the bench runs B10 and B11, the monitored runs C4 and the proof runs Q1 and Q2 | R15: `make signoff SIGNOFF_FLAGS=--record` (92 minutes) and `make handoff` (5 minutes) from a clean clone of 0fcff55 on 15 cores; R16: `make signoff SIGNOFF_FLAGS=--release` (95 minutes) and `make handoff` from a clean clone of 7a7f94d, and `make proof` from another (21 minutes, 47 tasks as expected); both in *Runs F4 to R16: the 1200 MHz speed grade*, with the path table F4, the attempts T21 to S25, the flat runs F6 and F7, the bench B12, the fabric bench C5 and the proof run Q3 | R17: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 8abec2e on 15 cores (the released top's 943 ps run was stopped by the kernel for memory while four top runs shared the machine, and was run again alone in the same clone, 54 minutes); R18: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of ea3a7e0 (@@R18), with `make handoff` (@@H) and `make proof` (@@Q) from two more; all in *Runs D1 to R18: the tall derivative top*, with the attempts D1 to D4 and the flat run F8 |
+| Signed off | both levels under the release bars (function, logic, layout, decks, timing in both modes at SS and FF with extracted wires and 5% OCV, power, IR drop, project checks), flat timing in both modes, the scan shift of all ten chains, the hand-off files | the same, and the spare groups and decap of both levels and the revision tie pairs of the top | the same, with the start's SHA-256 sums, the changed cones, and the `frozen` check of base layers, pins, outline and M5 to M9 with their vias against release 1.1 | the same as 1.1, with the SRAM clock check, but not the power goals of either level (tile 40.35 mW against 40.0, top 331.8 mW against 330) | the same as 1.3, and the power goals of both levels (tile 39.48 mW, top 321.0 mW) | the same as 1.4, with netlists and DEFs equal to release 1.4's by SHA-256 and GDS equal with their time stamps cleared, the monitored runs and their fault copies, and `make proof` with every task as expected | the same as 1.5 at both grades, four configurations, with flat timing, the clock check and the IR sum at both, the fabric bench and its fault copies, and `make proof` with every task as expected | the same as 2.0 for the released top, on layouts equal to R16's by SHA-256, and for the derivative in both configurations, with its flat timing and clock check at both grades, its tile interface table, netlist, outline, broadcast, scan, reset, spare, decap and IR checks and its hand-off set |
+| Resting on estimates | SRAM timing and power (typical views, 10% derate), IR drop (typical SRAM power, each tile's current on its middle line), per-level extraction, DRC on the windows that sign-off samples, scan shift without delays | the same, and the decap rule's cell power, which leaves out the SRAMs | the same as 1.1 | the same as 1.1, and the power saving of the SRAM gates, which rests on SRAM views that charge every clock edge | the same as 1.3 | the same as 1.4 | the same as 1.4 | the same as 1.4 |
+| Open | none in `signoff/pending`; listed weaknesses: tile mutant survivor 3 that the two-state simulator cannot see, bench time near 25 s on a loaded machine, miss queue entries 2 to 15 that never fill (design review V2) | none in `signoff/pending`; listed weaknesses: thin hold margins in shift (+3.4 ps in the tile, `scan_en` into an SRAM write enable at FF) and thin setup at the fabric inputs (+11.3 ps), bench time of 24.8 s at the tile under the release run's load, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, top pin positions on the west edge moved by up to 5.4 um from release 1.0 (run H3) | none in `signoff/pending`; listed weaknesses: those of 1.1, with the top's fabric input setup at +9.8 ps (+11.3 in 1.1, a move of the port budgets' reference register), and a bench that cannot tell `empty` from one that lags `m_axis_tvalid` by one `clk` cycle | in `signoff/pending`: the power of both levels and, with it, the top's check of the tile's report; listed weaknesses: bench time of 33.4 s at the tile (R10), new mutant survivors (the tile's store read mask stuck at 1, seen only in scan shift; the top's draw 27 of 30), a read lost by a gate that the bench misses when two steps read one store word, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop; the top's fabric input setup is now +17.9 ps | none in `signoff/pending`; listed weaknesses: fabric input margins of +4.4 ps setup and +4.1 ps hold at the top and +0.9 ps setup in flat timing, skew in a tile of 47.5 ps against 50, the lost-flag proof undecided since the clock gates, tile mutant survivors 13, 25, 27 (a bench gap) and 31, top survivors 0, 93 and 99, a read lost by a gate that the bench misses when two steps read one store word, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop | none in `signoff/pending`; listed weaknesses: tile survivor 27's proof resting on the unproved rule that the split features stay stable during a document, bench time over the 25 s asked in three of six measurements, tile survivor 13 proved for functional operation only, the `queues` run making double pushes only, the fabric input margins, skew in a tile of 47.5 ps against 50, the fix-in-metal stages out of the tree | none in `signoff/pending`; listed weaknesses: thin shift hold from `scan_en` into the SRAMs in the tile (+2.4 ps at FF), skew in a tile of 47.8 ps against 50, the fabric inputs' window at 833 ps (+19.9 ps setup flat), tile survivor 27's proof resting on the unproved split-feature rule, tile survivor 13 and top survivor 98 proved for functional operation only, the `queues` run making double pushes only, the fix-in-metal stages out of the tree | none in `signoff/pending`; listed weaknesses: the derivative's sign-off margins at 833 ps, +3.0 ps setup on `scan_in` of the far tiles in func and +0.5 ps hold on `scan_en` in shift; the far tiles' scan ports taking 17 to 61 ps more outside the tile than its budgets allow, while flat timing passes; those of 2.0 |
+
+## Configurations
+
+Each configuration in `signoff/` signs off one level or top at one grade, as
+below. Both tops read the same tile runs.
+
+| Configuration | Signs off | Grade | Limits |
+|---|---|---|---|
+| `gbdt_tile` | the tile, in both tops | 1060 MHz, 943 ps | locked |
+| `gbdt_tile_1200` | the tile, in both tops | 1200 MHz, 833 ps | the locked ones at 833 ps, with the tile's power goal scaled by 1200/1060 |
+| `gbdt_scorer` | the released top, two rows of four tiles | 1060 MHz, 943 ps | locked |
+| `gbdt_scorer_1200` | the released top | 1200 MHz, 833 ps | the locked ones at 833 ps, fabric budgets at 542 ps, power goal 373.6 mW |
+| `gbdt_scorer_tall` | the tall derivative, four rows of two | 1060 MHz, 943 ps | locked (`gbdt_scorer_tall.limits.toml`) |
+| `gbdt_scorer_tall_1200` | the tall derivative | 1200 MHz, 833 ps | the derivative's locked ones with the same changes as `gbdt_scorer_1200` |
 
 ## Targets
 
@@ -154,6 +187,31 @@ in `runs/README.rst`. The spare groups, decap cells and revision tie pairs of
 both levels are drawn in `doc/figures/gbdt_tile_spares.png` and
 `doc/figures/gbdt_scorer_spares.png` (release 1.1's layouts).
 
+### Targets of the tall derivative
+
+The tall derivative is held to the same targets as the released top, with
+the outline of its own plan (*Rotala-GBDT scorer: specification*, section
+4.5). Every figure below is from run R17, a clean clone of commit 8abec2e,
+and the flat and tile interface figures from run F8 on the same layout
+(equal by SHA-256); the released top's are from runs R15 and R16.
+
+| Target | Specification | 1060 MHz, 943 ps | 1200 MHz, 833 ps | Released top (2.0), 943 / 833 ps |
+|---|---|---|---|---|
+| Outline | 138,000 um2 at most, about 1:2 in width to height, channels at most 12 um, held to the plan's table | 248.40 x 518.67 um (128,838 um2, 2.09:1), channels 8.12 um, tile origins and orientations as planned | | 544.32 x 252.45 um (137,414 um2, 2.16:1 wide) |
+| Cells | released netlist | 9,802 after synthesis (netlist equal to the released top's by SHA-256), 15,720 as placed, 219,024 with the eight tiles | | 9,802 and 17,384, 220,688 in all |
+| SLVT share | at most 25% | 0% (LVT and RVT only) | | 0% |
+| Top alone, sign-off | setup and hold met in both modes | +58.7 ps setup (fabric inputs), +7.3 ps hold in func; +0.5 ps hold in shift (`scan_en` into the spine stations) | +3.0 ps setup (`scan_in[7]` into `u_tile_7`), +7.3 ps hold in func; +0.5 ps hold in shift | +61.3 / +22.3 ps setup, +6.2 ps hold |
+| Flat timing, both levels | setup and hold met, both modes, all eight tiles | +63.9 ps setup at SS, +7.5 ps hold at FF in func; +6.1 ps hold in shift | +13.5 ps (`scan_in` of `u_tile_7`) and +7.5 ps; +6.1 ps hold in shift | +58.9 / +19.9 ps setup, +6.4 ps hold |
+| Tile ports by interface, flat setup at 833 ps | met at every tile | feature 190.1, load control 176.7, load data 253.0, read-back 158.7, score 235.5, reset 283.1, scan in 13.5, scan out 37.2 ps | | 169.6, 157.6, 162.5, 149.7, 97.4, 217.2, 115.3, 90.3 ps |
+| Fabric ports | 613 ps outside at 943 ps, 542 ps at 833 ps | +63.9 ps setup flat | +24.9 ps setup flat, +19.7 ps at sign-off; hold at least +7.5 ps | +58.9 / +19.9 ps setup flat |
+| Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at all eight tiles (synthesized and routed netlists) | | 5 edges |
+| Clock | tile offset 60 ps, insertion 700 ps, skew in a tile the tile's | tile offset 28.3 ps, insertion 469.1 ps at SS, skew in a tile 47.8 ps | | 35.9, 488.3 and 47.8 ps |
+| Power, top | at most 330 mW at 943 ps, 373.6 mW at 833 ps | 321.9 mW, 5.44 mW of its own; 11.23 nJ a document | 341.2 mW, 6.16 mW of its own; 10.51 nJ a document | 322.3 / 341.7 mW |
+| Static IR drop | 2.0% at the top, 2.5% with the tile | top 0.90%, sum 1.24% on VDD | top 0.95%, sum 1.31% | sum 1.35% / 1.43% |
+| Decap, spares, revision | 53.1 pF; 1% spares, every cell within 40 um; 24 tie pairs whole | 53.10 pF; 26 groups, 312 spare cells, 2.03%, 29.8 um; 24 pairs whole, `REVISION` 2.0.0 | | 53.10 pF; 24 groups, 1.69%, 31.2 um |
+| Scan | every chain shifts at its traced length | 10 chains (tiles 4,873 each, top 3,629 and 126) | | the same |
+| Sign-off | SIGNOFF PASS in both configurations | `gbdt_scorer_tall` SIGNOFF PASS, 29 checks | `gbdt_scorer_tall_1200` SIGNOFF PASS, 29 checks | PASS, 29 checks each |
+
 ## Status
 
 Closed: the specification and interface, the design review, the model check
@@ -167,8 +225,13 @@ spare groups, decap and `REVISION` register, release 1.2, the first fix
 in metal alone, release 1.3 with its SRAM clock gates, apart from its power
 targets, release 1.4 with its power targets, release 1.5 with the
 testbench's new run, the monitored runs and a proof for every mutant
-survivor, and release 2.0 with its 1200 MHz grade on one layout. Open:
-nothing in `signoff/pending`. Tile survivor 27's proof rests on the rule
+survivor, release 2.0 with its 1200 MHz grade on one layout, and release
+2.1 with the tall derivative of the top. Open: nothing in
+`signoff/pending`. The derivative keeps thin margins at 833 ps under
+sign-off, +3.0 ps of setup on the far tiles' scan inputs in func and +0.5
+ps of hold from `scan_en` in shift, and the far tiles' scan ports take more
+outside the tile than its budgets allow, though flat timing passes (*Runs
+D1 to R18: the tall derivative top*, section 2). Tile survivor 27's proof rests on the rule
 that the split features stay stable while a document is in progress at a
 tile, which is not proved. The tile's shift hold from `scan_en` into the
 SRAMs keeps +2.4 ps at FF and its skew 47.8 ps against 50, both thin.
@@ -208,9 +271,14 @@ It runs the sign-off command's lock, design, bench and coverage checks at both
 levels and its mutant check at the top, synthesis and placement of the tile with
 its stage checks in both modes, the floorplan and scan check, equivalence of
 the placed tile netlist with the RTL, early sign-off at both levels and both
-grades, the broadcast latency trace, the four-state reset simulation, the
-monitored bench runs and the fabric port bench of the RTL. It took 15.7
-minutes on 15 cores at commit 1912b5a, and 26.0 minutes at the release commit 7a7f94d beside release run R16 and a proof run.
+grades, early sign-off of the tall derivative's synthesized netlist at both
+grades and its floorplan held to the derivative's outline, the broadcast
+latency trace, the four-state reset simulation, the monitored bench runs and
+the fabric port bench of the RTL. It took 17.7 minutes on 15 cores at commit
+c4f711b beside two sign-off runs of the derivative. CI leaves out the
+layouts past the tile's global placement and the derivative's floorplan,
+whole sign-off, flat timing, the hand-off and the proofs, which `make
+signoff`, `make handoff` and `make proof` run.
 
 Other targets:
 
@@ -218,11 +286,15 @@ Other targets:
 |---|---|
 | `make place-tile views-tile` | tile through placement, and its LEF and timing views |
 | `make place-top` | top through placement on the tile views |
+| `make tall` | the tall derivative top from synthesis to GDS on the released tile; `floorplan-tall` to `gds-tall` run its stages one at a time |
+| `make signoff-tall`, `make signoff-tall-1200` | the derivative's sign-off at 943 and 833 ps (after `signoff-tile` and `signoff-tile-1200`) |
+| `make -k checks-tall` | every project check of the top on the derivative: netlist equal to the released top's, broadcast latency, outline, SLVT share, reset and scan simulations, spare groups and revision tie pairs, IR sum at both grades, decap |
+| `make flat-timing-tall-grades check-clock-tall-grades` | flat timing and the clock check of the derivative with the tile at both grades; `flat-interfaces-tall` puts each tile interface's worst slack beside the released top's |
 | `make check-floorplan-tile` | placed tile held to its floorplan and scan targets |
 | `make model` | the two Murphi models of the miss queue protocol (outside CI) |
 | `make eco-tile`, `make eco-top` | the ECO stage on a level's routed database (part of each level's flow) |
-| `make signoff` | release 2.0: both levels from the RTL to GDS at 833 ps, whole sign-off of each at 943 and 833 ps, then the project's checks at both grades; `SIGNOFF_FLAGS=--release` for the release bars |
-| `make handoff` | delivered constraint sets of each grade, abstracts, timing views, netlists, SPEF and GDS of both levels, flat timing reports of each grade and their checks, in `build/handoff/` (see *Rotala-GBDT scorer: integration notes*) |
+| `make signoff` | release 2.1: the tile and both tops from the RTL to GDS at 833 ps, whole sign-off in all six configurations, then the project's checks of both tops at both grades; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make handoff` | delivered constraint sets of each grade, abstracts, timing views, netlists, SPEF and GDS of the tile and both tops, flat timing reports of each grade and their checks, in `build/handoff/` (see *Rotala-GBDT scorer: integration notes*) |
 | `make proof` | the clock gate models against the Liberty latch and the single-clock method of the proofs, the proofs of every mutant survivor, and the miss queue's occupancy bound with its witness, each with a task that must fail (needs sby and Verilator; about 8 alone, 21 beside a release run minutes) |
 | `make slot-proof` | tile survivor 27's proof alone, in parts at the lane, tile and top; one split-feature rule is still assumed (*Rotala-GBDT tile: proof of survivor 27 (slot 1)*) |
 | `make flat-timing check-clock` | flat timing of both levels and the clock skew and insertion check at the grade of `SPEED_GRADE` (1200 unless given); `flat-timing-grades` and `check-clock-grades` run both |
@@ -234,7 +306,7 @@ Other targets:
 | `make check-bench-monitors-faults` | the monitored runs on two RTL copies whose SRAM gate loses one read, each of which must fail on the SRAM clock monitor; the sign-off bench's runs on them are recorded |
 | `make check-sram-clocks-faults` | the SRAM clock check on two copies of the tile netlist with one gate's enable tied open and shut, each of which must fail it |
 | `make sram-slack` | slack at the tile's SRAM pins, tile alone (`SRAM_SLACK_TILE` reads another build) |
-| `make pictures` | the routed top and the tile's SRAM clock gates in `doc/figures/` |
+| `make pictures` | the routed tops and the tile's SRAM clock gates in `doc/figures/` |
 
 Release 1.2's fix in metal needs a clone with the project's history, since
 its top starts from release 1.1 rebuilt from its commit. Required tools: git, the `signoff` command (sign-off), Verilator 5, Python 3.11,
