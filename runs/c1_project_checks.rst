@@ -16,8 +16,8 @@ failing cases are listed below.
    Check (make target)     Figure on T8 and S5              Bad input and what the check printed
    ======================  ===============================  ==================================================
    ``check-broadcast``     5 edges at all eight tiles       a limit of 4 edges: ``broadcast latency FAIL``
-   ``check-floorplan-      53.0% placed, pins, macros,      a DEF copy with node bank 0 in N:
-   tile``                  chains, layers all pass          ``orientation N, wanted FN``, 1 check failed
+   check-floorplan-        53.0% placed, pins, macros,      a DEF copy with node bank 0 in N:
+   tile                    chains, layers all pass          ``orientation N, wanted FN``, 1 check failed
    ``check-outline-top``   2.156:1, channels 8.12 um,       a DEF copy with ``u_tile_4`` in N and
                            lower row MX                     ``u_tile_5`` moved east: orientation, channel,
                                                             outline and pin-side checks FAIL

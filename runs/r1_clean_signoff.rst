@@ -2,9 +2,9 @@
 .. r1_clean_signoff.rst  make signoff from a clean checkout
 .. ==========================================================================
 
-==============================================
+===============================================
 Runs R1 and R2: make signoff from a clean clone
-==============================================
+===============================================
 
 Runs R1 and R2 are ``make signoff NUM_CORES=8`` in a fresh clone of the
 repository, with an empty ``build/``. Each rebuilds both levels from the RTL
