@@ -229,3 +229,21 @@ The worst setup path of the derivative at 833 ps runs from ``scan_in[7]``
 into ``u_tile_7``, the far scan input of section 2.2, and at 943 ps from
 the fabric inputs (+19.7 ps at 833 ps). The worst hold in ``shift`` is
 ``scan_en`` into the spine stations' load registers at FF.
+
+3.2 Hand-off and proofs of the release commit
+---------------------------------------------
+
+``make handoff`` ran from a clean clone of the release commit ea3a7e0, beside
+run R18, and exited 0 in 11.8 minutes. It rebuilt the tile and both tops
+and wrote the released set and the derivative's. The derivative's delivered
+constraints read back within 0.000 ps in all 12 sessions, its timing views
+were within 1.2 ps of its routed netlist in 168 comparisons (the released
+top's within 4.1 ps), none of its 222 supply shapes lies under an
+obstruction, and its 258 pins have the names, directions and uses of release
+1.2's abstract. The released set passed its checks as in release 2.0, and
+its 68 files equal run R16's by SHA-256 apart from the two GDS files, whose
+stream writer's time stamps differ.
+
+``make proof`` ran from a third clean clone of ea3a7e0 (run Q4) and exited 0
+in 8.6 minutes, with all 47 tasks ending as expected, every must-fail task
+included.
