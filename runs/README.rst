@@ -280,6 +280,14 @@ of the core was kept.
    D4    ECO margins of 12 ps       flat, pass, not kept   +11.4   0      +7.5    \-        \-     \-
          setup and 5 ps hold on D2  (fabric setup +11.4
                                     ps)
+   R17   make signoff --record,     all six                +3.0    0      +0.5    0         0      \-
+         clean clone of 8abec2e     configurations PASS,
+         (the released top's 943    every check passes
+         ps run again alone after
+         the kernel stopped it for
+         memory)
+   Q4    make proof, clean clone    47 tasks as expected,  \-      \-     \-      \-        \-     \-
+         of ea3a7e0                 8 min 36 s
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
