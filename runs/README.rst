@@ -288,6 +288,10 @@ of the core was kept.
          memory)
    Q4    make proof, clean clone    47 tasks as expected,  \-      \-     \-      \-        \-     \-
          of ea3a7e0                 8 min 36 s
+   R18   make signoff --release,    all six PASS, record   +3.0    0      +0.5    0         0      \-
+         clean clone of ea3a7e0,    matching; checks and
+         tops two at a time; make   hand-off pass; 136
+         handoff from another       and 12 min
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the

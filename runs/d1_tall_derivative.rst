@@ -247,3 +247,51 @@ stream writer's time stamps differ.
 ``make proof`` ran from a third clean clone of ea3a7e0 (run Q4) and exited 0
 in 8.6 minutes, with all 47 tasks ending as expected, every must-fail task
 included.
+
+3.3 R18: the release bars
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of the
+release commit ea3a7e0, with the four top sign-offs two at a time, and every
+configuration gave SIGNOFF PASS with the record matching. Its netlists and
+DEFs equal R17's by SHA-256, and the GDS digests with the time stamps
+cleared are those of R17 (derivative 14a75c06). Every figure of the six
+reports equals R17's but the bench time, which was 25.5 and 27.2 s for the
+derivative's two runs and 22.4 to 24.7 s for the others, under the limit
+of 40 s and, for the derivative, over the 25 s asked.
+
+::
+
+   SIGNOFF PASS gbdt_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gbdt_tile_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gbdt_scorer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS gbdt_scorer_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS gbdt_scorer_tall: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS gbdt_scorer_tall_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks of both tops at both grades passed in the same run:
+flat timing and the clock check of each top, the tile interface table, the
+derivative's netlist, broadcast, outline, SLVT, reset, scan, spare, IR and
+decap checks, and the fault copies of the fabric and monitored benches.
+``make signoff`` exited 0 in 136 minutes on 15 cores.
+
+4 Open items
+============
+
+- The derivative's margins at 833 ps under sign-off are thin: +3.0 ps of
+  setup from ``scan_in[7]`` into ``u_tile_7`` in ``func``, and +0.5 ps of
+  hold from ``scan_en`` into the spine stations' load registers in
+  ``shift`` at FF. D3 and D4 improved each, but moved the fabric window.
+- The far tiles' scan ports take 17 to 61 ps more outside the tile than its
+  budgets allow, measured against the tile alone, while flat timing passes
+  at every tile port. The scan ports carry nothing in ``func``.
+- The derivative's bench time was 27.2 s at 833 ps in R18, over the 25 s
+  asked.
+- ``make signoff`` runs the four top sign-offs two at a time, since four at
+  once ran out of memory, and takes about two and a half hours on this
+  machine.
+- Carried from release 2.0: the tile's shift hold of +2.4 ps and skew of
+  47.8 ps, survivor 27's proof on the unproved split-feature rule, tile
+  survivor 13 and top survivor 98 proved in functional mode only, the
+  ``queues`` run making double pushes only, and the fix-in-metal stages out
+  of the tree.
