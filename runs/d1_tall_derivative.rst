@@ -166,8 +166,8 @@ Both pass in a clean clone (run R17). The tiles' power did not count there,
 for the same reason. The run at 943 ps was killed by the kernel's
 out-of-memory handler 36 minutes in, while both top runs, two tile runs of
 R17 and a CI run shared the machine's 47 GB. A 16 GB swap file was added
-to the machine before R17 reached its top runs, which the make target runs
-four at a time.
+to the machine before R17 reached its top runs, which the make target then
+ran four at a time, and was removed after run R18.
 
 3 Release runs
 ==============
