@@ -38,7 +38,11 @@ set_keep_registers
 # --------------------------------------------------------------------------
 # Read and link
 # --------------------------------------------------------------------------
-read_rtl -top $top {*}$env(SYNTH_RTL)
+set defines {}
+foreach name $env(SYNTH_DEFINES) {
+    lappend defines -define $name=1
+}
+read_rtl -top $top {*}$defines {*}$env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 

@@ -45,7 +45,7 @@ define synthesize
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(abspath $(2))' SYNTH_SDC='$(abspath $(3))' \
 	SYNTH_SDC_DIR=/opt/signoff SYNTH_RTL='$(abspath $(4))' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_DEFINES='$(SYNTH_DEFINES)' SYNTH_THREADS=$(NUM_CORES) \
 	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(2)/synth.log
 endef
