@@ -40,11 +40,13 @@ define scorer_top
 # Synthesis
 # --------------------------------------------------------------------------
 # The tile's SS view stands in for the SRAMs, and the asynchronous-reset
-# flop is freed for the reset synchronizers.
+# flop is freed for the reset synchronizers. GBDT_TILE_CELL places the tile
+# as that cell, which takes no tree count.
 .PHONY: synth-$(1)
 synth-$(1): $(2)/synth.v
 
 $(2)/synth.v: private MACRO_LIBS := $$(SCORER_TILE_SS)
+$(2)/synth.v: private SYNTH_DEFINES := GBDT_TILE_CELL
 $(2)/synth.v: private SYNTH_DONT_USE := $$(filter-out DFFASRHQN*,$$(SYNTH_DONT_USE))
 $(2)/synth.v: $$(SCORER_RTL) $$(SCORER_FUNC_SDC) $$(SCORER_TILE_SS) tools/synth.tcl tools/tools.mk
 	$$(call synthesize,gbdt_scorer,$(2),$$(SCORER_FUNC_SDC),$$(SCORER_RTL))

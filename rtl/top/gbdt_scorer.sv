@@ -2,6 +2,14 @@
 // gbdt_scorer.sv  Scorer top, eight tiles with stream and APB logic
 // ==========================================================================
 
+// The top's own synthesis places the hardened tile, a cell built at the
+// package's tree count that takes no parameter, so TREES must match it there.
+`ifdef GBDT_TILE_CELL
+`define GBDT_TILE_TREES
+`else
+`define GBDT_TILE_TREES #(.TREES (TREES))
+`endif
+
 module gbdt_scorer #(
   parameter int TREES = gbdt_pkg::TREES
 ) (
@@ -174,7 +182,13 @@ module gbdt_scorer #(
   // Tiles
   // --------------------------------------------------------------------------
 
-  gbdt_tile u_tile_0 (
+`ifdef GBDT_TILE_CELL
+  if (TREES != gbdt_pkg::TREES) begin : g_tile_cell_trees
+    $error("the hardened tile holds %0d trees, not %0d", gbdt_pkg::TREES, TREES);
+  end
+`endif
+
+  gbdt_tile `GBDT_TILE_TREES u_tile_0 (
     .clk         (clk),
     .rst_n       (tile_rst_n[0]),
     .feat_valid  (tile_feat_valid[0]),
@@ -196,7 +210,7 @@ module gbdt_scorer #(
     .scan_out    (tile_scan_out[0])
   );
 
-  gbdt_tile u_tile_1 (
+  gbdt_tile `GBDT_TILE_TREES u_tile_1 (
     .clk         (clk),
     .rst_n       (tile_rst_n[1]),
     .feat_valid  (tile_feat_valid[1]),
@@ -218,7 +232,7 @@ module gbdt_scorer #(
     .scan_out    (tile_scan_out[1])
   );
 
-  gbdt_tile u_tile_2 (
+  gbdt_tile `GBDT_TILE_TREES u_tile_2 (
     .clk         (clk),
     .rst_n       (tile_rst_n[2]),
     .feat_valid  (tile_feat_valid[2]),
@@ -240,7 +254,7 @@ module gbdt_scorer #(
     .scan_out    (tile_scan_out[2])
   );
 
-  gbdt_tile u_tile_3 (
+  gbdt_tile `GBDT_TILE_TREES u_tile_3 (
     .clk         (clk),
     .rst_n       (tile_rst_n[3]),
     .feat_valid  (tile_feat_valid[3]),
@@ -262,7 +276,7 @@ module gbdt_scorer #(
     .scan_out    (tile_scan_out[3])
   );
 
-  gbdt_tile u_tile_4 (
+  gbdt_tile `GBDT_TILE_TREES u_tile_4 (
     .clk         (clk),
     .rst_n       (tile_rst_n[4]),
     .feat_valid  (tile_feat_valid[4]),
@@ -284,7 +298,7 @@ module gbdt_scorer #(
     .scan_out    (tile_scan_out[4])
   );
 
-  gbdt_tile u_tile_5 (
+  gbdt_tile `GBDT_TILE_TREES u_tile_5 (
     .clk         (clk),
     .rst_n       (tile_rst_n[5]),
     .feat_valid  (tile_feat_valid[5]),
@@ -306,7 +320,7 @@ module gbdt_scorer #(
     .scan_out    (tile_scan_out[5])
   );
 
-  gbdt_tile u_tile_6 (
+  gbdt_tile `GBDT_TILE_TREES u_tile_6 (
     .clk         (clk),
     .rst_n       (tile_rst_n[6]),
     .feat_valid  (tile_feat_valid[6]),
@@ -328,7 +342,7 @@ module gbdt_scorer #(
     .scan_out    (tile_scan_out[6])
   );
 
-  gbdt_tile u_tile_7 (
+  gbdt_tile `GBDT_TILE_TREES u_tile_7 (
     .clk         (clk),
     .rst_n       (tile_rst_n[7]),
     .feat_valid  (tile_feat_valid[7]),
@@ -477,3 +491,5 @@ module gbdt_scorer #(
   );
 
 endmodule
+
+`undef GBDT_TILE_TREES
