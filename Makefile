@@ -148,7 +148,7 @@ signoff:
 	$(MAKE) -j2 -k signoff-top signoff-top-1200 signoff-tall signoff-tall-1200 || status=1; \
 	$(MAKE) -k checks checks-tall check-bench-monitors-faults check-fabric-faults check-floorplan-tile \
 	  flat-timing-grades check-clock-grades flat-timing-tall-grades check-clock-tall-grades flat-interfaces-tall \
-	  || status=1; \
+	  check-port-budgets || status=1; \
 	exit $$status
 
 # The levels are built first, in a make of their own, because the hand-off

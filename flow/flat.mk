@@ -130,18 +130,45 @@ FLAT_BUDGET_MARGIN_PS ?= 40
 FLAT_BUDGET_BEFORE_PS ?= $(if $(filter 1060,$(SPEED_GRADE)),377,333)
 FLAT_BUDGET_SPLIT     ?= $(if $(filter 1060,$(SPEED_GRADE)),,--split-load)
 
-$(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: NUM_CORES := $(FLAT_THREADS)
-$(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: export CORNERS   := ss
-$(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: export TILE_SPEF := $(abspath $(FLAT_TILE_DIR)/final.spef)
-$(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt: $(FLAT_TILE_DIR)/final.spef $(abspath $(FLAT_TILE_DIR)/final.v) \
-    constraints/gbdt_tile.func.sdc flow/port_slack.tcl
-	$(call layout,flow/port_slack.tcl,$(FLAT_OUT)/tile_func_ss,port_slack,$(FLAT_TILE_DIR)/final.v,constraints/gbdt_tile.func.sdc)
+# $(call tile_alone_session,mode,corner)
+define tile_alone_session
+$(FLAT_OUT)/tile_$(1)_$(2)/reports/port_slack.rpt: NUM_CORES := $(FLAT_THREADS)
+$(FLAT_OUT)/tile_$(1)_$(2)/reports/port_slack.rpt: export CORNERS   := $(2)
+$(FLAT_OUT)/tile_$(1)_$(2)/reports/port_slack.rpt: export TILE_SPEF := $(abspath $(FLAT_TILE_DIR)/final.spef)
+$(FLAT_OUT)/tile_$(1)_$(2)/reports/port_slack.rpt: $(FLAT_TILE_DIR)/final.spef $(abspath $(FLAT_TILE_DIR)/final.v) \
+    constraints/gbdt_tile.$(1).sdc flow/port_slack.tcl
+	$$(call layout,flow/port_slack.tcl,$(FLAT_OUT)/tile_$(1)_$(2),port_slack,$(FLAT_TILE_DIR)/final.v,constraints/gbdt_tile.$(1).sdc)
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call tile_alone_session,$(mode),$(corner)))))
 
 .PHONY: budget-revision
 budget-revision: flat-timing $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt
 	$(PYTHON) scripts/budget_revision.py --tile $(FLAT_OUT)/tile_func_ss/reports/port_slack.rpt \
 	  --flat $(FLAT_OUT)/ports.txt --budget-before $(FLAT_BUDGET_BEFORE_PS) --margin $(FLAT_BUDGET_MARGIN_PS) $(FLAT_BUDGET_SPLIT) \
 	  --out $(FLAT_OUT)/budget.txt
+
+# --------------------------------------------------------------------------
+# Tile port budgets in every placement
+# --------------------------------------------------------------------------
+# Each tile port's outside delay in each placement of both tops, in both
+# modes at both grades, against the budget of the tile constraint set, after
+# the flat runs of both tops at both grades. A port over its budget fails
+# the check, and must also be listed in signoff/pending with its figure.
+PORT_BUDGET_TILE := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/tile_$(mode)_$(corner)/reports/port_slack.rpt))
+
+.PHONY: port-slack-tile check-port-budgets
+port-slack-tile:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(FLAT_JOBS) $(PORT_BUDGET_TILE)
+
+check-port-budgets:
+	status=0; \
+	for grade in 1060 1200; do $(MAKE) port-slack-tile SPEED_GRADE=$$grade || status=1; done; \
+	$(PYTHON) scripts/port_budgets.py --sdc func=constraints/gbdt_tile.func.sdc --sdc shift=constraints/gbdt_tile.shift.sdc \
+	  --alone 1060=$(FLAT_ROOT)/grade_1060 --alone 1200=$(FLAT_ROOT)/grade_1200 \
+	  --flat gbdt_scorer=1060=$(FLAT_ROOT)/grade_1060 --flat gbdt_scorer_1200=1200=$(FLAT_ROOT)/grade_1200 \
+	  --flat gbdt_scorer_tall=1060=$(FLAT_TALL_ROOT)/grade_1060 --flat gbdt_scorer_tall_1200=1200=$(FLAT_TALL_ROOT)/grade_1200 \
+	  --pending signoff/pending --out $(FLAT_ROOT)/port_budgets.txt || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Slack at the SRAM pins
