@@ -280,9 +280,11 @@ The findings, their fixes and the checks that cover them are listed below.
    N11   note      REVISION 0x00020000 breaks the field rule of the interface  The rule is restated: major and minor name the release that   locked bench reset-value check with the new
                    for the same design with new base layers                    laid out the base layers                                      ``params.hex`` (B12)
    T1    major     A tile of pair 1 sees 390 to 413 um of scan wire each way   The plan gives the wire's share for both scan pins at both    flat slack by tile interface at both grades
-                   in three stretches with no row; scan_out at 943 ps is       grades; LVT buffers at both ends of each stretch; each tile   (``flat-interfaces-tall``, runs F8 and
-                   about 176 ps by estimate against the 133 ps that the        port's outside delay in all eight places is measured against  R17); outside delay against the tile alone
-                   tile's budget leaves beside the top's port budget           its budget                                                    in run F8, scan over budget (a weakness)
+                   in three stretches with no row; scan_out at 943 ps is       grades; LVT buffers at both ends of each stretch; each tile   (``flat-interfaces-tall``, runs F8 and R17);
+                   about 176 ps by estimate against the 133 ps that the        port's outside delay in all eight places is measured against  each port's outside delay against its budget
+                   tile's budget leaves beside the top's port budget           its budget                                                    in every placement (``check-port-budgets``),
+                                                                                                                                             scan ports over budget (open in
+                                                                                                                                             ``signoff/pending``)
    T2    minor     The tree builder estimates the clock's two crossings of     Tile offset and the fabric window judged on the routed        clock check of the derivative at both grades
                    tile rows on M5, and routed on M7 they clock the tiles and  clock; a crossing that breaks either gets buffers at both     (``check-clock-tall-grades``),
                    stations about 9 ps earlier against the band                ends                                                          ``cts_ports.rpt``

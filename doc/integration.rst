@@ -66,7 +66,7 @@ folders below them.
    ``gbdt_tile/gbdt_tile.v``                  routed netlist of the tile
    ``gbdt_tile/gbdt_tile.spef``               parasitics extracted from the routed tile alone
    ``grade_G/gbdt_tile/gbdt_tile.MODE``       the tile's constraints at grade G in plain SDC, one set for
-   ``.CORNER.sdc``                            all eight placements, for each mode and corner
+   ``.CORNER.sdc``                            all eight placements, for each mode and corner (section 4)
    ``gbdt_tile/gbdt_tile.scan_chain.txt``     flops of a tile chain in shift order
    ``grade_G/flat/summary.txt``               flat timing of both levels at grade G by mode, corner and
                                               tile
@@ -215,6 +215,15 @@ in its own orientation. The lower row of tiles is flipped about the spine
    ``load_space``                          2       82.33 to 82.52
    ``load_wdata``                          64      82.72 to 94.81
    ======================================  ======  ================
+
+The tile's delivered constraint set is the one that it is signed off with.
+It does not bound every tile port in the delivered tops. The ports listed
+in *Rotala-GBDT scorer: specification*, section 6.3, take more outside the
+tile than their budget in at least one placement, and the README gives each
+one's figure. Flat timing across both levels bounds them, and
+``grade_G/flat/ports.txt`` gives every port's flat slack in each placement.
+A chip flow that times the tile alone against the delivered set must take
+these ports from the flat reports.
 
 The block takes one document every 40 cycles or fewer with a continuous
 stream and ``m_axis_tready`` high. It may hold ``s_axis_tready`` low between
