@@ -128,6 +128,7 @@ picture-tile-gates: $(TILE_DIR)/final.def flow/picture.tcl
 include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/fabric.mk
+-include scripts/trees.mk
 -include formal/model.mk
 -include formal/proof.mk
 
