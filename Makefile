@@ -147,7 +147,8 @@ signoff:
 	$(MAKE) -j2 -k signoff-tile signoff-tile-1200 || status=1; \
 	$(MAKE) -k gds-top gds-tall || status=1; \
 	$(MAKE) -j2 -k signoff-top signoff-top-1200 signoff-tall signoff-tall-1200 || status=1; \
-	$(MAKE) -k checks checks-tall check-bench-monitors-faults check-fabric-faults check-floorplan-tile \
+	$(MAKE) -k checks checks-tall check-bench-monitors-faults check-fabric-faults check-trees check-trees-faults \
+	  check-floorplan-tile \
 	  flat-timing-grades check-clock-grades flat-timing-tall-grades check-clock-tall-grades flat-interfaces-tall \
 	  check-port-budgets || status=1; \
 	exit $$status
@@ -188,10 +189,10 @@ ci-function:
 	$(SIGNOFF) run signoff/gbdt_scorer.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_scorer
 
 # Broadcast latency on both netlists, the four-state reset simulation, the
-# monitored bench runs and the fabric port bench on the RTL
+# monitored bench runs, the fabric port bench and the 12-tree bench on the RTL
 .PHONY: ci-checks
 ci-checks: $(TILE_DIR)/synth.v $(SCORER_DIR)/synth.v
-	$(MAKE) check-broadcast check-reset check-bench-monitors check-fabric
+	$(MAKE) check-broadcast check-reset check-bench-monitors check-fabric check-trees
 
 # Constraints and taps of each level at both speed grades, on the placed
 # tile and the netlists of both tops

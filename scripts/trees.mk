@@ -18,7 +18,7 @@ check-trees:
 # The copy instantiates the eight tiles without the tree count, as the top
 # did before the tiles took it. The run must fail, and on both the hot
 # place read-back and the scores, so that a copy that does not compile or
-# a run that stops early is not taken for the fault. Run by hand.
+# a run that stops early is not taken for the fault.
 TREES_FAULT_OUT ?= $(TREES_OUT)/faults
 TREES_UNMENDED  := $(TREES_FAULT_OUT)/gbdt_scorer.sv
 
