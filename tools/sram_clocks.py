@@ -257,8 +257,10 @@ def build(args, out, library, sources, own_models):
     file_list = out / "files.f"
     file_list.write_text("".join("-v %s\n" % path.resolve() for path in library)
                          + "".join("%s\n" % path.resolve() for path in sources))
+    # The tile netlist is the hardened cell, which takes no tree count
+    defines = [] if args.rtl else ["-DGBDT_TILE_CELL"]
     command = [args.poppy, "verilate", "--binary", "--timing", "-j", str(args.threads),
-               "--timescale", "1ns/1ps", *WARNINGS_OFF, "--x-initial", "unique", "--x-assign", "unique",
+               "--timescale", "1ns/1ps", *WARNINGS_OFF, *defines, "--x-initial", "unique", "--x-assign", "unique",
                "-Mdir", str(objects.resolve()), "-o", "vsim", "-f", str(file_list.resolve())]
     log = out / "build.log"
     status, output = run(command, log, args.timeout, "build")
