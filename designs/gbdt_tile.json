@@ -52,6 +52,7 @@
       "tb/gbdt_tb.sv"
     ],
     "inc": [],
+    "defines": ["GBDT_TILE_CELL"],
     "data": [
       "tests/cases"
     ],
