@@ -27,6 +27,19 @@ own, the band of top logic between the pairs with the fabric port at its
 west end, and the trunks to both spines on M7 over the tiles. The power grid
 is hidden in both.*
 
+**Release 2.2.** Release 2.2 passes the top's `TREES` to the eight tiles,
+which took the package's 16 whatever the top was built with, and measures
+every tile port against the tile's budgets in all eight placements of both
+tops. A scorer built with 12 trees now ignores writes to the hot places of
+trees 12 to 15, scores the 12-tree sum and takes a document every 32 cycles,
+which a new testbench checks (`make check-trees`). The top's synthesis places
+the hardened tile as its cell, built at 16 trees, so the synthesized
+netlists of both tops, and their layouts, equal release 2.1's. The tile
+port budgets do not hold in the delivered tops. Counted by top, grade, mode
+and bound, 37 ports are over in at least one placement (`make
+check-port-budgets`). They are open in `signoff/pending` and listed under
+*Status* below, and flat timing across both levels bounds them.
+
 **Release 2.1.** Release 2.1 adds a tall derivative of the top for a slot
 of about 1:2 in width to height. It has release 2.0's RTL and synthesized
 netlist (equal by SHA-256) and places the released tile as signed off, in
@@ -116,7 +129,7 @@ two feature stores.*
 Each release is listed below with the commit it was built from, the runs
 that sign it off and what was left open. Every release builds from its
 commit: `make signoff` in a checkout of that commit builds that release.
-On the current commit it builds release 2.1, the tile and both tops laid
+On the current commit it builds release 2.2, the tile and both tops laid
 out at 833 ps and signed off at both grades; release 1.2's fix in metal builds from its own commit, which rebuilds
 release 1.1 as its start.
 
@@ -163,6 +176,7 @@ Where a row has one figure it holds at both grades.
 | Flat timing, both levels | setup and hold met in both modes, all eight tiles | func: +58.9 ps setup at SS, +6.4 ps hold at FF; shift: +247.9 ps and +6.4 ps | func: +19.9 ps and +6.4 ps; shift: +137.9 ps and +6.4 ps |
 | Sustained rate | 40 cycles a document or fewer | 36.99 cycles a document (workload run) | |
 | Worst bank placement | scores correctly | all scores correct (`worst` run) | |
+| Tree count | `TREES` accepted from 12 to 16; at 12, trees 12 to 15 neither stored nor walked, a document every 32 cycles | 12-tree testbench (`check-trees`): hot places 48 to 63 of every tile read 0, 160 of 160 scores equal the 12-tree sums, 32.00 cycles a document | |
 | Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at all eight tiles (netlist trace) | |
 | Tile size | about 23,000 cells planned, 12 to 16 trees | 21,274 cells after synthesis at 16 trees, 25,413 as placed | |
 | Top size | about 13,000 cells planned | 9,802 cells after synthesis, 17,384 as placed; 220,688 cells in all as placed | |
@@ -172,6 +186,7 @@ Where a row has one figure it holds at both grades.
 | Static IR drop | 0.5% tile, 2.0% top, 2.5% per rail | tile 0.34%, top 1.01% from the bumps, sum 1.35% (estimates on typical SRAM views) | tile 0.36%, top 1.07%, sum 1.43% |
 | Clock skew and insertion | skew in a tile 50 ps, tile offset 60 ps, insertion 700 ps | 47.8 ps, 35.9 ps, 488 ps at SS (590 ps in 1.5) | |
 | Fabric ports | 613 ps outside at 943 ps, 542 ps at 833 ps | +58.9 ps setup flat; +6.4 ps hold | +19.9 ps setup flat (+4.4 ps at 943 ps in 1.5) |
+| Tile port budgets | one tile constraint set holds in all eight placements, both orientations | not met in either top: ports over their budget in some placement (*Status*, run F9); flat timing passes at every port | the same |
 | Spare cells | groups at both levels, 1% of placed cells at least, every placed cell within 40 um of a group | tile 25 groups, 300 spare and 50 tie cells, 1.20%, 26.8 um; top 24 groups, 288 spare cells, 1.69%, 31.2 um; none used | |
 | Decap | target impedance at the core clock: 20.3 pF in the tile, 53.1 pF in the top | 20.30 pF and 53.10 pF | |
 | Revision | `REVISION` reads 2.0.0, each bit on a kept tie pair | 0x00020000 in every bench run and in gate simulation; 24 pairs whole | |
@@ -231,19 +246,46 @@ spare groups, decap and `REVISION` register, release 1.2, the first fix
 in metal alone, release 1.3 with its SRAM clock gates, apart from its power
 targets, release 1.4 with its power targets, release 1.5 with the
 testbench's new run, the monitored runs and a proof for every mutant
-survivor, release 2.0 with its 1200 MHz grade on one layout, and release
-2.1 with the tall derivative of the top. Open: nothing in
-`signoff/pending`. The derivative keeps thin margins at 833 ps under
+survivor, release 2.0 with its 1200 MHz grade on one layout, release
+2.1 with the tall derivative of the top, and release 2.2 with the tree
+count at the tiles.
+
+Open in `signoff/pending`: the tile port budgets. The tile's constraint set
+does not bound the ports below in the delivered tops, and flat timing
+across both levels does, with positive slack at every port. Each cell gives
+the port's worst outside delay over the eight placements against the
+tile's budget, in ps, at the maximum (setup at SS) or the minimum (hold at
+FF) bound, from run F9 (`make check-port-budgets`, `build/flat/port_budgets.txt`).
+A blank cell is within its budget. The causes are given in *Rotala-GBDT
+scorer: specification*, section 6.3.
+
+| Port | Mode | Bound | `gbdt_scorer` | `gbdt_scorer_1200` | `gbdt_scorer_tall` | `gbdt_scorer_tall_1200` |
+|---|---|---|---|---|---|---|
+| `load_rdata` | func | maximum |  | 248.4 / 240 |  |  |
+| `load_wdata` | func | maximum |  | 446.8 / 440 |  |  |
+| `load_write` | func | maximum |  | 398.6 / 350 |  |  |
+| `rst_n` | func | maximum |  | 383.2 / 350 |  |  |
+| `scan_in` | func | maximum |  |  | 647.8 / 590 | 603.8 / 550 |
+| `scan_out` | func | maximum | 517.5 / 510 |  | 570.6 / 510 | 526.6 / 510 |
+| `score_data` | func | maximum | 288.5 / 230 |  |  |  |
+| `score_valid` | func | maximum | 463.3 / 230 | 463.3 / 400 | 325.2 / 230 |  |
+| `load_rdata` | func | minimum | -4.4 / 0 | -4.4 / 0 | -14.1 / 0 | -14.1 / 0 |
+| `scan_out` | func | minimum | -0.5 / 0 | -0.5 / 0 |  |  |
+| `scan_en` | shift | maximum | 5047.5 / 4000 | 5047.5 / 4000 | 4983.5 / 4000 | 4983.5 / 4000 |
+| `scan_in` | shift | maximum | 4169.0 / 4000 | 4169.0 / 4000 | 4270.8 / 4000 | 4270.8 / 4000 |
+| `scan_out` | shift | maximum | 4140.5 / 4000 | 4140.5 / 4000 | 4193.6 / 4000 | 4193.6 / 4000 |
+| `load_rdata` | shift | minimum | -4.4 / 0 | -4.4 / 0 | -14.1 / 0 | -14.1 / 0 |
+| `scan_out` | shift | minimum | -0.5 / 0 | -0.5 / 0 |  |  |
+
+The derivative keeps thin margins at 833 ps under
 sign-off, +3.0 ps of setup on the far tiles' scan inputs in func and +0.5
-ps of hold from `scan_en` in shift, and the far tiles' scan ports take more
-outside the tile than its budgets allow, though flat timing passes (*Runs
-D1 to R18: the tall derivative top*, section 2). Tile survivor 27's proof rests on the rule
+ps of hold from `scan_en` in shift. Tile survivor 27's proof rests on the rule
 that the split features stay stable while a document is in progress at a
 tile, which is not proved. The tile's shift hold from `scan_en` into the
 SRAMs keeps +2.4 ps at FF and its skew 47.8 ps against 50, both thin.
 
 RTL freeze: the RTL is frozen as of commit b7111f4 (specification, section
-9.4). Four changes were made since. For release 1.1 the APB slave gained the
+9.4). Six changes were made since. For release 1.1 the APB slave gained the
 read-only `REVISION` register, because release 1.0 had no revision that a
 metal change could alter. For release 1.2 the APB bridge gained
 `STATUS.empty`, because `drained` leaves out results waiting on `m_axis_`
@@ -264,6 +306,11 @@ document state moved behind its port register and the output slice loads
 its word only while none is offered, because at 833 ps the fabric inputs'
 paths through them missed the 263 ps left inside the block (path table F4,
 run S18); `STATUS.empty` reads the whole slice, and `REVISION` moved to
+2.0.0. For release 2.2 the top passes `TREES` to its eight tiles, because a
+scorer built with 12 trees stored and walked trees 12 to 15 in every tile
+(the 12-tree testbench fails on the top without it). The top's synthesis,
+which places the hardened tile, leaves the override out and stops unless
+`TREES` is 16, so the netlists are unchanged and `REVISION` still reads
 2.0.0. An RTL change needs a reason from a report, a review or a failing
 test, and CI measures coverage.
 
@@ -279,8 +326,8 @@ its stage checks in both modes, the floorplan and scan check, equivalence of
 the placed tile netlist with the RTL, early sign-off at both levels and both
 grades, early sign-off of the tall derivative's synthesized netlist at both
 grades and its floorplan held to the derivative's outline, the broadcast
-latency trace, the four-state reset simulation, the monitored bench runs and
-the fabric port bench of the RTL. It took 17.7 minutes on 15 cores at commit
+latency trace, the four-state reset simulation, the monitored bench runs,
+the fabric port bench and the 12-tree bench of the RTL. It took 17.7 minutes on 15 cores at commit
 c4f711b beside two sign-off runs of the derivative. CI leaves out the
 layouts past the tile's global placement and the derivative's floorplan,
 whole sign-off, flat timing, the hand-off and the proofs, which `make
@@ -299,13 +346,15 @@ Other targets:
 | `make check-floorplan-tile` | placed tile held to its floorplan and scan targets |
 | `make model` | the two Murphi models of the miss queue protocol (outside CI) |
 | `make eco-tile`, `make eco-top` | the ECO stage on a level's routed database (part of each level's flow) |
-| `make signoff` | release 2.1: the tile and both tops from the RTL to GDS at 833 ps, whole sign-off in all six configurations, then the project's checks of both tops at both grades; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | release 2.2: the tile and both tops from the RTL to GDS at 833 ps, whole sign-off in all six configurations, then the project's checks of both tops at both grades, the tile port budget check among them; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make handoff` | delivered constraint sets of each grade, abstracts, timing views, netlists, SPEF and GDS of the tile and both tops, flat timing reports of each grade and their checks, in `build/handoff/` (see *Rotala-GBDT scorer: integration notes*) |
 | `make proof` | the clock gate models against the Liberty latch and the single-clock method of the proofs, the proofs of every mutant survivor, and the miss queue's occupancy bound with its witness, each with a task that must fail (needs sby and Verilator; about 8 alone, 21 beside a release run minutes) |
 | `make slot-proof` | tile survivor 27's proof alone, in parts at the lane, tile and top; one split-feature rule is still assumed (*Rotala-GBDT tile: proof of survivor 27 (slot 1)*) |
 | `make flat-timing check-clock` | flat timing of both levels and the clock skew and insertion check at the grade of `SPEED_GRADE` (1200 unless given); `flat-timing-grades` and `check-clock-grades` run both |
 | `make path-table` | the 20 worst setup paths of each level alone and flat, with depth, wire share and threshold voltages (after `flat-timing`) |
 | `make budget-revision` | the tile port budgets that the flat run at the grade implies (run once at each grade) |
+| `make check-trees`, `make check-trees-faults` | the testbench of a scorer built with 12 trees on the RTL (about 20 s), and the same run on a copy of the top whose tiles do not take `TREES`, which must fail |
+| `make check-port-budgets` | each tile port's outside delay in every placement of both tops, both modes, both grades, against the tile's budgets, after `flat-timing-grades` and `flat-timing-tall-grades`; fails wherever a port is over, and holds the rows of `signoff/pending` to the figures |
 | `make check-fabric`, `make check-fabric-faults` | the fabric port testbench on the RTL in two and four states, and on eight copies with one port fault each, every one of which must fail |
 | `make -k checks` | broadcast latency, top outline, SLVT share, reset and scan simulations, spare groups and revision tie pairs, IR sum, decap, the SRAM clock check on the gate-level workload run, and the monitored bench runs and the fabric bench |
 | `make check-bench-monitors` | every bench run on the RTL with coverage monitors and the SRAM clock monitor bound into the tiles, counts in `build/checks/bench_monitors/` |
