@@ -317,12 +317,15 @@ later or more, at the functional period or slower, and raises ``scan_en``
 again within 4,000 ps after the last capture edge. The sequence and the
 timing of ``scan_en`` are given in *Rotala-GBDT scorer: specification*,
 section 5.3. SRAM write and chip enables are held off while ``scan_en`` is 1,
-so the model survives a scan shift. From release 1.3 every SRAM clock pin
-has a clock gate of its own, which ``scan_en`` opens: in shift each SRAM
-clock toggles at every edge with the macro idle, and in capture a macro is
-clocked only in a cycle that accesses it, as in function (*Rotala-GBDT
-scorer: specification*, section 5.4). In functional operation ``scan_en``
-must be held at 0.
+so the node and leaf banks survive a scan shift. The hot tier (*Rotala-GBDT
+scorer: interface*, section 5.4, space 2) is held in flops of the chains, so
+a shift replaces its contents. From release 1.3 every SRAM clock pin has a
+clock gate of its own, which ``scan_en`` opens: in shift each SRAM clock
+toggles at every edge with the macro idle, and in capture a macro is clocked
+only in a cycle that accesses it, as in function (*Rotala-GBDT scorer:
+specification*, section 5.4). A ``clk`` edge with ``scan_en`` at 0 therefore
+carries out a model write that the scan-loaded registers of a tile's load
+port hold. In functional operation ``scan_en`` must be held at 0.
 
 7 Model load
 ============
@@ -331,8 +334,11 @@ The model is written through the APB window of *Rotala-GBDT scorer:
 interface*, section 5, one tile at a time. After power-up the memories hold
 unknown values, so every record of every tree must be written before the
 first document. An unused tree needs zero leaves and records that lead only to
-them. After ``rst_n`` alone the model is kept and needs no reload. The
-procedure is as follows.
+them. After ``rst_n`` alone the model is kept and needs no reload. After a
+scan test the hot tier (space 2) must be written again, because the shift
+has replaced it (section 6). The node and leaf banks must be written again
+as well unless every pattern, and the state left by the last shift, loads
+no model write into a tile's load port. The procedure is as follows.
 
 1. Write 0 to ``CTRL`` to clear ``enable`` and close admission.
 2. Read ``STATUS`` until ``drained`` is 1.
