@@ -136,14 +136,17 @@ interface*, section 7, and summarized below.
 
 An APB access that starts 4 ``pclk`` cycles or more after ``rst_n`` rises
 always completes normally, and the first access after ``presetn`` rises
-completes normally, at the fourth ``pclk`` edge at the earliest.
+completes normally. Its ``apb_pready`` rises at the fourth ``pclk`` edge
+after ``presetn`` rises at the earliest, so it completes at the fifth at the
+earliest.
 
 Both resets must be held high during scan shift and capture.
 
 ``rst_n`` drops the documents and results in flight. To stop ``clk`` or
 reset the core without losing results, software clears ``enable`` and reads
 ``STATUS`` until ``empty`` (bit 1, from release 1.2) is 1, which means every
-admitted document's result has been taken from ``m_axis_``.
+admitted document's result has been taken from ``m_axis_``. ``pclk`` may be
+stopped between APB accesses, and scoring goes on.
 
 4 Ports, budgets and pins
 =========================

@@ -35,6 +35,9 @@ node banks, and the 64 leaves of a tree sit in the leaf bank. A walk runs:
    leaf = 2 * node[a].pointer + go_right(node[a])     level 5 record
    tile_score += sign_extend(leaf_value[leaf])
 
+The sums ``pointer + go_right`` and ``2 * pointer + go_right`` are taken
+modulo 1024.
+
 The tile's partial score is the int32 sum over its ``TREES`` trees. The
 scorer's result is the sum of the eight partial scores, modulo 2^32, as a
 two's complement int32. A tree that the model leaves unused must carry zero
@@ -103,7 +106,8 @@ completed as follows, and the result then carries the framing error flag:
    ========================  ===================================================
    ``tlast`` on beat n < 31  beats n+1 to 31 are filled with 0xFF (all missing)
    no ``tlast`` on beat 31   beats 32 onwards are accepted and discarded up to
-                             and including the beat with ``tlast``
+                             and including the beat with ``tlast``, and the
+                             result may leave before ``tlast``
    ========================  ===================================================
 
 Either way the document is scored, its result has bit 48 set and the
@@ -140,8 +144,9 @@ written six edges after a beat is taken.
 --------
 
 With a continuous feature stream and ``m_axis_tready`` high, the scorer takes
-one document every 40 cycles or fewer on average, for models placed by the
-model compiler. Any other model placement scores correctly at a lower rate.
+one document every 40 cycles or fewer on average, for models whose node
+records are placed at random over the four banks, or by the model compiler.
+Any other model placement scores correctly at a lower rate.
 
 4 Result stream
 ===============
@@ -176,10 +181,10 @@ is full, and never stalls a document that has been admitted.
 The APB slave follows the APB3 protocol on ``pclk``. Every access except ``ID``
 and ``REVISION`` is carried into the ``clk`` domain by a request and
 acknowledge handshake and completes with wait states, within 16 ``pclk``
-cycles. An access to an address that is not listed, a write to a read-only
-register and every access other than ``ID`` and ``REVISION`` while the core is
-in reset (section 7) end with ``apb_pslverr`` and change nothing. Refused
-reads return zero.
+cycles from the start of its setup phase. An access to an address that is
+not listed, a write to a read-only register and every access other than
+``ID`` and ``REVISION`` while the core is in reset (section 7) end with
+``apb_pslverr`` and change nothing. Refused reads return zero.
 
 5.2 Register map
 ----------------
@@ -195,7 +200,9 @@ that a register does not name read zero.
    0x000   ``ID``            RO    0x47424454  Identification, read in ``pclk`` only
    0x004   ``CTRL``          RW    0           bit 0 ``enable``: admission open
    0x008   ``STATUS``        RO    0x3         bit 0 ``drained``, bit 1 ``empty`` (section 5.3)
-   0x00C   ``FRAME_ERRORS``  RO    0           Documents with a framing error, wraps at 2^32
+   0x00C   ``FRAME_ERRORS``  RO    0           Documents with a framing error, wraps at 2^32, counted
+                                               when the document's 32 beats are complete, before its
+                                               result leaves
    0x010   ``DOC_COUNT``     RO    0           Results sent on ``m_axis_``, wraps at 2^32
    0x014   ``TREES``         RO    ``TREES``   Trees in each tile
    0x018   ``REVISION``      RO    0x00020000  Revision, read in ``pclk`` only (section 5.5)
@@ -215,11 +222,13 @@ Every register except ``ID`` and ``REVISION`` lives in the ``clk`` domain.
 tile slot is free and the reduction holds no score. Results waiting on
 ``m_axis_`` do not count. ``drained`` is a register in ``clk``: its value in
 cycle *n* is formed from ``enable``, the input and the reduction as they were
-in cycle *n* - 1, and it is 1 in core reset. A model access is accepted or
-refused in ``clk``, with the value that ``drained`` has in the cycle in which
-the access arrives. An access that is refused ends with ``apb_pslverr``. A
-document taken on ``s_axis_`` just before ``enable`` falls is admitted and
-scored, and model accesses are refused until it has left the tiles.
+in cycle *n* - 1, and it is 1 in core reset. A model access is an access to
+``LOAD_DATA``. It is accepted or refused in ``clk``, with the value that
+``drained`` has in the cycle in which the access arrives, and one that is
+refused ends with ``apb_pslverr``. ``LOAD_ADDR`` and ``LOAD_DATA_HI`` are
+accepted whether or not the scorer is drained. A document taken on
+``s_axis_`` just before ``enable`` falls is admitted and scored, and model
+accesses are refused until it has left the tiles.
 
 ``empty`` (from release 1.2) is 1 when ``drained`` is 1 and no result is
 waiting on ``m_axis_``, neither the one offered nor one held behind it in
@@ -357,6 +366,7 @@ the same instant as ``rst_n``, through the synchronizer's asynchronous clear.
 its data, so a result taken before then is whole. ``rst_n`` alone:
 
 * drops every document and result in flight, which give no result beat,
+  and the first beat taken after the reset starts a new document,
 * clears ``CTRL``, ``LOAD_ADDR``, ``LOAD_DATA_HI``, ``FRAME_ERRORS`` and
   ``DOC_COUNT``,
 * keeps the model whole: node banks, leaf bank and hot tier are not reset, so
@@ -367,8 +377,11 @@ its data, so a result taken before then is whole. ``rst_n`` alone:
 
 A model write that is in flight when ``rst_n`` asserts ends with
 ``apb_pslverr`` and may or may not have been written. An access that the
-``clk`` side had already completed when ``rst_n`` asserted still ends normally
-on ``pclk``, up to 3 ``pclk`` cycles later.
+``clk`` side had already completed when ``rst_n`` asserted gets ``apb_pready``
+at the third ``pclk`` edge after ``rst_n`` falls at the latest. It ends
+normally if the ``clk`` side completed it at least one ``pclk`` cycle before
+``rst_n`` fell. Otherwise it can end with ``apb_pslverr`` although the ``clk``
+side carried it out.
 
 7.2 APB reset
 -------------
@@ -379,7 +392,9 @@ through a synchronizer in ``clk``. ``presetn`` alone:
 
 * returns ``apb_pready`` and ``apb_pslverr`` to 0 from the second ``pclk``
   edge after ``presetn`` falls, and abandons an access in flight,
-* clears ``CTRL``, ``LOAD_ADDR`` and ``LOAD_DATA_HI``, so admission closes,
+* clears ``CTRL``, ``LOAD_ADDR`` and ``LOAD_DATA_HI``, so admission closes
+  and ``s_axis_tready`` is low between documents from the second ``clk`` edge
+  after ``presetn`` falls,
 * lets every admitted document finish and leave on ``m_axis_``.
 
 7.3 Minimum length and first access
@@ -401,10 +416,12 @@ comes before. An access that starts 4 ``pclk`` cycles or more after ``rst_n``
 rises therefore always completes normally.
 
 The APB slave leaves reset at the third ``pclk`` rising edge after ``presetn``
-rises. An access whose setup phase starts in the ``pclk`` cycle in which
-``presetn`` rises completes with ``apb_pready`` at the fourth ``pclk`` edge
-after ``presetn`` rises, and no access completes earlier. The first access
-after ``presetn`` rises completes normally.
+rises. For an ``ID`` or ``REVISION`` read whose setup phase starts in the
+``pclk`` cycle in which ``presetn`` rises, ``apb_pready`` rises at the fourth
+``pclk`` edge after ``presetn`` rises, so the access completes at the fifth.
+An access to any other register waits for the handshake as well, and no
+access gets ``apb_pready`` earlier. The first access after ``presetn`` rises
+completes normally.
 
 8 Tile ports
 ============
