@@ -354,9 +354,12 @@ no model write into a tile's load port. The procedure is as follows.
    ``LOAD_DATA`` (bits 31:0) and then ``LOAD_DATA_HI`` (bits 63:32).
 7. Write 1 to ``CTRL`` to set ``enable``.
 
-Every model access that ends with ``apb_pslverr`` has written nothing and left
-``LOAD_ADDR`` unchanged, and must be repeated once ``drained`` is 1 and the
-core is out of reset. Each access completes within 16 ``pclk`` cycles. A tile
+A model access that ends with ``apb_pslverr`` while the core is out of reset
+has written nothing and left ``LOAD_ADDR`` unchanged, and must be repeated
+once ``drained`` is 1. Across a core reset a model write may or may not have
+been carried out, and the reset clears ``LOAD_ADDR`` (*Rotala-GBDT scorer:
+interface*, section 7.1), so the load goes on from step 3 with that word once
+the core is out of reset. Each access completes within 16 ``pclk`` cycles. A tile
 takes about 1,600 accesses (1,024 node records, 256 leaf words of two writes
 and 64 hot places), so a full load of eight tiles takes at most about 2 ms at
 100 MHz, and the read-back as long again.
