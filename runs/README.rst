@@ -292,6 +292,32 @@ of the core was kept.
          clean clone of ea3a7e0,    matching; checks and
          tops two at a time; make   hand-off pass; 136
          handoff from another       and 12 min
+   T25   tile sign-off at both      FAIL (design: 8        \-      \-     \-      \-        \-     \-
+         grades on the work build,  parameter overrides;
+         top passing TREES          gate simulation,
+                                    mutants, power do not
+                                    build)
+   C6    SRAM clock check on the    build FAIL (8          \-      \-     \-      \-        \-     \-
+         tile netlist, before and   errors), then pass
+         after GBDT_TILE_CELL
+   C7    12-tree testbench on the   pass; fault copy       \-      \-     \-      \-        \-     \-
+         RTL and on the top         fails (96 read-back,
+         without TREES at the       160 score errors,
+         tiles                      36.95 cycles)
+   F9    tile port budgets in       FAIL, 37 of 280        +13.5   0      +6.1    \-        \-     \-
+         every placement of both    entries over, listed
+         tops, both grades and
+         modes
+   Q5    make proof, clean clone    47 tasks as expected,  \-      \-     \-      \-        \-     \-
+         of 556478a                 10 min
+   R19   make signoff --release,    tile and derivative    +3.0    0      +0.5    0         0      \-
+         clean clone of 556478a,    PASS; released top's
+         tops two at a time; make   two runs stopped on a
+         handoff from another       tool error (Text file
+                                    busy), again PASS;
+                                    port budgets FAIL as
+                                    listed; 202 and 14
+                                    min
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -386,6 +412,7 @@ The runs that decided something have a record of their own.
    B10-R14  ``b10_verification.rst``: bench and proofs, release 1.5
    F4-R16   ``f4_speed_grade.rst``: the 1200 MHz grade, release 2.0
    D1-R18   ``d1_tall_derivative.rst``: the tall derivative, release 2.1
+   T25-R19  ``t25_tree_count.rst``: tree count and port budgets, 2.2
    =======  =========================================================
 
 3 Stopping a run
