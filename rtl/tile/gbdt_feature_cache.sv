@@ -19,22 +19,26 @@ module gbdt_feature_cache #(
 
   localparam int NODES       = 3 * TREES;
   localparam int GROUP_NODES = 12;
-  localparam int GROUPS      = NODES / GROUP_NODES;
+  localparam int GROUPS      = (NODES + GROUP_NODES - 1) / GROUP_NODES;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [1:0][NODES-1:0][7:0] cache_byte;
 
     // One gate for each lane, slot and group of four trees, open only in a
-    // cycle that fills one of the group's twelve bytes. The bytes have no
+    // cycle that fills one of the group's bytes. A tree count that is not a
+    // multiple of four leaves a last group of fewer trees. The bytes have no
     // reset, and the fill enables stay low while the tile is in reset, so
     // the gates stay closed then.
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
       for (genvar group = 0; group < GROUPS; group++) begin : g_group
-        logic                        group_write;
-        logic                        group_clk;
-        logic [GROUP_NODES-1:0][7:0] stored;
+        localparam int FIRST = GROUP_NODES * group;
+        localparam int COUNT = NODES - FIRST < GROUP_NODES ? NODES - FIRST : GROUP_NODES;
 
-        assign group_write = (|fill_enable[GROUP_NODES * group +: GROUP_NODES])
+        logic                  group_write;
+        logic                  group_clk;
+        logic [COUNT-1:0][7:0] stored;
+
+        assign group_write = (|fill_enable[FIRST +: COUNT])
                            & (fill_lane == 1'(lane)) & (fill_slot == 1'(slot));
 
         gbdt_clock_gate u_gate (
@@ -46,14 +50,14 @@ module gbdt_feature_cache #(
         );
 
         always_ff @(posedge group_clk) begin
-          for (int node = 0; node < GROUP_NODES; node++) begin
-            if (fill_enable[GROUP_NODES * group + node]) begin
-              stored[node] <= fill_byte[GROUP_NODES * group + node];
+          for (int node = 0; node < COUNT; node++) begin
+            if (fill_enable[FIRST + node]) begin
+              stored[node] <= fill_byte[FIRST + node];
             end
           end
         end
 
-        assign cache_byte[slot][GROUP_NODES * group +: GROUP_NODES] = stored;
+        assign cache_byte[slot][FIRST +: COUNT] = stored;
       end
     end
 

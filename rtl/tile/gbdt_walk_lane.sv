@@ -43,8 +43,10 @@ module gbdt_walk_lane #(
 
   localparam int TREE_W = $clog2(TREES);
 
-  // Trees that share one clock gate on their level and address registers
-  localparam int RECORD_GROUP = 4;
+  // Trees that share one clock gate on their level and address registers,
+  // with fewer in the last group where TREES is not a multiple of four
+  localparam int RECORD_GROUP  = 4;
+  localparam int RECORD_GROUPS = (TREES + RECORD_GROUP - 1) / RECORD_GROUP;
 
   localparam int FEATURE_LSB   = gbdt_pkg::REC_FEATURE_LSB;
   localparam int THRESHOLD_LSB = gbdt_pkg::REC_THRESHOLD_LSB;
@@ -69,7 +71,7 @@ module gbdt_walk_lane #(
   logic [TREES-1:0][1:0]   tree_level;
   logic [TREES-1:0][9:0]   tree_address;
   logic [TREES-1:0]        record_load;
-  logic [TREES/RECORD_GROUP-1:0] record_clk;
+  logic [RECORD_GROUPS-1:0]      record_clk;
   logic                          slot_clk;
   logic [1:0][TREES-1:0]   pending;
   logic [1:0]              document_present;
@@ -434,12 +436,15 @@ module gbdt_walk_lane #(
     .gated_clk  (slot_clk)
   );
 
-  // Each group of four trees' level and address registers takes a clock
-  // that runs only when one of them loads
-  for (genvar group = 0; group < TREES / RECORD_GROUP; group++) begin : g_record_gate
+  // Each group of trees' level and address registers takes a clock that
+  // runs only when one of them loads
+  for (genvar group = 0; group < RECORD_GROUPS; group++) begin : g_record_gate
+    localparam int FIRST = RECORD_GROUP * group;
+    localparam int COUNT = TREES - FIRST < RECORD_GROUP ? TREES - FIRST : RECORD_GROUP;
+
     gbdt_clock_gate u_gate (
       .clk        (clk),
-      .enable     (|record_load[group * RECORD_GROUP +: RECORD_GROUP]),
+      .enable     (|record_load[FIRST +: COUNT]),
       .force_open (1'b0),
       .scan_en    (scan_en),
       .gated_clk  (record_clk[group])
