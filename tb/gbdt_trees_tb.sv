@@ -1,8 +1,10 @@
 // ==========================================================================
-// gbdt_trees_tb.sv  Testbench of the scorer built with 12 trees
+// gbdt_trees_tb.sv  Testbench of the scorer built with 12 to 15 trees
 // ==========================================================================
 
-module gbdt_trees_tb;
+module gbdt_trees_tb #(
+  parameter int TREES = 12
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -11,7 +13,6 @@ module gbdt_trees_tb;
   // Build, register map and case files
   // ------------------------------------------------------------------------
 
-  localparam int TREES     = 12;
   localparam int TILES     = 8;
   localparam int HOT_WORDS = 64;
   localparam int ABSENT    = HOT_WORDS - 4 * TREES;
@@ -43,8 +44,6 @@ module gbdt_trees_tb;
 
   // max(32, 2.5 x TREES) cycles
   localparam int INTERVAL = (5 * TREES + 1) / 2 > 32 ? (5 * TREES + 1) / 2 : 32;
-
-  localparam string CASES = "tests/cases/trees12_";
 
   // ------------------------------------------------------------------------
   // Device under test
@@ -114,6 +113,7 @@ module gbdt_trees_tb;
   real         pclk_load_ns;
   real         drive_ns;
   bit          verbose;
+  string       cases;
   bit          checking = 1'b0;
   int          errors = 0;
   int          check_errors [string];
@@ -296,7 +296,7 @@ module gbdt_trees_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // Hot places of trees 12 to 15
+  // Hot places of the absent trees
   // ------------------------------------------------------------------------
 
   // Each place is written, addressed again and read back, as software
@@ -373,18 +373,26 @@ module gbdt_trees_tb;
     $display("%0d-tree model loaded in %0.1f us", TREES, ($realtime - start) / 1000.0);
   endtask
 
-  // The last stored tree and one node and leaf word in every tile
+  // The last stored tree and one node and leaf word in every tile. A node
+  // or leaf pick that the model leaves empty moves on to the next stored
+  // place, since the compiler fills a different set at each tree count.
   task automatic check_model_sample();
     logic [31:0] data;
     logic [31:0] high;
     logic [64:0] word;
     int          space;
     int          address;
+    int          places;
     for (int tile = 0; tile < TILES; tile++) begin
       for (int pick = 0; pick < 5; pick++) begin
         space = pick < 3 ? SPACE_HOT : pick == 3 ? SPACE_NODE : SPACE_LEAF;
         address = pick < 3 ? 4 * (TREES - 1) + pick : pick == 3 ? 97 * tile + 33 : 23 * tile + 5;
+        places = pick == 3 ? 1024 : 256;
         word = image_word(tile, space, address);
+        for (int step = 1; pick >= 3 && !word[64] && step < places; step++) begin
+          address = (address + 1) % places;
+          word = image_word(tile, space, address);
+        end
         if (!word[64]) begin
           fail("model", $sformatf("tile %0d space %0d place %0d is not in the case files", tile,
                                   space, address));
@@ -587,24 +595,30 @@ module gbdt_trees_tb;
              period_ns, pclk_rated_ns, pclk_load_ns);
 
     // Cases
+    cases = $sformatf("tests/cases/trees%0d_", TREES);
+    if (TREES < 12 || TREES > 15) begin
+      $display("BENCH FAIL: TREES %0d, the bench takes 12 to 15", TREES);
+      $fatal(1, "BENCH FAIL");
+    end
+
     // Entries that the files leave out read all ones, since a two-state
     // simulator has no unknown to show them
     for (int index = 0; index < 16; index++) params[index] = '1;
     for (int index = 0; index < TILES * 1024; index++) node_image[index] = 33'd0;
     for (int index = 0; index < TILES * 256; index++) leaf_image[index] = 65'd0;
     for (int index = 0; index < TILES * HOT_WORDS; index++) hot_image[index] = 33'd0;
-    $readmemh({CASES, "params.hex"}, params);
-    $readmemh({CASES, "docs.hex"}, doc_beats);
-    $readmemh({CASES, "score.hex"}, pool_score);
-    $readmemh({CASES, "walked_score.hex"}, walked_score);
-    $readmemh({CASES, "poison.hex"}, poison);
-    $readmemh({CASES, "node.hex"}, node_image);
-    $readmemh({CASES, "leaf.hex"}, leaf_image);
-    $readmemh({CASES, "hot.hex"}, hot_image);
+    $readmemh({cases, "params.hex"}, params);
+    $readmemh({cases, "docs.hex"}, doc_beats);
+    $readmemh({cases, "score.hex"}, pool_score);
+    $readmemh({cases, "walked_score.hex"}, walked_score);
+    $readmemh({cases, "poison.hex"}, poison);
+    $readmemh({cases, "node.hex"}, node_image);
+    $readmemh({cases, "leaf.hex"}, leaf_image);
+    $readmemh({cases, "hot.hex"}, hot_image);
     pool_docs = int'(params[1]);
     if (params[0] !== 32'(TREES) || pool_docs < 16 || pool_docs > POOL_MAX ||
         params[2] != 32'(ABSENT) || $isunknown(poison[TILES * ABSENT - 1])) begin
-      $display("BENCH FAIL: case files %s* missing, unreadable or not for %0d trees", CASES, TREES);
+      $display("BENCH FAIL: case files %s* missing, unreadable or not for %0d trees", cases, TREES);
       $fatal(1, "BENCH FAIL");
     end
 
