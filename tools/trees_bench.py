@@ -61,8 +61,12 @@ def check(args, out, report):
 
     lines = output.splitlines()
     report.extend("  " + line for line in lines if SUMMARY.match(line))
+    # The bench's own errors go ahead of the simulator's assertion lines,
+    # which can run to many thousands
     errors = [line for line in lines if line.startswith("ERROR")]
-    report.extend("  " + line for line in errors[:args.show])
+    bench_errors = [line for line in errors if line.startswith("ERROR at ")]
+    shown = bench_errors + [line for line in errors if not line.startswith("ERROR at ")]
+    report.extend("  " + line for line in shown[:args.show])
     report.append("")
 
     if status is None:
