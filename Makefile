@@ -189,7 +189,8 @@ ci-function:
 	$(SIGNOFF) run signoff/gbdt_scorer.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_scorer
 
 # Broadcast latency on both netlists, the four-state reset simulation, the
-# monitored bench runs, the fabric port bench and the 12-tree bench on the RTL
+# monitored bench runs, the fabric port bench and the tree count bench on
+# the RTL at 12 to 15 trees
 .PHONY: ci-checks
 ci-checks: $(TILE_DIR)/synth.v $(SCORER_DIR)/synth.v
 	$(MAKE) check-broadcast check-reset check-bench-monitors check-fabric check-trees
