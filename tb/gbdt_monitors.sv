@@ -198,7 +198,7 @@ module gbdt_cache_monitor #(
   localparam int         NODES       = 3 * TREES;
   localparam int         GROUP_NODES = 12;
   localparam int         GROUP_TREES = GROUP_NODES / 3;
-  localparam int         GROUPS      = NODES / GROUP_NODES;
+  localparam int         GROUPS      = (NODES + GROUP_NODES - 1) / GROUP_NODES;
   localparam logic [2:0] TREE_IDLE   = 3'd0;
 
   string            host;
@@ -209,19 +209,26 @@ module gbdt_cache_monitor #(
   initial host = gbdt_monitor_pkg::host_path($sformatf("%m"));
 
   always @(posedge clk) begin
-    logic lane_a_fill;
-    logic lane_b_fill;
-    logic beside;
+    logic                          lane_a_fill;
+    logic                          lane_b_fill;
+    logic                          beside;
+    logic [GROUPS*GROUP_NODES-1:0] group_fill;
+    logic [GROUPS*GROUP_TREES-1:0] group_pending;
 
     lane_a_fill = (rst_n === 1'b1) && fill_lane === 1'b0 && fill_slot === 1'b1;
     lane_b_fill = (rst_n === 1'b1) && fill_lane === 1'b1 && fill_slot === 1'b1;
 
     // F1L: a lane A slot 1 fill of a group whose lane B trees still owe a
-    // leaf to their slot 1 document
+    // leaf to their slot 1 document. A tree count that is not a multiple of
+    // four leaves a shorter last group, which is padded with zeros here.
+    group_fill = '0;
+    group_fill[NODES-1:0] = fill_enable;
+    group_pending = '0;
+    group_pending[TREES-1:0] = lane_b_pending[1];
     beside = 1'b0;
     for (int group = 0; group < GROUPS; group++) begin
-      if (lane_a_fill && |fill_enable[GROUP_NODES * group +: GROUP_NODES]
-          && |lane_b_pending[1][GROUP_TREES * group +: GROUP_TREES]) begin
+      if (lane_a_fill && |group_fill[GROUP_NODES * group +: GROUP_NODES]
+          && |group_pending[GROUP_TREES * group +: GROUP_TREES]) begin
         beside = 1'b1;
       end
     end
