@@ -45,6 +45,9 @@ module gbdt_trees_tb #(
   // max(32, 2.5 x TREES) cycles
   localparam int INTERVAL = (5 * TREES + 1) / 2 > 32 ? (5 * TREES + 1) / 2 : 32;
 
+  localparam string ABSENT_TREES = TREES == 15 ? "tree 15" : TREES == 14 ? "trees 14 and 15"
+                                 : TREES == 13 ? "trees 13 to 15" : "trees 12 to 15";
+
   // ------------------------------------------------------------------------
   // Device under test
   // ------------------------------------------------------------------------
@@ -489,7 +492,7 @@ module gbdt_trees_tb #(
             scores_walked += walked;
             fail("scores", $sformatf("result %0d (document %0d) is %h, expected %h%s",
                                      results_seen, doc, m_axis_tdata, expected,
-                                     walked ? $sformatf(", the sum with trees %0d to 15 walked", TREES) : ""));
+                                     walked ? {", the sum with ", ABSENT_TREES, " walked"} : ""));
           end
         end
         results_seen++;
@@ -539,8 +542,8 @@ module gbdt_trees_tb #(
     cycles = real'(span) / (STREAM_DOCS - 1 - RATE_FIRST);
     $display("document interval %0.2f cycles over documents %0d to %0d, promised %0d", cycles,
              RATE_FIRST, STREAM_DOCS - 1, INTERVAL);
-    $display("scores: %0d of %0d results wrong, %0d of them the sum with trees %0d to 15 walked",
-             scores_wrong, results_seen, scores_walked, TREES);
+    $display("scores: %0d of %0d results wrong, %0d of them the sum with %s walked",
+             scores_wrong, results_seen, scores_walked, ABSENT_TREES);
     if (span > INTERVAL * (STREAM_DOCS - 1 - RATE_FIRST))
       fail("rate", $sformatf("%0.2f cycles a document, over %0d", cycles, INTERVAL));
   endtask
