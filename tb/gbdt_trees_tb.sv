@@ -42,8 +42,9 @@ module gbdt_trees_tb #(
   localparam int QUIET_MAX   = 3000;
   localparam int SHOWN_MAX   = 8;
 
-  // max(32, 2.5 x TREES) cycles
-  localparam int INTERVAL = (5 * TREES + 1) / 2 > 32 ? (5 * TREES + 1) / 2 : 32;
+  // max(32, 2.5 x TREES) cycles, held in half cycles so that odd counts
+  // are not rounded up
+  localparam int HALF_INTERVAL = 5 * TREES > 64 ? 5 * TREES : 64;
 
   localparam string ABSENT_TREES = TREES == 15 ? "tree 15" : TREES == 14 ? "trees 14 and 15"
                                  : TREES == 13 ? "trees 13 to 15" : "trees 12 to 15";
@@ -540,12 +541,12 @@ module gbdt_trees_tb #(
     end
     span = admit_cycle[STREAM_DOCS - 1] - admit_cycle[RATE_FIRST];
     cycles = real'(span) / (STREAM_DOCS - 1 - RATE_FIRST);
-    $display("document interval %0.2f cycles over documents %0d to %0d, promised %0d", cycles,
-             RATE_FIRST, STREAM_DOCS - 1, INTERVAL);
+    $display("document interval %0.2f cycles over documents %0d to %0d, promised %0.1f", cycles,
+             RATE_FIRST, STREAM_DOCS - 1, HALF_INTERVAL / 2.0);
     $display("scores: %0d of %0d results wrong, %0d of them the sum with %s walked",
              scores_wrong, results_seen, scores_walked, ABSENT_TREES);
-    if (span > INTERVAL * (STREAM_DOCS - 1 - RATE_FIRST))
-      fail("rate", $sformatf("%0.2f cycles a document, over %0d", cycles, INTERVAL));
+    if (2 * span > HALF_INTERVAL * (STREAM_DOCS - 1 - RATE_FIRST))
+      fail("rate", $sformatf("%0.2f cycles a document, over %0.1f", cycles, HALF_INTERVAL / 2.0));
   endtask
 
   // ------------------------------------------------------------------------
