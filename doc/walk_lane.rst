@@ -273,7 +273,7 @@ and throughput are left to the testbench.
 6 Clock gates in the RTL proofs
 ===============================
 
-Each lane has eight clock gates, ICGx1 cells behind the gate wrapper
+At 16 trees each lane has eight clock gates, ICGx1 cells behind the gate wrapper
 (*Rotala-GBDT scorer: specification*, section 5.4). The proofs on the lane's
 RTL beside the surviving mutants run on one clock. Every flop behind a gate
 becomes a flop on ``clk`` whose clock enable is the gate's ``ENA | SE``, and
