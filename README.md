@@ -27,6 +27,15 @@ own, the band of top logic between the pairs with the fabric port at its
 west end, and the trunks to both spines on M7 over the tiles. The power grid
 is hidden in both.*
 
+**Release 2.4.** Release 2.4 mends a scorer built with 13, 14 or 15
+trees, which never returned a result. The walk lane's record clock gates and
+the split-feature cache's gates each serve four trees, and a count that is
+not a multiple of four left its last trees without a clocked register or a
+stored byte. The last group now holds the trees that are left. The tree
+count testbench runs at 12, 13, 14 and 15 trees (`make check-trees`). At 16
+trees every group is full, so the synthesized netlists of both levels, and
+the layouts, equal release 2.2's.
+
 **Release 2.3.** Release 2.3 changes documents alone, on release 2.2's
 design. A scan shift replaces the hot tier, which is written again after a
 scan test, and ten rules of the interface that a reader had to guess are
@@ -136,7 +145,7 @@ two feature stores.*
 Each release is listed below with the commit it was built from, the runs
 that sign it off and what was left open. Every release builds from its
 commit: `make signoff` in a checkout of that commit builds that release.
-On the current commit it builds release 2.3, whose design is release 2.2's, the tile and both tops laid
+On the current commit it builds release 2.4, whose layouts are release 2.2's, the tile and both tops laid
 out at 833 ps and signed off at both grades; release 1.2's fix in metal builds from its own commit, which rebuilds
 release 1.1 as its start.
 
@@ -183,7 +192,7 @@ Where a row has one figure it holds at both grades.
 | Flat timing, both levels | setup and hold met in both modes, all eight tiles | func: +58.9 ps setup at SS, +6.4 ps hold at FF; shift: +247.9 ps and +6.4 ps | func: +19.9 ps and +6.4 ps; shift: +137.9 ps and +6.4 ps |
 | Sustained rate | 40 cycles a document or fewer | 36.99 cycles a document (workload run) | |
 | Worst bank placement | scores correctly | all scores correct (`worst` run) | |
-| Tree count | `TREES` accepted from 12 to 16; at 12, trees 12 to 15 neither stored nor walked, a document every 32 cycles | 12-tree testbench (`check-trees`): hot places 48 to 63 of every tile read 0, 160 of 160 scores equal the 12-tree sums, 32.00 cycles a document | |
+| Tree count | `TREES` accepted from 12 to 16; trees `TREES` to 15 neither stored nor walked, a document every max(32, 2.5 x `TREES`) cycles | tree count testbench (`check-trees`, run C8) at 12, 13, 14 and 15 trees: hot places 4 x `TREES` to 63 of every tile read 0, 160 of 160 scores equal the model's sums at each count, 32.00, 32.00, 32.47 and 35.18 cycles a document | |
 | Broadcast latency | at most 6 cycles, equal at every tile | 5 edges at all eight tiles (netlist trace) | |
 | Tile size | about 23,000 cells planned, 12 to 16 trees | 21,274 cells after synthesis at 16 trees, 25,413 as placed | |
 | Top size | about 13,000 cells planned | 9,802 cells after synthesis, 17,384 as placed; 220,688 cells in all as placed | |
@@ -255,7 +264,8 @@ targets, release 1.4 with its power targets, release 1.5 with the
 testbench's new run, the monitored runs and a proof for every mutant
 survivor, release 2.0 with its 1200 MHz grade on one layout, release
 2.1 with the tall derivative of the top, release 2.2 with the tree
-count at the tiles, and release 2.3 with its documents.
+count at the tiles, release 2.3 with its documents, and release 2.4 with
+the tree counts that are not a multiple of four.
 
 Open in `signoff/pending`: the tile port budgets. The tile's constraint set
 does not bound the ports below in the delivered tops, and flat timing
@@ -318,7 +328,11 @@ scorer built with 12 trees stored and walked trees 12 to 15 in every tile
 (the 12-tree testbench fails on the top without it). The top's synthesis,
 which places the hardened tile, leaves the override out and stops unless
 `TREES` is 16, so the netlists are unchanged and `REVISION` still reads
-2.0.0. An RTL change needs a reason from a report, a review or a failing
+2.0.0. For release 2.4 the walk lane's record gates and the split-feature
+cache's gates take a shorter last group, because a scorer built with 13, 14
+or 15 trees never returned a result (the tree count testbench fails at
+those counts without it). At 16 trees the netlists are unchanged and
+`REVISION` still reads 2.0.0. An RTL change needs a reason from a report, a review or a failing
 test, and CI measures coverage.
 
 ## Use
@@ -334,7 +348,7 @@ the placed tile netlist with the RTL, early sign-off at both levels and both
 grades, early sign-off of the tall derivative's synthesized netlist at both
 grades and its floorplan held to the derivative's outline, the broadcast
 latency trace, the four-state reset simulation, the monitored bench runs,
-the fabric port bench and the 12-tree bench of the RTL. It took 17.7 minutes on 15 cores at commit
+the fabric port bench and the tree count bench of the RTL at 12 to 15 trees. It took 17.7 minutes on 15 cores at commit
 c4f711b beside two sign-off runs of the derivative. CI leaves out the
 layouts past the tile's global placement and the derivative's floorplan,
 whole sign-off, flat timing, the hand-off and the proofs, which `make
@@ -353,14 +367,14 @@ Other targets:
 | `make check-floorplan-tile` | placed tile held to its floorplan and scan targets |
 | `make model` | the two Murphi models of the miss queue protocol (outside CI) |
 | `make eco-tile`, `make eco-top` | the ECO stage on a level's routed database (part of each level's flow) |
-| `make signoff` | release 2.2: the tile and both tops from the RTL to GDS at 833 ps, whole sign-off in all six configurations, then the project's checks of both tops at both grades, the tile port budget check among them; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | release 2.4: the tile and both tops from the RTL to GDS at 833 ps, whole sign-off in all six configurations, then the project's checks of both tops at both grades, the tile port budget check among them; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make handoff` | delivered constraint sets of each grade, abstracts, timing views, netlists, SPEF and GDS of the tile and both tops, flat timing reports of each grade and their checks, in `build/handoff/` (see *Rotala-GBDT scorer: integration notes*) |
 | `make proof` | the clock gate models against the Liberty latch and the single-clock method of the proofs, the proofs of every mutant survivor, and the miss queue's occupancy bound with its witness, each with a task that must fail (needs sby and Verilator; about 8 alone, 21 beside a release run minutes) |
 | `make slot-proof` | tile survivor 27's proof alone, in parts at the lane, tile and top; one split-feature rule is still assumed (*Rotala-GBDT tile: proof of survivor 27 (slot 1)*) |
 | `make flat-timing check-clock` | flat timing of both levels and the clock skew and insertion check at the grade of `SPEED_GRADE` (1200 unless given); `flat-timing-grades` and `check-clock-grades` run both |
 | `make path-table` | the 20 worst setup paths of each level alone and flat, with depth, wire share and threshold voltages (after `flat-timing`) |
 | `make budget-revision` | the tile port budgets that the flat run at the grade implies (run once at each grade) |
-| `make check-trees`, `make check-trees-faults` | the testbench of a scorer built with 12 trees on the RTL (about 20 s), and the same run on a copy of the top whose tiles do not take `TREES`, which must fail |
+| `make check-trees`, `make check-trees-faults` | the testbench of a scorer built with 12, 13, 14 and 15 trees on the RTL, two runs at a time (about 50 s), reports in `build/checks/trees/N/`; and the 12-tree run on a copy of the top whose tiles do not take `TREES`, and the 13-, 14- and 15-tree runs on copies of the walk lane and split-feature cache with their group counts rounded down, each of which must fail |
 | `make check-port-budgets` | each tile port's outside delay in every placement of both tops, both modes, both grades, against the tile's budgets, after `flat-timing-grades` and `flat-timing-tall-grades`; fails wherever a port is over, and holds the rows of `signoff/pending` to the figures |
 | `make check-fabric`, `make check-fabric-faults` | the fabric port testbench on the RTL in two and four states, and on eight copies with one port fault each, every one of which must fail |
 | `make -k checks` | broadcast latency, top outline, SLVT share, reset and scan simulations, spare groups and revision tie pairs, IR sum, decap, the SRAM clock check on the gate-level workload run, and the monitored bench runs and the fabric bench |
