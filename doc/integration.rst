@@ -228,8 +228,8 @@ one's figure. Flat timing across both levels bounds them, and
 A chip flow that times the tile alone against the delivered set must take
 these ports from the flat reports.
 
-The block takes one document every 40 cycles or fewer with a continuous
-stream and ``m_axis_tready`` high. It may hold ``s_axis_tready`` low between
+The block takes documents at the rate that *Rotala-GBDT scorer: interface*,
+section 3.4, gives for the model's placement. It may hold ``s_axis_tready`` low between
 documents while admission is closed, and a stalled ``m_axis_`` closes
 admission once the result path is full.
 

@@ -348,7 +348,7 @@ below, or the order is stated to be free.
    feature store write and read in one cycle       both proceed; they never share a slot (section 3.2)
    model access and an admitted document           access refused with ``apb_pslverr``
    ``CTRL`` write and beat 0 in one ``clk`` cycle   beat 0 is admitted if ``enable`` was set in that cycle
-   APB access and ``rst_n``                        refused with ``apb_pslverr``; a model write in flight may be lost
+   APB access and ``rst_n``                        refused with ``apb_pslverr``, or ended as section 7.1 gives for an access that the ``clk`` side had completed. A model write in flight may or may not have been written.
    APB access and ``presetn``                      abandoned without response; the ``clk`` side finishes or drops it
    ==============================================  ==============================================================
 
