@@ -318,6 +318,26 @@ of the core was kept.
                                     port budgets FAIL as
                                     listed; 202 and 14
                                     min
+   T26   tile synthesis at 16       netlists equal,        \-      \-     \-      \-        \-     \-
+         trees, gate groups         SHA-256 d89a2287
+         rounded up, and of
+         release 2.3
+   C8    tree count testbench at    pass; fault runs fail  \-      \-     \-      \-        \-     \-
+         12 to 15 trees and its     (no result at 13 to
+         four fault runs, work      15)
+         build
+   C9    tree count testbench at    FAIL at each count, 4  \-      \-     \-      \-        \-     \-
+         13 to 15 trees on release  documents taken, no
+         2.3's walk lane and cache  result
+   C10   C8 and the monitored runs  pass, 5 min            \-      \-     \-      \-        \-     \-
+         with their faults, clean
+         clone of 546d190
+   Q6    make proof, clean clone    all as expected, 10    \-      \-     \-      \-        \-     \-
+         of 546d190                 min
+   R20   make signoff --release,    all six PASS; port     +3.0    0      +0.5    0         0      \-
+         clean clone of 4b959bf;    budgets FAIL as
+         CI and make handoff from   listed; 218, 23 and
+         clones of 546d190          18 min
    ====  =========================  =====================  ======  =====  ======  ========  =====  ==========
 
 The top's area includes its eight tiles. The testbench runs under the
@@ -413,6 +433,7 @@ The runs that decided something have a record of their own.
    F4-R16   ``f4_speed_grade.rst``: the 1200 MHz grade, release 2.0
    D1-R18   ``d1_tall_derivative.rst``: the tall derivative, release 2.1
    T25-R19  ``t25_tree_count.rst``: tree count and port budgets, 2.2
+   T26-R20  ``t26_tree_groups.rst``: gate groups at 13 to 15 trees, 2.4
    =======  =========================================================
 
 3 Stopping a run
