@@ -27,6 +27,12 @@ own, the band of top logic between the pairs with the fabric port at its
 west end, and the trunks to both spines on M7 over the tiles. The power grid
 is hidden in both.*
 
+**Release 2.5.** Release 2.5 changes documents alone, on release 2.4's
+design. The integration notes give the block's rate by reference to the
+interface, which promises it only for the model placements that it names,
+and the interface's table of meeting requests gives the outcome of an APB
+access that meets `rst_n` as its section 7.1 does.
+
 **Release 2.4.** Release 2.4 mends a scorer built with 13, 14 or 15
 trees, which never returned a result. The walk lane's record clock gates and
 the split-feature cache's gates each serve four trees, and a count that is
@@ -145,18 +151,18 @@ two feature stores.*
 Each release is listed below with the commit it was built from, the runs
 that sign it off and what was left open. Every release builds from its
 commit: `make signoff` in a checkout of that commit builds that release.
-On the current commit it builds release 2.4, whose layouts are release 2.2's, the tile and both tops laid
+On the current commit it builds release 2.5, whose design is release 2.4's and whose layouts are release 2.2's, the tile and both tops laid
 out at 833 ps and signed off at both grades; release 1.2's fix in metal builds from its own commit, which rebuilds
 release 1.1 as its start.
 
-| Item | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | Release 2.0 | Release 2.1 | Release 2.2 | Release 2.3 |
-|---|---|---|---|---|---|---|---|---|---|---|
-| Commit | 1941315 (RTL of b7111f4) | 47b0a45 | 9060ba4 (fix in metal on 47b0a45) | b0bf999 (both levels laid out anew, with the SRAM clock buffers balanced to the tile's flops since 68ce1ed) | 661903b (both levels laid out anew) | 1ae1c30 (the design of 661903b) | 7a7f94d (both levels laid out anew at 833 ps) | ea3a7e0 (release 2.0's design and layouts, the tall derivative top laid out anew) | 556478a (the top passes `TREES` to its tiles; layouts of release 2.1, equal by GDS digest) | d7bb10e (documents alone, on the design of 556478a) |
-| Change | first release | spare cell groups at both levels, decap sized by the supply's target impedance, the `REVISION` register on 24 kept tie pairs, abstracts cut clear of their supply pins | `STATUS.empty` (drained and no result waiting on `m_axis_`) and `REVISION` 1.1.1, in metal alone on the top of 1.1: five cells of spare group 03 and the bit 0 tie pair, 14 nets on M1 to M4, every cell, pin and upper layer kept | a clock gate (ICGx4, behind its own BUFx4 on the register tree) on each of the tile's nine SRAM clock pins, opened only in a cycle that accesses the pin and by `scan_en` in shift; gates on 17 groups of tile registers that idle on the sustained stream; `REVISION` 1.3.0; power taken over the sustained stream at both levels | each miss queue at the two entries that its occupancy proof needs; the cache fill isolated by byte; cache gates for each four trees; gates on the lanes' document and tree slot registers and on the top's score FIFOs, return stations and load stations; the fabric inputs' delay cells stepped down along whole paths; clock gate models for the bench; `REVISION` 1.4.0 | the testbench's `queues` run, which makes every lane's miss queue take two trees in one cycle; monitored runs of the testbench with coverage points and an SRAM clock monitor inside the tiles, and two RTL copies that each lose one SRAM read; the proofs on one clock by a method proved once for the clock gates; the clock gate models checked against the Liberty latch; a proof for every mutant survivor; RTL, constraints and layouts of release 1.4, `REVISION` 1.4.0 | a 1200 MHz grade on one layout: constraints by `SPEED_GRADE`, configurations `gbdt_tile_1200` and `gbdt_scorer_1200`; the stream input's document state behind its port register, so that `s_axis_tvalid` and `s_axis_tlast` are the only late selects of ready; the output slice loading its word only while none is offered, `m_axis_tready` on one register, `STATUS.empty` over the whole slice; LVT clock tree, port buffers, fabric registers and hold cells at the top; the tile tree held to 35 ps of skew; tile port budgets at 1200 MHz revised once, the load ports as control and data; a fabric port testbench; `REVISION` 2.0.0 | a tall derivative of the top for a slot of about 1:2: the released tile in four rows of two, two spines and a band of top logic between the pairs, a strip of rows in the south margin, trunks on M7 over the tiles; configurations `gbdt_scorer_tall` and `gbdt_scorer_tall_1200`; one set of top scripts with an outline file for each top; the derivative's checks, flat timing, tile interface table and hand-off set; `REVISION` 2.0.0 | the top passes `TREES` to its eight tiles, left out where the tile is the hardened cell (the top's synthesis, the tile's sign-off bench and the SRAM clock check on the tile netlist), where elaboration stops unless `TREES` is 16; the 12-tree testbench and its fault copy; the tile port budget check in every placement of both tops at both grades and modes, with its misses in `signoff/pending`; `REVISION` 2.0.0 | documents: a scan shift replaces the hot tier, which is written again after a scan test; ten rules of the interface stated where a reader looks (pointer sums modulo 1024, the model access, the `pclk` edges of `apb_pready` after `presetn` and `rst_n`, the count of `FRAME_ERRORS`, admission after `presetn` falls, a new document after `rst_n`, a result before `tlast`, the start of the 16 `pclk` cycles, `pclk` stopped between accesses, the placements of the rate promise); the model load after a core reset |
-| Runs that sign it off | R3: `make signoff SIGNOFF_FLAGS=--release` (38 minutes) and `make handoff` (1 minute) from a clean clone on 15 cores, `runs/r3_release.rst` | R4: the same two commands from a clean clone on 15 cores (42 minutes and 1 minute), `runs/r4_release.rst` | R5: the same two commands from a clean clone on 15 cores, which also rebuild release 1.1 from its commit as the start, `runs/r5_release.rst`; the stage's trials M1 to M6, `runs/m1_metal_fix.rst`; bench B8 | R9: `make signoff SIGNOFF_FLAGS=--record` (53 minutes) and `make handoff` (1 minute) from a clean clone of c33d3f0 on 15 cores; R10: `make signoff SIGNOFF_FLAGS=--release` (48 minutes) and `make handoff` from a clean clone of b0bf999, which fail only on the power goals; both in `runs/r9_release.rst`; R6 and R8 before the tile's SRAM clock buffers were balanced, `runs/r8_release.rst`; the attempts P1 to T17 and the SRAM clock checks C2 and C3, `runs/p1_sram_gating.rst` | R11: `make signoff SIGNOFF_FLAGS=--record` (48 minutes) and `make handoff` (1 minute) from a clean clone of b0edea4 on 15 cores, both levels SIGNOFF PASS, the SRAM clock check failing on its file list (fixed in 7d30a92, passing on R11's build); R12: `make signoff SIGNOFF_FLAGS=--release` (47 minutes) and `make handoff` (1 minute) from a clean clone of 661903b, both levels SIGNOFF PASS and every project check and the hand-off passing; both in `runs/r11_release.rst`, with the attempts T20 to S17 and bench B9 | R13: `make signoff SIGNOFF_FLAGS=--record` (60 minutes) and `make handoff` (1 minute) from a clean clone of 2963859; R14: `make signoff SIGNOFF_FLAGS=--release` (57 minutes), `make handoff` (1 minute) and `make proof` from a clean clone of 1ae1c30; both in *Runs B10 to R14: verification closure on the design of release 1.4*, with the bench runs B10 and B11, the monitored runs C4 and the proof runs Q1 and Q2 | R15: `make signoff SIGNOFF_FLAGS=--record` (92 minutes) and `make handoff` (5 minutes) from a clean clone of 0fcff55 on 15 cores; R16: `make signoff SIGNOFF_FLAGS=--release` (95 minutes) and `make handoff` from a clean clone of 7a7f94d, and `make proof` from another (21 minutes, 47 tasks as expected); both in *Runs F4 to R16: the 1200 MHz speed grade*, with the path table F4, the attempts T21 to S25, the flat runs F6 and F7, the bench B12, the fabric bench C5 and the proof run Q3 | R17: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 8abec2e on 15 cores (the released top's 943 ps run was stopped by the kernel for memory while four top runs shared the machine, and was run again alone in the same clone, 54 minutes); R18: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of ea3a7e0 (136 minutes, the tops two at a time), all six configurations SIGNOFF PASS with the record matching and every project check passing, with `make handoff` (12 minutes) and `make proof` (9 minutes, 47 tasks as expected) from two more clean clones beside it; all in *Runs D1 to R18: the tall derivative top*, with the attempts D1 to D4 and the flat run F8 | R19: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 556478a (202 minutes, exit 1 on the port budget check and the released top's two runs), the released top's two runs again in the same clone after a tool error in their mutant check (both SIGNOFF PASS, 30 checks, 73 minutes, the record matching), with `make handoff` (14 minutes) and `make proof` (10 minutes, 47 tasks as expected) from two more clean clones beside it, and CI (21 minutes); T25, C6, C7 and F9 before it; all in *Runs T25 to R19: the tree count at the tiles and the port budgets* | none of its own: no file that builds or checks the design changed after 556478a, so R19 holds |
-| Signed off | both levels under the release bars (function, logic, layout, decks, timing in both modes at SS and FF with extracted wires and 5% OCV, power, IR drop, project checks), flat timing in both modes, the scan shift of all ten chains, the hand-off files | the same, and the spare groups and decap of both levels and the revision tie pairs of the top | the same, with the start's SHA-256 sums, the changed cones, and the `frozen` check of base layers, pins, outline and M5 to M9 with their vias against release 1.1 | the same as 1.1, with the SRAM clock check, but not the power goals of either level (tile 40.35 mW against 40.0, top 331.8 mW against 330) | the same as 1.3, and the power goals of both levels (tile 39.48 mW, top 321.0 mW) | the same as 1.4, with netlists and DEFs equal to release 1.4's by SHA-256 and GDS equal with their time stamps cleared, the monitored runs and their fault copies, and `make proof` with every task as expected | the same as 1.5 at both grades, four configurations, with flat timing, the clock check and the IR sum at both, the fabric bench and its fault copies, and `make proof` with every task as expected | the same as 2.0 for the released top, on layouts equal to R16's by SHA-256, and for the derivative in both configurations, with its flat timing and clock check at both grades, its tile interface table, netlist, outline, broadcast, scan, reset, spare, decap and IR checks and its hand-off set | the same as 2.1 in all six configurations, on layouts equal to release 2.1's, and the 12-tree testbench; not the tile port budgets | the same as 2.2 |
-| Resting on estimates | SRAM timing and power (typical views, 10% derate), IR drop (typical SRAM power, each tile's current on its middle line), per-level extraction, DRC on the windows that sign-off samples, scan shift without delays | the same, and the decap rule's cell power, which leaves out the SRAMs | the same as 1.1 | the same as 1.1, and the power saving of the SRAM gates, which rests on SRAM views that charge every clock edge | the same as 1.3 | the same as 1.4 | the same as 1.4 | the same as 1.4 | the same as 1.4 | the same as 1.4 |
-| Open | none in `signoff/pending`; listed weaknesses: tile mutant survivor 3 that the two-state simulator cannot see, bench time near 25 s on a loaded machine, miss queue entries 2 to 15 that never fill (design review V2) | none in `signoff/pending`; listed weaknesses: thin hold margins in shift (+3.4 ps in the tile, `scan_en` into an SRAM write enable at FF) and thin setup at the fabric inputs (+11.3 ps), bench time of 24.8 s at the tile under the release run's load, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, top pin positions on the west edge moved by up to 5.4 um from release 1.0 (run H3) | none in `signoff/pending`; listed weaknesses: those of 1.1, with the top's fabric input setup at +9.8 ps (+11.3 in 1.1, a move of the port budgets' reference register), and a bench that cannot tell `empty` from one that lags `m_axis_tvalid` by one `clk` cycle | in `signoff/pending`: the power of both levels and, with it, the top's check of the tile's report; listed weaknesses: bench time of 33.4 s at the tile (R10), new mutant survivors (the tile's store read mask stuck at 1, seen only in scan shift; the top's draw 27 of 30), a read lost by a gate that the bench misses when two steps read one store word, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop; the top's fabric input setup is now +17.9 ps | none in `signoff/pending`; listed weaknesses: fabric input margins of +4.4 ps setup and +4.1 ps hold at the top and +0.9 ps setup in flat timing, skew in a tile of 47.5 ps against 50, the lost-flag proof undecided since the clock gates, tile mutant survivors 13, 25, 27 (a bench gap) and 31, top survivors 0, 93 and 99, a read lost by a gate that the bench misses when two steps read one store word, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop | none in `signoff/pending`; listed weaknesses: tile survivor 27's proof resting on the unproved rule that the split features stay stable during a document, bench time over the 25 s asked in three of six measurements, tile survivor 13 proved for functional operation only, the `queues` run making double pushes only, the fabric input margins, skew in a tile of 47.5 ps against 50, the fix-in-metal stages out of the tree | none in `signoff/pending`; listed weaknesses: thin shift hold from `scan_en` into the SRAMs in the tile (+2.4 ps at FF), skew in a tile of 47.8 ps against 50, the fabric inputs' window at 833 ps (+19.9 ps setup flat), tile survivor 27's proof resting on the unproved split-feature rule, tile survivor 13 and top survivor 98 proved for functional operation only, the `queues` run making double pushes only, the fix-in-metal stages out of the tree | none in `signoff/pending`; listed weaknesses: the derivative's sign-off margins at 833 ps, +3.0 ps setup on `scan_in` of the far tiles in func and +0.5 ps hold on `scan_en` in shift; the far tiles' scan ports taking 17 to 61 ps more outside the tile than its budgets allow, while flat timing passes; the derivative's bench time of 27.2 s at 833 ps in R18, over the 25 s asked; those of 2.0 | in `signoff/pending`: the tile port budgets, 37 entries over in at least one placement (*Status*), which flat timing bounds; listed weaknesses: the derivative's margins at 833 ps (+3.0 ps setup, +0.5 ps shift hold), bench time of 27 to 32 s in R19 beside the other runs, over the 25 s asked, and those of 2.0 | those of 2.2, and an APB access that the `clk` side completed less than one `pclk` cycle before `rst_n` fell, which can end with `apb_pslverr` although it was carried out (interface, section 7.1) |
+| Item | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | Release 2.0 | Release 2.1 | Release 2.2 | Release 2.3 | Release 2.4 | Release 2.5 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Commit | 1941315 (RTL of b7111f4) | 47b0a45 | 9060ba4 (fix in metal on 47b0a45) | b0bf999 (both levels laid out anew, with the SRAM clock buffers balanced to the tile's flops since 68ce1ed) | 661903b (both levels laid out anew) | 1ae1c30 (the design of 661903b) | 7a7f94d (both levels laid out anew at 833 ps) | ea3a7e0 (release 2.0's design and layouts, the tall derivative top laid out anew) | 556478a (the top passes `TREES` to its tiles; layouts of release 2.1, equal by GDS digest) | d7bb10e (documents alone, on the design of 556478a) | 546d190 (the tile's gate groups rounded up to `TREES`; netlists and layouts of release 2.2, equal by SHA-256 and GDS digest) | 918d838 (documents alone, on the design of 546d190) |
+| Change | first release | spare cell groups at both levels, decap sized by the supply's target impedance, the `REVISION` register on 24 kept tie pairs, abstracts cut clear of their supply pins | `STATUS.empty` (drained and no result waiting on `m_axis_`) and `REVISION` 1.1.1, in metal alone on the top of 1.1: five cells of spare group 03 and the bit 0 tie pair, 14 nets on M1 to M4, every cell, pin and upper layer kept | a clock gate (ICGx4, behind its own BUFx4 on the register tree) on each of the tile's nine SRAM clock pins, opened only in a cycle that accesses the pin and by `scan_en` in shift; gates on 17 groups of tile registers that idle on the sustained stream; `REVISION` 1.3.0; power taken over the sustained stream at both levels | each miss queue at the two entries that its occupancy proof needs; the cache fill isolated by byte; cache gates for each four trees; gates on the lanes' document and tree slot registers and on the top's score FIFOs, return stations and load stations; the fabric inputs' delay cells stepped down along whole paths; clock gate models for the bench; `REVISION` 1.4.0 | the testbench's `queues` run, which makes every lane's miss queue take two trees in one cycle; monitored runs of the testbench with coverage points and an SRAM clock monitor inside the tiles, and two RTL copies that each lose one SRAM read; the proofs on one clock by a method proved once for the clock gates; the clock gate models checked against the Liberty latch; a proof for every mutant survivor; RTL, constraints and layouts of release 1.4, `REVISION` 1.4.0 | a 1200 MHz grade on one layout: constraints by `SPEED_GRADE`, configurations `gbdt_tile_1200` and `gbdt_scorer_1200`; the stream input's document state behind its port register, so that `s_axis_tvalid` and `s_axis_tlast` are the only late selects of ready; the output slice loading its word only while none is offered, `m_axis_tready` on one register, `STATUS.empty` over the whole slice; LVT clock tree, port buffers, fabric registers and hold cells at the top; the tile tree held to 35 ps of skew; tile port budgets at 1200 MHz revised once, the load ports as control and data; a fabric port testbench; `REVISION` 2.0.0 | a tall derivative of the top for a slot of about 1:2: the released tile in four rows of two, two spines and a band of top logic between the pairs, a strip of rows in the south margin, trunks on M7 over the tiles; configurations `gbdt_scorer_tall` and `gbdt_scorer_tall_1200`; one set of top scripts with an outline file for each top; the derivative's checks, flat timing, tile interface table and hand-off set; `REVISION` 2.0.0 | the top passes `TREES` to its eight tiles, left out where the tile is the hardened cell (the top's synthesis, the tile's sign-off bench and the SRAM clock check on the tile netlist), where elaboration stops unless `TREES` is 16; the 12-tree testbench and its fault copy; the tile port budget check in every placement of both tops at both grades and modes, with its misses in `signoff/pending`; `REVISION` 2.0.0 | documents: a scan shift replaces the hot tier, which is written again after a scan test; ten rules of the interface stated where a reader looks (pointer sums modulo 1024, the model access, the `pclk` edges of `apb_pready` after `presetn` and `rst_n`, the count of `FRAME_ERRORS`, admission after `presetn` falls, a new document after `rst_n`, a result before `tlast`, the start of the 16 `pclk` cycles, `pclk` stopped between accesses, the placements of the rate promise); the model load after a core reset | the walk lane's record gates and the split-feature cache's gates with a shorter last group, so that 13, 14 and 15 trees return results; the tree count testbench at 12 to 15 trees with the interval held to max(32, 2.5 x `TREES`) exactly, and its fault runs of the rounded-down groups; the cache monitor's groups rounded up alike; `REVISION` 2.0.0 | documents: the block's rate in the integration notes by the model's placement; an APB access that meets `rst_n` as interface section 7.1 gives it |
+| Runs that sign it off | R3: `make signoff SIGNOFF_FLAGS=--release` (38 minutes) and `make handoff` (1 minute) from a clean clone on 15 cores, `runs/r3_release.rst` | R4: the same two commands from a clean clone on 15 cores (42 minutes and 1 minute), `runs/r4_release.rst` | R5: the same two commands from a clean clone on 15 cores, which also rebuild release 1.1 from its commit as the start, `runs/r5_release.rst`; the stage's trials M1 to M6, `runs/m1_metal_fix.rst`; bench B8 | R9: `make signoff SIGNOFF_FLAGS=--record` (53 minutes) and `make handoff` (1 minute) from a clean clone of c33d3f0 on 15 cores; R10: `make signoff SIGNOFF_FLAGS=--release` (48 minutes) and `make handoff` from a clean clone of b0bf999, which fail only on the power goals; both in `runs/r9_release.rst`; R6 and R8 before the tile's SRAM clock buffers were balanced, `runs/r8_release.rst`; the attempts P1 to T17 and the SRAM clock checks C2 and C3, `runs/p1_sram_gating.rst` | R11: `make signoff SIGNOFF_FLAGS=--record` (48 minutes) and `make handoff` (1 minute) from a clean clone of b0edea4 on 15 cores, both levels SIGNOFF PASS, the SRAM clock check failing on its file list (fixed in 7d30a92, passing on R11's build); R12: `make signoff SIGNOFF_FLAGS=--release` (47 minutes) and `make handoff` (1 minute) from a clean clone of 661903b, both levels SIGNOFF PASS and every project check and the hand-off passing; both in `runs/r11_release.rst`, with the attempts T20 to S17 and bench B9 | R13: `make signoff SIGNOFF_FLAGS=--record` (60 minutes) and `make handoff` (1 minute) from a clean clone of 2963859; R14: `make signoff SIGNOFF_FLAGS=--release` (57 minutes), `make handoff` (1 minute) and `make proof` from a clean clone of 1ae1c30; both in *Runs B10 to R14: verification closure on the design of release 1.4*, with the bench runs B10 and B11, the monitored runs C4 and the proof runs Q1 and Q2 | R15: `make signoff SIGNOFF_FLAGS=--record` (92 minutes) and `make handoff` (5 minutes) from a clean clone of 0fcff55 on 15 cores; R16: `make signoff SIGNOFF_FLAGS=--release` (95 minutes) and `make handoff` from a clean clone of 7a7f94d, and `make proof` from another (21 minutes, 47 tasks as expected); both in *Runs F4 to R16: the 1200 MHz speed grade*, with the path table F4, the attempts T21 to S25, the flat runs F6 and F7, the bench B12, the fabric bench C5 and the proof run Q3 | R17: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 8abec2e on 15 cores (the released top's 943 ps run was stopped by the kernel for memory while four top runs shared the machine, and was run again alone in the same clone, 54 minutes); R18: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of ea3a7e0 (136 minutes, the tops two at a time), all six configurations SIGNOFF PASS with the record matching and every project check passing, with `make handoff` (12 minutes) and `make proof` (9 minutes, 47 tasks as expected) from two more clean clones beside it; all in *Runs D1 to R18: the tall derivative top*, with the attempts D1 to D4 and the flat run F8 | R19: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 556478a (202 minutes, exit 1 on the port budget check and the released top's two runs), the released top's two runs again in the same clone after a tool error in their mutant check (both SIGNOFF PASS, 30 checks, 73 minutes, the record matching), with `make handoff` (14 minutes) and `make proof` (10 minutes, 47 tasks as expected) from two more clean clones beside it, and CI (21 minutes); T25, C6, C7 and F9 before it; all in *Runs T25 to R19: the tree count at the tiles and the port budgets* | none of its own: no file that builds or checks the design changed after 556478a, so R19 holds | R20: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 4b959bf, whose design files equal 546d190's (218 minutes, exit 2 on the port budget check alone, all six configurations SIGNOFF PASS with the record matching), with CI (23 minutes), `make handoff` (18 minutes, GDS digests equal to R19's), `make proof` (10 minutes, all as expected) and the tree count and monitored runs with their fault copies (C10) from four clean clones of 546d190 beside it; T26, C8 and C9 before it; all in *Runs T26 to R20: tree counts that are not a multiple of four* | none of its own: no file that builds or checks the design changed after 546d190, so R20 holds |
+| Signed off | both levels under the release bars (function, logic, layout, decks, timing in both modes at SS and FF with extracted wires and 5% OCV, power, IR drop, project checks), flat timing in both modes, the scan shift of all ten chains, the hand-off files | the same, and the spare groups and decap of both levels and the revision tie pairs of the top | the same, with the start's SHA-256 sums, the changed cones, and the `frozen` check of base layers, pins, outline and M5 to M9 with their vias against release 1.1 | the same as 1.1, with the SRAM clock check, but not the power goals of either level (tile 40.35 mW against 40.0, top 331.8 mW against 330) | the same as 1.3, and the power goals of both levels (tile 39.48 mW, top 321.0 mW) | the same as 1.4, with netlists and DEFs equal to release 1.4's by SHA-256 and GDS equal with their time stamps cleared, the monitored runs and their fault copies, and `make proof` with every task as expected | the same as 1.5 at both grades, four configurations, with flat timing, the clock check and the IR sum at both, the fabric bench and its fault copies, and `make proof` with every task as expected | the same as 2.0 for the released top, on layouts equal to R16's by SHA-256, and for the derivative in both configurations, with its flat timing and clock check at both grades, its tile interface table, netlist, outline, broadcast, scan, reset, spare, decap and IR checks and its hand-off set | the same as 2.1 in all six configurations, on layouts equal to release 2.1's, and the 12-tree testbench; not the tile port budgets | the same as 2.2 | the same as 2.2, on layouts equal to release 2.2's, and the tree count testbench at 12 to 15 trees with its fault runs; not the tile port budgets | the same as 2.4 |
+| Resting on estimates | SRAM timing and power (typical views, 10% derate), IR drop (typical SRAM power, each tile's current on its middle line), per-level extraction, DRC on the windows that sign-off samples, scan shift without delays | the same, and the decap rule's cell power, which leaves out the SRAMs | the same as 1.1 | the same as 1.1, and the power saving of the SRAM gates, which rests on SRAM views that charge every clock edge | the same as 1.3 | the same as 1.4 | the same as 1.4 | the same as 1.4 | the same as 1.4 | the same as 1.4 | the same as 1.4 | the same as 1.4 |
+| Open | none in `signoff/pending`; listed weaknesses: tile mutant survivor 3 that the two-state simulator cannot see, bench time near 25 s on a loaded machine, miss queue entries 2 to 15 that never fill (design review V2) | none in `signoff/pending`; listed weaknesses: thin hold margins in shift (+3.4 ps in the tile, `scan_en` into an SRAM write enable at FF) and thin setup at the fabric inputs (+11.3 ps), bench time of 24.8 s at the tile under the release run's load, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, top pin positions on the west edge moved by up to 5.4 um from release 1.0 (run H3) | none in `signoff/pending`; listed weaknesses: those of 1.1, with the top's fabric input setup at +9.8 ps (+11.3 in 1.1, a move of the port budgets' reference register), and a bench that cannot tell `empty` from one that lags `m_axis_tvalid` by one `clk` cycle | in `signoff/pending`: the power of both levels and, with it, the top's check of the tile's report; listed weaknesses: bench time of 33.4 s at the tile (R10), new mutant survivors (the tile's store read mask stuck at 1, seen only in scan shift; the top's draw 27 of 30), a read lost by a gate that the bench misses when two steps read one store word, tile mutant survivor 3, miss queue entries 2 to 15 that never fill, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop; the top's fabric input setup is now +17.9 ps | none in `signoff/pending`; listed weaknesses: fabric input margins of +4.4 ps setup and +4.1 ps hold at the top and +0.9 ps setup in flat timing, skew in a tile of 47.5 ps against 50, the lost-flag proof undecided since the clock gates, tile mutant survivors 13, 25, 27 (a bench gap) and 31, top survivors 0, 93 and 99, a read lost by a gate that the bench misses when two steps read one store word, the fix-in-metal stages left out of the tree and untried on a fix that needs a spare flop | none in `signoff/pending`; listed weaknesses: tile survivor 27's proof resting on the unproved rule that the split features stay stable during a document, bench time over the 25 s asked in three of six measurements, tile survivor 13 proved for functional operation only, the `queues` run making double pushes only, the fabric input margins, skew in a tile of 47.5 ps against 50, the fix-in-metal stages out of the tree | none in `signoff/pending`; listed weaknesses: thin shift hold from `scan_en` into the SRAMs in the tile (+2.4 ps at FF), skew in a tile of 47.8 ps against 50, the fabric inputs' window at 833 ps (+19.9 ps setup flat), tile survivor 27's proof resting on the unproved split-feature rule, tile survivor 13 and top survivor 98 proved for functional operation only, the `queues` run making double pushes only, the fix-in-metal stages out of the tree | none in `signoff/pending`; listed weaknesses: the derivative's sign-off margins at 833 ps, +3.0 ps setup on `scan_in` of the far tiles in func and +0.5 ps hold on `scan_en` in shift; the far tiles' scan ports taking 17 to 61 ps more outside the tile than its budgets allow, while flat timing passes; the derivative's bench time of 27.2 s at 833 ps in R18, over the 25 s asked; those of 2.0 | in `signoff/pending`: the tile port budgets, 37 entries over in at least one placement (*Status*), which flat timing bounds; listed weaknesses: the derivative's margins at 833 ps (+3.0 ps setup, +0.5 ps shift hold), bench time of 27 to 32 s in R19 beside the other runs, over the 25 s asked, and those of 2.0 | those of 2.2, and an APB access that the `clk` side completed less than one `pclk` cycle before `rst_n` fell, which can end with `apb_pslverr` although it was carried out (interface, section 7.1) | in `signoff/pending`: the tile port budgets, as in 2.2; listed weaknesses: the tree count bench at one seed, 943 ps and the RTL alone, in four states, where the cache's fault alone stops the scorer and the wrong score of a two-state build is not a case; bench time of 29.5 to 39.1 s in R20, with CI, the proofs and the hand-off beside the sign-offs, over the 25 s asked and within 0.9 s of the 40 s limit; and those of 2.3 | those of 2.4 |
 
 ## Configurations
 
@@ -264,8 +270,9 @@ targets, release 1.4 with its power targets, release 1.5 with the
 testbench's new run, the monitored runs and a proof for every mutant
 survivor, release 2.0 with its 1200 MHz grade on one layout, release
 2.1 with the tall derivative of the top, release 2.2 with the tree
-count at the tiles, release 2.3 with its documents, and release 2.4 with
-the tree counts that are not a multiple of four.
+count at the tiles, release 2.3 with its documents, release 2.4 with the
+tree counts that are not a multiple of four, and release 2.5 with its
+documents.
 
 Open in `signoff/pending`: the tile port budgets. The tile's constraint set
 does not bound the ports below in the delivered tops, and flat timing
